@@ -579,7 +579,14 @@ a well-formed frame, is forwarded unchanged.
    * - 6
      - refused: START and ABORT in one CONTROL write
 
-A refused frame changes no register.
+A refused frame changes no register, and a refused read forwards its data
+word unchanged. All 16 address bits are decoded, so addresses 0x0008 to 0xFFFF
+give code 3. A CONTROL write is checked in this order: both bits set (6), START
+while busy or while the abort level of the last write is still up (1), START
+while the core domain is in reset (2), ABORT with no write in progress (5). A
+CONTROL write with neither bit set is done and changes nothing. An ABORT that
+arrives after the update engine has finished the write, but before busy has
+fallen, is done and changes nothing.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -597,7 +604,7 @@ A refused frame changes no register.
    * - 0x0004
      - TARGET
      - read, write
-     - address in 8:0, table in 13:12
+     - address in 8:0, table in 13:12; other bits read as 0
      - 0
    * - 0x0005
      - CONTROL
@@ -657,7 +664,9 @@ Ring reset alone
    ABORT is accepted in that state. Lookups are not affected.
 
 Both resets
-   Both sides start from their reset values. No write is pending.
+   Both sides start from their reset values and no write is pending. If the
+   two resets overlap while a write is in progress, APPLIED may afterwards
+   name the slices that had applied it before the reset.
 
 Scan chains
 -----------
