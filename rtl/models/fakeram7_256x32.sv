@@ -1,0 +1,25 @@
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [31:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [31:0] memory [256];
+
+  // a write replaces the word, where the kit model ORs it in, and a read in
+  // the same cycle returns the old word
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
