@@ -246,7 +246,7 @@ the configured field mask is set and the packet qualifies it:
      - 0
    * - 4
      - inner type
-     - always
+     - always; type 3 enters the key as 0
      - 1
    * - 5
      - source address
@@ -305,7 +305,7 @@ map:
 Hashes
 ~~~~~~
 
-Each slice has ``HASHES`` CRC-32 engines (1 to 3; this design builds 2). Engine
+Each slice has ``HASHES`` CRC-32 engines (1 to 3; this design builds 3). Engine
 ``e`` starts from its configured seed and shifts in the key from bit 319 down to
 bit 0, most significant bit first, with no reflection and no final inversion::
 
