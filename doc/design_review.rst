@@ -1,0 +1,180 @@
+Mopti-ECMP design review
+========================
+
+Each case below is one in which Mopti-ECMP, as first planned, gave a wrong
+result or could not be signed off. Cases R1 to R11 are fixed in the Mopti-ECMP
+plan, and the later cases C1 to C3 in the Mopti-ECMP interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one engine serving both levels (``HASHES`` of 1, or a descriptor
+       that selects one engine twice), both scales read the same upper 16 hash
+       bits. In a group of 4 members with 4 next hops each, member m always took
+       next hop m, and 20,000 random keys through the IEEE CRC-32 reached only 4
+       of the 16 paths.
+     - serious
+     - Level 1 scales bits 31:16 of its hash and level 2 bits 15:0 of its own.
+     - ``+test=one_engine``
+   * - R2
+     - The field mask was static, so bits that the ingress pipeline leaves
+       undefined entered the key, such as entries below the stack, the upper 96
+       address bits of IPv4 and the ports of a non-first fragment. Packets of
+       one TCP flow then hashed apart and were reordered.
+     - serious
+     - The mask is qualified per packet by label count, L4 ports valid and inner
+       type, and undefined bits are don't-care at the interface.
+     - ``+test=undefined_bits``
+   * - R3
+     - Write A waits on a pipeline that grants no slot. A ring reset alone
+       clears the request and busy, and software starts write B. When A
+       completes, its acknowledge is taken as B's, and B is reported done but
+       never applied.
+     - serious
+     - The engine drives a busy level, synchronized into the ring domain. A
+       START is accepted only with the request, the synchronized acknowledge and
+       the synchronized engine busy all low, and STATUS busy is their OR.
+     - ``+test=ring_reset``, in which pipeline 7 withholds grants, A is started,
+       ``ring_rst_n`` pulses, B is refused until A drains, and B's entry is then
+       looked up on all eight pipelines
+   * - R4
+     - The kit's behavioural model of both macros ORs a write into the old word,
+       and an X word stays X on every bit written 0. A next hop rewritten from
+       0x0A to 0x05 reads back 0x0F, and a valid bit can never be cleared.
+     - serious
+     - The project's own overwrite model of each macro is named as its model at
+       both levels. The tables are undefined after power-up, and software writes
+       every reachable entry first.
+     - ``+test=rewrite``, and the gate-level runs from random and all-ones
+       starts
+   * - R5
+     - The IR split was sized on 104 mW of macros. Sign-off counts each macro's
+       Liberty power (about 2.8 mW with its clock running) and adds
+       ``power.macro_mw`` on top, which gives about 400 mW for the subsystem. A
+       grid that just met 1.5% at 104 mW would read about 5.7%.
+     - serious
+     - The grid is sized on about 400 mW, counted as sign-off counts it.
+       ``power.macro_mw`` is not locked, and the project's configuration adds
+       only the difference where clock gating brings a macro's Liberty power
+       below the specification's estimate.
+     - sign-off's power and IR checks on the routed slice, then on the top with
+       the slice's power, and the project's IR sum script across both levels
+   * - R6
+     - The ring node's forwarding delay was not stated. With less than three
+       cycles, the command word leaves before the address and data words that
+       decide a refusal have arrived, so a refused START returns done.
+     - minor
+     - Every word leaves the node exactly three ``ring_clk`` cycles after it
+       arrived.
+     - ``+test=ring_status``, with STARTs while busy and while the core is in
+       reset
+   * - R7
+     - A pipeline under full load never grants a slot. Its pending write then
+       blocks every later write, configuration writes included, and only a core
+       reset recovers.
+     - minor
+     - ABORT clears every slice's pending write and reports which slices had
+       applied it, so software can retry.
+     - ``+test=abort``
+   * - R8
+     - Wide registers gated by their stage's valid would also gate the slot
+       grant, which is honoured only while valid is low, and any reset register
+       in the group. No grant would ever be captured and reset never seen.
+     - minor
+     - Valid bits, the grant and its empty slot, the pending write and every
+       reset register stay on ungated clocks.
+     - ``+test=writes`` with a single grant, and the four-state run
+   * - R9
+     - All signal pins of a fakeram lie on one edge, on M4. In the first
+       arrangement of three unrotated columns, two columns faced a neighbour's
+       back through about 3.4 um, through which the 139 pins of each 256x64 and
+       the hold buffers on its 74 inputs had to escape.
+     - minor
+     - Each pin edge faces a logic channel sized from the nets that run along
+       it. The member column is mirrored to share one 10 um channel with the
+       next-hop column, and a trial macro placement and global route set the
+       outline.
+     - the slice's first global route, with its congestion map and overflow
+       recorded in ``runs/``
+   * - R10
+     - Budgets written as register, short wire and register predicted positive
+       hold. With 30 ps of planned skew either way, on-chip variation on the
+       unshared clock and about 30 ps of LVT clock-to-output at FF, about 720
+       boundary bits of each slice miss hold by about 30 ps.
+     - minor
+     - The budgets carry the skew and variation terms. Hold padding sits on one
+       side only, inside the slice at its pins, and its area is counted in the
+       outline.
+     - flat timing at FF, comparing each slice port's hold slack with its budget
+   * - R11
+     - A 15 um spine that holds only wires along most of its length is a plain
+       channel over the 10 um limit. A strip chain of 2,572 registers took 26 us
+       a load, against about 5 us for a slice chain.
+     - minor
+     - The spine is 10 um wide throughout. Each pipeline's stations form one
+       chain of 643 registers.
+     - the project's floorplan and scan check of channel widths and chain
+       lengths
+   * - C1
+     - A START is accepted while pipeline 7 withholds its grant, and then the
+       core alone is reset. The engine, its acknowledge and the pending writes
+       are cleared, but the node still holds its request. Software sees the core
+       in reset and stages its next write, and two of the four data words change
+       before the core leaves reset. The engine captures the mixed word, writes
+       it to all eight slices and reports success. A model that drops the write
+       state on reset would also disagree with RTL that performs the write.
+     - serious
+     - In the interface specification. While busy is set, writes to DATA0 to
+       DATA3 and TARGET are refused with code 1, as START is. A write whose
+       START was accepted before a core reset is still requested by the node and
+       is taken again and performed in full once the core leaves reset.
+     - ``+test=core_reset``, which stages during the reset and checks the
+       refusals and the replayed word on all eight pipelines
+   * - C2
+     - No slice has applied a next-hop write when software aborts it. In cycle t
+       the engine sees no answers and sends the abort, which passes an engine
+       register and a slice input register and arrives at about t+2. At t+1 a
+       granted slot in slice 5 reaches the next-hop table and performs the
+       write, and its completion returns after "none applied" was reported.
+       Software abandons the update and slice 5 keeps a different next hop from
+       the other seven. There was neither a defined outcome for this collision
+       nor a register for the report.
+     - serious
+     - In the interface specification. Every slice answers an abort exactly
+       once, as applied or as cleared, and one whose slot reached the table no
+       later than the abort answers applied. The write finishes when all eight
+       have answered, and APPLIED holds the outcome.
+     - ``+test=abort``, with grants swept around the abort's arrival and APPLIED
+       compared with the lookups of every pipeline
+   * - C3
+     - The core alone is reset in mid-traffic. The stations leave reset several
+       cycles after ``rst_n`` rises, behind the synchronizer and the registered
+       fan-out, and the delay is uncertain by one cycle. A header sent in the
+       first cycle after ``rst_n`` rises meets a station still in reset and is
+       lost. Results carry no tag, so a pipeline that matches results in order
+       then gives every later packet its neighbour's next hop. A bench that
+       watches the internal reset would pass. Ring frames after ``ring_rst_n``
+       have the same gap.
+     - serious
+     - In the interface specification. The registered outputs ``core_ready`` and
+       ``ring_ready`` are high in every cycle in which their domain's inputs are
+       accepted, and senders wait for them.
+     - ``+test=core_reset`` and ``+test=ring_reset``, each with a transfer in
+       the first cycle in which the ready output is high
+
+The same passes checked and found sound the 592-bit sum of the header bus, the
+table field widths, the bank and half-word selection, the macros' timing (218 ps
+clock-to-output, 50 ps setup and hold, typical view only), the edges on which
+the macros latch and deliver, the ordering of writes by empty slots, the
+12-cycle latency against the specification's 13, one lookup per cycle per slice,
+the slice outline at 55.8% utilization, the 643 outer pins against the M4 and M6
+tracks in both orientations, the stage timing estimated at SS with the 16 by 11
+scale tightest at about 0.9 ns, and the modes, clocks and port patterns of the
+locked limits.

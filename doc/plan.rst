@@ -1,0 +1,925 @@
+Mopti-ECMP plan
+===============
+
+Mopti-ECMP is one top level, ``mopti_ecmp``, built around eight copies of one
+hardened partition, ``ecmp_slice``. Each slice serves one ingress pipeline and
+resolves one lookup per cycle at 1.0 GHz in ASAP7, which gives the subsystem 8 G
+lookups/s. Beside the slices, the top holds a header station and a result
+station for each pipeline, the update engine, the register ring node and the
+core reset fan-out. The ports, registers, table formats and reset behaviour are
+fixed by the Mopti-ECMP interface specification. Nothing here has been run yet.
+Sizes below are planned, and powers, areas and cell counts are estimates.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Limits
+     - Estimated cells
+     - Macros
+   * - top
+     - ``mopti_ecmp``
+     - one
+     - ``signoff/mopti_ecmp.limits.toml``
+     - 16,000 of its own
+     - eight slices
+   * - partition
+     - ``ecmp_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - ``signoff/ecmp_slice.limits.toml``
+     - 25,000
+     - two ``fakeram7_256x32``, four ``fakeram_256x64``
+
+Both estimates are half of what the specification's limits plan, 32,000 cells
+for the top and 50,000 for the slice. The slice is hardened once and placed
+eight times with no parameter override. ``HASHES`` is 3 in the built design,
+because trial synthesis gave far fewer cells than planned (see the run records).
+
+.. list-table:: Top-level logic
+   :header-rows: 1
+
+   * - Block
+     - Copies
+     - Clock
+     - Registers
+     - Placed in
+   * - header station
+     - 8
+     - ``clk``
+     - 594 (header, valid, grant)
+     - the station strip beside its slice
+   * - result station
+     - 8
+     - ``clk``
+     - 49 (result, valid)
+     - the station strip beside its slice
+   * - update engine
+     - 1
+     - ``clk``
+     - about 130 (estimate)
+     - the middle of the spine
+   * - ring node
+     - 1
+     - ``ring_clk``
+     - about 170 (estimate)
+     - the south end of the spine
+   * - core reset synchronizer and fan-out
+     - 1
+     - ``clk``
+     - 22, two of them the synchronizer
+     - the spine, and one register in each strip
+
+Clocks, modes and resets
+------------------------
+
+The clocks and their periods are those of the Mopti-ECMP interface
+specification, Clocks and resets. ``ring_clk`` reaches only the ring node. The
+two modes are named ``func`` and ``shift`` in all SDCs and in the flow and
+sign-off configurations, and each level has one SDC for each mode under
+``constraints/``. In ``shift``, ``scan_en`` is held at 1 by case analysis and
+both clocks are timed at 10 ns. The SDC is written in ps and fF, the kit's
+units.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the ports. Each is synchronized
+once in the top, by two flops that assert at once and release on the clock,
+instantiated through a wrapper module. These flops are the only ones with an
+asynchronous reset and are kept off the scan chains. The other reset registers
+use a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Only control state is reset, as the interface specification lists.
+
+The core reset leaves the synchronizer as a registered, synchronous signal, with
+three register stages to each reset register of the core domain:
+
+.. list-table:: Core reset fan-out
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Placed in
+   * - synchronizer
+     - two flops, asynchronous assertion
+     - spine, by the ``rst_n`` pin
+   * - 1
+     - one register
+     - spine
+   * - 2
+     - one register for each slice, and one for the spine's middle
+     - spine, beside each slice's inner edge
+   * - 3
+     - the slice's register on its ``rst_n`` input, the stations' reset register
+       of that pipeline, the engine's reset register and ``core_ready``
+     - slices, strips, spine
+
+All core registers therefore leave reset on the same edge. ``core_ready`` falls
+on the third ``clk`` edge after ``rst_n`` falls and rises on the fifth edge
+after ``rst_n`` rises, or the sixth when the synchronizer resolves late, as the
+interface specification, Resets of one domain, requires. A header presented in
+the first cycle in which ``core_ready`` is high meets a station that left reset
+on the edge before. The slice's ``rst_n`` port is synchronous to ``clk`` and is
+budgeted like any other boundary path.
+
+In the ring domain the node's reset and ``ring_ready`` are each one register
+behind the synchronizer. ``ring_ready`` then falls on the first ``ring_clk``
+edge after ``ring_rst_n`` falls and rises on the third or fourth edge after it
+rises.
+
+Slice pipeline
+--------------
+
+A slice takes a header in every cycle and returns exactly one result for it.
+``res_valid`` is the header's valid delayed through the stages and is never
+suppressed, and a miss returns the configured miss next hop. The stages are
+counted from the top's ports, and each row names what is registered on the edge
+that ends the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Logic
+     - Registered at the end of the stage
+   * - 1
+     - top header station
+     - header bus, valid and slot grant
+   * - 2
+     - slice input register
+     - header bus, valid and grant
+   * - 3
+     - label walker, key builder
+     - 320-bit key and entropy flag, while the descriptor macro latches the
+       group number as its address
+   * - 4
+     - CRC engines
+     - the selected halves of the ``HASHES`` hashes, and the descriptor word
+       from the macro
+   * - 5
+     - level-1 scale
+     - selected hash half times ``size1``, with ``base1`` and the level-2 hash
+       half carried along
+   * - 6
+     - level-1 add
+     - the member index, latched by the member macro as its address
+   * - 7
+     - member select
+     - the addressed half of the member word
+   * - 8
+     - level-2 scale
+     - selected hash half times ``size2``, with ``base2`` carried along
+   * - 9
+     - level-2 add
+     - the next-hop index, latched by the next-hop macro as its address
+   * - 10
+     - next-hop select
+     - 48-bit next hop and the hit flag
+   * - 11
+     - slice output register
+     - result bus
+   * - 12
+     - top result station
+     - result bus at the subsystem's ports
+
+The latency is 12 cycles, 10 of them inside the slice, as the interface
+specification, Lookups, fixes. The specification's limit is 13 cycles. The spare
+cycle is held in reserve. Spending it, for example to split the CRC tree,
+changes the latency that the interface specification states and needs a change
+there first.
+
+Each macro latches its address, enable and write data on the edge that ends the
+stage named in the table. Its read data follows 218 ps after that edge and is
+registered at the end of the next stage. The macros' Liberty has a typical view
+only, with 50 ps of setup and hold at every corner. Sign-off derates such a view
+by at least 10%, which puts the read at about 240 ps. The tightest stage is
+estimated to be the level-1 scale, a 16 by 11 bit multiply, at about 0.9 ns at
+SS.
+
+Key and hashes
+~~~~~~~~~~~~~~
+
+The entropy label, the field mask with its per-packet qualification and the fold
+into 320 bits are defined in the interface specification, Entropy label and Key.
+The label walker compares the eight label fields with 7 in parallel, qualifies
+each by its position below the label count, and lets a priority encoder pick the
+first hit. The key builder gates each field by its mask bit and its
+qualification, folds the result by the fixed XOR map, and selects the entropy
+key instead when the walker found one. Both are combinational between the stage
+2 and stage 3 registers.
+
+Each engine has its own polynomial because seeds alone cannot separate two
+engines of one polynomial. A CRC is affine in its initial value, so two engines
+that share a polynomial give hashes that differ by a constant for all keys. An
+engine is a fixed XOR network over the 320 key bits, with each hash bit the XOR
+of about half of them, plus a term that depends on the seed alone. The seed term
+comes from a configuration register and stays off the key's path.
+
+Stage 5 picks the level-1 hash by ``select1`` and the level-2 hash by
+``select2`` from the stage 4 register and carries only the halves that the
+interface specification, Resolution, names. The products and sums are sized as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Multiply
+     - Offset
+     - Index
+   * - 1
+     - 16 hash bits by the 11 bits of ``size1``, 27-bit product
+     - product bits 26:16, below ``size1``
+     - ``base1`` plus offset, of which bits 9:0 are kept
+   * - 2
+     - 16 hash bits by the 10 bits of ``size2``, 26-bit product
+     - product bits 25:16, below ``size2``
+     - ``base2`` plus offset, of which bits 8:0 are kept
+
+Dropping the upper bits of the sum gives the wrap modulo the table's depth, for
+sizes above the depth as well. The valid bits and the size-zero tests of both
+levels are folded into one hit flag that travels with the lookup.
+
+Tables in the macros
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macros
+     - Macro selected by
+     - Macro address
+     - Part of the word read
+   * - group descriptor
+     - two ``fakeram7_256x32``
+     - group bit 8
+     - group bits 7:0
+     - all 32 bits
+   * - member
+     - two ``fakeram_256x64``
+     - member index bit 9
+     - member index bits 8:1
+     - the half chosen by member index bit 0
+   * - next hop
+     - two ``fakeram_256x64``
+     - next-hop index bit 8
+     - next-hop index bits 7:0
+     - bits 48:0
+
+Only the addressed macro of a table is enabled for a read. The kit's behavioural
+model of both macros ORs a write into the old word, and a word read as X stays X
+on every bit written 0. The project therefore writes its own model of each
+macro, with a plain overwrite, and names it as the macro's model at both levels.
+The tables are not reset (interface specification, Tables).
+
+Update path
+-----------
+
+The path from the ring to the slices runs as follows.
+
+Crossing
+   An accepted START raises the node's request level, which the engine samples
+   through two flops. The staged data and target cross as a bundle without
+   synchronizers. The node keeps them stable from request to acknowledge,
+   because it refuses writes to the staging registers while busy, and the engine
+   captures them under the synchronized request. The engine's acknowledge
+   returns through two flops, and the handshake is four-phase. The engine also
+   drives a busy level from capture until its acknowledge has fallen again,
+   which the node synchronizes. The node accepts a START only when its request,
+   the synchronized acknowledge and the synchronized engine busy are all low,
+   and STATUS busy is their OR. After a ring reset alone the node therefore
+   reports busy until a write still held in the core has drained, and never
+   takes that write's acknowledge for a later one. ABORT crosses the same way.
+   The slices-pending bits and the core-reset bit cross through two flops each,
+   and the applied bits travel with the acknowledge. The bundle's paths are
+   bounded by a maximum delay within the specification's 1.0 ns.
+
+Engine
+   The engine captures table, address and data, and broadcasts them to all eight
+   slices for one cycle on the ``wr_`` bus. It counts one answer from each slice
+   and raises its acknowledge when all eight have answered. After a core reset
+   alone the engine finds the node's request still high, takes the same write
+   again and performs it in full.
+
+Slice
+   A slice holds one pending write. A configuration write (table 3) takes effect
+   at once and is answered at once. A table write waits for a granted empty slot
+   to reach the read stage of its table: stage 3 for the descriptor, 6 for the
+   members and 9 for the next hops. The slot then writes the macro in place of a
+   read, and the slice answers applied. Grants are honoured only in cycles
+   without ``hdr_valid``.
+
+Abort
+   ABORT clears the pending write of every slice that still holds it. A slice
+   answers exactly once for each write, as applied or as cleared, and one whose
+   slot reached the table no later than the abort reached the slice answers
+   applied. The engine finishes the write when all eight have answered, and the
+   node's APPLIED register then takes the outcome.
+
+Slice ports
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``hdr_valid``, ``hdr_data``, ``slot_grant``
+     - in
+     - 1, 592, 1
+     - outer
+     - header and grant from the pipeline's header station
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 48
+     - outer
+     - result to the pipeline's result station
+   * - ``wr_valid``
+     - in
+     - 1
+     - inner
+     - a write is broadcast in this cycle
+   * - ``wr_table``, ``wr_addr``, ``wr_data``
+     - in
+     - 2, 9, 64
+     - inner
+     - table code, address and data of the write
+   * - ``wr_abort``
+     - in
+     - 1
+     - inner
+     - the pending write is aborted
+   * - ``wr_ack``
+     - out
+     - 1
+     - inner
+     - one-cycle answer to the current write
+   * - ``wr_applied``
+     - out
+     - 1
+     - inner
+     - with ``wr_ack``, 1 if the write was performed and 0 if it was cleared
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     - inner
+     - clock, registered core reset, scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - inner
+     - the slice's four chains
+
+All slice ports are registered inside the slice, and each top-side end is a
+station, engine or reset register, so each boundary path is a register, a short
+wire and a register. The Slice port budgets derive each port's budget from that
+before the slice hardens, and the budgets must hold for all eight placements in
+both orientations. They carry the planned skew of up to 30 ps either way between
+a station register and its slice register, and the on-chip variation of the
+clock path that each side does not share. At FF this leaves all boundary bits
+short of hold. The padding is therefore placed on one named side only, the
+slice's side, between each input pin and its register and between each output
+register and its pin. The top adds none, and the padding's area is counted in
+the slice outline.
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - macro area
+     - 4 x 16.72 x 42.0 + 2 x 8.36 x 42.0
+     - 3,511 um2
+   * - cell area (estimate)
+     - 25,000 cells at about 0.1 um2, hold padding included
+     - 2,500 um2
+   * - core area at 56% utilization
+     - (3,511 + 2,500) / 0.56
+     - 10,734 um2
+   * - height
+     - two stacked macros (84.0 um) plus a 27.36 um south band
+     - 111.36 um
+   * - width
+     - 10,734 / 111.36 = 96.39, rounded up to the 0.432 um grid
+     - 96.768 um
+   * - outline
+     - 96.768 x 111.36
+     - 10,776 um2, 55.8% utilization
+
+The south band holds the write path, the slice configuration, the reset register
+and the inner-edge pins. It is wider than 14 um because the flow inserts no tap
+cells in rows shorter than that beside a macro.
+
+Each pin of the slice lies on M4 or M6, both horizontal, on its vertical edges,
+and on a track of its layer. Both levels use the same track offsets, and the
+height and each slice origin at the top are multiples of 0.192 um, the common
+multiple of the M4 and M6 pitches (0.048 and 0.064 um). The slice's tracks then
+coincide with the top's. A mirror about the vertical axis keeps all y
+coordinates, so a pin on track in R0 stays on track in MY. The width is a
+multiple of 0.432 um, the common multiple of the site width (0.054 um) and the
+vertical pitches inside the slice (0.036 um on M1 and M3, 0.048 um on M5), so
+that both edges of a mirrored slice fall on the top's site and track grid.
+
+Macro columns
+~~~~~~~~~~~~~
+
+All signal pins of both macros lie on one edge, on M4, and the macros block M1
+to M4. The six macros stand in the inner half in three columns of two, one table
+to a column. Each column is flush with the north edge and its two macros are
+stacked without a gap.
+
+.. list-table:: Columns from the outer half inwards
+   :header-rows: 1
+
+   * - Column
+     - Width
+     - Orientation
+     - Pin edge faces
+   * - descriptor
+     - 8.36 um
+     - R0
+     - west, the outer-half logic
+   * - gap under a placement blockage
+     - 1.08 um
+     -
+     -
+   * - member
+     - 16.72 um
+     - MY
+     - east, the shared channel
+   * - shared channel
+     - 10 um
+     -
+     -
+   * - next hop
+     - 16.72 um
+     - R0
+     - west, the shared channel
+
+The next-hop column is flush with the inner edge. The inner half is then 52.88
+um wide and the outer half about 43.9 um. The outer half holds the input
+register, the label walker, the key builder, the CRC trees, the level-1 scale
+and add and the output register.
+
+The shared channel is sized from the nets that must run along it. Its busiest
+cross-section lies between the address pins of the southern macros and the read
+pins of the northern ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - signal pins of a ``fakeram_256x64``
+     - 64 read, 64 write data, 8 address, enable, write enable, clock
+     - 139
+   * - pins facing the channel
+     - 4 x 139
+     - 556
+   * - nets along the busiest cross-section
+     - 2 x 64 read data, 64 write data, about 20 address and enable
+     - about 212
+   * - vertical tracks
+     - 1 / 0.036 (M3) + 1 / 0.048 (M5)
+     - 48.6 per um
+   * - usable tracks, 60% after rails, straps and pin access
+     - 0.6 x 48.6
+     - 29 per um
+   * - width for the wires
+     - 212 / 29
+     - 7.3 um
+   * - cells (estimate)
+     - member and next-hop selects, level-2 scale and add, about 150 um2, plus
+       two ``HB4xp67`` on each of 296 macro inputs for the 50 ps hold, 60 um2
+     - 210 um2
+   * - width for the cells at 40% over 84 um
+     - 210 / 0.4 / 84
+     - 6.3 um
+
+The cells' pins take M3 tracks too, and the channel is therefore planned at 10
+um. A trial macro placement and global route settle the outline before the RTL
+freezes.
+
+Pins
+~~~~
+
+The outer edge (west in the slice's frame) carries the 643 header and result
+pins. In order from the north they are ``hdr_valid``, ``slot_grant``,
+``hdr_data[0]`` to ``hdr_data[591]``, ``res_valid`` and ``res_data[0]`` to
+``res_data[47]``. M4 takes the even positions in that order and M6 the odd ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks in 111.36 um
+     - Pins
+     - Pitch
+     - Span
+   * - M4
+     - 2,320
+     - 322
+     - 7 tracks, 0.336 um
+     - 321 x 0.336 = 107.9 um
+   * - M6
+     - 1,740
+     - 321
+     - 5 tracks, 0.320 um
+     - 320 x 0.320 = 102.4 um
+
+The pins take one M4 track in seven and one M6 track in five, and both spans fit
+the edge with 1.7 um to spare at each end. The offsets are the same in both
+orientations, since the west column's outer edges face the west strip in R0 and
+the east column's face the east strip in MY.
+
+The inner edge carries the ``wr_`` bus and answers, ``clk``, ``rst_n``,
+``scan_en`` and the scan pins, 90 in all, within the south band. On every third
+M4 track (0.144 um) they take 13 um.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - gap between slices
+     - 32 x 0.192, the nearest grid multiple to 6 um
+     - 6.144 um
+   * - width
+     - 3 x 10 (strips, spine) + 2 x 96.768 + 2 x 1.08 (pin margin)
+     - 225.7 um, planned as 226 um
+   * - height
+     - 4 x 111.36 + 3 x 6.144 (gaps) + 2 x 6.144 (end channels)
+     - 476.2 um, planned as 477 um
+   * - area
+     - 226 x 477
+     - 0.108 mm2
+
+.. list-table:: From west to east
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Contents
+   * - west strip
+     - 10 um
+     - stations of pipelines 0 to 3
+   * - west column
+     - 96.768 um
+     - ``u_slice0`` (north) to ``u_slice3``, R0
+   * - spine
+     - 10 um
+     - clock trunk, reset fan-out, ``wr_`` bus, update engine, ring node
+   * - east column
+     - 96.768 um
+     - ``u_slice4`` (north) to ``u_slice7``, MY
+   * - east strip
+     - 10 um
+     - stations of pipelines 4 to 7
+
+Slices in a column are about 6 um (6.144 um) apart, and the pitch from slice to
+slice (117.504 um) is a multiple of the 0.192 um pin grid. The gaps and the end
+channels hold only wires, within the specification's 10 um limit on plain
+channels. The spine is 10 um wide along its whole length and meets the same
+limit where it holds only wires. The ring node sits at the south end of the
+spine by its ports and the update engine in the middle, beside the gaps between
+``u_slice1`` and ``u_slice2`` and between ``u_slice5`` and ``u_slice6``.
+
+The south edge carries, from west to east, the station chains of pipelines 0 to
+3, the chains of ``u_slice0`` to ``u_slice3``, the clock, reset, ready, scan
+enable and ring pins with chains 40 and 41 around the foot of the spine, the
+chains of ``u_slice4`` to ``u_slice7`` and the station chains of pipelines 4 to
+7. The north edge has no pins.
+
+Each pipeline's stations fill the stretch of strip beside its slice, and its top
+pins lie at the same heights and in the same order as the slice's outer pins, so
+that the header and result wires cross the strip straight. With the stations at
+the pins, the port paths stay short. A header input arrives 400 ps into its
+cycle (the specification's input delay), and a result must leave 500 ps before
+the end of its cycle.
+
+.. list-table:: Station strip for one pipeline
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - station registers
+     - 643 ``SDFHx1`` at 1.35 x 0.27 um
+     - 234 um2
+   * - input hold padding (estimate)
+     - 594 inputs x two ``HB4xp67`` at 0.102 um2
+     - 121 um2
+   * - clock gates and buffers (estimate)
+     -
+     - 20 um2
+   * - strip beside one slice
+     - 10 x 117.5
+     - 1,175 um2, 32% filled
+
+The input ports may change at the clock edge (the specification's minimum input
+delay is 0). Each header input therefore needs padding of about the strip's
+clock insertion delay at FF, planned at 60 ps, and one ``HB4xp67`` gives about
+34 ps at FF. Because the strips and the spine are narrower than 14 um, the
+floorplan script places their tap cells itself, within sign-off's 30 um tap
+distance.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+   * - slice
+     - M1 to M6
+     - rails on M1 and M2, straps on M5 and M6, pins on M6
+   * - top
+     - M1 to M7
+     - straps on M7, mesh on M8 and M9, bumps on M9
+
+These are the specification's top layers. Over a slice the top can route only on
+M7, which is vertical. Any top signal that crosses a column from the spine to a
+strip therefore runs in a gap or an end channel. These are the strip clock
+feeds, the stations' reset and ``scan_en``. Inside the slice, wires cross the
+macro columns on M5 and M6.
+
+Clock tree
+----------
+
+``clk`` enters at the south edge at the foot of the spine and runs north along
+it as a trunk. The trunk feeds each slice's clock pin on its inner edge and,
+through the gaps and end channels, a vertical trunk in each station strip. The
+top's branches are balanced against the insertion delay given by each slice's
+timing views, so that a station register and the slice register it talks to are
+clocked within 30 ps of each other. The views are written one corner per session
+and from an SDC without a driving cell on the clock port. A driving cell there
+adds 25 ps to every arc, and a session with several corners gives the fast view
+the slow clock-to-output. Either would hide hold misses at the top. Inside the
+slice, the macros' clock pins hang on the register tree rather than on a
+separate macro tree, which would clock them well ahead of the registers and cost
+hold buffers. All trees are built for sign-off's 60 ps clock slew. ``ring_clk``
+has a small tree at the south end of the spine.
+
+Wide data registers are clock-gated by their stage's valid through a wrapper
+around the ASAP7 ``ICGx1`` cell, whose test enable is ``scan_en``. Valid bits,
+the slot grant and its empty slot, the pending write and all registers with a
+reset stay on ungated clocks, because a group gated by valid is not clocked in
+an idle or reset cycle.
+
+Power and IR drop
+-----------------
+
+.. list-table:: Power at the workload (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Count
+     - Each
+     - Total
+   * - ``fakeram_256x64``
+     - 32
+     - 2.82 mW
+     - 90.2 mW
+   * - ``fakeram7_256x32``
+     - 16
+     - 2.82 mW
+     - 45.1 mW
+   * - slice logic
+     - 8
+     - 17 mW
+     - 136 mW
+   * - stations, engine, ring node
+     -
+     -
+     - 20 mW
+   * - sum
+     -
+     -
+     - 291 mW
+
+A macro's Liberty power comes from its clock pin, 1.345 pJ on each edge, and
+from 0.129 mW of leakage. With its clock running every cycle it counts 2 x 1.345
+pJ x 1 GHz + 0.13 mW = 2.82 mW, enabled or not. A macro is never counted below
+the specification's estimate for one read every cycle, 2.5 mW for a
+``fakeram_256x64`` and 1.5 mW for a ``fakeram7_256x32``. The Liberty figure is
+above both, and the project's sign-off configuration therefore adds nothing
+through ``power.macro_mw``. Where clock gating brings a macro's Liberty power
+below its estimate, that setting adds the difference.
+
+The grid is sized on 400 mW. That is the sum above with the macro estimates
+counted a second time on top (8 x 13 mW = 104 mW, 395 mW in all), which is what
+sign-off would read if ``power.macro_mw`` carried the whole estimate. It also
+lets the logic estimate grow by a third. Over 0.108 mm2, 400 mW is 3.7 W/mm2
+(the sum alone is 2.7 W/mm2), and at 0.7 V it is 571 mA.
+
+The specification's IR drop limits split the budget into 0.5% within a slice
+(3.5 mV) and 1.5% from the bumps to the slice's M6 pins (10.5 mV). Each level's
+run feeds its net at its boundary, and the project's IR sum script adds the two
+worst readings and checks them against 2%.
+
+Bumps and top straps
+~~~~~~~~~~~~~~~~~~~~
+
+The plan assumes VDD and VSS bumps each on a 40 um square lattice, the two
+lattices offset by half a pitch, with 16 um square pads. The die then holds
+about 67 bumps of each supply, 8.5 mA each at 400 mW. Because M9 is thin (about
+0.36 ohm per square), sign-off's feed points are put on each M9 strap under each
+pad, not at the pad's centre alone.
+
+Around each bump the mesh spreads its current over one lattice cell. The drop
+from the pad's edge to the cell's edge is estimated as Rs x J x P^2 / (2 pi) x
+(ln(R / a) - 0.5), with P the bump pitch, R = P / sqrt(pi), a = 8 um for the
+pad, J = 5.3 uA/um2 and Rs the mesh's effective sheet resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump pitch
+     - Bumps of each supply
+     - Current a bump
+     - Drop per ohm/square
+     - Drop with the planned mesh
+   * - 40 um (assumed)
+     - 67
+     - 8.5 mA
+     - 0.72 mV
+     - 1.3 mV
+   * - 50 um
+     - 43
+     - 13.3 mA
+     - 1.60 mV
+     - 2.9 mV
+
+.. list-table:: Planned straps and their share of the top's drop (estimate)
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Arithmetic
+     - Drop
+   * - M8, M9
+     - 1.6 um wide, each supply every 8 um, so two of each under every pad
+     - effective 0.36 x 8 / 1.6 = 1.8 ohm/square
+     - 1.3 mV
+   * - M7
+     - 0.544 um wide, each supply every 10.8 um
+     - 5.7e-5 A/um x 0.74 ohm/um x 8^2 / 8 between M8 straps
+     - 0.34 mV
+   * - V6 to V8
+     - cut arrays at every crossing
+     - about 6 cuts of 8 ohm at each M7 to slice pin crossing, 0.3 mA each
+     - 0.5 mV
+   * - top in all
+     -
+     -
+     - about 2.2 mV of 10.5 mV
+
+The estimate leaves most of the top's share for what it omits, namely crowding
+at the pads, via arrays cut short by the spacing rules, and the macros' uneven
+load. M8 and M9 carry no signals, so their strap width costs no routing, while
+the M7 straps take 10% of the only layer that the top has over a slice.
+
+The slice's grid follows the kit's block grid, with M5 straps of 0.12 um and M6
+straps of 0.288 um for each supply every 2.16 um and 4.32 um. M5 straps cross
+the macros and join their M4 supply rails. The top's M7 straps are close enough
+that the drop along the slice's M6 pins between two of them stays small, at 6.2
+uA/um2 x 4.32 um x 1.32 ohm/um x 10.8^2 / 8 = 0.5 mV. Neither level's run sees
+that drop in full, and it is counted against the slice's 3.5 mV.
+
+Scan
+----
+
+The chains are those of the interface specification, Scan chains. They start and
+end at the south edge, no chain changes clock, and the reset synchronizers are
+on none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Count
+     - Registers each
+     - Shift time for one load at 10 ns
+   * - slice chains
+     - 32
+     - about 400 (about 1,600 per slice, estimate)
+     - 4 us
+   * - station chains, one for each pipeline
+     - 8
+     - 643
+     - 6.4 us
+   * - update engine and core reset fan-out
+     - 1
+     - about 150 (estimate)
+     - 1.5 us
+   * - ring node, on ``ring_clk``
+     - 1
+     - about 170 (estimate)
+     - 1.7 us
+
+The station chains are the longest and set the load time at 6.4 us. Scan flops
+replace the plain ones after the floorplan, and the chains are stitched by
+location after the first global placement. ASAP7's scan flop, ``SDFHx1``, has
+only an inverted output, so each chain inverts at every cell, which the shift
+test expects. ``scan_en`` gets a buffer tree and opens all clock gates.
+
+Verification and sign-off
+-------------------------
+
+The interface specification and a transaction-level reference model in
+SystemVerilog come first. The top-level testbench is written from the
+specification, independently of the RTL, checks each result at the ports against
+the model, and does not look inside the design. The slice is tested where it
+stands, in all eight copies, and its power is that of ``u_slice0`` under the
+workload. Each run ends with ``BENCH PASS``, has a watchdog, and runs under
+Verilator as well as in the simulator's four-state mode. All eleven runs
+together stay under sign-off's 40 s. The specification's goals ask for at least
+8 lookups per cycle and at most 13 cycles of latency, and the workload is
+expected to print 8 and 12.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - ``+test=workload``
+     - all eight pipelines busy in every cycle, printing ``FIGURE
+       lookups_per_cycle`` and ``FIGURE latency_cycles``, and the activity for
+       power
+   * - ``+test=writes``
+     - writes of each table under traffic, with grants, without, and with a
+       single grant, and lookups before and after on all eight pipelines
+   * - ``+test=core_reset``
+     - a core reset alone in mid-traffic, a header in the first cycle of
+       ``core_ready``, a write interrupted and replayed, and staging writes
+       refused while busy
+   * - ``+test=ring_reset``
+     - a ring reset alone while pipeline 7 withholds grants, a START refused
+       until the held write drains, and a frame in the first cycle of
+       ``ring_ready``
+   * - ``+test=entropy``
+     - entropy label corners, such as an indicator at the bottom, several
+       indicators and label counts above 8
+   * - ``+test=config``
+     - seeds, field mask and miss next hop changed under traffic, and writes to
+       registers that are not built
+   * - ``+test=one_engine``
+     - descriptors that select one engine for both levels, with every member and
+       next-hop pair reached within the bench's tolerance
+   * - ``+test=undefined_bits``
+     - one flow repeated with random undefined bits, resolving to one next hop
+   * - ``+test=rewrite``
+     - entries rewritten with bits cleared, valid bits among them
+   * - ``+test=ring_status``
+     - each status code, and frames for other nodes forwarded unchanged
+   * - ``+test=abort``
+     - a write without grants aborted, APPLIED read and the write retried, with
+       grants swept around the abort's arrival so that slices answer both ways
+
+Sign-off is the command ``signoff`` on the slice's configuration and then on the
+top's, which names the slice's layout and views. The project's own scripts stand
+beside it for what it does not judge.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Check
+     - What it does
+   * - scan shift
+     - flushes all chains of the routed netlists in ``shift``
+   * - four-state
+     - repeats the bench runs in four states, so that an X reaching a port or a
+       control register fails
+   * - flat timing
+     - times both levels flat at SS and FF and compares each slice port's slack
+       with its budget in the Slice port budgets
+   * - Vt mix
+     - counts the cells of each threshold flavour at both levels
+   * - utilization
+     - compares both levels' utilization with this plan
+   * - floorplan
+     - checks channel widths, pin sides and order, and chain lengths
+   * - IR sum
+     - adds the slice's and the top's worst drop and compares the sum with 2%
+
+The slice's first global route, with its congestion map and overflow, is
+recorded in ``runs/`` before the outline is frozen.
