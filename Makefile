@@ -12,6 +12,7 @@ SLICE_RTL := rtl/common/ecmp_pkg.sv \
   $(sort $(wildcard rtl/slice/*.sv))
 
 SLICE_SDC := constraints/$(SLICE).func.sdc
+SLICE_SHIFT_SDC := constraints/$(SLICE).shift.sdc
 SLICE_SDC_ALL := $(SLICE_SDC) $(wildcard constraints/$(SLICE).shared.sdc) /opt/signoff/sdc.tcl
 
 COMMON_TCL := flow/common/scan.tcl flow/common/reports.tcl
@@ -25,7 +26,8 @@ define stamp
 endef
 
 # environment of the layout scripts
-slice_env = DESIGN=$(SLICE) BUILD_DIR=$(SLICE_BUILD) FLOW_DIR=$(SLICE_FLOW) SDC_FILE=$(SLICE_SDC)
+slice_env = DESIGN=$(SLICE) BUILD_DIR=$(SLICE_BUILD) FLOW_DIR=$(SLICE_FLOW) SDC_FILE=$(SLICE_SDC) \
+  SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC)
 
 .PHONY: synth-slice floorplan-slice pdn-slice place-slice ci-slice cts-slice route-slice top FORCE
 FORCE:
@@ -34,6 +36,8 @@ synth-slice: $(SLICE_BUILD)/synth.v
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 pdn-slice: $(SLICE_BUILD)/pdn.odb
 place-slice: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/place.png
+cts-slice: $(SLICE_BUILD)/cts.odb
+route-slice: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png
 
 # synthesis
 $(SLICE_BUILD)/stamps/synth.sha: $(SLICE_RTL) $(SLICE_SDC_ALL) tools/synth.tcl FORCE
@@ -55,15 +59,72 @@ $(SLICE_BUILD)/stamps/pdn.sha: $(SLICE_BUILD)/floorplan.odb $(SLICE_FLOW)/setup.
 $(SLICE_BUILD)/stamps/place.sha: $(SLICE_BUILD)/pdn.odb $(SLICE_SDC_ALL) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/place.tcl $(COMMON_TCL) FORCE
 	$(call stamp,$(pnr_settings))
 
+$(SLICE_BUILD)/stamps/cts.sha: $(SLICE_BUILD)/place.odb $(SLICE_SDC_ALL) $(SLICE_SHIFT_SDC) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/cts.tcl $(COMMON_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(SLICE_BUILD)/stamps/route.sha: $(SLICE_BUILD)/cts.odb $(SLICE_SDC_ALL) $(SLICE_SHIFT_SDC) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/route.tcl $(COMMON_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
 $(SLICE_BUILD)/%.odb: $(SLICE_BUILD)/stamps/%.sha
 	@mkdir -p $(SLICE_BUILD)/reports $(SLICE_BUILD)/logs
 	$(slice_env) $(call pnr_cmd,$(SLICE_FLOW)/$*.tcl,$(SLICE_BUILD)/logs/$*.log)
 	@grep -h "^stage" $(SLICE_BUILD)/logs/$*.log || true
 
-# picture of the placed layout, from its DEF
+# global and detailed route and fill, into final.odb and final.def
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/stamps/route.sha
+	$(slice_env) $(call pnr_cmd,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/logs/route.log)
+	@grep -h "^stage" $(SLICE_BUILD)/logs/route.log
+
+# GDS of the routed layout with the kit's cell layouts; the kit has none for the fakeram
+# macros, which stay empty cells
+SLICE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram7_256x32.lef fakeram_256x64.lef)
+SLICE_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def_file=$(SLICE_BUILD)/final.def -rd out_file=$@ -rd top=$(SLICE) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(SLICE_LEFS)' \
+	  -rd cell_gds='$(SLICE_CELL_GDS)' -rd allow_empty='fakeram.*' > $(SLICE_BUILD)/logs/gds.log 2>&1 \
+	  || { cat $(SLICE_BUILD)/logs/gds.log; exit 1; }
+	@grep -h "^gds" $(SLICE_BUILD)/logs/gds.log
+
+# pictures of the placed and the routed layout, from their DEF
 $(SLICE_BUILD)/place.png: $(SLICE_BUILD)/place.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE_BUILD)/place.def IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
+
+$(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE_BUILD)/final.def IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture_final.log 2>&1
+
+# abstract and timing views for the top, each corner in a session of its own. their SDC has
+# no driving cells, whose delay would go into every arc of the views
+.PHONY: views-slice
+SLICE_VIEWS_FROM := place
+SLICE_VIEW_SDC := $(SLICE_BUILD)/views/$(notdir $(SLICE_SDC))
+SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE).lef $(foreach corner,ss tt ff,$(SLICE_BUILD)/$(SLICE)_$(corner).lib)
+
+views-slice: $(SLICE_VIEWS)
+.SECONDARY: $(foreach view,lef ss tt ff,$(SLICE_BUILD)/stamps/view_$(view).sha)
+
+$(SLICE_VIEW_SDC): $(SLICE_SDC_ALL)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/$(SLICE).shared.sdc > $(@D)/$(SLICE).shared.sdc
+	sed '/set_driving_cell/d' $(SLICE_SDC) > $@
+	@! grep -H set_driving_cell $(@D)/*.sdc
+
+$(SLICE_BUILD)/stamps/view_%.sha: $(SLICE_BUILD)/$(SLICE_VIEWS_FROM).odb $(SLICE_VIEW_SDC) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/views.tcl FORCE
+	$(call stamp,$(pnr_settings) $(SLICE_VIEWS_FROM))
+
+$(SLICE_BUILD)/$(SLICE).lef: $(SLICE_BUILD)/stamps/view_lef.sha
+	$(slice_env) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=lef VIEWS_FROM=$(SLICE_VIEWS_FROM) \
+	  $(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_lef.log)
+
+$(SLICE_BUILD)/$(SLICE)_%.lib: $(SLICE_BUILD)/stamps/view_%.sha
+	$(slice_env) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=$* VIEWS_FROM=$(SLICE_VIEWS_FROM) \
+	  $(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_$*.log)
+	@grep -h "^views" $(SLICE_BUILD)/logs/views_$*.log
 
 # synthesis through global placement, with the checks that stop a landing
 ci-slice: $(SLICE_BUILD)/place.odb flow/common/ci.tcl
@@ -72,5 +133,74 @@ ci-slice: $(SLICE_BUILD)/place.odb flow/common/ci.tcl
 	@! grep -E "$(PNR_SDC_MISS)" $(SLICE_BUILD)/logs/ci.log || { echo "ci fail: a constraint matches nothing"; exit 1; }
 	@grep -h "^ci" $(SLICE_BUILD)/logs/ci.log
 
-cts-slice route-slice top:
+top:
 	@echo "$@: not written yet"; exit 1
+
+# the top: eight slices as hard blocks, read through their abstract and timing views
+TOP := mopti_ecmp
+TOP_BUILD := build/$(TOP)
+TOP_FLOW := flow/$(TOP)
+TOP_RTL := rtl/common/ecmp_pkg.sv rtl/common/ecmp_sync.sv rtl/common/ecmp_reset_sync.sv \
+  rtl/common/ecmp_clock_gate.sv $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := constraints/$(TOP).func.sdc
+TOP_SDC_ALL := $(TOP_SDC) $(wildcard constraints/$(TOP).shared.sdc) /opt/signoff/sdc.tcl
+TOP_SLICE_LEF := $(SLICE_BUILD)/$(SLICE).lef
+TOP_SLICE_SS := $(SLICE_BUILD)/$(SLICE)_ss.lib
+TOP_SLICE_FF := $(SLICE_BUILD)/$(SLICE)_ff.lib
+TOP_TCL := $(TOP_FLOW)/setup.tcl flow/common/scan.tcl flow/common/reports.tcl
+
+top_env = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=$(TOP_FLOW) SDC_FILE=$(TOP_SDC) \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_VIEW_DIR=$(SLICE_BUILD)
+
+.PHONY: synth-top floorplan-top pdn-top place-top ci-top
+
+synth-top: $(TOP_BUILD)/synth.v
+floorplan-top: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.png
+pdn-top: $(TOP_BUILD)/pdn.odb
+place-top: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png $(TOP_BUILD)/reports/place_hold_ff.txt
+
+# synthesis
+$(TOP_BUILD)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC_ALL) $(TOP_SLICE_SS) tools/synth.tcl FORCE
+	$(call stamp,$(call synth_top_cmd,SOURCES,SDC,NETLIST,REPORTS,VIEW))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth.sha
+	@mkdir -p $(TOP_BUILD)/reports
+	$(call synth_top_cmd,$(TOP_RTL),$(TOP_SDC),$@,$(TOP_BUILD)/reports,$(TOP_SLICE_SS))
+	@grep -h "FLOW-040" $(TOP_BUILD)/reports/synth.log
+
+# layout stages: each reads the database of the one before
+$(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth.v $(TOP_SLICE_LEF) $(TOP_SDC_ALL) $(TOP_FLOW)/floorplan.tcl $(TOP_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(TOP_BUILD)/stamps/pdn.sha: $(TOP_BUILD)/floorplan.odb $(TOP_SLICE_LEF) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/pdn.tcl FORCE
+	$(call stamp,$(pnr_settings))
+
+$(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/pdn.odb $(TOP_SLICE_LEF) $(TOP_SLICE_SS) $(TOP_SDC_ALL) $(TOP_FLOW)/place.tcl $(TOP_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%.sha
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/$*.tcl,$(TOP_BUILD)/logs/$*.log)
+	@grep -h "^stage" $(TOP_BUILD)/logs/$*.log || true
+
+# hold at FF of the placed layout, in a session of its own
+$(TOP_BUILD)/stamps/hold.sha: $(TOP_BUILD)/place.odb $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FLOW)/hold.tcl $(TOP_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(TOP_BUILD)/reports/place_hold_ff.txt: $(TOP_BUILD)/stamps/hold.sha
+	$(top_env) CORNER=ff $(call pnr_cmd,$(TOP_FLOW)/hold.tcl,$(TOP_BUILD)/logs/hold.log)
+	@grep -h "^hold" $(TOP_BUILD)/logs/hold.log
+
+# the landing checks on the placed top. the raw resets are bounded by set_max_delay alone
+ci-top: $(TOP_BUILD)/place.odb flow/common/ci.tcl
+	$(top_env) CI_BOUNDED_INPUTS='rst_n ring_rst_n' $(call pnr_cmd,flow/common/ci.tcl,$(TOP_BUILD)/logs/ci.log) \
+	  || { grep -h "^ci" $(TOP_BUILD)/logs/ci.log; exit 1; }
+	@! grep -E "$(PNR_SDC_MISS)" $(TOP_BUILD)/logs/ci.log || { echo "ci fail: a constraint matches nothing"; exit 1; }
+	@grep -h "^ci: [0-9]* macros" $(TOP_BUILD)/logs/ci.log
+
+# pictures, from the DEF, without the supply grid, which covers the cells, at 0.07 um a pixel
+# to stay within the 7,200 pixels of an image
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_BUILD)/$*.def IMAGE_FILE=$@ EXTRA_LEFS=$(TOP_SLICE_LEF) \
+	  HIDE_SUPPLY=1 RESOLUTION=0.07 \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/logs/picture_$*.log 2>&1

@@ -9,11 +9,17 @@ proc fail {text} {
   incr ::failures
 }
 
-# every endpoint and input timed
+# every endpoint and input timed. CI_BOUNDED_INPUTS names inputs that a set_max_delay bounds
+# in place of an input delay, such as raw asynchronous resets
 check_setup -verbose > $reports/ci_setup.rpt
 set report [open $reports/ci_setup.rpt]
 set text [string trim [read $report]]
 close $report
+if {[info exists ::env(CI_BOUNDED_INPUTS)]
+    && [regexp {^Warning: There are \d+ input ports missing set_input_delay\.((?:\n  \S+)+)$} $text -> ports]
+    && [lsort $ports] eq [lsort $::env(CI_BOUNDED_INPUTS)]} {
+  set text ""
+}
 if {$text ne ""} {
   fail "timing setup: [lindex [split $text \n] 0]"
 }
@@ -128,7 +134,8 @@ if {$far > 0} {
 }
 
 # scan chains: each scan input reaches its own scan output through SI and QN pins, past
-# buffers and inverters, and every scan flop is on exactly one chain
+# buffers and inverters and through the chains of hard blocks, and every scan flop is on
+# exactly one chain
 proc chain_step {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -144,6 +151,11 @@ proc chain_step {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[\d+\])$} [[$iterm getMTerm] getName] -> bit]} {
+      set out [$inst findITerm "scan_out$bit"]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend found {*}[chain_step [$out getNet]]
+      }
     } elseif {[regexp {^(BUF|INV)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {

@@ -10,15 +10,17 @@ set mix [open $reports/synth_mix.txt w]
 puts $mix [cell_mix]
 close $mix
 
-# outline. from west to east: 41.9 um of header, key and hash logic, the descriptor
-# column (8.36), a 1.08 um gap, member (16.72), the 10.08 um channel and next hop (16.72),
-# within 1.08 um margins; from south to north: a macro (42), the 26 um gap that carries the
-# east-west wiring, a macro. that holds the macros (3,511 um2) and the cells at 51% once
-# placed, about 56% once the tree and the hold buffers are in.
-# the width is a whole number of sites (0.054) and an odd number of half M5 pitches
-# (0.024), so that an MY copy keeps its M5 straps on the top's tracks; pins and supply pins
-# are horizontal (M4, M6) and keep theirs in either orientation. 416 rows of 0.27 high
-set die_width 96.984
+# outline. from west to east: the header, key and hash logic, the descriptor column (8.36),
+# a 1.08 um gap, member (16.72), the 10.08 um channel and next hop (16.72), within 1.08 um
+# margins; from south to north: a macro (42), the 26 um gap that carries the east-west
+# wiring, a macro. the height stays at 416 rows of 0.27 for the 643 outer pins.
+# the width is set for 56% once placed: cells (1,727 um2), taps (51) and macros (3,511)
+# make 5,289 um2, so the core needs 9,445 um2, or 85.74 um over its 110.16 um height, and
+# the die 87.90 um. it is rounded to 87.912 (407 x 0.216), a whole number of sites (0.054)
+# and an odd number of half M5 pitches (0.024), so that an MY copy keeps its M5 straps on
+# the top's tracks; pins and supply pins are horizontal (M4, M6) and keep theirs in either
+# orientation. the outer logic gets 32.8 um
+set die_width 87.912
 set die_height 112.32
 # margins of 4 rows and 20 sites keep the rails and the cells clear of the edge pins
 set margin 1.08

@@ -26,5 +26,4 @@ report_fanout_tree scan_en
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
 save_stage place
-write_abstract_lef $build/$::env(DESIGN)_placed.lef
 puts "stage place: [format %.1f [sta::worst_slack -max]] ps"

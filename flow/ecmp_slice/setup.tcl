@@ -10,15 +10,49 @@ foreach macro {fakeram7_256x32 fakeram_256x64} {
   read_lef $platform/lef/$macro.lef
 }
 
-# slow corner, in the order that synthesis read it
-foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# the slow corner alone, in the order that synthesis read it, unless the stage names its
+# corners first. the macros have one view, read at every corner
+if {![info exists corners]} {
+  set corners slow
+}
+set corner_libs [dict create slow $::env(SS_LIBS) typical $::env(TT_LIBS) fast $::env(FF_LIBS)]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [dict get $corner_libs $corner] $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat [dict get $corner_libs $corners] $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 proc load_stage {name} {
   read_db $::build/$name.odb
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
+}
+
+# hold repair in both modes, since shift gives the scan ports an earlier hold budget (-75 ps
+# against -15). the shift constraints are read over the functional ones, which set the same
+# things and are read again after it. at its 10 ns the shift round can't see functional
+# setup, so it is kept to the port paths: paths between registers miss hold in neither mode
+# once the functional round is done. the delay cells are freed for this, and slews are
+# mended before the last round, as the weakest of them can't drive a macro input far
+proc repair_hold {margin} {
+  unset_dont_use $::env(PNR_HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin
+  read_sdc $::env(SHIFT_SDC_FILE)
+  set registers [all_registers]
+  set_false_path -hold -from $registers -to $registers
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -from $registers -to $registers
+  read_sdc $::env(SDC_FILE)
+  repair_design
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::env(PNR_DONT_USE)
 }
 
 proc save_stage {name} {

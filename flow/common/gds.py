@@ -1,0 +1,61 @@
+import re
+import sys
+
+import pya
+
+
+def stream(def_file, out_file, top, tech_file, lef_files, cell_gds, allow_empty):
+    # the platform's layer map, with the LEF files given by full path: the
+    # technology file's own paths count from the DEF's folder, and a DEF read
+    # from elsewhere would lose its vias
+    tech = pya.Technology()
+    tech.load(tech_file)
+    options = tech.load_layout_options
+    options.lefdef_config.lef_files = lef_files
+    options.lefdef_config.read_lef_with_def = False
+
+    layout = pya.Layout()
+    layout.read(def_file, options)
+    design = layout.cell(top)
+    if design is None:
+        print(f"gds: no cell {top} in {def_file}")
+        return 1
+
+    # cell abstracts from the LEF give way to the cells' own layouts
+    masters = set()
+    for name in cell_gds:
+        library = pya.Layout()
+        library.read(name)
+        masters.update(cell.name for cell in library.each_cell())
+    for cell in layout.each_cell():
+        if cell.cell_index() != design.cell_index() and (
+                cell.name in masters or re.fullmatch(allow_empty, cell.name)):
+            cell.clear()
+    for name in cell_gds:
+        layout.read(name)
+
+    # only the design's own tree goes out, without the libraries' other cells
+    result = pya.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(top).copy_tree(design)
+
+    errors = 0
+    for cell in result.each_cell():
+        if cell.is_empty() and not re.fullmatch(allow_empty, cell.name):
+            print(f"gds: cell {cell.name} has no layout")
+            errors += 1
+        elif cell.is_empty():
+            print(f"gds: cell {cell.name} stays empty, its layout is not in the kit")
+    if result.cell(top).is_empty():
+        print(f"gds: {top} is empty")
+        errors += 1
+    if errors:
+        return 1
+
+    result.write(out_file)
+    print(f"gds: wrote {out_file} with {result.cells()} cells")
+    return 0
+
+
+sys.exit(stream(def_file, out_file, top, tech_file,  # noqa: F821
+                lef_files.split(), cell_gds.split(), allow_empty))  # noqa: F821

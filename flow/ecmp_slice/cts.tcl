@@ -1,0 +1,100 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+source [file dirname [info script]]/../common/reports.tcl
+load_stage place
+
+set_dont_use $::env(PNR_DONT_USE)
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# clock wires priced as M5 (19 ohm/um): the platform's 51 ohm/um overstates the tree
+set_wire_rc -clock -layer M5
+
+# the tree builder would put the macros on a tree of their own, clocked well ahead of the
+# registers, which costs hold buffers on every macro input. their clock pins are taken off
+# and hung on the register tree once it stands
+set macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    dict set macro_clocks [$inst getName] [$pin getNet]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -max_skew 20 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# a macro's clock pin loads 25 fF, as much as a whole leaf of registers, so each macro gets a
+# leaf buffer of its own beside the pin, fed from the level above the register leaves. that
+# keeps it at the registers' depth, and not behind a clock gate
+proc tree_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$out getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+dict for {name net} $macro_clocks {
+  set pin [[[ord::get_db_block] findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] -> x y
+  set best ""
+  foreach leaf [tree_leaves $net] {
+    set parent [input_net [[$leaf getFirstOutput] getInst]]
+    set box [[[$parent getFirstOutput] getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $parent
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_macro -net_name clknet_macro]
+  set_dont_touch $buffer
+  puts "clock: $name behind [get_full_name $buffer] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+}
+detailed_placement
+
+estimate_parasitics -placement
+report_clock_tree tree
+
+# port budgets count from the mean arrival of the tree just built
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 10
+repair_hold 10
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_tree cts
+save_stage cts
+puts "stage cts: [format %.1f [sta::worst_slack -max]] ps"
