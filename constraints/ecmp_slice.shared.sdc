@@ -1,0 +1,27 @@
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAMs have a typical view only, so they carry 10% either way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# boundary budgets
+# every partner is a top register beside the pin, and the hold padding
+# belongs to the slice, hence the negative minimum delays
+set boundary_inputs [get_ports {rst_n hdr_valid hdr_data[*] slot_grant wr_valid wr_abort wr_table[*] wr_addr[*] wr_data[*]}]
+set boundary_outputs [get_ports {res_valid res_data[*] wr_ack wr_applied}]
+
+set_input_delay {*}$core -max 385 $boundary_inputs
+set_input_delay {*}$core -min -15 $boundary_inputs
+set_output_delay {*}$core -max 320 $boundary_outputs
+set_output_delay {*}$core -min -60 $boundary_outputs

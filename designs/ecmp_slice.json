@@ -1,0 +1,58 @@
+{
+  "top": "ecmp_slice",
+  "files": [
+    "rtl/common/ecmp_pkg.sv",
+    "rtl/common/ecmp_clock_gate.sv",
+    "rtl/common/ecmp_sram_256x32.sv",
+    "rtl/common/ecmp_sram_256x64.sv",
+    "rtl/slice/ecmp_crc.sv",
+    "rtl/slice/ecmp_key_builder.sv",
+    "rtl/slice/ecmp_label_walker.sv",
+    "rtl/slice/ecmp_slice_config.sv",
+    "rtl/slice/ecmp_write_control.sv",
+    "rtl/slice/ecmp_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mopti_ecmp_tb",
+    "instance": "dut.u_slice0",
+    "files": [
+      "rtl/common/ecmp_reset_sync.sv",
+      "rtl/common/ecmp_sync.sv",
+      "rtl/top/ecmp_core_reset.sv",
+      "rtl/top/ecmp_header_station.sv",
+      "rtl/top/ecmp_result_station.sv",
+      "rtl/top/ecmp_ring_node.sv",
+      "rtl/top/ecmp_update_engine.sv",
+      "rtl/top/mopti_ecmp.sv",
+      "tb/ecmp_model.sv",
+      "tb/ecmp_stimulus_pkg.sv",
+      "tb/mopti_ecmp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=writes",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=entropy",
+      "+test=configuration",
+      "+test=engines",
+      "+test=undefined",
+      "+test=rewrite",
+      "+test=ring_status",
+      "+test=abort"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ecmp_model.sv",
+  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/ecmp_slice.func.sdc"]},
+  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,163 @@
+Slice port budgets
+==================
+
+The slice ``ecmp_slice`` is hardened once and placed eight times, in R0 in
+the west column and in MY in the east column. Every slice input goes straight
+into a slice register and every output comes straight from one. At the top,
+each partner is a header station, result station or update engine register
+placed beside the slice pin. A boundary path is therefore a register, a short
+wire and a register, and its 1.0 ns cycle is shared between the two levels.
+The slice's constraints carry the top's part as port delays, counted from the
+mean clock arrival at the slice registers.
+
+Terms
+-----
+
+The register figures come from the LVT Liberty of ``DFFHQNx1_ASAP7_75t_L``
+and ``SDFHx1_ASAP7_75t_L``, taking the worse of the two cells. Clock-to-output
+at SS is read at 40 ps clock slew and 4 fF, at FF at 20 ps and 1.44 fF. Setup
+and hold are read at 40 ps clock slew and 10 to 40 ps data slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Source
+   * - partner clock-to-output, late
+     - 88 ps
+     - 84 ps (``SDFHx1``, SS) with the 5% late derate
+   * - partner clock-to-output, early
+     - 30 ps
+     - 31.8 ps (``DFFHQNx1``, FF) with the 5% early derate
+   * - partner setup
+     - 25 ps
+     - ``SDFHx1`` at SS
+   * - partner hold
+     - 14 ps
+     - ``DFFHQNx1`` at FF
+   * - clock skew, station to slice register
+     - 30 ps
+     - planned, either way
+   * - on-chip variation of the clock
+     - 15 ps
+     - 5% of 150 ps of unshared insertion, on each of the two sides
+   * - top wire, late
+     - 250 ps
+     - the top's share of the cycle
+   * - top wire, early
+     - 0 ps
+     - partner beside the pin
+
+The 150 ps of unshared insertion is taken at both corners and on both sides.
+It covers the slice's own tree, which is deeper than a station strip's. Clock
+uncertainty (30 ps for setup, 10 ps for hold) is applied by the constraints of
+each level and is not part of the budgets.
+
+Functional ports
+----------------
+
+A slice input sees the partner launch late by its skew and variation, so its
+maximum delay is 88 + 250 + 30 + 15 = 383 ps, rounded up to 385 ps. Its
+minimum delay is the early launch less the same terms, 30 - 30 - 15 = -15 ps.
+A slice output must reach the partner ahead of its setup time with the
+partner's clock early, so its maximum delay is 250 + 25 + 30 + 15 = 320 ps.
+For hold the partner's clock is late, and the minimum delay is
+-(14 + 30 + 15) = -59 ps, rounded to -60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Maximum
+     - Minimum
+   * - ``rst_n``, ``hdr_valid``, ``hdr_data``, ``slot_grant``, ``wr_valid``,
+       ``wr_abort``, ``wr_table``, ``wr_addr``, ``wr_data``
+     - input 385 ps
+     - input -15 ps
+   * - ``res_valid``, ``res_data``, ``wr_ack``, ``wr_applied``
+     - output 320 ps
+     - output -60 ps
+   * - ``scan_in``, ``scan_out`` in mode ``func``
+     - as above
+     - as above
+
+``rst_n`` is synchronous at the slice, since it comes from a register of the
+top's reset fan-out, and has the budget of any other input. In mode ``func``
+the scan ports take the functional budgets because, once the chains are
+stitched, they too start or end at a slice register.
+
+Split of the cycle
+------------------
+
+Of the 1,000 ps, the fixed terms take 188 ps: the partner's clock-to-output
+(88 ps), setup (25 ps), skew (30 ps), variation (15 ps) and uncertainty
+(30 ps). The top receives 250 ps for its wire, which is several times what a
+buffered wire from a station beside the pin needs. The slice keeps the other
+562 ps, from pin to register for an input (1,000 - 385 - 30 - 25 = 560 ps) and
+from clock pin to pin for an output (1,000 - 320 - 30 - 88 = 562 ps). Its
+share also pays for the hold padding and for the routes from the pins to
+registers spread over the whole block.
+
+``hdr_valid`` and ``wr_valid`` also enable clock gates. A gate's clock pin
+lies upstream of the registers it feeds, so these two inputs lose the gated
+branch's insertion delay from the slice's share.
+
+Hold padding
+------------
+
+At FF the boundary path is short of hold on every bit, because an early
+launch of 30 ps does not cover the skew, variation, hold time and
+uncertainty. The padding is placed on one side only, in the slice, between
+each input pin and its register and between each output register and its
+pin. The negative minimum delays above oblige the slice to add it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Least delay inside the slice at FF
+   * - pin to input register
+     - 14 + 10 - (-15) = 39 ps
+   * - output register to pin, after clock-to-output
+     - 60 + 10 - 30 = 40 ps
+
+The top adds no hold buffers on these paths. It reads the padded delays from
+the slice's timing views.
+
+Placement and orientation
+-------------------------
+
+Mirroring a slice moves its pins from one vertical edge to the other, and the
+stations are placed beside the pins in either orientation. The top's clock
+tree is balanced for the 30 ps skew at every placement. The budgets are
+therefore the same for all eight slices and both orientations, and one set of
+views serves them all. The views are written from the slice's constraints
+without their driving cells, whose delay would go into every arc and hide hold
+misses at the top.
+
+Shift mode
+----------
+
+In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held high. The
+functional ports keep the budgets above, so hold is checked as in mode
+``func``. Each slice scan port is wired to a scan port of the top, whose
+budget is 4.0 ns from the top's mean clock arrival. A slice register may lie
+60 ps from that mean (30 ps to its station, and 30 ps from the station to the
+mean), and the variation adds 15 ps. The top's wire receives 500 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Maximum
+     - Minimum
+   * - ``scan_in``
+     - input 4,000 + 500 + 75 = 4,575 ps, rounded to 4,600 ps
+     - input -75 ps
+   * - ``scan_out``
+     - output 4,600 ps
+     - output -75 ps
+
+Until the chains are stitched, each scan output follows its scan input
+through the slice, and that path keeps 10,000 - 4,600 - 4,600 - 300 = 500 ps.

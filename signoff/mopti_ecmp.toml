@@ -1,0 +1,126 @@
+include = "signoff/mopti_ecmp.limits.toml"
+design = "design.json"
+
+# the slice's views; -D slice_views=FOLDER points an early run at other ones
+[vars]
+slice_views = "build/ecmp_slice"
+
+[files]
+synth = "build/mopti_ecmp/synth.v"
+def = "build/mopti_ecmp/final.def"
+gds = "build/mopti_ecmp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mopti_ecmp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mopti_ecmp.shift.sdc"]
+
+# budgets of the ports that the specification's limits leave open: the two
+# ready outputs, the scan ports in mode func (tester cycle of 10 ns, set by
+# multicycle paths) and the functional ports in mode shift
+[[timing.port]]
+name = "core_ready"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_ready"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "hdr*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "slot*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "res*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# hardened slice, placed eight times
+[[macro]]
+name = "ecmp_slice"
+lef = "$slice_views/ecmp_slice.lef"
+gds = "$slice_views/ecmp_slice.gds"
+lib = { slow = "$slice_views/ecmp_slice_ss.lib", typical = "$slice_views/ecmp_slice_tt.lib", fast = "$slice_views/ecmp_slice_ff.lib" }
+
+# the slices' SRAMs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each is asynchronous at the pins and reaches only the clear pins of a two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "while shifting, the raw resets still reach only their synchronizers, which are on no chain, and scan_en bypasses no reset"
+
+# single-bit levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.write_request*", "u_ring_node.write_abort*"]
+reason = "START and ABORT reach the update engine as levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update_engine.ack*", "u_update_engine.busy*", "u_update_engine.pending*", "u_core_reset.core_ready*"]
+reason = "the engine's ack, busy and pending bits and core_ready reach the ring node as levels, each through a two-flop synchronizer"
+
+# held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.command_table*", "u_ring_node.command_address*", "u_ring_node.command_data*"]
+reason = "the command is held from START until the ack is seen, and the engine loads it under the synchronized write_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_update_engine.applied*"]
+reason = "the applied mask is stable while busy is low, and the node loads it on the synchronized fall of busy"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains of the stations, the update engine and the ring node are stitched after placement, and in the RTL each scan output follows its scan input"
+
+# no power.macro_mw for the slices' SRAMs, whose clock pins toggle each cycle
+# (2.82 mW a macro by the Liberty at 1.0 ns); the bump feed points go under
+# [power] sources once the top's grid is drawn
