@@ -517,8 +517,8 @@ Pins
 ~~~~
 
 The outer edge (west in the slice's frame) carries the 643 header and result
-pins. In order from the north they are ``hdr_valid``, ``slot_grant``,
-``hdr_data[0]`` to ``hdr_data[591]``, ``res_valid`` and ``res_data[0]`` to
+pins. In order from the north they are ``hdr_valid``, ``hdr_data[0]`` to
+``hdr_data[591]``, ``slot_grant``, ``res_valid`` and ``res_data[0]`` to
 ``res_data[47]``. M4 takes the even positions in that order and M6 the odd ones.
 
 .. list-table::

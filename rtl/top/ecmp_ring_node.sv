@@ -190,13 +190,14 @@ module ecmp_ring_node
   always_ff @(posedge ring_clk) begin
     if (!node_rst_n) begin
       line_valid <= '0;
+      line_first <= '0;
     end else begin
       line_valid <= {line_valid[1:0], ring_in_valid};
+      line_first <= {line_first[1:0], ring_in_first};
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    line_first <= {line_first[1:0], ring_in_first};
     line_data[0] <= word_in;
     line_data[1] <= line_data[0];
     line_data[2] <= word_out;
