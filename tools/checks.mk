@@ -1,0 +1,16 @@
+# command lines of the tools that the project's own checks run (scripts/checks.mk)
+
+CHECKS_PNR := $(LAYPNR) -threads $(THREADS_PNR) -no_init -no_splash -exit
+
+# netlist of a layout database, without the physical-only cells, and with $(3) set the
+# placement's estimated parasitics: $(1) database, $(2) netlist, $(3) SPEF or empty, $(4) log
+check_netlist_cmd = CHECK_ODB=$(1) CHECK_NETLIST=$(2) CHECK_SPEF=$(3) \
+  $(CHECKS_PNR) -log $(4) tools/netlist.tcl > /dev/null
+
+# four-state simulation of the testbench under tests/fourstate, from X at every register.
+# on netlists the cell models' timing blocks are left out
+FOURSTATE_SIM := poppy sim --top fourstate_tb --seed 1 --threads 4 --build-threads 4
+FOURSTATE_NETLIST_SIM := $(FOURSTATE_SIM) -nospecify
+
+# the timer of the flat run, one corner a session
+FLAT_STA := $(CHECKS_PNR)
