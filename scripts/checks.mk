@@ -1,0 +1,89 @@
+# the project's own checks, beside sign-off. each prints a line a figure and ends
+# with PASS or FAIL; a missing input fails
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_STAGE ?= place
+CHECK_SLICE_DEF ?= build/ecmp_slice/$(CHECK_STAGE).def
+CHECK_TOP_DEF ?= build/mopti_ecmp/$(CHECK_STAGE).def
+CHECK_VT_FILES ?= $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
+
+.PHONY: checks check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
+  check-fourstate check-fourstate-netlist check-ir check-flat-timing check-flat-timing-placed check-cases
+
+checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
+  check-fourstate check-fourstate-netlist check-ir check-flat-timing
+
+check-floorplan-slice:
+	scripts/check_floorplan slice --def $(CHECK_SLICE_DEF)
+
+check-floorplan-top:
+	scripts/check_floorplan top --def $(CHECK_TOP_DEF)
+
+check-vt:
+	scripts/vt_mix $(CHECK_VT_FILES)
+
+# netlist of a design's stage: $(1) design
+define stage_netlist
+	@mkdir -p $(CHECKS)/netlists
+	@test -f build/$(1)/$(CHECK_STAGE).odb || { echo "missing build/$(1)/$(CHECK_STAGE).odb"; echo "$@: FAIL"; exit 1; }
+	$(call check_netlist_cmd,build/$(1)/$(CHECK_STAGE).odb,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).v,,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).log)
+endef
+
+check-scan-slice:
+	$(call stage_netlist,ecmp_slice)
+	scripts/scan_shift $(CHECKS)/netlists/ecmp_slice_$(CHECK_STAGE).v --top ecmp_slice \
+	  --build $(CHECKS)/scan_shift/ecmp_slice_$(CHECK_STAGE)
+
+# chains 0 to 31 run through the slices, whose netlist is read with the top's
+check-scan-top:
+	$(call stage_netlist,ecmp_slice)
+	$(call stage_netlist,mopti_ecmp)
+	scripts/scan_shift $(CHECKS)/netlists/mopti_ecmp_$(CHECK_STAGE).v $(CHECKS)/netlists/ecmp_slice_$(CHECK_STAGE).v \
+	  --top mopti_ecmp --build $(CHECKS)/scan_shift/mopti_ecmp_$(CHECK_STAGE)
+
+check-fourstate:
+	scripts/fourstate --sim "$(FOURSTATE_SIM)" --build $(CHECKS)/fourstate
+
+# the same testbench on the netlists of a stage, the slices' read with the top's
+check-fourstate-netlist:
+	$(call stage_netlist,ecmp_slice)
+	$(call stage_netlist,mopti_ecmp)
+	scripts/fourstate --sim "$(FOURSTATE_NETLIST_SIM)" --build $(CHECKS)/fourstate_$(CHECK_STAGE) \
+	  --netlists $(CHECKS)/netlists/ecmp_slice_$(CHECK_STAGE).v $(CHECKS)/netlists/mopti_ecmp_$(CHECK_STAGE).v
+
+check-ir:
+	scripts/ir_sum --slice build/signoff/ecmp_slice/report.json --top build/signoff/mopti_ecmp/report.json
+
+# flat timing reads sign-off's final netlists and extracted parasitics; {CORNER} is SS or FF
+FLAT_SLICE_NETLIST ?= build/signoff/ecmp_slice/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/mopti_ecmp/layout/final.v
+FLAT_SLICE_SPEF ?= build/signoff/ecmp_slice/parasitics/{CORNER}.spef
+FLAT_TOP_SPEF ?= build/signoff/mopti_ecmp/parasitics/{CORNER}.spef
+flat_env = FLAT_SLICE_SDC=constraints/ecmp_slice.func.sdc FLAT_TOP_SDC=constraints/mopti_ecmp.func.sdc
+
+check-flat-timing:
+	$(flat_env) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_SLICE_SPEF='$(FLAT_SLICE_SPEF)' FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
+	  scripts/flat_timing --sta "$(FLAT_STA)" --build $(CHECKS)/flat_timing
+
+# the same on the placed databases, with estimated parasitics and ideal clocks, which
+# shakes out the script before routing; its slacks are no sign-off figures
+placed_netlist = $(call check_netlist_cmd,$(2),$(1).v,$(1).spef,$(1).log)
+
+define placed_netlists
+	@mkdir -p $(CHECKS)/netlists
+	$(foreach design,ecmp_slice mopti_ecmp,$(call placed_netlist,$(CHECKS)/netlists/$(design)_place,build/$(design)/place.odb) &&) true
+endef
+
+check-flat-timing-placed:
+	$(placed_netlists)
+	$(flat_env) FLAT_PROPAGATED=0 \
+	  FLAT_SLICE_NETLIST=$(CHECKS)/netlists/ecmp_slice_place.v FLAT_TOP_NETLIST=$(CHECKS)/netlists/mopti_ecmp_place.v \
+	  FLAT_SLICE_SPEF=$(CHECKS)/netlists/ecmp_slice_place.spef FLAT_TOP_SPEF=$(CHECKS)/netlists/mopti_ecmp_place.spef \
+	  scripts/flat_timing --sta "$(FLAT_STA)" --build $(CHECKS)/flat_timing_placed
+
+# every check fails on its bad inputs under tests/cases
+check-cases:
+	$(placed_netlists)
+	FOURSTATE_SIM="$(FOURSTATE_SIM)" FLAT_STA="$(FLAT_STA)" scripts/cases $(CHECKS)/cases

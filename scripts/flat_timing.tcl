@@ -1,0 +1,114 @@
+# slack of every slice port at one corner, either for the slice alone against its budgets
+# (FLAT_LEVEL slice) or for each of the eight copies in the flat top (FLAT_LEVEL flat).
+# writes FLAT_OUT, a row a port: instance, port, direction, setup slack, hold slack (ps)
+set level $::env(FLAT_LEVEL)
+set corner $::env(FLAT_CORNER)
+
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "flat: $name is not set"
+    exit 1
+  }
+  foreach path $::env($name) {
+    if {![file exists $path]} {
+      puts "flat: missing $path ($name)"
+      exit 1
+    }
+  }
+  return $::env($name)
+}
+
+set inputs {FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_SLICE_SDC}
+if {$level eq "flat"} {
+  lappend inputs FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SDC
+}
+foreach name $inputs {
+  need $name
+}
+set libs [need [dict get {ss SS_LIBS ff FF_LIBS} $corner]]
+
+# libraries of the corner, macros last
+foreach lib [concat $libs [need MACRO_LIBS]] {
+  read_liberty $lib
+}
+
+# the layout's clock tree is propagated, so port budgets count from its mean arrival
+set ::clock_tree_built [expr {[info exists ::env(FLAT_PROPAGATED)] ? $::env(FLAT_PROPAGATED) : 1}]
+
+read_verilog $::env(FLAT_SLICE_NETLIST)
+if {$level eq "slice"} {
+  link_design ecmp_slice
+  read_sdc $::env(FLAT_SLICE_SDC)
+  read_spef $::env(FLAT_SLICE_SPEF)
+  set instances {""}
+} else {
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design mopti_ecmp
+  read_sdc $::env(FLAT_TOP_SDC)
+  read_spef $::env(FLAT_TOP_SPEF)
+  set instances {}
+  for {set s 0} {$s < 8} {incr s} {
+    read_spef -path u_slice$s $::env(FLAT_SLICE_SPEF)
+    lappend instances u_slice$s
+  }
+}
+report_parasitic_annotation
+
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "flat %s %s: wns %.1f tns %.1f hold %.1f" $level $corner $wns $tns $hold]
+
+# worst slack over the leaf pins that load a net, hierarchical pins left out
+proc load_slack {net property} {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slack [get_property $pin $property]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# an input is judged at the registers inside that its pin feeds, an output at what it
+# feeds outside; alone, an output is judged at its port
+proc port_slack {instance port direction property} {
+  if {$instance eq ""} {
+    if {$direction eq "input"} {
+      return [load_slack [get_nets $port] $property]
+    }
+    return [get_property [get_ports $port] $property]
+  }
+  if {$direction eq "input"} {
+    return [load_slack [get_nets $instance/$port] $property]
+  }
+  return [load_slack [get_nets -of_objects [get_pins $instance/$port]] $property]
+}
+
+# the clock and scan_en, which case analysis holds, are not boundary paths
+set out [open $::env(FLAT_OUT) w]
+puts $out [format "# %s %s wns %.3f tns %.3f hold %.3f" $level $corner $wns $tns $hold]
+foreach instance $instances {
+  set pins [expr {$instance eq "" ? [get_ports *] : [get_pins $instance/*]}]
+  foreach pin $pins {
+    set port [regsub {^.*/} [get_full_name $pin] ""]
+    if {$port in {clk scan_en}} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    set setup [port_slack $instance $port $direction slack_max]
+    set hold [port_slack $instance $port $direction slack_min]
+    if {$setup eq ""} {
+      set setup none
+    }
+    if {$hold eq ""} {
+      set hold none
+    }
+    puts $out [join [list [expr {$instance eq "" ? "alone" : $instance}] $port $direction $setup $hold] \t]
+  }
+}
+close $out
