@@ -821,22 +821,25 @@ on none of them.
      - Shift time for one load at 10 ns
    * - slice chains
      - 32
-     - about 400 (about 1,600 per slice, estimate)
-     - 4 us
+     - 357 or 358
+     - 3.6 us
    * - station chains, one for each pipeline
      - 8
      - 643
      - 6.4 us
    * - update engine and core reset fan-out
      - 1
-     - about 150 (estimate)
-     - 1.5 us
+     - 751
+     - 7.5 us
    * - ring node, on ``ring_clk``
      - 1
-     - about 170 (estimate)
-     - 1.7 us
+     - 240
+     - 2.4 us
 
-The station chains are the longest and set the load time at 6.4 us. Scan flops
+The counts are those of the placed layouts (the project's scan shift run). The
+spine's chain is the longest, because the update engine keeps one output
+register copy and one capture register for each slice, and sets the load time at
+7.5 us. Scan flops
 replace the plain ones after the floorplan, and the chains are stitched by
 location after the first global placement. ASAP7's scan flop, ``SDFHx1``, has
 only an inverted output, so each chain inverts at every cell, which the shift
