@@ -7,6 +7,7 @@ THREADS_SYNTH := 4
 
 GATESYN := gatesyn
 LAYPNR := laypnr
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR)
 
 # libraries of a corner: LVT first (flops, clock buffers), then RVT and SLVT. synthesis
 # reads SS, with the macros last; the macros have one view for every corner
