@@ -99,9 +99,11 @@ $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture_final.log 2>&1
 
 # abstract and timing views for the top, each corner in a session of its own. their SDC has
-# no driving cells, whose delay would go into every arc of the views
+# no driving cells, whose delay would go into every arc of the views. they are written from the
+# routed slice, so that the top's tree is balanced against its real clock insertion.
+# SLICE_VIEWS_FROM=place gives early views with ideal clocks
 .PHONY: views-slice
-SLICE_VIEWS_FROM := place
+SLICE_VIEWS_FROM := final
 SLICE_VIEW_SDC := $(SLICE_BUILD)/views/$(notdir $(SLICE_SDC))
 SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE).lef $(foreach corner,ss tt ff,$(SLICE_BUILD)/$(SLICE)_$(corner).lib)
 
@@ -143,21 +145,26 @@ TOP_FLOW := flow/$(TOP)
 TOP_RTL := rtl/common/ecmp_pkg.sv rtl/common/ecmp_sync.sv rtl/common/ecmp_reset_sync.sv \
   rtl/common/ecmp_clock_gate.sv $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_SDC_ALL := $(TOP_SDC) $(wildcard constraints/$(TOP).shared.sdc) /opt/signoff/sdc.tcl
 TOP_SLICE_LEF := $(SLICE_BUILD)/$(SLICE).lef
 TOP_SLICE_SS := $(SLICE_BUILD)/$(SLICE)_ss.lib
 TOP_SLICE_FF := $(SLICE_BUILD)/$(SLICE)_ff.lib
 TOP_TCL := $(TOP_FLOW)/setup.tcl flow/common/scan.tcl flow/common/reports.tcl
+TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(SLICE_BUILD)/$(SLICE)_$(corner).lib)
 
 top_env = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=$(TOP_FLOW) SDC_FILE=$(TOP_SDC) \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_VIEW_DIR=$(SLICE_BUILD)
+  SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_VIEW_DIR=$(SLICE_BUILD)
 
-.PHONY: synth-top floorplan-top pdn-top place-top ci-top
+.PHONY: synth-top floorplan-top pdn-top place-top ci-top cts-top route-top sources-top
 
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.png
 pdn-top: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png $(TOP_BUILD)/reports/place_hold_ff.txt
+cts-top: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.png
+route-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+sources-top: $(TOP_BUILD)/power_sources.toml
 
 # synthesis
 $(TOP_BUILD)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC_ALL) $(TOP_SLICE_SS) tools/synth.tcl FORCE
@@ -178,10 +185,41 @@ $(TOP_BUILD)/stamps/pdn.sha: $(TOP_BUILD)/floorplan.odb $(TOP_SLICE_LEF) $(TOP_F
 $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/pdn.odb $(TOP_SLICE_LEF) $(TOP_SLICE_SS) $(TOP_SDC_ALL) $(TOP_FLOW)/place.tcl $(TOP_TCL) FORCE
 	$(call stamp,$(pnr_settings))
 
+# the tree is balanced against the slice's insertion at SS and FF, from its views
+$(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/place.odb $(TOP_SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_SHIFT_SDC) $(TOP_FLOW)/cts.tcl \
+  flow/common/blocks.tcl $(TOP_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/cts.odb $(TOP_SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_SHIFT_SDC) $(TOP_FLOW)/route.tcl \
+  flow/common/blocks.tcl $(TOP_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%.sha
 	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
 	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/$*.tcl,$(TOP_BUILD)/logs/$*.log)
 	@grep -h "^stage" $(TOP_BUILD)/logs/$*.log || true
+
+# global and detailed route, fill and extraction, into final.odb, final.def, final.spef and
+# final.v
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/route.sha
+	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/route.log)
+	@grep -h "^stage\|^boundary [a-z]*:" $(TOP_BUILD)/logs/route.log
+
+# GDS with the slice's own GDS in each slice and the kit's cell layouts. the slice's LEF goes by
+# its full path, since the reader takes a relative one from the DEF's folder
+TOP_LEFS := $(filter-out %fakeram7_256x32.lef %fakeram_256x64.lef,$(SLICE_LEFS)) $(abspath $(TOP_SLICE_LEF))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def_file=$(TOP_BUILD)/final.def -rd out_file=$@ -rd top=$(TOP) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(TOP_LEFS)' \
+	  -rd cell_gds='$(SLICE_CELL_GDS)' -rd block_gds=$(SLICE_BUILD)/final.gds -rd allow_empty='fakeram.*' \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { cat $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@grep -h "^gds" $(TOP_BUILD)/logs/gds.log
+
+# the bumps' feed points on the routed grid, for sign-off's drop analysis
+$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/final.odb $(TOP_FLOW)/bumps.tcl
+	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/bumps.tcl,$(TOP_BUILD)/logs/bumps.log)
+	@grep -h "^bumps" $(TOP_BUILD)/logs/bumps.log
 
 # hold at FF of the placed layout, in a session of its own
 $(TOP_BUILD)/stamps/hold.sha: $(TOP_BUILD)/place.odb $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FLOW)/hold.tcl $(TOP_TCL) FORCE
@@ -204,3 +242,5 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_BUILD)/$*.def IMAGE_FILE=$@ EXTRA_LEFS=$(TOP_SLICE_LEF) \
 	  HIDE_SUPPLY=1 RESOLUTION=0.07 \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/logs/picture_$*.log 2>&1
+
+include ci.mk

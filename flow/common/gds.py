@@ -4,7 +4,7 @@ import sys
 import pya
 
 
-def stream(def_file, out_file, top, tech_file, lef_files, cell_gds, allow_empty):
+def stream(def_file, out_file, top, tech_file, lef_files, cell_gds, allow_empty, block_gds=()):
     # the platform's layer map, with the LEF files given by full path: the
     # technology file's own paths count from the DEF's folder, and a DEF read
     # from elsewhere would lose its vias
@@ -34,6 +34,43 @@ def stream(def_file, out_file, top, tech_file, lef_files, cell_gds, allow_empty)
     for name in cell_gds:
         layout.read(name)
 
+    # a hardened block's own GDS fills its abstract. the kit's cells in it are the ones
+    # already read, and its other cells come in anew, renamed where a name is taken
+    for name in block_gds:
+        block = pya.Layout()
+        block.read(name)
+        if block.dbu != layout.dbu:
+            print(f"gds: {name} has a database unit of {block.dbu}, the layout {layout.dbu}")
+            return 1
+        block_top = block.top_cell()
+        target = layout.cell(block_top.name)
+        if target is None:
+            print(f"gds: {name} holds {block_top.name}, which {def_file} does not place")
+            return 1
+        target.clear()
+        layers = pya.LayerMapping()
+        layers.create_full(layout, block)
+        cells = {block_top.cell_index(): target.cell_index()}
+        for cell in block.each_cell():
+            if cell.cell_index() in cells:
+                continue
+            if cell.name in masters and layout.has_cell(cell.name):
+                cells[cell.cell_index()] = layout.cell(cell.name).cell_index()
+            else:
+                cells[cell.cell_index()] = layout.create_cell(cell.name).cell_index()
+        copied = 0
+        for cell in block.each_cell():
+            if cell.cell_index() != block_top.cell_index() and cell.name in masters:
+                continue
+            into = layout.cell(cells[cell.cell_index()])
+            into.copy_shapes(cell, layers)
+            for inst in cell.each_inst():
+                array = inst.cell_inst.dup()
+                array.cell_index = cells[inst.cell_index]
+                into.insert(array)
+            copied += 1
+        print(f"gds: {block_top.name} from {name}, {copied} of its cells copied, the kit's taken as read")
+
     # only the design's own tree goes out, without the libraries' other cells
     result = pya.Layout()
     result.dbu = layout.dbu
@@ -58,4 +95,5 @@ def stream(def_file, out_file, top, tech_file, lef_files, cell_gds, allow_empty)
 
 
 sys.exit(stream(def_file, out_file, top, tech_file,  # noqa: F821
-                lef_files.split(), cell_gds.split(), allow_empty))  # noqa: F821
+                lef_files.split(), cell_gds.split(), allow_empty,  # noqa: F821
+                globals().get("block_gds", "").split()))

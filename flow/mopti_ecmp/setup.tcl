@@ -8,11 +8,24 @@ foreach vt {L R SL} {
 }
 read_lef $::env(SLICE_LEF)
 
-# one corner a session, slow unless named: the cells in the order that synthesis read
-# them, then the slice's view of the same corner
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
-foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.lib] {
-  read_liberty $lib
+# one corner a session, slow unless named, or the corners that a stage names first: the cells
+# in the order that synthesis read them, then the slice's view of the same corner
+proc corner_libs {corner} {
+  concat $::env([string toupper $corner]_LIBS) $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.lib
+}
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+  set corners [list $corner]
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
 }
 
 # the platform gives M8 and M9 no resistance, which stops the grid's drop analysis; these
@@ -32,4 +45,28 @@ proc load_stage {name} {
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
+}
+
+# hold repair in both modes. the shift round takes every path, also the chains from register
+# to register, which func leaves untimed, and at its 10 ns it sees no setup. the delay cells
+# are freed for it, and slews are mended before the last round. the 4,752 header and grant
+# inputs need two cells each, over the repair's default cap of 20% of the cells. ends that
+# meet the margin are left alone. the repair would pad them further for crosstalk, which no
+# check here reads, and that took 6,900 more cells
+proc repair_hold {margin} {
+  unset_dont_use $::env(PNR_HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin -hold_missed_only -max_buffer_percent 50
+  read_sdc $::env(SHIFT_SDC_FILE)
+  repair_timing -hold -hold_margin $margin -hold_missed_only -max_buffer_percent 50
+  read_sdc $::env(SDC_FILE)
+  repair_design
+  repair_timing -hold -hold_margin $margin -hold_missed_only -max_buffer_percent 50
+  set_dont_use $::env(PNR_DONT_USE)
+
+  # the case analysis on scan_en hides its tree from the repairs, so they neither see nor
+  # mend its slews. a hold round had made one of its buffers a delay cell, 57 ps over the
+  # slew limit at sign-off, so the tree is repaired once more with scan_en free
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_sdc $::env(SDC_FILE)
 }

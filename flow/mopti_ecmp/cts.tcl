@@ -1,0 +1,424 @@
+set corners {ss ff}
+source $::env(FLOW_DIR)/setup.tcl
+source [file dirname [info script]]/../common/scan.tcl
+source [file dirname [info script]]/../common/reports.tcl
+source [file dirname [info script]]/../common/blocks.tcl
+load_stage place
+
+set_dont_use $::env(PNR_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# estimates follow the extraction rules. by the platform's layer values the tree came out up to
+# 47 ps slower than extracted, and the stations' branches twice as much as the slices'
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+# the regions placed the stations, the engine and the ring node. from here on they would only
+# keep the tree's buffers and the hold padding out of the spine
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# the middle of the west strip's, the spine's and the east strip's rows
+set spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set spans [list [um [$box xMin]] [um [$box xMax]]] 1
+}
+set columns {}
+foreach span [lsort -real -index 0 [dict keys $spans]] {
+  lappend columns [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+}
+lassign $columns west_x spine_x east_x
+
+# slice rows from north (0) to south (3), each row's band reaching halfway into the channels
+set bottoms {}
+set tops {}
+for {set row 0} {$row < 4} {incr row} {
+  set box [[$block findInst u_slice$row] getBBox]
+  lappend bottoms [um [$box yMin]]
+  lappend tops [um [$box yMax]]
+}
+proc row_of {y} {
+  for {set row 0} {$row < 3} {incr row} {
+    if {$y >= ([lindex $::bottoms $row] + [lindex $::tops [expr {$row + 1}]]) / 2} {
+      return $row
+    }
+  }
+  return 3
+}
+proc column_of {x} {
+  set distances [lmap column $::columns {expr {abs($x - $column)}}]
+  lindex {west spine east} [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+}
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set clock_cell BUFx12_ASAP7_75t_L
+set clock_master [[ord::get_db] findMaster $clock_cell]
+proc clock_buffer {name x y input} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::clock_master $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc move_to {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# the trunk runs from the port at the foot of the spine to its centre, and from there by equal
+# ways to the gap in the middle of each half, between rows 3 and 2 and between rows 1 and 0
+set clk_net [[$block findBTerm clk] getNet]
+set sinks [$clk_net getITerms]
+set root [clock_buffer clk_root $spine_x 1.5 $clk_net]
+set center_y [expr {([lindex $tops 2] + [lindex $bottoms 1]) / 2}]
+set trunk [clock_buffer clk_trunk_1 $spine_x [expr {1.5 + ($center_y - 1.5) / 3}] $root]
+set trunk [clock_buffer clk_trunk_2 $spine_x [expr {1.5 + 2 * ($center_y - 1.5) / 3}] $trunk]
+
+# in each half the node at the gap splits into the slice branch and the register branch. the
+# slice branch reaches the four clock pins of the half by equal ways. the register branch runs
+# through a delay line, which sets the registers behind the slices' own insertion, then through
+# the gap to a node in each strip and along the strips and the spine to a tap in the middle of
+# each row
+set taps {}
+foreach {half rows} {south {3 2} north {1 0}} {
+  lassign $rows low high
+  set gap_y [expr {([lindex $tops $low] + [lindex $bottoms $high]) / 2}]
+  set center [clock_buffer clk_center_$half $spine_x $center_y $trunk]
+  set node [clock_buffer clk_node_$half $spine_x $gap_y $center]
+
+  set pin_heights {}
+  foreach row $rows {
+    lassign [[[$block findInst u_slice$row] findITerm clk] getAvgXY] -> x y
+    lappend pin_heights [um $y]
+  }
+  set slices [clock_buffer clk_slices_$half $spine_x [expr {([lindex $pin_heights 0] + [lindex $pin_heights 1]) / 2}] $node]
+  foreach row $rows height $pin_heights {
+    set pins [clock_buffer clk_slices_$row $spine_x $height $slices]
+    foreach slice [list $row [expr {$row + 4}]] {
+      move_to [[$block findInst u_slice$slice] findITerm clk] $pins
+    }
+  }
+
+  set line [clock_buffer clk_line_$half $spine_x $gap_y $node]
+  foreach column {west spine east} x $columns {
+    if {$column eq "spine"} {
+      set feed [clock_buffer clk_feed_${half}_$column $spine_x $gap_y $line]
+    } else {
+      set drive [clock_buffer clk_drive_${half}_$column $spine_x $gap_y $line]
+      set feed [clock_buffer clk_feed_${half}_$column $x $gap_y $drive]
+    }
+    foreach row $rows {
+      set middle [expr {([lindex $bottoms $row] + [lindex $tops $row]) / 2}]
+      dict set taps $column $row [clock_buffer clk_tap_${column}_$row $x $middle $feed]
+    }
+  }
+}
+
+# the trunk on M6 and M7 alone, so that its routes, and the balance, do not change with what
+# is routed around them. the taps' nets are the roots of trees, whose nets would take it over
+set_net_routing -layers M6-M7 [get_nets {clk_root_net clk_trunk_* clk_center_* clk_node_* clk_slices_* clk_line_*
+  clk_drive_* clk_feed_*}]
+
+# each station's clock gate moves to its tap, and the tap feeds the gate and, through a buffer
+# of its own, the station's free-running registers, so that these can be delayed to the gated
+# ones without touching the gate
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gated [$inst getName] [[$inst findITerm GCLK] getNet]
+  }
+}
+set free {}
+dict for {column rows} $taps {
+  dict for {row net} $rows {
+    if {$column ne "spine"} {
+      lassign [centre_of [[$net getFirstOutput] getInst]] x y
+      dict set free $column $row [clock_buffer clk_free_${column}_$row $x $y $net]
+    }
+  }
+}
+
+set counts {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [centre_of $inst] x y
+  set column [column_of $x]
+  set row [row_of $y]
+  if {$column eq "spine"} {
+    move_to $iterm [dict get $taps $column $row]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    move_to $iterm [dict get $taps $column $row]
+    set tap [[[dict get $taps $column $row] getFirstOutput] getInst]
+    $inst setLocation {*}[$tap getLocation]
+  } else {
+    move_to $iterm [dict get $free $column $row]
+  }
+  dict incr counts "$column $row"
+}
+if {[llength [$clk_net getITerms]] != 1} {
+  error "cts: [expr {[llength [$clk_net getITerms]] - 1}] sinks left on the clock port"
+}
+dict for {tap count} $counts {
+  puts "clock: tap $tap, $count sinks"
+}
+detailed_placement
+
+# trees below the taps, the free buffers and the gates, and the ring clock's own
+set tree_nets {}
+dict for {column rows} $taps {
+  dict for {row net} $rows {
+    if {$column eq "spine"} {
+      lappend tree_nets [$net getName]
+    } else {
+      lappend tree_nets [[dict get $free $column $row] getName]
+    }
+  }
+}
+dict for {name net} $gated {
+  lappend tree_nets [$net getName]
+}
+lappend tree_nets ring_clk
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_cell -root_buf $clock_cell \
+  -max_skew 20 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+detailed_placement
+estimate_parasitics -placement
+
+# registers of clk by the net at the root of their tree: the free buffers and the gates of the
+# stations, and the spine's taps
+set roots {}
+dict for {column rows} $taps {
+  dict for {row net} $rows {
+    if {$column eq "spine"} {
+      dict set roots [$net getName] [list $column $row tap]
+    } else {
+      dict set roots [[dict get $free $column $row] getName] [list $column $row free]
+    }
+  }
+}
+dict for {name net} $gated {
+  lassign [centre_of [$block findInst $name]] x y
+  dict set roots [$net getName] [list [column_of $x] [row_of $y] gated]
+}
+
+proc tree_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {![dict exists $::roots [$net getName]]} {
+    set driver [[$net getFirstOutput] getInst]
+    set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  dict get $::roots [$net getName]
+}
+
+proc group_means {} {
+  set block [ord::get_db_block]
+  set means {}
+  foreach corner $::corners {
+    set times {}
+    dict for {name time} [register_arrivals $corner] {
+      dict lappend times [tree_group [$block findInst $name]] $time
+    }
+    dict for {group values} $times {
+      dict set means $group $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return $means
+}
+
+# the delay of each buffer size, inserted once ahead of a spine tap at each corner and taken
+# back. a delay is made of clock cells and at most one buffer of another size, in steps of a
+# few ps
+set delay_cells [lmap size {2 3 4 6f 8 10 12 16f 24} {format BUFx%s_ASAP7_75t_L $size}]
+proc cell_delay {cell} {
+  set pin clk_tap_spine_0/Y
+  set before [lmap corner $::corners {pin_arrival $pin $corner}]
+  begin_trial
+  insert_buffer -buffer_cell $cell -load_pins [get_pins clk_tap_spine_0/A] -buffer_name clk_trial
+  estimate_parasitics -placement
+  set after [lmap corner $::corners {pin_arrival $pin $corner}]
+  end_trial -undo
+  estimate_parasitics -placement
+  lmap a $after b $before {expr {$a - $b}}
+}
+set delays {}
+foreach cell $delay_cells {
+  dict set delays $cell [cell_delay $cell]
+  puts "clock: $cell adds [lmap delay [dict get $delays $cell] {format %.1f $delay}] ps"
+}
+
+proc plan_delay {plan} {
+  lassign $plan count extra
+  set steps [dict get $::delays $::clock_cell]
+  set extras [expr {$extra eq "" ? [lrepeat [llength $steps] 0] : [dict get $::delays $extra]}]
+  lmap step $steps more $extras {expr {$count * $step + $more}}
+}
+
+# the chain whose worse error over the corners is least
+proc delay_plan {needs} {
+  set best [list 0 "" [tcl::mathfunc::max {*}[lmap need $needs {expr {abs($need)}}]]]
+  for {set count 0} {$count <= 12} {incr count} {
+    foreach extra [concat {{}} $::delay_cells] {
+      set error 0
+      foreach need $needs total [plan_delay [list $count $extra]] {
+        set error [expr {max($error, abs($need - $total))}]
+      }
+      if {$error < [lindex $best 2] - 0.01} {
+        set best [list $count $extra $error]
+      }
+    }
+  }
+  return $best
+}
+
+proc delay_pin {pin plan name} {
+  lassign $plan count extra
+  lassign [centre_of [[ord::get_db_block] findInst [file dirname $pin]]] x y
+  set cells [lrepeat $count $::clock_cell]
+  if {$extra ne ""} {
+    lappend cells $extra
+  }
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  return [llength $cells]
+}
+
+# the slices' registers are clocked at the pin's arrival and the slice's insertion, midway
+# between the least and the most that its timing view gives at the pin's slew
+proc slice_register_arrival {slice corner} {
+  set pin u_slice$slice/clk
+  set slew [pin_slew $pin $corner]
+  set insertion [block_insertion $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.lib clk $slew]
+  expr {[pin_arrival $pin $corner] + ([lindex $insertion 0] + [lindex $insertion 1]) / 2}
+}
+
+proc group_pin {group} {
+  lassign $group column row kind
+  if {$kind eq "gated"} {
+    dict for {name net} $::gated {
+      if {[dict get $::roots [$net getName]] eq $group} {
+        return $name/CLK
+      }
+    }
+  }
+  return clk_${kind}_${column}_$row/A
+}
+
+# the balance is measured on global routes, which place the long wires on their layers
+global_route -congestion_report_file $reports/tree_congestion.rpt
+estimate_parasitics -global_routing
+
+proc reroute {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# everything is delayed to the latest of the slices' registers and the groups of top
+# registers. each half's line gives its groups what they all need, and each group's own chain
+# the rest. twice, the second round for what the first left
+set halves {south {3 2} north {1 0}}
+foreach round {1 2} {
+  set means [group_means]
+  set inside {}
+  dict for {half rows} $halves {
+    dict set inside $half [lmap corner $corners {
+      mean [concat {*}[lmap row $rows {list [slice_register_arrival $row $corner] \
+        [slice_register_arrival [expr {$row + 4}] $corner]}]]
+    }]
+  }
+  set target [lmap corner $corners k [lsearch -all $corners *] {
+    tcl::mathfunc::max {*}[dict values [dict map {group values} $means {dict get $values $corner}]] \
+      {*}[lmap {half values} $inside {lindex $values $k}]
+  }]
+  puts "clock: round $round, target [lmap time $target {format %.1f $time}] ps"
+
+  global_route -start_incremental
+  set added 0
+  dict for {half rows} $halves {
+    set plan [delay_plan [lmap goal $target time [dict get $inside $half] {expr {$goal - $time}}]]
+    incr added [delay_pin clk_slices_$half/A $plan clk_balance_slices_$half]
+
+    set needs {}
+    dict for {group values} $means {
+      if {[lindex $group 1] in $rows} {
+        dict set needs $group [lmap goal $target corner $corners {expr {$goal - [dict get $values $corner]}}]
+      }
+    }
+    set common [lmap corner $corners k [lsearch -all $corners *] {
+      tcl::mathfunc::min {*}[lmap need [dict values $needs] {lindex $need $k}]
+    }]
+    set plan [delay_plan $common]
+    incr added [delay_pin clk_line_$half/A $plan clk_balance_line_$half]
+    set given [plan_delay $plan]
+    dict for {group need} $needs {
+      set plan [delay_plan [lmap n $need g $given {expr {$n - $g}}]]
+      incr added [delay_pin [group_pin $group] $plan clk_balance_[join $group _]]
+    }
+  }
+  reroute
+  puts "clock: round $round, $added buffers"
+}
+set means [group_means]
+dict for {group values} $means {
+  puts "clock: $group [dict map {corner time} $values {format %.1f $time}] ps"
+}
+
+# the trunk and the balance stay as built
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+check_placement
+report_clock_tree tree
+set views {}
+foreach corner $corners {
+  dict set views $corner $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.lib
+}
+report_block_boundaries tree ecmp_slice $views clk
+
+# port budgets count from the mean arrival of the tree just built
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
+report_stage tree
+
+# repair on the global routes too
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_hold 10
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/cts_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage cts
+report_clock_tree cts
+report_block_boundaries cts ecmp_slice $views clk
+save_stage cts
+puts "stage cts: [format %.1f [sta::worst_slack -max]] ps"
