@@ -1,4 +1,4 @@
-include = "signoff/mopti_ecmp.limits.toml"
+include = ["signoff/mopti_ecmp.limits.toml", "signoff/mopti_ecmp.power.toml"]
 design = "design.json"
 
 # the slice's views; -D slice_views=FOLDER points an early run at other ones
@@ -68,7 +68,7 @@ output_ns = [0.0, 4.0]
 [[macro]]
 name = "ecmp_slice"
 lef = "$slice_views/ecmp_slice.lef"
-gds = "$slice_views/ecmp_slice.gds"
+gds = "$slice_views/final.gds"
 lib = { slow = "$slice_views/ecmp_slice_ss.lib", typical = "$slice_views/ecmp_slice_tt.lib", fast = "$slice_views/ecmp_slice_ff.lib" }
 
 # the slices' SRAMs
@@ -122,5 +122,5 @@ stage = "layout"
 reason = "the chains of the stations, the update engine and the ring node are stitched after placement, and in the RTL each scan output follows its scan input"
 
 # no power.macro_mw for the slices' SRAMs, whose clock pins toggle each cycle
-# (2.82 mW a macro by the Liberty at 1.0 ns); the bump feed points go under
-# [power] sources once the top's grid is drawn
+# (2.82 mW a macro by the Liberty at 1.0 ns); the bump feed points are in the
+# included power file
