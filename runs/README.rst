@@ -48,3 +48,43 @@ ideal before the clock tree. Each run has a record beside this file.
      -
      - 51% utilisation
      - slice_first_placement
+   * - outline at 56%
+     - slice
+     - placement
+     - -6.9 ps
+     - -7.0 ps
+     - -13.3 ps (unrepaired)
+     - 0
+     -
+     - 56.1% utilisation
+     - slice_outline
+   * - clock tree and routing
+     - slice
+     - routed, extracted
+     - +39.6 ps (sign-off +55.6 ps)
+     - 0
+     - +7.9 ps FF (sign-off +6.2 ps)
+     - 0
+     - 0
+     - 57.7% utilisation, 1,890 um2 of cells
+     - slice_clock_tree_and_route
+   * - first placement, regions
+     - top
+     - placement
+     - +124.5 ps
+     - 0
+     - +15.3 ps (ideal clocks)
+     - 0
+     -
+     - 208.0 x 480.0 um
+     - top_placement
+   * - clock tree and routing
+     - top
+     - routed, extracted
+     - +232.0 ps (sign-off +247.4 ps)
+     - 0
+     - +9.2 ps FF (sign-off +8.1 ps)
+     - 0
+     - 0
+     - 4,237 um2 of cells, 9,788 hold buffers
+     - top_clock_tree_and_route
