@@ -24,13 +24,12 @@ on 20,000 random cycles, the rest are proved).
    setup_slack_ns=0.055562 hold_slack_ns=0.006189 timed_endpoints=6616
 
 All that failed comes from the testbench. Four runs (workload, configuration,
-engines, rewrite) fail with result mismatches on groups whose descriptors select
-engine 2: the reference model still builds two hash engines, while the
-specification and the RTL build three. Power and IR drop need the workload run
+engines, rewrite) fail with result mismatches. The reference model declares two
+hash engines, while the specification and the RTL build three, which is the
+likely cause; it was not confirmed by a rerun. Power and IR drop need the workload run
 on the final netlist and so did not run. Every gate-level run stopped on a null
-class handle at the bench's header driver, which the random start state of the
-gate-level runs exposes (the driver runs on a clock edge before the bench has
-built its random stream). Mutants need a passing bench, and the goal
+class handle in the bench's header driver (line 400 of the bench), from every
+random and all-ones start. Mutants need a passing bench, and the goal
 ``bench_lookups_per_cycle`` is not measured while the workload run fails.
 ``record`` needs a run with ``--record``.
 
