@@ -243,4 +243,13 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/common/picture.tcl
 	  HIDE_SUPPLY=1 RESOLUTION=0.07 \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/logs/picture_$*.log 2>&1
 
+# the README's picture: the routed top at 0.6 um a pixel
+.PHONY: picture
+picture: doc/mopti_ecmp.png
+
+doc/mopti_ecmp.png: $(TOP_BUILD)/final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=$@ EXTRA_LEFS=$(TOP_SLICE_LEF) \
+	  HIDE_SUPPLY=1 RESOLUTION=0.6 \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1
+
 include ci.mk
