@@ -252,4 +252,22 @@ doc/mopti_ecmp.png: $(TOP_BUILD)/final.odb flow/common/picture.tcl
 	  HIDE_SUPPLY=1 RESOLUTION=0.6 \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1
 
+# every level from RTL to GDS, then sign-off of each level and the project's own checks
+# on the routed layouts. each sign-off run's exit status is kept, so that a failing slice
+# still lets the top and the checks run; the target fails at the end if any of them did
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
+	@status=0; $(MAKE) --no-print-directory -k CHECK_STAGE=final checks || status=1; \
+	  for level in $(SLICE) $(TOP); do \
+	    echo "$$level: sign-off exit $$(cat build/signoff/$$level.status)"; \
+	    test "$$(cat build/signoff/$$level.status)" = 0 || status=1; done; \
+	  exit $$status
+
+signoff-slice: route-slice views-slice
+	@mkdir -p build/signoff
+	signoff run signoff/$(SLICE).toml -j 4; echo $$? > build/signoff/$(SLICE).status
+
+signoff-top: route-top | signoff-slice
+	signoff run signoff/$(TOP).toml -j 4; echo $$? > build/signoff/$(TOP).status
+
 include ci.mk
