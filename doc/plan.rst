@@ -402,21 +402,28 @@ Slice outline
    * - macro area
      - 4 x 16.72 x 42.0 + 2 x 8.36 x 42.0
      - 3,511 um2
-   * - cell area (estimate)
-     - 25,000 cells at about 0.1 um2, hold padding included
-     - 2,500 um2
+   * - cell area, first placement
+     - 1,727 um2 of cells and 51 um2 of taps (9,040 cells at synthesis)
+     - 1,778 um2
    * - core area at 56% utilization
-     - (3,511 + 2,500) / 0.56
-     - 10,734 um2
+     - (3,511 + 1,778) / 0.56
+     - 9,445 um2
    * - height
-     - two stacked macros (84.0 um) plus a 27.36 um south band
-     - 111.36 um
+     - two stacked macros (84.0 um) plus the south band and margins; kept from
+       the first outline, because the 643 outer pins and the column of four
+       slices need it
+     - 112.32 um (core 110.16 um)
    * - width
-     - 10,734 / 111.36 = 96.39, rounded up to the 0.432 um grid
-     - 96.768 um
+     - 9,445 / 110.16 = 85.74 um of core, 87.90 um of die, rounded to 407
+       sites of 0.216 um
+     - 87.912 um
    * - outline
-     - 96.768 x 111.36
-     - 10,776 um2, 55.8% utilization
+     - 87.912 x 112.32
+     - 9,874 um2, 56.1% utilization at placement
+
+The first outline, 96.984 um by 112.32 um, was derived from the planned 25,000
+cells and placed at 50.6%. Trial synthesis gave about 9,000 cells, and the width
+was cut to reach the starting utilization (see the run records).
 
 The south band holds the write path, the slice configuration, the reset register
 and the inner-edge pins. It is wider than 14 um because the flow inserts no tap
@@ -525,17 +532,17 @@ pins. In order from the north they are ``hdr_valid``, ``hdr_data[0]`` to
    :header-rows: 1
 
    * - Layer
-     - Tracks in 111.36 um
+     - Tracks in 112.32 um
      - Pins
      - Pitch
      - Span
    * - M4
-     - 2,320
+     - 2,340
      - 322
      - 7 tracks, 0.336 um
      - 321 x 0.336 = 107.9 um
    * - M6
-     - 1,740
+     - 1,755
      - 321
      - 5 tracks, 0.320 um
      - 320 x 0.320 = 102.4 um
@@ -562,14 +569,15 @@ Top outline
      - 32 x 0.192, the nearest grid multiple to 6 um
      - 6.144 um
    * - width
-     - 3 x 10 (strips, spine) + 2 x 96.768 + 2 x 1.08 (pin margin)
-     - 225.7 um, planned as 226 um
+     - 10.152 + 87.912 + 9.720 + 87.912 + 10.152 (strips, columns, spine) and
+       the pin margins, on the site grid
+     - 208.008 um
    * - height
-     - 4 x 111.36 + 3 x 6.144 (gaps) + 2 x 6.144 (end channels)
-     - 476.2 um, planned as 477 um
+     - 4 x 112.32 + 3 x 6.144 (gaps) + 2 x 6.144 (end channels), on the row grid
+     - 480.000 um
    * - area
-     - 226 x 477
-     - 0.108 mm2
+     - 208.008 x 480.000
+     - 0.0998 mm2
 
 .. list-table:: From west to east
    :header-rows: 1
@@ -581,20 +589,20 @@ Top outline
      - 10 um
      - stations of pipelines 0 to 3
    * - west column
-     - 96.768 um
+     - 87.912 um
      - ``u_slice0`` (north) to ``u_slice3``, R0
    * - spine
      - 10 um
      - clock trunk, reset fan-out, ``wr_`` bus, update engine, ring node
    * - east column
-     - 96.768 um
+     - 87.912 um
      - ``u_slice4`` (north) to ``u_slice7``, MY
    * - east strip
      - 10 um
      - stations of pipelines 4 to 7
 
 Slices in a column are about 6 um (6.144 um) apart, and the pitch from slice to
-slice (117.504 um) is a multiple of the 0.192 um pin grid. The gaps and the end
+slice (118.464 um) is a multiple of the 0.192 um pin grid. The gaps and the end
 channels hold only wires, within the specification's 10 um limit on plain
 channels. The spine is 10 um wide along its whole length and meets the same
 limit where it holds only wires. The ring node sits at the south end of the
@@ -728,8 +736,8 @@ below its estimate, that setting adds the difference.
 The grid is sized on 400 mW. That is the sum above with the macro estimates
 counted a second time on top (8 x 13 mW = 104 mW, 395 mW in all), which is what
 sign-off would read if ``power.macro_mw`` carried the whole estimate. It also
-lets the logic estimate grow by a third. Over 0.108 mm2, 400 mW is 3.7 W/mm2
-(the sum alone is 2.7 W/mm2), and at 0.7 V it is 571 mA.
+lets the logic estimate grow by a third. Over 0.0998 mm2, 400 mW is 4.0 W/mm2
+(the sum alone is 2.9 W/mm2), and at 0.7 V it is 571 mA.
 
 The specification's IR drop limits split the budget into 0.5% within a slice
 (3.5 mV) and 1.5% from the bumps to the slice's M6 pins (10.5 mV). Each level's
@@ -741,7 +749,8 @@ Bumps and top straps
 
 The plan assumes VDD and VSS bumps each on a 40 um square lattice, the two
 lattices offset by half a pitch, with 16 um square pads. The die then holds
-about 67 bumps of each supply, 8.5 mA each at 400 mW. Because M9 is thin (about
+60 bumps of each supply (as placed by the top's bump generator), 9.5 mA each at
+400 mW. Because M9 is thin (about
 0.36 ohm per square), sign-off's feed points are put on each M9 strap under each
 pad, not at the pad's centre alone.
 
