@@ -134,7 +134,9 @@ header 12 cycles before it. There is no back pressure. A pipeline can present
 a header in every cycle, which gives one lookup per cycle per pipeline and 8
 lookups per cycle, or 8 G lookups/s, for the subsystem.
 
-``res<p>_data`` is undefined while ``res<p>_valid`` is low.
+``res<p>_data`` is undefined while ``res<p>_valid`` is low, and so are
+``ring_out_first`` and ``ring_out_data`` while ``ring_out_valid`` is low. Inputs
+qualified by a valid bit are don't-cares while it is low.
 
 Header bus
 ~~~~~~~~~~
@@ -529,8 +531,9 @@ Abort
 Ring node
 ---------
 
-The node sits on a 16-bit register ring. A frame is three words on consecutive
-cycles of ``ring_in_valid``, the first marked by ``ring_in_first``: a command
+The node sits on a 16-bit register ring. A frame is three words on three
+consecutive ``ring_clk`` cycles, each with ``ring_in_valid`` high, the first
+marked by ``ring_in_first``: a command
 word, a register address and a data word. Every word leaves on ``ring_out_*``
 exactly three ``ring_clk`` cycles after it arrived, whether or not the frame is
 for this node, so the outcome of a frame, decided once its last word is in, can
@@ -638,7 +641,8 @@ Resets of one domain
 Core reset alone
    ``core_ready`` falls on the third ``clk`` edge after ``rst_n`` falls, and
    headers and grants presented while it is low are ignored. A result may still
-   leave in the first cycle in which ``core_ready`` is low. Every other lookup
+   leave in the first cycle in which ``core_ready`` is low, computed with the
+   configuration from before the reset. Every other lookup
    that was accepted and has not returned is discarded, and no result leaves
    for it. The configuration returns to its reset values and every slice's
    pending write is cleared. The tables keep their contents, except that a
@@ -656,8 +660,10 @@ Ring reset alone
    The node's registers return to their reset values and the frames inside the
    node are lost. ``ring_ready`` falls on the first ``ring_clk`` edge after
    ``ring_rst_n`` falls and rises on the third or fourth edge after it rises.
-   Ring words are taken only while ``ring_ready`` is high, and a frame whose
-   first word came before ``ring_ready`` rose is not executed. A write already
+   Ring words are taken only while ``ring_ready`` is high. A word that is not
+   taken is not forwarded, and a frame whose first word came before
+   ``ring_ready`` rose is not executed. A write that the engine finishes after
+   a ring reset still sets APPLIED when busy falls. A write already
    taken by the update engine goes on to its end, or until an abort. STATUS
    shows busy until the engine's busy level has fallen, so a START is refused
    until then, and an acknowledge of that write is never taken for a later one.
