@@ -88,3 +88,14 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - 4,237 um2 of cells, 9,788 hold buffers
      - top_clock_tree_and_route
+   * - flat timing, SS and FF
+     - both levels, flat
+     - routed, extracted
+     - +47.7 ps SS, +349.5 ps FF
+     - 0
+     - +22.2 ps SS, +0.3 ps FF
+     -
+     -
+     - 391 slice ports at SS worse than their hold budget
+     - flat_timing_first
+
