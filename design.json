@@ -44,7 +44,8 @@
       "+test=undefined",
       "+test=rewrite",
       "+test=ring_status",
-      "+test=abort"
+      "+test=abort",
+      "+test=sizes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,7 +45,8 @@
       "+test=undefined",
       "+test=rewrite",
       "+test=ring_status",
-      "+test=abort"
+      "+test=abort",
+      "+test=sizes"
     ]
   },
   "spec": "doc/interface.rst",
