@@ -7,13 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6, supply pins on M6 for the top's M7 straps.
-# at 3.5 W/mm2 and 0.7 V the slice's share of drop is 3.5 mV (0.5%); rails between M5 straps
-# 5.2 um apart lose about 0.23 mV and M5 between M6 straps about 0.33 mV, which leaves most
-# of it to the M6 pins between the top's straps. pitches are whole numbers of tracks
+# at 3.5 W/mm2 and 0.7 V the slice's share of drop is 3.5 mV (0.5%). pitches are whole
+# numbers of tracks. M5 straps sit 2.6 um apart: at 5.2 um the two macro clock buffers in
+# the top row of the member to next-hop channel read 0.59% through their thin M1 rail
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.184 -offset 1.236
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.592 -offset 1.236
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 -offset 1.112
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
