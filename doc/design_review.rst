@@ -168,6 +168,21 @@ plan, and the later cases C1 to C3 in the Mopti-ECMP interface specification.
        accepted, and senders wait for them.
      - ``+test=core_reset`` and ``+test=ring_reset``, each with a transfer in
        the first cycle in which the ready output is high
+   * - C4
+     - Found by the bench. Slices 0 to 6 apply a write and slice 7 holds it for
+       want of a grant. The core alone is reset and ABORT is taken during the
+       reset. The engine takes the held request again, sees the abort and
+       finishes at once with APPLIED at 0, while slices 0 to 6 keep the new
+       word, against the rule that APPLIED names exactly the slices that hold
+       it.
+     - minor
+     - No design fix yet, because the record of which slices applied the write
+       is lost with the core reset. The interface specification, Abort across
+       a core reset, states the outcome, and software writes the old word again
+       after such an abort.
+     - not covered by a bench run yet: the check was written and fails on the
+       design as first specified; it is to return once the rule above is in
+       the bench
 
 The same passes checked and found sound the 592-bit sum of the header bus, the
 table field widths, the bank and half-word selection, the macros' timing (218 ps

@@ -413,7 +413,7 @@ can reach before traffic starts.
    * - 10:1
      - ``base1``, first member index
    * - 21:11
-     - ``size1``, members in the range, 0 to 1,024
+     - ``size1``, members in the range, 0 to 2,047
    * - 23:22
      - ``select1``, level-1 hash engine
    * - 25:24
@@ -431,7 +431,7 @@ can reach before traffic starts.
    * - 9:1
      - ``base2``, first next-hop index
    * - 19:10
-     - ``size2``, next hops in the range, 0 to 512
+     - ``size2``, next hops in the range, 0 to 1,023
    * - 31:20
      - reserved, ignored
 
@@ -527,6 +527,14 @@ Abort
    reaches the slice answers applied, and one that still held the write answers
    cleared and never performs it. The write finishes when all eight have
    answered, and APPLIED then names exactly the slices that hold the new word.
+
+Abort across a core reset
+   A core reset clears the update engine's record of which slices have applied
+   the write, and the node still requests it, so the engine takes it again when
+   the core leaves reset. If ABORT is up by then, the engine finishes the write
+   at once, without sending it, and APPLIED reads 0. Slices that applied the
+   write before the reset keep the new word, so after such an abort software
+   writes the entry's old word again to bring all eight slices back into step.
 
 Ring node
 ---------

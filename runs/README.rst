@@ -98,4 +98,14 @@ ideal before the clock tree. Each run has a record beside this file.
      -
      - 391 slice ports at SS worse than their hold budget
      - flat_timing_first
+   * - M5 straps at half pitch
+     - slice
+     - routed, extracted, sign-off
+     - +51.5 ps
+     - 0
+     - +6.9 ps FF
+     - 0
+     - 0
+     - IR drop 0.24% (was 0.59%)
+     - slice_ir_drop
 

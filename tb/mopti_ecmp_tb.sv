@@ -1048,9 +1048,13 @@ module mopti_ecmp_tb;
     endfunction
 
     // every pipeline grants in idle cycles but 7, which withholds and raises grants with headers
-    task withhold_seven(int valid = 92);
+    task withhold(bit [7:0] pipelines, int valid = 92);
       traffic(valid, 100);
-      pipeline_traffic(7, 100, 0, 30);
+      for (int p = 0; p < PIPELINES; p++) if (pipelines[p]) pipeline_traffic(p, 100, 0, 30);
+    endtask
+
+    task withhold_seven(int valid = 92);
+      withhold(8'h80, valid);
     endtask
 
     // runs
@@ -1510,6 +1514,50 @@ module mopti_ecmp_tb;
         end
         note($sformatf("select %0d: pair counts %p", selects[s], counts));
       end
+      boundary_flows();
+    endtask
+
+    // flows whose level-1 product lies within four members of a member boundary, one group of
+    // 1,023 members for each engine. Only there do the lowest bits of the hash's upper half
+    // decide the member. Only the members that the flows reach are written, each to a next hop
+    // of its own among 32 to 47, so that neighbours differ.
+    task boundary_flows();
+      int unsigned size1 = 1023;
+      bit reached [MEMBERS / 2];
+      header_t chosen [$];
+      foreach (reached[a]) reached[a] = 0;
+      for (int unsigned engine = 0; engine < 3; engine++) begin
+        int found = 0;
+        while (found < 12) begin
+          header_t header = random_header(test_rng, 34 + engine, 0);
+          logic [31:0] hash [3];
+          longint unsigned product;
+          int unsigned fraction;
+          int unsigned index;
+          current[0].hashes(header, hash);
+          product = longint'(hash[engine][31:16]) * size1;
+          fraction = int'(product % 65536);
+          index = int'(product / 65536);
+          if (fraction >= 4 * size1 && fraction < 65536 - 4 * size1) continue;
+          // members 600 to 603 belong to group 33
+          if (index / 2 == 300 || index / 2 == 301) continue;
+          reached[index / 2] = 1;
+          chosen.push_back(header);
+          found++;
+        end
+      end
+      foreach (reached[a])
+        if (reached[a])
+          table_write(TABLE_MEMBER, a, {member_entry(1, 32 + (2 * a + 1) % 16, 1), member_entry(1, 32 + (2 * a) % 16, 1)});
+      for (int unsigned engine = 0; engine < 3; engine++)
+        table_write(TABLE_DESCRIPTOR, 34 + engine, descriptor_word(1, 0, size1, engine, 0));
+      settle();
+      clear_flows();
+      for (int p = 0; p < PIPELINES; p++) flows[p] = chosen;
+      traffic(100, 0);
+      run_cycles(400);
+      drain();
+      clear_flows();
     endtask
 
     task run_undefined();
@@ -1596,7 +1644,7 @@ module mopti_ecmp_tb;
       settle();
       require_distinct("descriptor made invalid", 8'hFF);
 
-      // Sizes of 512 next hops and 1,024 members, the top bit alone, reach every entry of their
+      // sizes of 512 next hops and 1,024 members, the top bit alone, reach every entry of their
       // table. Only 16 next hops and 32 members are written, so the flows are drawn to land on them.
       for (int unsigned n = 64; n < 80; n++)
         table_write(TABLE_NEXT_HOP, n, next_hop_word(1, {32'h5EED_0000, 16'(n)}));
@@ -1782,6 +1830,37 @@ module mopti_ecmp_tb;
           settle();
         end
       end
+
+      // pipelines 0 and 3 grant nothing, so the abort clears slices 0 and 3
+      withhold(8'h09);
+      run_cycles(40);
+      start_write(TABLE_DESCRIPTOR, hot_group, descriptor_word(1, hot_member, 1, 0, 1));
+      wait_pending(8'h09);
+      write_register(REGISTER_CONTROL, CONTROL_ABORT, STATUS_DONE, status);
+      poll_idle(value);
+      read_register(REGISTER_APPLIED, value);
+      if (value !== 16'h00F6) fail($sformatf("APPLIED %04h after aborting the write held by slices 0 and 3", value));
+      finish_write(8'hF6, 400);
+      settle();
+      require_distinct("write aborted on slices 0 and 3", 8'hFF);
+
+      // an ABORT taken while the core is in reset ends the write that the engine takes again,
+      // with no pipeline granting
+      withhold(8'hFF);
+      run_cycles(40);
+      start_write(TABLE_DESCRIPTOR, hot_group, descriptor_word(1, 70, 5, 0, 1));
+      wait_pending(8'hFF);
+      core_reset_fall();
+      run_cycles(20);
+      write_register(REGISTER_CONTROL, CONTROL_ABORT, STATUS_DONE, status);
+      core_reset_rise();
+      wait_core_ready();
+      poll_idle(value);
+      read_register(REGISTER_APPLIED, value);
+      if (value !== 16'h0000) fail($sformatf("APPLIED %04h after an abort taken in a core reset, with no grant", value));
+      finish_write(8'h00);
+      settle();
+      require_distinct("write aborted in a core reset", 8'hFF);
       drain();
     endtask
 
@@ -1823,7 +1902,7 @@ module mopti_ecmp_tb;
     $finish;
   endtask
 
-  // Every variable that a process reads is set here before the processes start, because a
+  // every variable that a process reads is set here before the processes start, because a
   // gate-level run fills the bench's variables with random values before time 0.
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
