@@ -49,9 +49,9 @@ define ci_signoff
 	  fi
 endef
 
-# benches and mutants, on the RTL. the two levels run the same testbench, so the top's waits for the
+# benches, mutants and coverage, on the RTL. the two levels run the same testbench, so the top's waits for the
 # slice's, and the layout steps take the other job
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CI_FUNCTION_INPUTS := design.json $(wildcard designs/*.json rtl/*/*.sv tb/*.sv tb/*/* tb/pending signoff/*)
 
 $(CI)/signoff/$(SLICE).function.txt: $(CI_FUNCTION_INPUTS)
