@@ -108,4 +108,14 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - IR drop 0.24% (was 0.59%)
      - slice_ir_drop
+   * - whole sign-off, bench passing
+     - slice
+     - SIGNOFF PASS
+     - +58.3 ps
+     - 0
+     - +4.0 ps
+     - 0
+     - 0
+     - 57.8% utilisation, 18.5 mW, IR 0.239%
+     - slice_signoff_pass
 
