@@ -42,8 +42,10 @@ sign-off run of the slice (layout of commit fce61bd, ``--record``) ended:
      - 0, 13,944 (the kit's stock classes)
 
 The bench was still being strengthened while this run read it, so a second
-run on the committed bench (commit 15a5e13) was started, with its own output
-folder, to confirm the verdict.
+run on the committed bench (commit 15a5e13, same layout) followed, with its own
+output folder. It ended ``SIGNOFF PASS ecmp_slice: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, its record check now comparing the
+figures with runs/signoff.csv.
 
 Not applicable: the kit has no antenna rules, and this configuration lists no
 fault, no frozen start and no rebuilt view.
