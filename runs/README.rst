@@ -118,4 +118,14 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - 57.8% utilisation, 18.5 mW, IR 0.239%
      - slice_signoff_pass
+   * - whole sign-off, rebuilt on the final slice
+     - top
+     - sign-off, not ended at this record
+     - 42 of 42 slack items
+     - 0
+     - (in the slack items)
+     - 0
+     - 0 router
+     - IR 1.116% VDD, sum with the slice 1.353%
+     - top_signoff
 
