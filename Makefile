@@ -221,6 +221,49 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/final.odb $(TOP_FLOW)/bumps.tcl
 	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/bumps.tcl,$(TOP_BUILD)/logs/bumps.log)
 	@grep -h "^bumps" $(TOP_BUILD)/logs/bumps.log
 
+# the top's own abstract and timing views for the chip, each corner in a session of its own,
+# from its constraints without the driving cells
+.PHONY: views-top
+TOP_VIEW_SDC := $(TOP_BUILD)/views/$(notdir $(TOP_SDC))
+TOP_VIEWS := $(TOP_BUILD)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_BUILD)/$(TOP)_$(corner).lib)
+
+views-top: $(TOP_VIEWS)
+.SECONDARY: $(foreach view,lef ss tt ff,$(TOP_BUILD)/stamps/view_$(view).sha)
+
+$(TOP_VIEW_SDC): $(TOP_SDC_ALL)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/$(TOP).shared.sdc > $(@D)/$(TOP).shared.sdc
+	sed '/set_driving_cell/d' $(TOP_SDC) > $@
+	@! grep -H set_driving_cell $(@D)/*.sdc
+
+$(TOP_BUILD)/stamps/view_%.sha: $(TOP_BUILD)/final.odb $(TOP_VIEW_SDC) $(TOP_SLICE_VIEWS) $(TOP_FLOW)/views.tcl $(TOP_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/stamps/view_lef.sha
+	$(top_env) SDC_FILE=$(TOP_VIEW_SDC) VIEW=lef $(call pnr_cmd,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/views_lef.log)
+
+$(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/stamps/view_%.sha
+	$(top_env) SDC_FILE=$(TOP_VIEW_SDC) VIEW=$* $(call pnr_cmd,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/views_$*.log)
+	@grep -h "^views" $(TOP_BUILD)/logs/views_$*.log
+
+# what the chip receives: the top's GDS with the slices inside, the abstracts and timing views of
+# both levels, the routed netlists, their extracted parasitics and the constraints by mode
+.PHONY: handoff
+HANDOFF := build/handoff
+
+handoff: route-top views-top views-slice
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/$(SLICE)
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
+	cp $(TOP_VIEWS) constraints/$(TOP).*.sdc $(HANDOFF)/$(TOP)/
+	cp $(SLICE_BUILD)/final.gds $(HANDOFF)/$(SLICE)/$(SLICE).gds
+	$(call check_netlist_cmd,$(SLICE_BUILD)/final.odb,$(HANDOFF)/$(SLICE)/$(SLICE).v,,$(SLICE_BUILD)/logs/handoff_netlist.log)
+	cp $(SLICE_BUILD)/final.spef $(HANDOFF)/$(SLICE)/$(SLICE).spef
+	cp $(SLICE_VIEWS) constraints/$(SLICE).*.sdc $(HANDOFF)/$(SLICE)/
+	@cd $(HANDOFF) && ls -1 */*
+
 # hold at FF of the placed layout, in a session of its own
 $(TOP_BUILD)/stamps/hold.sha: $(TOP_BUILD)/place.odb $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FLOW)/hold.tcl $(TOP_TCL) FORCE
 	$(call stamp,$(pnr_settings))
