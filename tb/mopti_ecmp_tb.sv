@@ -911,6 +911,34 @@ module mopti_ecmp_tb;
       end
     endfunction
 
+    // flows of a group that a write changes, drawn against pipeline 0's model
+    function void telling_flows(int unsigned group, int unsigned table_code, int unsigned address, logic [63:0] data,
+                                int count, ref header_t chosen [$]);
+      slice_model written = current[0].copy();
+      int tries = 0;
+      written.write(table_code, address, data);
+      chosen.delete();
+      while (chosen.size() < count && tries < 10000) begin
+        header_t header = random_header(test_rng, group, 0);
+        hop_t old_hop;
+        hop_t new_hop;
+        tries++;
+        if (current[0].lookup(header, old_hop) && written.lookup(header, new_hop) && old_hop !== new_hop)
+          chosen.push_back(header);
+      end
+      if (chosen.size() < count)
+        fail($sformatf("found %0d of %0d flows of group %0d that the write changes", chosen.size(), count, group));
+    endfunction
+
+    task send_flows(header_t chosen [$], int count);
+      clear_flows();
+      for (int p = 0; p < PIPELINES; p++) flows[p] = chosen;
+      traffic(100, 0);
+      run_cycles(count);
+      drain();
+      clear_flows();
+    endtask
+
     function void require_distinct(string what, bit [7:0] pipelines, bit later = 1, bit during = 0);
       for (int p = 0; p < PIPELINES; p++) begin
         if (!pipelines[p]) continue;
@@ -1861,6 +1889,50 @@ module mopti_ecmp_tb;
       finish_write(8'h00);
       settle();
       require_distinct("write aborted in a core reset", 8'hFF);
+
+      // some slices applied the write before the core reset, and the abort taken in the reset
+      // leaves them with the new word while APPLIED reads 0. The old word written again must
+      // bring all eight back into step.
+      begin
+        logic [7:0] applied_sets [2] = '{8'h5A, 8'hA5};
+        logic [31:0] old_word = descriptor_word(1, hot_member, 1, 0, 1);
+        logic [31:0] new_words [2] = '{descriptor_word(1, 70, 5, 1, 0), descriptor_word(1, 60, 3, 0, 1)};
+        traffic(92, 100);
+        table_write(TABLE_DESCRIPTOR, hot_group, old_word, 1, RETIRE_DELAY);
+        settle();
+        foreach (applied_sets[k]) begin
+          logic [7:0] applied = applied_sets[k];
+          header_t telling [$];
+          string what = $sformatf("abort in a core reset after slices %02h applied", applied);
+          telling_flows(hot_group, TABLE_DESCRIPTOR, hot_group, new_words[k], 8, telling);
+          withhold(~applied);
+          run_cycles(40);
+          start_write(TABLE_DESCRIPTOR, hot_group, new_words[k]);
+          wait_pending(~applied);
+          core_reset_fall();
+          run_cycles(20);
+          write_register(REGISTER_CONTROL, CONTROL_ABORT, STATUS_DONE, status);
+          // every pipeline grants from here on, so a write that is sent again shows in the results
+          traffic(92, 100);
+          core_reset_rise();
+          wait_core_ready();
+          poll_idle(value);
+          read_register(REGISTER_APPLIED, value);
+          if (value !== 16'h0000) fail($sformatf("%s: APPLIED reads %04h, expected 0000", what, value));
+          finish_write(applied, 400);
+          settle();
+          require_distinct(what, 8'hFF);
+          send_flows(telling, 100);
+
+          // the old word again on every slice
+          traffic(92, 100);
+          start_write(TABLE_DESCRIPTOR, hot_group, old_word);
+          complete_write(8'hFF, 1, 400);
+          settle();
+          require_distinct($sformatf("old word written again after slices %02h kept the new one", applied), applied);
+          send_flows(telling, 100);
+        end
+      end
       drain();
     endtask
 
