@@ -180,9 +180,9 @@ plan, and the later cases C1 to C3 in the Mopti-ECMP interface specification.
        is lost with the core reset. The interface specification, Abort across
        a core reset, states the outcome, and software writes the old word again
        after such an abort.
-     - not covered by a bench run yet: the check was written and fails on the
-       design as first specified; it is to return once the rule above is in
-       the bench
+     - ``+test=abort``, with the abort taken in a core reset after slices 0x5A
+       and then 0xA5 applied the write, the lookups of every pipeline checked
+       against the slices that applied it, and the old word written again
 
 The same passes checked and found sound the 592-bit sum of the header bus, the
 table field widths, the bank and half-word selection, the macros' timing (218 ps

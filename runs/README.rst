@@ -120,12 +120,21 @@ ideal before the clock tree. Each run has a record beside this file.
      - slice_signoff_pass
    * - whole sign-off, rebuilt on the final slice
      - top
-     - sign-off, not ended at this record
-     - 42 of 42 slack items
+     - SIGNOFF PASS
+     - +239.2 ps
      - 0
-     - (in the slack items)
+     - +8.8 ps FF
      - 0
-     - 0 router
-     - IR 1.116% VDD, sum with the slice 1.353%
+     - 0
+     - 32,267 cells placed, 153.1 mW, IR 1.208%, sum with the slice 1.444%
      - top_signoff
-
+   * - flat timing of the routed layouts
+     - both levels, flat
+     - routed, extracted
+     - +57.4 ps SS, +324.4 ps FF
+     - 0
+     - +30.0 ps SS, +8.8 ps FF
+     -
+     -
+     - 393 slice ports at SS and 1 at FF worse than their budget
+     - flat_timing_routed
