@@ -24,4 +24,7 @@ set boundary_outputs [get_ports {res_valid res_data[*] wr_ack wr_applied}]
 set_input_delay {*}$core -max 385 $boundary_inputs
 set_input_delay {*}$core -min -15 $boundary_inputs
 set_output_delay {*}$core -max 320 $boundary_outputs
-set_output_delay {*}$core -min -60 $boundary_outputs
+set_output_delay {*}$core -min -110 $boundary_outputs
+
+# the answers go to the update engine in the spine, not to a register beside the pin
+set_output_delay {*}$core -max 400 [get_ports {wr_ack wr_applied}]

@@ -62,8 +62,23 @@ maximum delay is 88 + 250 + 30 + 15 = 383 ps, rounded up to 385 ps. Its
 minimum delay is the early launch less the same terms, 30 - 30 - 15 = -15 ps.
 A slice output must reach the partner ahead of its setup time with the
 partner's clock early, so its maximum delay is 250 + 25 + 30 + 15 = 320 ps.
-For hold the partner's clock is late, and the minimum delay is
--(14 + 30 + 15) = -59 ps, rounded to -60 ps.
+For hold the partner's clock is late, and the FF terms give a minimum delay of
+-(14 + 30 + 15) = -59 ps.
+
+Flat timing of the first routed top (run record ``flat_timing_routed``) showed
+that this does not hold at SS. There the top's clock branches to the stations
+and the update engine slow down more than the branch to the slice's clock pin
+and the slice's own tree, so a partner is clocked later against the slice's
+registers than at FF. With -60 ps, the
+result and answer outputs had up to 43.2 ps less hold slack in the flat design
+at SS than the slice predicted alone. The minimum output delay is therefore
+-110 ps, which covers the SS case with about 7 ps to spare and asks the slice
+for more padding at FF.
+
+The answers ``wr_ack`` and ``wr_applied`` go to the update engine in the spine,
+not to a register beside the pin. Their top wires took up to 358 ps at SS in
+the same run, against the 250 ps above, so their maximum output delay is
+400 ps.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +90,12 @@ For hold the partner's clock is late, and the minimum delay is
        ``wr_abort``, ``wr_table``, ``wr_addr``, ``wr_data``
      - input 385 ps
      - input -15 ps
-   * - ``res_valid``, ``res_data``, ``wr_ack``, ``wr_applied``
+   * - ``res_valid``, ``res_data``
      - output 320 ps
-     - output -60 ps
+     - output -110 ps
+   * - ``wr_ack``, ``wr_applied``
+     - output 400 ps
+     - output -110 ps
    * - ``scan_in``, ``scan_out`` in mode ``func``
      - as above
      - as above
@@ -95,9 +113,9 @@ Of the 1,000 ps, the fixed terms take 188 ps: the partner's clock-to-output
 (30 ps). The top receives 250 ps for its wire, which is several times what a
 buffered wire from a station beside the pin needs. The slice keeps the other
 562 ps, from pin to register for an input (1,000 - 385 - 30 - 25 = 560 ps) and
-from clock pin to pin for an output (1,000 - 320 - 30 - 88 = 562 ps). Its
-share also pays for the hold padding and for the routes from the pins to
-registers spread over the whole block.
+from clock pin to pin for an output (1,000 - 320 - 30 - 88 = 562 ps, and 482 ps
+for the answers). Its share also pays for the hold padding and for the routes
+from the pins to registers spread over the whole block.
 
 ``hdr_valid`` and ``wr_valid`` also enable clock gates. A gate's clock pin
 lies upstream of the registers it feeds, so these two inputs lose the gated
@@ -120,7 +138,7 @@ pin. The negative minimum delays above oblige the slice to add it:
    * - pin to input register
      - 14 + 10 - (-15) = 39 ps
    * - output register to pin, after clock-to-output
-     - 60 + 10 - 30 = 40 ps
+     - 110 + 10 - 30 = 90 ps
 
 The top adds no hold buffers on these paths. It reads the padded delays from
 the slice's timing views.

@@ -28,9 +28,17 @@ output_ns = [-0.075, 4.6]
 [[timing.port]]
 name = "*"
 input_ns = [-0.015, 0.385]
-output_ns = [-0.06, 0.32]
+output_ns = [-0.11, 0.32]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = "wr_ack"
+output_ns = [-0.11, 0.4]
+
+[[timing.port]]
+name = "wr_applied"
+output_ns = [-0.11, 0.4]
 
 [[macro]]
 name = "fakeram7_256x32"
