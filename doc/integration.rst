@@ -76,14 +76,14 @@ of this commit's layout (``make views-top``, logs ``views_ss`` to ``views_ff``).
      - Mean insertion of ``clk``
      - Spread over the registers
    * - SS
-     - 481.4 ps
-     - 471.0 to 491.4 ps
+     - 493.9 ps
+     - 480.9 to 499.2 ps
    * - TT
-     - 365.2 ps
-     - 356.4 to 372.4 ps
+     - 373.9 ps
+     - 365.7 to 377.9 ps
    * - FF
-     - 298.8 ps
-     - 291.4 to 304.2 ps
+     - 305.6 ps
+     - 300.1 to 309.0 ps
 
 Port timing
 -----------
