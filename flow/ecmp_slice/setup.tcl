@@ -50,7 +50,13 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   unset_path_exceptions -hold -from $registers -to $registers
   read_sdc $::env(SDC_FILE)
-  repair_design
+
+  # the case analysis on scan_en hides its tree from the repairs, which left 11 of its
+  # loads 11 ps over the slew limit at SS, so slews are mended with scan_en free, and with
+  # a margin for the routed wires, ahead of the last hold round
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  read_sdc $::env(SDC_FILE)
   repair_timing -hold -hold_margin $margin
   set_dont_use $::env(PNR_DONT_USE)
 }
