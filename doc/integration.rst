@@ -76,14 +76,14 @@ of this commit's layout (``make views-top``, logs ``views_ss`` to ``views_ff``).
      - Mean insertion of ``clk``
      - Spread over the registers
    * - SS
-     - 493.9 ps
-     - 480.9 to 499.2 ps
+     - 493.1 ps
+     - 481.8 to 502.9 ps
    * - TT
-     - 373.9 ps
-     - 365.7 to 377.9 ps
+     - 373.8 ps
+     - 364.9 to 381.2 ps
    * - FF
-     - 305.6 ps
-     - 300.1 to 309.0 ps
+     - 305.9 ps
+     - 298.1 to 312.0 ps
 
 Port timing
 -----------
