@@ -411,7 +411,10 @@ report_stage tree
 # repair on the global routes too
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_hold 10
+# flat timing takes the port budgets from the mean arrival over every register, the
+# slices' too, which moved the header inputs' hold at FF by about 9 ps, so the
+# repair leaves 15 ps
+repair_hold 15
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/cts_congestion.rpt
