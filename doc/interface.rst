@@ -597,7 +597,9 @@ while busy or while the abort level of the last write is still up (1), START
 while the core domain is in reset (2), ABORT with no write in progress (5). A
 CONTROL write with neither bit set is done and changes nothing. An ABORT that
 arrives after the update engine has finished the write, but before busy has
-fallen, is done and changes nothing.
+fallen, is done and changes nothing. The abort level (STATUS bit 2) falls no
+later than the ``ring_clk`` edge after the one on which busy falls, so a START
+is refused with code 1 for at most one cycle after busy has fallen.
 
 .. list-table:: Register map
    :header-rows: 1
