@@ -76,14 +76,14 @@ of this commit's layout (``make views-top``, logs ``views_ss`` to ``views_ff``).
      - Mean insertion of ``clk``
      - Spread over the registers
    * - SS
-     - 493.1 ps
-     - 481.8 to 502.9 ps
+     - 489.3 ps
+     - 477.1 to 498.9 ps
    * - TT
-     - 373.8 ps
-     - 364.9 to 381.2 ps
+     - 370.9 ps
+     - 361.4 to 378.2 ps
    * - FF
-     - 305.9 ps
-     - 298.1 to 312.0 ps
+     - 303.4 ps
+     - 295.3 to 309.6 ps
 
 Port timing
 -----------

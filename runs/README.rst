@@ -138,3 +138,33 @@ ideal before the clock tree. Each run has a record beside this file.
      -
      - 393 slice ports at SS and 1 at FF worse than their budget
      - flat_timing_routed
+   * - budgets -110 ps and 400 ps, build 4
+     - slice
+     - SIGNOFF PASS
+     - +43.6 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 14,039 cells, 58.2% routed, 18.6 mW
+     - slice_budgets
+   * - top on build 4, hold margin 15 ps
+     - top
+     - SIGNOFF PASS
+     - +170.5 ps
+     - 0
+     - +10.9 ps FF
+     - 0
+     - 0
+     - 37,207 cells placed, 154.0 mW, IR sum 1.316% and 1.371%
+     - slice_budgets
+   * - flat timing of build 4
+     - both levels, flat
+     - routed, extracted
+     - +46.4 ps SS, +272.0 ps FF
+     - 0
+     - +30.9 ps SS, +4.2 ps FF
+     -
+     -
+     - 57 slice ports at SS worse than their budget, by up to 6.5 ps
+     - slice_budgets

@@ -59,5 +59,5 @@ of 400 ps for ``wr_ack`` and ``wr_applied``. Timed alone with those constraints
 on the same layout, before any new padding, the slice predicts no port better
 than the flat design does at either corner (smallest margins +6.8 ps for hold
 at SS and +49.8 ps at FF), and its own hold slack at FF falls to -6.6 ps, which
-the slice's hold repair must now pad. Both levels are laid out again on the new
-budgets.
+the slice's hold repair must now pad. Both levels were laid out again on the
+new budgets (run record ``slice_budgets``).
