@@ -69,11 +69,13 @@ Flat timing of the first routed top (run record ``flat_timing_routed``) showed
 that this does not hold at SS. There the top's clock branches to the stations
 and the update engine slow down more than the branch to the slice's clock pin
 and the slice's own tree, so a partner is clocked later against the slice's
-registers than at FF. With -60 ps, the
-result and answer outputs had up to 43.2 ps less hold slack in the flat design
-at SS than the slice predicted alone. The minimum output delay is therefore
--110 ps, which covers the SS case with about 7 ps to spare and asks the slice
-for more padding at FF.
+registers than at FF. With -60 ps, the result and answer outputs had up to
+43.2 ps less hold slack in the flat design at SS than the slice predicted
+alone. The minimum output delay is therefore -110 ps, which asks the slice for
+more padding at FF. On the top rebuilt with it, the result outputs of
+``u_slice6`` and ``u_slice7`` are still up to 6.5 ps short at SS (run record
+``slice_budgets``). A budget of -130 ps was tried and dropped, because its
+padding cost the answers their setup at SS.
 
 The answers ``wr_ack`` and ``wr_applied`` go to the update engine in the spine,
 not to a register beside the pin. Their top wires took up to 358 ps at SS in
