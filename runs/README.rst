@@ -168,3 +168,13 @@ ideal before the clock tree. Each run has a record beside this file.
      -
      - 57 slice ports at SS worse than their budget, by up to 6.5 ps
      - slice_budgets
+   * - make signoff from a clean checkout
+     - both levels
+     - SIGNOFF PASS at both levels
+     - as build 4
+     - 0
+     - as build 4
+     - 0
+     - 0
+     - layouts identical to build 4; flat timing fails as listed
+     - make_signoff_clean
