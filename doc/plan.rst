@@ -26,19 +26,24 @@ Levels
      - ``mopti_ecmp``
      - one
      - ``signoff/mopti_ecmp.limits.toml``
-     - 16,000 of its own
+     - about 12,700 of its own (first estimate 16,000)
      - eight slices
    * - partition
      - ``ecmp_slice``
      - ``u_slice0`` to ``u_slice7``
      - ``signoff/ecmp_slice.limits.toml``
-     - 25,000
+     - about 9,000 (first estimate 25,000)
      - two ``fakeram7_256x32``, four ``fakeram_256x64``
 
-Both estimates are half of what the specification's limits plan, 32,000 cells
-for the top and 50,000 for the slice. The slice is hardened once and placed
-eight times with no parameter override. ``HASHES`` is 3 in the built design,
-because trial synthesis gave far fewer cells than planned (see the run records).
+The first estimates were 25,000 cells a slice and 16,000 of the top's own,
+about 216,000 placed in all. Synthesis gave about 9,000 a slice and 12,700 at
+the top, and about 150,000 as placed with the clock, hold and repair buffers
+(8 x 14,039 in the slices and 37,207 at the top, on the routed layouts of commit
+82b11a5). Every unit is at full width and ``HASHES`` is 3, the largest number of
+CRC engines; nothing is padded or cut. The specification's cell limits are
+twice the corrected estimates, 18,000 for the slice and 25,500 for the top. The
+slice is hardened once and placed eight times with no parameter override (see
+the run records for the trial synthesis).
 
 .. list-table:: Top-level logic
    :header-rows: 1

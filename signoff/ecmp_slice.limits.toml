@@ -1,7 +1,7 @@
 # the resolver slice, hardened once and placed eight times
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 18000
 
 [limits]
 ir_drop_pct = 0.5
@@ -28,3 +28,9 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 1.0
+
+# the outline fixed at RTL freeze: 87.912 um by 112.320 um at 56% placed utilization
+[[goal]]
+figure = "die_area_um2"
+min = 9874.2
+max = 9874.3

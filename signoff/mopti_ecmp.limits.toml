@@ -1,7 +1,7 @@
 # the subsystem top: eight slices, register stations, ring node and update engine
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 25500
 
 [limits]
 ir_drop_pct = 1.5
@@ -83,3 +83,9 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# the outline fixed at RTL freeze: 208.008 um by 480.000 um
+[[goal]]
+figure = "die_area_um2"
+min = 99843.8
+max = 99843.9
