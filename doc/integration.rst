@@ -1,11 +1,18 @@
 Mopti-ECMP integration notes
 ============================
 
-``mopti_ecmp`` is delivered as a hard macro of 208.008 um by 480.000 um, with
-its eight ``ecmp_slice`` partitions routed inside it. The chip joins its
-supplies from bumps above it and drives its ports from registers beside its
-edges. ``make handoff`` collects what the chip needs into
-``build/handoff``.
+``mopti_ecmp`` is delivered as a hard macro of 208.008 um by 480.000 um in
+ASAP7. It holds eight copies of the hardened partition ``ecmp_slice``, each
+with six SRAM macros, and runs its core at 1.0 GHz on ``clk`` and its register
+ring node at 100 MHz on ``ring_clk``. The chip feeds its supplies from bumps
+above it and drives its ports from registers beside its edges. ``make
+handoff`` collects what the chip needs into ``build/handoff``.
+
+The figures in these notes are read from the layouts of commit 82b11a5, on
+which both levels passed sign-off (run record ``slice_budgets``). Each figure
+is given once, in the table or sentence that names the run record or make
+target that produced it, and is to be read again from there when the layouts
+are rebuilt.
 
 Hand-off files
 --------------
@@ -22,7 +29,7 @@ Hand-off files
      - abstract: signal pins on M4 to M6, supply pins on M9, obstructions on
        M1 to M9
    * - ``mopti_ecmp/mopti_ecmp_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing views, one corner each
+     - timing views, one corner each, in mode ``func``
    * - ``mopti_ecmp/mopti_ecmp.v``
      - routed netlist of the top, with the slices as instances of
        ``ecmp_slice`` and without filler, decap and tap cells
@@ -32,65 +39,272 @@ Hand-off files
      - constraints by mode, as used for layout and sign-off
    * - ``ecmp_slice/ecmp_slice.gds``, ``.lef``, ``_ss.lib``, ``_tt.lib``,
        ``_ff.lib``, ``.v``, ``.spef``
-     - the same views of the partition, for flat timing and gate-level
-       simulation
+     - the same views of the partition, for timing across both levels and for
+       gate-level simulation
    * - ``ecmp_slice/ecmp_slice.func.sdc``, ``.shift.sdc``, ``.shared.sdc``
      - the partition's constraints, which carry its port budgets
 
-The timing views of both levels are written in one session per corner from
-constraints without ``set_driving_cell``. With several corners loaded, the fast
-view takes the slow corner's clock-to-output, and a driving cell on the clock
-port adds its delay to every arc. Either would hide hold misses in the chip.
-``write_timing_model`` leaves out the path exceptions inside the top, which are
-all on the ring crossings and its reset synchronizers, so the views are
-slightly pessimistic there and never optimistic at the ports.
+The timing views of both levels are written one corner per session, from the
+``func`` constraints without ``set_driving_cell`` (``make views-top`` and
+``make views-slice``). With several corners loaded, the fast view takes the
+slow corner's clock-to-output, and a driving cell on the clock port adds its
+delay to every arc. Either would hide hold misses in the chip. ``scan_en`` is
+held at 0 in mode ``func`` and therefore has no arcs in the views, so timing
+the shift mode in the chip needs the netlist, the parasitics and the ``shift``
+constraints. ``write_timing_model`` leaves out the path exceptions inside the
+top, which are all on the ring crossings and its reset synchronizers, so the
+views are slightly pessimistic there and never optimistic at the ports.
 
 The SDC files source the sign-off command's ``sdc.tcl`` for the procedure
 ``at_mean_arrival``, which references each port delay to the mean clock
-arrival at the registers. A chip flow without that file must replace the
-procedure with a clock latency equal to the mean insertion delay below.
+arrival at the registers. Constraints for a chip flow without that file, and
+the timing of the top with its slices flat, are described in Flat timing
+results.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Outline
+     - Area
+     - Source
+   * - ``mopti_ecmp``
+     - 208.008 um by 480.000 um
+     - 99,843.8 um2
+     - abstract of ``make views-top``
+   * - ``ecmp_slice``
+     - 87.912 um by 112.320 um
+     - 9,874.3 um2
+     - abstract of ``make views-slice``
+
+From west to east the top holds a pin margin of 1.080 um, the west station
+strip, the west column of slices, the spine, the east column, the east station
+strip and the east margin. The strips are 10.152 um wide and the spine
+9.720 um. The slices in a column are 6.144 um apart, with end channels of
+6.144 um to the north and south, and these gaps carry wires only. The slices
+are placed as follows (``make floorplan-top``, floorplan log).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Column
+     - Orientation
+     - Origin
+   * - ``u_slice0``
+     - west, north end
+     - R0
+     - 11.232 um, 361.536 um
+   * - ``u_slice1``
+     - west
+     - R0
+     - 11.232 um, 243.072 um
+   * - ``u_slice2``
+     - west
+     - R0
+     - 11.232 um, 124.608 um
+   * - ``u_slice3``
+     - west, south end
+     - R0
+     - 11.232 um, 6.144 um
+   * - ``u_slice4``
+     - east, north end
+     - MY
+     - 108.864 um, 361.536 um
+   * - ``u_slice5``
+     - east
+     - MY
+     - 108.864 um, 243.072 um
+   * - ``u_slice6``
+     - east
+     - MY
+     - 108.864 um, 124.608 um
+   * - ``u_slice7``
+     - east, south end
+     - MY
+     - 108.864 um, 6.144 um
+
+In its own frame the slice carries its 643 header and result pins on the west
+(outer) edge and its write bus, answers, clock, reset, scan enable and scan
+pins on the east (inner) edge, all on M4 and M6. Mirrored in MY, the east
+column turns its outer edge to the east strip, so every slice faces the
+stations of its pipeline and its inner edge faces the spine.
 
 Pins
 ----
 
-Pipeline ``p``'s ports (``hdr<p>_*``, ``slot<p>_grant``, ``res<p>_*``) lie on
-the west edge for pipelines 0 to 3 and on the east edge for pipelines 4 to 7,
-each at the height of its slice's own pin and on the same layer. A mirrored
-placement swaps the two edges. All other ports are on the south edge on M5.
-The clocks, resets, ``core_ready``, ``scan_en``, chains 40 and 41 and the ring
-ports are grouped at the foot of the spine, between the slices' scan ports.
+Every signal pin of the top lies on the die edge. Pipeline ``p``'s pins lie at
+the heights of ``u_slice<p>``'s outer pins and on the same layers, so that the
+header and result wires cross the strip straight. From the north, each group
+holds ``hdr<p>_valid``, ``hdr<p>_data[0]`` to ``[591]``, ``slot<p>_grant``,
+``res<p>_valid`` and ``res<p>_data[0]`` to ``[47]``, on M4 and M6 in turn
+(M4 for ``hdr<p>_valid`` and every second pin after it). The south pins are on
+M5 at a pitch of 0.192 um, every fourth M5 track. The positions below are those
+of the abstract of ``make views-top``, with the top in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+     - Span along the edge
+   * - pipeline 0 (and 4)
+     - west (east)
+     - M4, M6
+     - y = 363.132 to 472.284 um
+   * - pipeline 1 (and 5)
+     - west (east)
+     - M4, M6
+     - y = 244.668 to 353.820 um
+   * - pipeline 2 (and 6)
+     - west (east)
+     - M4, M6
+     - y = 126.204 to 235.356 um
+   * - pipeline 3 (and 7)
+     - west (east)
+     - M4, M6
+     - y = 7.740 to 116.892 um
+   * - ``scan_in``, ``scan_out`` of chains 32 to 35
+     - south
+     - M5
+     - x = 5.484 to 6.828 um
+   * - chains 0 to 15
+     - south
+     - M5
+     - x = 92.460 to 98.412 um
+   * - ``rst_n``, ``clk``, ``scan_en``, ``core_ready``, chain 40,
+       ``ring_rst_n``, ``ring_clk``, ``ring_ready``, chain 41, ``ring_in_*``,
+       ``ring_out_*``, in that order
+     - south
+     - M5
+     - x = 99.612 to 108.396 um, at the foot of the spine
+   * - chains 16 to 31
+     - south
+     - M5
+     - x = 109.596 to 115.548 um
+   * - chains 36 to 39
+     - south
+     - M5
+     - x = 201.180 to 202.524 um
+   * - none
+     - north
+     -
+     -
+
+The chip may place the top in any of the four orientations below. Every pin
+keeps its layer, and a mirror about the horizontal axis reverses the order of
+the pins along the west and east edges, so that pipeline 0 or 4 comes last
+from the north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - R0
+     - MX
+     - MY
+     - R180
+   * - pipelines 0 to 3
+     - west, 0 to the north
+     - west, 0 to the south
+     - east, 0 to the north
+     - east, 0 to the south
+   * - pipelines 4 to 7
+     - east, 4 to the north
+     - east, 4 to the south
+     - west, 4 to the north
+     - west, 4 to the south
+   * - clocks, resets, ready, ``scan_en``, scan chains and ring ports
+     - south, chains 32 to 35 to the west
+     - north, chains 32 to 35 to the west
+     - south, chains 32 to 35 to the east
+     - north, chains 32 to 35 to the east
+   * - no pins
+     - north
+     - south
+     - north
+     - south
+
+In R0 and MY all pins lie on the kit's tracks when the origin is a multiple
+of 0.048 um in x and of 0.192 um in y, because the width less twice the M5
+track offset (207.984 um) is a whole number of M5 pitches. In MX and R180 the
+height less twice the track offset is 9,999.5 M4 pitches and 7,499.5 M6
+pitches. The 5,144 west and east pins then fall half a track off the kit's M4
+and M6 tracks, while the south pins stay on track, and no vertical shift of
+the origin puts both layers back on track. Those two orientations therefore
+need a router that reaches pins off track, or a chip track grid offset to
+suit. The abstract has no ``SYMMETRY`` statement, and a tool that takes legal
+orientations from it allows R0 alone until ``SYMMETRY X Y`` is added.
 
 Clocks
 ------
 
 ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
-other. Both enter at the south edge, so the chip's clock trees should end at
-those pins. The insertion delay from the ``clk`` pin to the registers is listed
-below, as the sessions that wrote the timing views measured it on the routed top
-of this commit's layout (``make views-top``, logs ``views_ss`` to ``views_ff``).
+other. In R0 both enter on M5 at the south edge, ``clk`` at x = 99.804 um and
+``ring_clk`` at x = 100.908 um, at the foot of the spine. ``clk`` runs up the
+spine to a node in each half, which feeds the clock pins of its four slices
+and, through the gaps, a node in each station strip. ``ring_clk`` reaches only
+the ring node at the south end of the spine. The chip's clock trees end at
+these pins. The top's registers are clocked, on average, the insertion delay
+below after their pin, and the chip's tree must allow for it to clock them
+together with the chip registers that talk to them.
 
-.. list-table::
+.. list-table:: Insertion delay from the clock pins
    :header-rows: 1
 
-   * - Corner
-     - Mean insertion of ``clk``
-     - Spread over the registers
-   * - SS
+   * - Measure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``clk``, mean over the top's 5,897 rising-edge registers, from an ideal
+       edge at the pin
      - 489.3 ps
-     - 477.1 to 498.9 ps
-   * - TT
      - 370.9 ps
-     - 361.4 to 378.2 ps
-   * - FF
      - 303.4 ps
+     - ``make views-top``, logs ``views_ss`` to ``views_ff``
+   * - ``clk``, spread of the same registers
+     - 477.1 to 498.9 ps
+     - 361.4 to 378.2 ps
      - 295.3 to 309.6 ps
+     - the same
+   * - ``clk``, earliest to latest clock tree path in the timing view, rising
+       edge of 0 ps slew
+     - 453.1 to 510.9 ps
+     - 343.7 to 389.0 ps
+     - 280.5 to 320.1 ps
+     - ``make views-top``, ``mopti_ecmp_<corner>.lib``
+   * - ``ring_clk``, the same
+     - 90.6 to 97.6 ps
+     - 67.7 to 72.8 ps
+     - 54.7 to 59.0 ps
+     - the same
+   * - mean clock arrival in sign-off, ``clk`` and ``ring_clk``
+     - 524.9 ps, 102.6 ps
+     - 400.1 ps, 76.0 ps
+     - 328.3 ps, 61.1 ps
+     - sign-off run of the top, run record ``slice_budgets``
+
+The first two rows take each register midway between its early and late
+arrival. The timing views give the clock tree paths against the slew at the
+pin, and a chip tool reads them from there. Sign-off times the layout with the
+``BUFx2_ASAP7_75t_L`` driving cell of the layout constraints on ``clk`` and with
+parasitics of its own extraction, so its figures are not those that the views
+were written with.
 
 Port timing
 -----------
 
 The budgets that the top was closed to are these, counted from the mean clock
-arrival at its registers. A chip register that meets them at its corner needs
-no further padding.
+arrival at its registers (``constraints/mopti_ecmp.shared.sdc``). Those of the
+header, grant, result, ring and scan ports are the specification's
+(``signoff/mopti_ecmp.limits.toml``), and those of the two ready outputs are
+set in the sign-off configuration (``signoff/mopti_ecmp.toml``). A chip path
+that keeps within them at each corner meets the top's setup and hold.
 
 .. list-table::
    :header-rows: 1
@@ -111,28 +325,237 @@ no further padding.
      - 4,000 ps of the 10 ns ``ring_clk`` cycle
      - 0 ps
    * - ``scan_in``, ``scan_out``
-     - 4,000 ps of the 10 ns shift cycle
+     - 4,000 ps of the 10 ns shift cycle, also in mode ``func``
      - 0 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - 1,000 ps to the reset synchronizer, without clock latency
+     - no hold check
 
-Each input drives one register input through at most a buffer tree, and each
-output comes from a register. ``rst_n`` and ``ring_rst_n`` may switch at any
-time, since each enters a two-flop synchronizer. Their path to the synchronizer
-is bounded to one cycle of ``clk`` and has no hold check.
+The constraints drive every input with ``BUFx2_ASAP7_75t_L`` and load every
+output with 10 fF, as the specification assumes. ``clk`` carries 30 ps of setup
+and 10 ps of hold uncertainty, ``ring_clk`` 300 ps and 10 ps, and every cell and
+net is derated by 5% either way. In mode ``func`` the scan ports of chains 0 to
+40 have multicycle paths of 10 cycles for setup and 9 for hold, because the
+tester drives and samples them at 100 MHz.
 
-Supplies
---------
+All outputs come straight from registers. In the routed netlist the header
+data inputs reach station registers through buffers and hold delay cells only,
+while ``hdr<p>_valid``, ``slot<p>_grant`` and the ring inputs pass a gate or a
+few first, and ``hdr<p>_valid`` also enables a clock gate. The scan ports of
+chains 0 to 31 are wired to the slices' scan pins.
 
-The macro has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its grid ends in a
-mesh of M8 and M9 straps 1.6 um wide, each supply every 8 um. The chip feeds it
-from bumps placed over it, assumed on a 40 um lattice for each supply with 16 um
-square pads, the two lattices offset by half a pitch. The grid is sized for 400
-mW, and the static drop from the bumps to the slice pins is held to 1.5%, of
-the 2% that the two levels share.
+Resets and ready outputs
+------------------------
 
-Test
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and may be asserted and released at any time, independently of
+each other and of the other clock. Each enters a two-flop synchronizer of its
+own clock, whose flops assert at once and release on the clock. Their four
+flops are the only ones with an asynchronous reset, and every other register
+resets synchronously. ``clk`` must therefore run while ``rst_n`` is low for
+the core to be reset, and ``ring_clk`` likewise for the ring node. The ready
+outputs follow the resets as the interface specification, Resets of one
+domain, fixes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Ready output
+   * - ``rst_n`` falls
+     - ``core_ready`` falls on the third ``clk`` edge after it
+   * - ``rst_n`` rises
+     - ``core_ready`` rises on the fifth or sixth ``clk`` edge after it
+   * - ``ring_rst_n`` falls
+     - ``ring_ready`` falls on the first ``ring_clk`` edge after it
+   * - ``ring_rst_n`` rises
+     - ``ring_ready`` rises on the third or fourth ``ring_clk`` edge after it
+
+Headers and grants are accepted only in cycles in which ``core_ready`` is
+high, and ring words only while ``ring_ready`` is high. The first header
+accepted after a core reset is the one presented in the first cycle of
+``core_ready``.
+
+The tables in the SRAMs are not reset and are undefined after power-up. After
+both resets, software writes every entry that a lookup can reach through the
+ring node before traffic starts. A table write is performed only in a slot
+that the pipeline grants, by raising ``slot<p>_grant`` in a cycle in which
+``hdr<p>_valid`` is low. A write finishes only when all eight slices have
+performed it, so the chip must grant slots on all eight pipelines during this
+load.
+
+Supplies and IR drop
+--------------------
+
+The macro has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. The timing views
+are characterized at 0.63 V (SS, 100 C), 0.70 V (TT, 25 C) and 0.77 V (FF, 0 C),
+the kit's corners. The top's grid has M1 and M2 rails in the strips and the
+spine, M7 straps 0.544 um wide with each supply every 10.752 um, which join the
+slices' M6 supply pins, and a mesh of M8 and M9 straps 1.6 um wide with each
+supply every 8 um. The supply pins of the abstract are the full-height M9
+straps, 26 of ``VDD`` and 25 of ``VSS``.
+
+The chip is assumed to feed the macro from bumps over it. ``make sources-top``
+places one lattice of 16 um pads for each supply at a 40 um pitch, the two
+lattices offset by half a pitch, and puts a feed point on each M9 strap of the
+bump's net under each pad. In R0 this gives 60 bumps of each supply, the
+first ``VDD`` bump centred at (14.004 um, 10.000 um) and the first ``VSS`` bump
+at (34.004 um, 30.000 um), and 120 feed points for each net on M9. They are
+committed as the power sources of the top's sign-off configuration. Sign-off's
+drop analysis takes these points as ideal supplies. The figures below
+therefore hold for a chip that feeds the macro at least as densely and from the
+same places, and a chip with other bump positions must repeat the top's
+analysis with its own feed points.
+
+The specification's static IR drop of 2% is split between the levels. The
+slice's run feeds its M6 supply pins, and the top's run feeds the bump points
+and counts the drop down to its cells and the slices' M6 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - slice, from its M6 supply pins
+     - 0.5% (3.5 mV)
+     - 0.217% (1.52 mV)
+     - 0.240% (1.68 mV)
+     - sign-off of the slice, run record ``slice_budgets``
+   * - top, from the bump feed points
+     - 1.5% (10.5 mV)
+     - 1.098% (7.69 mV)
+     - 1.130% (7.91 mV)
+     - sign-off of the top, the same record
+   * - both levels
+     - 2% (14 mV)
+     - 1.316% (9.21 mV)
+     - 1.371% (9.59 mV)
+     - ``make check-ir``, the same record
+
+The drop rests on the SRAMs' Liberty power (see SRAM views).
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+     - Obstructed in the abstract
+   * - ``ecmp_slice``
+     - M1 to M6
+     - rails on M1 and M2, straps on M5 and M6, pins on M6
+     - M1 to M6 over the whole outline
+   * - ``mopti_ecmp``
+     - M1 to M7, M1 for pin access only
+     - rails on M1 and M2, straps on M7, mesh on M8 and M9, pins on M9
+     - M1 to M9 over the whole outline
+
+Both layer limits are held by sign-off's routing check, which found no net
+above M6 in the slice and none above M7 at the top (run record
+``slice_budgets``). M8 and M9 carry power only. Over a slice the top routes
+signals on M7 alone, and its wires from the spine to the strips run in the
+gaps and end channels. ASAP7 has no routing layer above M9. The chip therefore
+routes nothing over the macro, reaches its signal pins at the edges and joins
+its supplies on the M9 straps.
+
+Scan
 ----
 
-Shift runs at 10 ns with ``scan_en`` high, which also opens every clock gate.
-The 42 chains and their clocks are listed in the interface specification,
-Scan chains. ASAP7's scan flop has only an inverted output, so every chain
-inverts at each register, and a shift test must expect that.
+The top has 42 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all
+starting and ending on the south edge. ``scan_en`` high shifts the chains and
+opens all clock gates. The reset synchronizers are on no chain. The chains are
+stitched in the layout, and in the RTL each scan output follows its scan
+input. ASAP7's scan flop, ``SDFHx1``, has only an inverted output, so a chain
+inverts at each register and comes out inverted when its length is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Clock
+     - Length
+     - At ``scan_out``
+   * - ``4s + k``, for ``s`` 0 to 7 and ``k`` 0 to 3
+     - chain ``k`` of ``u_slice<s>``
+     - ``clk``
+     - 357 for ``k`` = 0, 358 for the others
+     - inverted for ``k`` = 0, true for the others
+   * - ``32 + p``, for ``p`` 0 to 7
+     - stations of pipeline ``p``
+     - ``clk``
+     - 643
+     - inverted
+   * - 40
+     - update engine and core reset fan-out
+     - ``clk``
+     - 751
+     - inverted
+   * - 41
+     - ring node
+     - ``ring_clk``
+     - 240
+     - true
+
+The lengths and polarities are those that ``make check-scan-top`` traced and
+shifted on the routed netlists of both levels (``CHECK_STAGE=final``). The
+check traces every chain through the top's netlist and, for chains 0 to 31,
+through the slice's, then shifts a marker and a repeated pattern through all
+chains at once at 10 ns with ``scan_en`` high. Each ``scan_out`` must repeat
+its ``scan_in`` after the traced number of cycles and with the traced polarity.
+The same check passed in the clean ``make signoff`` run on commit a6bb654,
+whose layouts are identical (run record ``make_signoff_clean``). At 10 ns a
+load of the longest chain, chain 40, takes 751 cycles, or 7.51 us.
+
+Mode ``shift`` (``constraints/mopti_ecmp.shift.sdc``) holds ``scan_en`` at 1 by
+case analysis and times both clocks at 10 ns, with 300 ps of setup and 10 ps of
+hold uncertainty. It reads the same port budgets as mode ``func``, so the scan
+ports have 4,000 ps in and out, and the functional ports keep their budgets
+and their hold checks. Sign-off timed both modes on the layout (run record
+``slice_budgets``). In mode ``shift`` it found +331.7 ps of setup slack at SS
+and +10.9 ps of hold slack at FF.
+
+SRAM views
+----------
+
+The slices' SRAMs, ``fakeram7_256x32`` and ``fakeram_256x64``, have one
+Liberty view, a typical one, which every corner reads. It gives 50 ps of setup
+and hold at every corner and read data about 218 ps after the clock edge
+(Mopti-ECMP plan, Slice pipeline). The slice's constraints derate these macros
+by 10% either way, in place of the 5% that the other cells receive, to stand in
+for the missing corners. Their power is the figure that their Liberty gives,
+mainly the energy of the clock pin on each edge, with nothing added in the
+sign-off configuration. The following rest on these views and are estimates:
+
+- every path into and out of an SRAM at SS and FF, inside the slice, and so
+  the slice's setup and hold slack where such paths set it. In the routed
+  netlist every slice input ends at a register or a clock gate's enable and
+  every slice output comes from a register, and the top has no SRAM outside
+  the slices, so the port timing of the views does not rest on the SRAM
+  views;
+- the power of both levels, and the IR drop of both levels, which is computed
+  from that power;
+- the merged GDS, whose SRAM cells are empty, so the chip's DRC and LVS
+  cannot be complete until real macro layouts are placed in them.
+
+.. list-table:: Power at the workload, TT (estimate)
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Of it in the SRAMs or slices
+     - Run
+   * - ``ecmp_slice``
+     - 18.6 mW
+     - 16.9 mW in the six SRAMs
+     - sign-off of the slice, run record ``slice_budgets``
+   * - ``mopti_ecmp``
+     - 154.0 mW
+     - 148.8 mW in the eight slices
+     - sign-off of the top, the same record
