@@ -306,11 +306,15 @@ signoff: signoff-slice signoff-top
 	    test "$$(cat build/signoff/$$level.status)" = 0 || status=1; done; \
 	  exit $$status
 
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+
 signoff-slice: route-slice views-slice
 	@mkdir -p build/signoff
-	signoff run signoff/$(SLICE).toml -j 4; echo $$? > build/signoff/$(SLICE).status
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(SLICE).status
 
 signoff-top: route-top | signoff-slice
-	signoff run signoff/$(TOP).toml -j 4; echo $$? > build/signoff/$(TOP).status
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(TOP).status
 
 include ci.mk

@@ -26,5 +26,10 @@ set_input_delay {*}$core -min -15 $boundary_inputs
 set_output_delay {*}$core -max 320 $boundary_outputs
 set_output_delay {*}$core -min -110 $boundary_outputs
 
+# the result stations sit beside the pins and are clocked late at SS, so the results get a
+# shorter top wire and an earlier hold budget than the answers
+set_output_delay {*}$core -max 170 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core -min -130 [get_ports {res_valid res_data[*]}]
+
 # the answers go to the update engine in the spine, not to a register beside the pin
 set_output_delay {*}$core -max 400 [get_ports {wr_ack wr_applied}]

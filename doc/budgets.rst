@@ -71,11 +71,34 @@ and the update engine slow down more than the branch to the slice's clock pin
 and the slice's own tree, so a partner is clocked later against the slice's
 registers than at FF. With -60 ps, the result and answer outputs had up to
 43.2 ps less hold slack in the flat design at SS than the slice predicted
-alone. The minimum output delay is therefore -110 ps, which asks the slice for
-more padding at FF. On the top rebuilt with it, the result outputs of
-``u_slice6`` and ``u_slice7`` are still up to 6.5 ps short at SS (run record
-``slice_budgets``). A budget of -130 ps was tried and dropped, because its
-padding cost the answers their setup at SS.
+alone. The minimum output delay of the answers is therefore -110 ps.
+
+The results are the outputs most affected, because their registers sit behind a
+clock gate early in the slice's tree, while each result station hangs on a free
+branch of its strip. On the top rebuilt with -110 ps for every output (layouts
+of commit 82b11a5, run record ``slice_budgets``), the result station of
+``u_slice6`` was clocked 91.4 ps after the slice's ``res_data[15]`` register at
+SS, with the late and early derates applied and 26.9 ps of common path credited
+back, and the result outputs of ``u_slice6`` and ``u_slice7`` had up to 6.5 ps
+less hold slack flat than that budget predicted. The slices of the southern
+half (``u_slice2``, ``u_slice3``, ``u_slice6`` and ``u_slice7``) share one
+balancing chain and get their clock about 8 ps earlier at SS than the northern
+four. The western stations of that half are early by as much, but the eastern
+ones, those of ``u_slice6`` and ``u_slice7``, are not. The top's tree is
+balanced on estimated wires at the tree stage, where this difference did not
+show. The results therefore have their own minimum output delay of -130 ps,
+which covers the 6.5 ps with 13.5 ps to spare for the tree of a rebuilt top. A
+common -130 ps for every output was tried and dropped, because the answers then
+needed more padding and lost their setup at SS.
+
+In a trial build, the hold padding that -130 ps asks for cost the results up
+to 105 ps of setup at SS, since the delay cells are more than twice as slow
+there as at FF. The
+slice cannot give that from the 562 ps it keeps, but the results do not need
+the top's 250 ps of wire. Each result output drives the D pin of its station
+register across the slice's edge, and the flat paths of ``res_data[15]`` in the
+same run had under 1 ps of wire delay between them. The results' top wire is
+therefore 100 ps, and their maximum output delay 100 + 25 + 30 + 15 = 170 ps.
 
 The answers ``wr_ack`` and ``wr_applied`` go to the update engine in the spine,
 not to a register beside the pin. Their top wires took up to 358 ps at SS in
@@ -93,8 +116,8 @@ the same run, against the 250 ps above, so their maximum output delay is
      - input 385 ps
      - input -15 ps
    * - ``res_valid``, ``res_data``
-     - output 320 ps
-     - output -110 ps
+     - output 170 ps
+     - output -130 ps
    * - ``wr_ack``, ``wr_applied``
      - output 400 ps
      - output -110 ps
@@ -115,9 +138,10 @@ Of the 1,000 ps, the fixed terms take 188 ps: the partner's clock-to-output
 (30 ps). The top receives 250 ps for its wire, which is several times what a
 buffered wire from a station beside the pin needs. The slice keeps the other
 562 ps, from pin to register for an input (1,000 - 385 - 30 - 25 = 560 ps) and
-from clock pin to pin for an output (1,000 - 320 - 30 - 88 = 562 ps, and 482 ps
-for the answers). Its share also pays for the hold padding and for the routes
-from the pins to registers spread over the whole block.
+from clock pin to pin for an output (1,000 - 320 - 30 - 88 = 562 ps, 712 ps for
+the results and 482 ps for the answers). Its share also pays for the hold
+padding and for the routes from the pins to registers spread over the whole
+block.
 
 ``hdr_valid`` and ``wr_valid`` also enable clock gates. A gate's clock pin
 lies upstream of the registers it feeds, so these two inputs lose the gated
@@ -139,7 +163,9 @@ pin. The negative minimum delays above oblige the slice to add it:
      - Least delay inside the slice at FF
    * - pin to input register
      - 14 + 10 - (-15) = 39 ps
-   * - output register to pin, after clock-to-output
+   * - output register to pin, after clock-to-output, results
+     - 130 + 10 - 30 = 110 ps
+   * - output register to pin, after clock-to-output, answers
      - 110 + 10 - 30 = 90 ps
 
 The top adds no hold buffers on these paths. It reads the padded delays from

@@ -25,12 +25,22 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [-0.075, 4.6]
 
+# the outputs' budgets differ by partner, so "*" gives none, since later entries can only
+# tighten it
 [[timing.port]]
 name = "*"
 input_ns = [-0.015, 0.385]
-output_ns = [-0.11, 0.32]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+output_ns = [-0.13, 0.17]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.11, 0.32]
 
 [[timing.port]]
 name = "wr_ack"
