@@ -37,3 +37,21 @@ define equivalence
 	    echo "equivalence fail: $(1) exits $$status, see $(4)/eqcheck.out"; rm -f $@.tmp; exit 1; fi
 	@mv $@.tmp $@
 endef
+
+# sign-off's mutant 109, abort_last of the update engine leaving reset at 1, against the original
+# engine. the case inverts abort_last's next state instead, which changes wr_abort, so its proof
+# has to end in a counterexample
+PROOF := build/proof
+PROOF_CMD := SYNTH_DONT_USE='$(SYNTH_DONT_USE)' tools/mutant_proof.sh
+
+.PHONY: proof-mutant-109 proof-mutant-case
+
+proof-mutant-109:
+	$(PROOF_CMD) 109 $(PROOF)/mutant_109
+
+proof-mutant-case:
+	@if $(PROOF_CMD) abort-next $(PROOF)/mutant_abort_next; then \
+	  echo "$@: a mutant that changes wr_abort passed FAIL"; exit 1; \
+	elif grep -q '$(EQUIVALENCE_REFUTED)' $(PROOF)/mutant_abort_next/proof/$(EQUIVALENCE_OUT); then \
+	  echo "$@: the mutant is not equivalent, as it should be"; \
+	else echo "$@: the proof failed for another reason FAIL"; exit 1; fi
