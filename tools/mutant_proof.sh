@@ -125,7 +125,7 @@ if [ $status -ne 0 ]; then
   if [ -f $work/proof/trace.vcd ]; then
     echo "counterexample: $work/proof/trace.vcd, the original's run"
     python3 tools/trace_table.py $work/proof/trace.vcd clk rst_n write_request write_abort 'wr_ack[0]' \
-      busy 'pending[0]' 'wr_valid[0]' 'wr_abort[0]' || true
+      abort_seen abort_last busy 'pending[0]' 'wr_valid[0]' 'wr_abort[0]' || true
   fi
   fail "mutant $mutation is not proved equal to the original, see $work/proof/eqcheck.out"
 fi
