@@ -178,3 +178,14 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - layouts identical to build 4; flat timing fails as listed
      - make_signoff_clean
+   * - proof of mutant 109, update engine
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - equal to the original at the engine's ports in 5 s; the whole top
+       undecided after 11.5 minutes
+     - mutant_proof
