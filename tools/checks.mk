@@ -14,3 +14,6 @@ FOURSTATE_NETLIST_SIM := $(FOURSTATE_SIM) -nospecify
 
 # the timer of the flat run, one corner a session
 FLAT_STA := $(CHECKS_PNR)
+
+# the timer of the hand-off's flat report, at three threads
+HANDOFF_STA := $(LAYPNR) -threads 3 -no_init -no_splash -exit
