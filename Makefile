@@ -247,22 +247,67 @@ $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/stamps/view_%.sha
 	@grep -h "^views" $(TOP_BUILD)/logs/views_$*.log
 
 # what the chip receives: the top's GDS with the slices inside, the abstracts and timing views of
-# both levels, the routed netlists, their extracted parasitics and the constraints by mode
+# both levels, the routed netlists, sign-off's parasitics of each corner, the constraints by mode
+# and their stand-alone copies by corner, and the port budgets
 .PHONY: handoff
 HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SESSION := openroad -threads 3 -no_init -no_splash -exit
+HANDOFF_CHECK := sta -threads 3 -no_init -no_splash -exit
 
-handoff: route-top views-top views-slice
+# the kit's register libraries without the condition on the clock gates' falling CLK to GCLK
+# arc, as sign-off reads them. with the condition, a session in mode shift sees the gated
+# registers' clock arrive otherwise, and misses sign-off's slack by up to 36 ps
+HANDOFF_LIB_DIR := build/liberty
+HANDOFF_SEQ_LIBS := $(addprefix $(HANDOFF_LIB_DIR)/,$(notdir $(foreach corner,$(HANDOFF_CORNERS),\
+  $(filter %_SEQ_LVT_$(corner)_nldm_220123.lib %_SEQ_RVT_$(corner)_nldm_220123.lib %_SEQ_SLVT_$(corner)_nldm_220123.lib,\
+  $($(corner)_LIBS)))))
+handoff_libs = $(foreach lib,$($(1)_LIBS),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIB_DIR)/$(notdir $(lib)),$(lib)))
+handoff_env = SS_LIBS='$(call handoff_libs,SS)' TT_LIBS='$(call handoff_libs,TT)' FF_LIBS='$(call handoff_libs,FF)'
+
+$(HANDOFF_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational_fall;/ { fall = 1; print; next } \
+	  fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { fall = 0; next } { fall = 0; print }' $< > $@
+	@test $$(wc -l < $@) -lt $$(wc -l < $<) || { echo "$@: no condition removed"; rm -f $@; exit 1; }
+
+handoff_spefs = for corner in $(HANDOFF_CORNERS); do \
+  cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$${corner,,}.spef || exit 1; done
+
+handoff: route-top views-top views-slice $(HANDOFF_SEQ_LIBS)
 	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/$(SLICE)
+	@mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/$(SLICE) $(HANDOFF)/reports
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
 	cp $(TOP_BUILD)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
-	cp $(TOP_BUILD)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
+	$(call handoff_spefs,$(TOP))
 	cp $(TOP_VIEWS) constraints/$(TOP).*.sdc $(HANDOFF)/$(TOP)/
 	cp $(SLICE_BUILD)/final.gds $(HANDOFF)/$(SLICE)/$(SLICE).gds
 	$(call check_netlist_cmd,$(SLICE_BUILD)/final.odb,$(HANDOFF)/$(SLICE)/$(SLICE).v,,$(SLICE_BUILD)/logs/handoff_netlist.log)
-	cp $(SLICE_BUILD)/final.spef $(HANDOFF)/$(SLICE)/$(SLICE).spef
+	$(call handoff_spefs,$(SLICE))
 	cp $(SLICE_VIEWS) constraints/$(SLICE).*.sdc $(HANDOFF)/$(SLICE)/
-	@cd $(HANDOFF) && ls -1 */*
+	$(handoff_env) scripts/handoff_sdc --top $(SLICE) --netlist $(HANDOFF)/$(SLICE)/$(SLICE).v \
+	  --spef '$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.spef' --lefs '$(SLICE_LEFS)' --corners $(HANDOFF_CORNERS) \
+	  --sdc $(SLICE_SDC) $(SLICE_SHIFT_SDC) --session '$(HANDOFF_SESSION)' --out $(HANDOFF)/$(SLICE) \
+	  --logs $(HANDOFF)/reports/sdc --budgets $(HANDOFF)/$(SLICE)/$(SLICE).budgets.csv
+	$(handoff_env) scripts/handoff_sdc --top $(TOP) --netlist $(HANDOFF)/$(TOP)/$(TOP).v \
+	  --spef '$(HANDOFF)/$(TOP)/$(TOP)_{corner}.spef' --lefs '$(TOP_LEFS)' --corners $(HANDOFF_CORNERS) \
+	  --block-libs '$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.lib' \
+	  --sdc $(TOP_SDC) $(TOP_SHIFT_SDC) --session '$(HANDOFF_SESSION)' --out $(HANDOFF)/$(TOP) \
+	  --logs $(HANDOFF)/reports/sdc --budgets $(HANDOFF)/$(TOP)/$(TOP).budgets.csv
+	$(MAKE) --no-print-directory check-handoff
+	@cd $(HANDOFF) && ls -1 */*.*
+
+# a fresh session on each level's hand-off netlist, SPEF and stand-alone SDC gives sign-off's
+# setup and hold slack of every mode and corner within 1 ps
+.PHONY: check-handoff
+check-handoff: $(HANDOFF_SEQ_LIBS)
+	@{ status=0; for level in $(SLICE) $(TOP); do \
+	  $(handoff_env) scripts/handoff_timing --top $$level --netlist $(HANDOFF)/$$level/$$level.v \
+	    --spef "$(HANDOFF)/$$level/$${level}_{corner}.spef" --sdc "$(HANDOFF)/$$level/$$level.{mode}.{corner}.sdc" \
+	    $$(test $$level = $(TOP) && echo --block-libs '$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.lib') \
+	    --report build/signoff/$$level/report.json --layout build/$$level/final.def --corners $(HANDOFF_CORNERS) \
+	    --session '$(HANDOFF_CHECK)' --out $(HANDOFF)/reports/timing || status=1; \
+	  done; exit $$status; } | tee $(HANDOFF)/reports/timing.txt
 
 # hold at FF of the placed layout, in a session of its own
 $(TOP_BUILD)/stamps/hold.sha: $(TOP_BUILD)/place.odb $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FLOW)/hold.tcl $(TOP_TCL) FORCE
