@@ -248,7 +248,7 @@ $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/stamps/view_%.sha
 
 # what the chip receives: the top's GDS with the slices inside, the abstracts and timing views of
 # both levels, the routed netlists, sign-off's parasitics of each corner, the constraints by mode
-# and their stand-alone copies by corner, and the port budgets
+# and their stand-alone copies by corner, the port budgets, and the flat timing report
 .PHONY: handoff
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -295,6 +295,12 @@ handoff: route-top views-top views-slice $(HANDOFF_SEQ_LIBS)
 	  --sdc $(TOP_SDC) $(TOP_SHIFT_SDC) --session '$(HANDOFF_SESSION)' --out $(HANDOFF)/$(TOP) \
 	  --logs $(HANDOFF)/reports/sdc --budgets $(HANDOFF)/$(TOP)/$(TOP).budgets.csv
 	$(MAKE) --no-print-directory check-handoff
+	$(handoff_env) FLAT_SLICE_NETLIST=$(HANDOFF)/$(SLICE)/$(SLICE).v FLAT_TOP_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v \
+	  FLAT_SLICE_SPEF=$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.spef FLAT_TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP)_{corner}.spef \
+	  FLAT_SLICE_LIB=$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.lib \
+	  scripts/handoff_flat --sta "$(HANDOFF_STA)" --out $(HANDOFF)/flat_timing \
+	  --slice-sdc '$(HANDOFF)/$(SLICE)/$(SLICE).{mode}.{corner}.sdc' --top-sdc '$(HANDOFF)/$(TOP)/$(TOP).{mode}.{corner}.sdc' \
+	  | tee $(HANDOFF)/flat_timing.txt
 	@cd $(HANDOFF) && ls -1 */*.*
 
 # a fresh session on each level's hand-off netlist, SPEF and stand-alone SDC gives sign-off's
