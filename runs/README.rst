@@ -178,3 +178,13 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - layouts identical to build 4; flat timing fails as listed
      - make_signoff_clean
+   * - stand-alone SDCs of the hand-off, fresh sessions
+     - both levels
+     - routed, extracted
+     - as sign-off, within 0.001 ps
+     -
+     - as sign-off, within 0.001 ps
+     -
+     -
+     - every mode at SS, TT and FF
+     - handoff_sdc
