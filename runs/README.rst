@@ -189,3 +189,13 @@ ideal before the clock tree. Each run has a record beside this file.
      - equal to the original at the engine's ports in 5 s; the whole top
        undecided after 11.5 minutes
      - mutant_proof
+   * - stand-alone SDCs of the hand-off, fresh sessions
+     - both levels
+     - routed, extracted
+     - as sign-off, within 0.001 ps
+     -
+     - as sign-off, within 0.001 ps
+     -
+     -
+     - every mode at SS, TT and FF
+     - handoff_sdc
