@@ -23,13 +23,18 @@ set boundary_outputs [get_ports {res_valid res_data[*] wr_ack wr_applied}]
 
 set_input_delay {*}$core -max 385 $boundary_inputs
 set_input_delay {*}$core -min -15 $boundary_inputs
-set_output_delay {*}$core -max 320 $boundary_outputs
-set_output_delay {*}$core -min -110 $boundary_outputs
+# at the slow corner the top clocks the stations and the update engine later against the
+# slice's registers than at the fast one, so there the hold budgets are 40 ps earlier. a
+# session with several corners, as in layout, takes the fast corner's, which sets the padding
+set slow [expr {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow" ? 40 : 0}]
 
-# the result stations sit beside the pins and are clocked late at SS, so the results get a
-# shorter top wire and an earlier hold budget than the answers
+set_output_delay {*}$core -max 320 $boundary_outputs
+set_output_delay {*}$core -min [expr {-110 - $slow}] $boundary_outputs
+
+# the result stations sit beside the pins and are clocked late, so the results get a shorter
+# top wire and an earlier hold budget than the answers
 set_output_delay {*}$core -max 170 [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$core -min -130 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core -min [expr {-130 - $slow}] [get_ports {res_valid res_data[*]}]
 
 # the answers go to the update engine in the spine, not to a register beside the pin
 set_output_delay {*}$core -max 400 [get_ports {wr_ack wr_applied}]

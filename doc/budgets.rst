@@ -65,40 +65,36 @@ partner's clock early, so its maximum delay is 250 + 25 + 30 + 15 = 320 ps.
 For hold the partner's clock is late, and the FF terms give a minimum delay of
 -(14 + 30 + 15) = -59 ps.
 
-Flat timing of the first routed top (run record ``flat_timing_routed``) showed
-that this does not hold at SS. There the top's clock branches to the stations
-and the update engine slow down more than the branch to the slice's clock pin
-and the slice's own tree, so a partner is clocked later against the slice's
-registers than at FF. With -60 ps, the result and answer outputs had up to
-43.2 ps less hold slack in the flat design at SS than the slice predicted
-alone. The minimum output delay of the answers is therefore -110 ps.
+Flat timing of the routed layouts (run records ``flat_timing_routed`` and
+``result_budgets``) shows that this does not hold at SS. There the top's clock
+branches to the stations and the update engine slow down more than the branch
+to the slice's clock pin and the slice's own tree, so a partner is clocked
+later against the slice's registers than at FF. The result outputs are the
+most affected, because their registers sit behind a clock gate early in the
+slice's tree, while each result station hangs on a free branch of its strip.
+In the flat design at SS the result station of ``u_slice6`` is clocked 91.4 ps
+after the slice's ``res_data[15]`` register, with the late and early derates
+applied and 26.9 ps of common path credited back.
 
-The results are the outputs most affected, because their registers sit behind a
-clock gate early in the slice's tree, while each result station hangs on a free
-branch of its strip. On the top rebuilt with -110 ps for every output (layouts
-of commit 82b11a5, run record ``slice_budgets``), the result station of
-``u_slice6`` was clocked 91.4 ps after the slice's ``res_data[15]`` register at
-SS, with the late and early derates applied and 26.9 ps of common path credited
-back, and the result outputs of ``u_slice6`` and ``u_slice7`` had up to 6.5 ps
-less hold slack flat than that budget predicted. The slices of the southern
-half (``u_slice2``, ``u_slice3``, ``u_slice6`` and ``u_slice7``) share one
-balancing chain and get their clock about 8 ps earlier at SS than the northern
-four. The western stations of that half are early by as much, but the eastern
-ones, those of ``u_slice6`` and ``u_slice7``, are not. The top's tree is
-balanced on estimated wires at the tree stage, where this difference did not
-show. The results therefore have their own minimum output delay of -130 ps,
-which covers the 6.5 ps with 13.5 ps to spare for the tree of a rebuilt top. A
-common -130 ps for every output was tried and dropped, because the answers then
-needed more padding and lost their setup at SS.
+The hold budgets of the outputs are therefore set by corner. The padding is
+placed for FF, where flat timing leaves every output at least 38 ps more hold
+slack than its budget predicts with -110 ps for the answers and -130 ps for the
+results. At SS the same budgets would leave the results up to 23.3 ps and
+``wr_applied`` up to 19.3 ps short, so at SS both are 40 ps earlier, -150 ps
+and -170 ps. Every slice has more than 300 ps of hold slack at its outputs at
+SS, so the SS budgets add no padding. A layout session with both corners loaded
+reads the FF values. A single budget for both corners was tried (run record
+``result_budgets``): with -140 ps for the answers and -160 ps for the results,
+the padding left the answers 143 ps short of setup at SS in layout, because a
+delay cell is about three times slower there than at FF.
 
-In a trial build, the hold padding that -130 ps asks for cost the results up
-to 105 ps of setup at SS, since the delay cells are more than twice as slow
-there as at FF. The
-slice cannot give that from the 562 ps it keeps, but the results do not need
-the top's 250 ps of wire. Each result output drives the D pin of its station
-register across the slice's edge, and the flat paths of ``res_data[15]`` in the
-same run had under 1 ps of wire delay between them. The results' top wire is
-therefore 100 ps, and their maximum output delay 100 + 25 + 30 + 15 = 170 ps.
+The results' hold padding, -130 ps at FF against -110 ps for the answers, costs
+them up to 105 ps of setup at SS. The slice cannot give that from the 562 ps it
+keeps, but the results do not need the top's 250 ps of wire. Each result output
+drives the D pin of its station register across the slice's edge, and the flat
+paths of ``res_data[15]`` had under 1 ps of wire delay between them. The
+results' top wire is therefore 100 ps, and their maximum output delay
+100 + 25 + 30 + 15 = 170 ps.
 
 The answers ``wr_ack`` and ``wr_applied`` go to the update engine in the spine,
 not to a register beside the pin. Their top wires took up to 358 ps at SS in
@@ -117,13 +113,13 @@ the same run, against the 250 ps above, so their maximum output delay is
      - input -15 ps
    * - ``res_valid``, ``res_data``
      - output 170 ps
-     - output -130 ps
+     - output -130 ps at FF, -170 ps at SS
    * - ``wr_ack``, ``wr_applied``
      - output 400 ps
-     - output -110 ps
+     - output -110 ps at FF, -150 ps at SS
    * - ``scan_in``, ``scan_out`` in mode ``func``
-     - as above
-     - as above
+     - input 385 ps, output 320 ps
+     - input -15 ps, output -110 ps
 
 ``rst_n`` is synchronous at the slice, since it comes from a register of the
 top's reset fan-out, and has the budget of any other input. In mode ``func``

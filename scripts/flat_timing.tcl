@@ -18,7 +18,7 @@ proc need {name} {
   return $::env($name)
 }
 
-set inputs {FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_SLICE_SDC}
+set inputs {FLAT_LEFS FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_SLICE_SDC}
 if {$level eq "flat"} {
   lappend inputs FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SDC
 }
@@ -26,6 +26,12 @@ foreach name $inputs {
   need $name
 }
 set libs [need [dict get {ss SS_LIBS ff FF_LIBS} $corner]]
+
+# the macros' abstracts mark them as blocks, which the mean clock arrival leaves out as sign-off
+# does. without them the slice's budgets count from an SRAM's clock pin
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
 
 # libraries of the corner, macros last
 foreach lib [concat $libs [need MACRO_LIBS]] {
@@ -38,13 +44,11 @@ set ::clock_tree_built [expr {[info exists ::env(FLAT_PROPAGATED)] ? $::env(FLAT
 read_verilog $::env(FLAT_SLICE_NETLIST)
 if {$level eq "slice"} {
   link_design ecmp_slice
-  read_sdc $::env(FLAT_SLICE_SDC)
   read_spef $::env(FLAT_SLICE_SPEF)
   set instances {""}
 } else {
   read_verilog $::env(FLAT_TOP_NETLIST)
-  link_design mopti_ecmp
-  read_sdc $::env(FLAT_TOP_SDC)
+  link_design -hier mopti_ecmp
   read_spef $::env(FLAT_TOP_SPEF)
   set instances {}
   for {set s 0} {$s < 8} {incr s} {
@@ -52,6 +56,12 @@ if {$level eq "slice"} {
     lappend instances u_slice$s
   }
 }
+
+# the constraints come after the parasitics, since the port budgets count from the mean clock
+# arrival, which is measured when they are read. the slice's hold budgets follow the corner,
+# which they read from the variable that sign-off sets
+set ::env(SIGNOFF_ROLE) [dict get {ss slow ff fast} $corner]
+read_sdc $::env([expr {$level eq "slice" ? "FLAT_SLICE_SDC" : "FLAT_TOP_SDC"}])
 report_parasitic_annotation
 
 set wns [sta::worst_slack -max]
