@@ -564,11 +564,36 @@ still be written into its command word.
      - response flag, set by the node
 
 The node executes a frame whose command word carries its address with the
-response flag clear, and whose three words arrive on consecutive valid cycles
-with ``ring_in_first`` on the first only. It forwards it with the response flag
-set and the status filled in. A read returns the register in the data word; a
-write forwards its data word unchanged. Every other frame, and any word outside
-a well-formed frame, is forwarded unchanged.
+response flag clear, and whose three words arrive on three consecutive
+``ring_clk`` cycles with ``ring_in_first`` on the first only. It forwards it
+with the response flag set and the status filled in. A read returns the
+register in the data word; a write forwards its data word unchanged. Every other
+frame, and any word outside a well-formed frame, is forwarded unchanged.
+
+A sender may leave any number of idle cycles between frames, but none between
+the words of one frame. A frame with an idle cycle between two of its words is
+not executed, and each of its words is forwarded unchanged, three cycles after
+it arrived. The node takes the next word with ``ring_in_first`` high as the
+start of a new frame.
+
+.. list-table:: Ring inputs in one ``ring_clk`` cycle
+   :header-rows: 1
+
+   * - ``ring_in_valid``
+     - ``ring_in_first``
+     - Taken as
+   * - 0
+     - 0 or 1
+     - an idle cycle, with ``ring_in_first`` and ``ring_in_data`` ignored. It
+       ends any frame that is not yet complete.
+   * - 1
+     - 1
+     - the command word of a new frame, which also ends any frame that is not
+       yet complete
+   * - 1
+     - 0
+     - the address or data word of the frame begun one or two cycles before,
+       or else a stray word
 
 .. list-table:: Status codes
    :header-rows: 1
