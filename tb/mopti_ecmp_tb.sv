@@ -617,6 +617,13 @@ module mopti_ecmp_tb;
   class bench_runs;
 
     function int post_words(logic [15:0] words [$], bit firsts [$], bit forced = 0);
+      int gaps [$];
+      foreach (words[i]) gaps.push_back(0);
+      return post_gapped(words, firsts, gaps, 0, forced);
+    endfunction
+
+    // gaps[i] idle cycles go ahead of word i
+    function int post_gapped(logic [15:0] words [$], bit firsts [$], int gaps [$], bit idle_first, bit forced = 0);
       int id = next_frame++;
       frame_record_t record;
       record.word = '0;
@@ -633,6 +640,17 @@ module mopti_ecmp_tb;
       frames[id] = record;
       foreach (words[i]) begin
         ring_word_t word;
+        // a command for this node on the idle inputs, which the node must ignore
+        repeat (gaps[i]) begin
+          ring_word_t idle;
+          idle.valid = 0;
+          idle.first = idle_first;
+          idle.data = {1'b0, 7'(test_rng.word32()), NODE_ADDRESS};
+          idle.frame = id;
+          idle.index = -1;
+          idle.forced = forced;
+          tx_queue.push_back(idle);
+        end
         word.valid = 1;
         word.first = firsts[i];
         word.data = words[i];
@@ -1746,6 +1764,42 @@ module mopti_ecmp_tb;
       expect_status(id, STATUS_DONE, "frame followed by a stray word");
       if (staged[1] !== 16'h6666) fail("the frame followed by a stray word did not stage DATA1");
       for (int i = 0; i < 5; i++) check_register(i, staged[i], "staged value after foreign frames");
+
+      // idle cycles between frames are allowed, a gap inside a frame breaks it
+      // on the idle cycles, ring_in_first is high or low and ring_in_data holds a command for this node
+      begin
+        int apart [$];
+        int broken [$];
+        for (int i = 0; i < 4; i++)
+          apart.push_back(post_gapped({command_word(1), 16'(i), 16'(test_rng.word32())}, {1'b1, 1'b0, 1'b0},
+                                      {1 + 2 * i, 0, 0}, i % 2));
+        apart.push_back(post_gapped({command_word(0), 16'(REGISTER_TARGET), 16'hFFFF}, {1'b1, 1'b0, 1'b0}, {1, 0, 0}, 1));
+        foreach (apart[k]) begin
+          ring_wait(apart[k]);
+          expect_status(apart[k], STATUS_DONE, "frame after idle cycles");
+        end
+        if (frames[apart[4]].read_data !== staged[REGISTER_TARGET])
+          fail($sformatf("TARGET read after idle cycles gave %04h, expected %04h", frames[apart[4]].read_data,
+                         staged[REGISTER_TARGET]));
+        for (int idle_first = 0; idle_first < 2; idle_first++) begin
+          broken.push_back(post_gapped({command_word(1), 16'h0001, 16'h1111}, {1'b1, 1'b0, 1'b0}, {0, 1, 0},
+                                       idle_first));
+          broken.push_back(post_gapped({command_word(1), 16'h0002, 16'h2222}, {1'b1, 1'b0, 1'b0}, {0, 0, 1},
+                                       idle_first));
+          broken.push_back(post_gapped({command_word(1), 16'(REGISTER_TARGET), 16'h1ABC}, {1'b1, 1'b0, 1'b0},
+                                       {0, 3, 2}, idle_first));
+          broken.push_back(post_gapped({command_word(0), 16'h0003, 16'h3333}, {1'b1, 1'b0, 1'b0}, {0, 0, 1},
+                                       idle_first));
+          broken.push_back(post_gapped({command_word(1), 16'(REGISTER_CONTROL), CONTROL_START}, {1'b1, 1'b0, 1'b0},
+                                       {0, 1, 0}, idle_first));
+        end
+        id = post_frame(command_word(1), 16'h0000, 16'h0F0F);
+        foreach (broken[k]) ring_wait(broken[k]);
+        ring_wait(id);
+        expect_status(id, STATUS_DONE, "frame right after a broken one");
+        for (int i = 0; i < 5; i++) check_register(i, staged[i], "staged value after frames with gaps");
+        check_register(REGISTER_STATUS, 16'h0000, "STATUS after a START with a gap");
+      end
 
       // reads of every register back to back
       begin
