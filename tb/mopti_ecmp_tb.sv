@@ -997,6 +997,28 @@ module mopti_ecmp_tb;
       foreach (ring_expect[c]) ring_expect[c].optional = 1;
     endtask
 
+    // both fall at one instant, placed at least 1 ns away from a ring_clk edge
+    task both_resets_fall();
+      real half = ring_period_ns / 2.0;
+      real offset;
+      do begin
+        @(negedge clk);
+        offset = $realtime + period_ns * 0.25 - ring_phase_ns;
+        offset = offset - $floor(offset / half) * half;
+      end while (offset < 1.0 || offset > half - 1.0);
+      #(period_ns * 0.25);
+      ready_at_fall = core_ready === 1'b1;
+      core_reset_lasted = 0;
+      ring_ready_at_fall = ring_ready === 1'b1;
+      ring_reset_lasted = 0;
+      ring_reset_window = 1;
+      rst_n = 0;
+      ring_rst_n = 0;
+      rst_edges = 0;
+      ring_edges = 0;
+      foreach (ring_expect[c]) ring_expect[c].optional = 1;
+    endtask
+
     task ring_reset_rise();
       @(negedge ring_clk);
       #(ring_period_ns * 0.3);
@@ -1272,7 +1294,94 @@ module mopti_ecmp_tb;
         settle();
         require_distinct($sformatf("write across a core reset %0d", round), 8'hFF);
       end
+
+      both_resets(hot_member, 1, 0, 1, 1);
+      both_resets(70, 5, 1, 0, 0);
       drain();
+    endtask
+
+    // both resets fall together while slice 7 holds a write, then rise core first or ring first.
+    // The write ends there. Slices 0 to 6 keep the new word and slice 7 the old one, however much
+    // pipeline 7 grants, and nothing is left to replay or abort.
+    task both_resets(int unsigned base1, int unsigned size1, int unsigned select1, int unsigned select2,
+                     bit core_first);
+      logic [31:0] word = descriptor_word(1, base1, size1, select1, select2);
+      string what = core_first ? "both resets, core released first" : "both resets, ring released first";
+      logic [15:0] value;
+      int status;
+      int id;
+      traffic(20, 100);
+      config_write(0, test_rng.word32());
+      config_write(3, 12'hFFF);
+      config_write(4, {test_rng.word32(), test_rng.word32()});
+      withhold_seven(30);
+      run_cycles(40);
+      start_write(TABLE_DESCRIPTOR, hot_group, word);
+      wait_pending(8'h80);
+      run_cycles(50);
+
+      // a read inside the node when both fall
+      id = post_frame(command_word(0), REGISTER_STATUS, '0);
+      while (frames[id].driven < 3) @(posedge clk);
+      both_resets_fall();
+      run_cycles(20);
+      // the checker keeps the write open until the lookups after the resets are in
+      finish_write(8'h7F, NEVER / 2);
+      for (int i = 0; i < 5; i++) staged[i] = '0;
+      // around the release pipeline 7 grants in every cycle and the others present a header
+      traffic(100, 0);
+      pipeline_traffic(7, 0, 100);
+      repeat (4) @(posedge ring_clk);
+
+      if (core_first) begin
+        core_reset_rise();
+        wait_core_ready();
+        run_cycles(20);
+        traffic(20, 0);
+        pipeline_traffic(7, 0, 100);
+        run_cycles(40);
+        id = post_frame(command_word(0, test_rng.below(8)), REGISTER_STATUS, 16'hFFFF);
+        ring_reset_rise();
+        ring_wait(id);
+        expect_status(id, STATUS_DONE, $sformatf("%s: STATUS read in the first ready ring cycle", what));
+        if (frames[id].read_data !== 16'h0000)
+          fail($sformatf("%s: STATUS %04h in the first ready ring cycle", what, frames[id].read_data));
+      end else begin
+        id = post_start(0);
+        ring_reset_rise();
+        start_wait(id, STATUS_CORE_RESET, status);
+        read_status(value);
+        if (value !== 16'h0002) fail($sformatf("%s: STATUS %04h with the core still in reset", what, value));
+        write_register(REGISTER_CONTROL, CONTROL_ABORT, STATUS_NO_WRITE, status);
+        core_reset_rise();
+        wait_core_ready();
+        run_cycles(20);
+        traffic(20, 0);
+        pipeline_traffic(7, 0, 100);
+        run_cycles(40);
+      end
+
+      // no write left on either side
+      read_status(value);
+      if (value !== 16'h0000) fail($sformatf("%s: STATUS %04h after both resets", what, value));
+      write_register(REGISTER_CONTROL, CONTROL_ABORT, STATUS_NO_WRITE, status);
+      for (int i = 0; i < 5; i++) check_register(i, 16'h0000, $sformatf("%s: staging register", what));
+      read_register(REGISTER_APPLIED, value);
+      note($sformatf("%s: APPLIED %04h", what, value));
+      if (value !== 16'h0000 && value !== 16'h007F)
+        fail($sformatf("%s: APPLIED %04h, expected 0000 or 007F", what, value));
+      pipeline_traffic(7, 90, 100);
+      run_cycles(300);
+      write_retire = cycle + LATENCY + 1;
+      settle();
+      require_distinct(what, 8'h80);
+
+      // the word again brings slice 7 into step
+      traffic(20, 100);
+      pipeline_traffic(7, 90, 100);
+      table_write(TABLE_DESCRIPTOR, hot_group, word, 1, RETIRE_DELAY);
+      settle();
+      require_distinct($sformatf("%s: word written again", what), 8'h80);
     endtask
 
     task run_ring_reset();
