@@ -125,6 +125,8 @@ module mopti_ecmp_tb;
   bit traffic_scramble;
   logic [11:0] scramble_mask;
   header_t flows [PIPELINES][$];
+  bit flows_in_order;
+  int unsigned flow_cursor [PIPELINES];
   int unsigned traffic_groups [$];
 
   typedef struct {
@@ -356,7 +358,13 @@ module mopti_ecmp_tb;
     header_t header;
     flow = -1;
     if (flows[pipeline].size() > 0) begin
-      int unsigned pick = traffic_rng.below(flows[pipeline].size());
+      int unsigned pick;
+      if (flows_in_order) begin
+        pick = flow_cursor[pipeline] % flows[pipeline].size();
+        flow_cursor[pipeline]++;
+      end else begin
+        pick = traffic_rng.below(flows[pipeline].size());
+      end
       header = flows[pipeline][pick];
       flow = pipeline * 4096 + pick;
       if (traffic_scramble) header = scramble(traffic_rng, header, scramble_mask);
@@ -868,6 +876,43 @@ module mopti_ecmp_tb;
       complete_write(8'hFF, read_applied, delay);
     endtask
 
+    // a write of a table fill, with the STATUS reads queued right behind the START. The last
+    // read stays in flight and the next write's staging follows it.
+    task fill_write(int unsigned table_code, int unsigned address, logic [63:0] data);
+      int ids [$];
+      int reads [$];
+      int status;
+      int id;
+      int limit = 400;
+      logic [15:0] value;
+      stage(table_code, address, data, ids);
+      open_write(table_code, address, data);
+      id = post_start(1);
+      for (int i = 0; i < 2; i++) reads.push_back(post_frame(command_word(0), REGISTER_STATUS, '0));
+      staged_wait(ids);
+      start_wait(id, STATUS_DONE, status);
+      if (status != STATUS_DONE) begin
+        cancel_write();
+        return;
+      end
+      forever begin
+        ring_wait(reads[0]);
+        expect_status(reads[0], STATUS_DONE, "STATUS read");
+        value = frames[reads[0]].read_data;
+        check_status_word(value, "STATUS in a table fill");
+        if (!value[0]) break;
+        limit--;
+        if (limit == 0) begin
+          fail($sformatf("the write to table %0d, address %0d did not finish within 400 STATUS reads", table_code,
+                         address));
+          break;
+        end
+        void'(reads.pop_front());
+        reads.push_back(post_frame(command_word(0), REGISTER_STATUS, '0));
+      end
+      finish_write(8'hFF, 0);
+    endtask
+
     task config_write(int unsigned register, logic [63:0] data, bit read_applied = 0);
       table_write(TABLE_CONFIG, register, data, read_applied, RETIRE_DELAY);
     endtask
@@ -909,9 +954,13 @@ module mopti_ecmp_tb;
     endtask
 
     function void clear_flows();
-      for (int p = 0; p < PIPELINES; p++) flows[p].delete();
+      for (int p = 0; p < PIPELINES; p++) begin
+        flows[p].delete();
+        flow_cursor[p] = 0;
+      end
       flow_result.delete();
       traffic_scramble = 0;
+      flows_in_order = 0;
     endfunction
 
     // random flows of a group that reach only written entries
@@ -2107,7 +2156,7 @@ module mopti_ecmp_tb;
       // the whole next-hop table, each entry told apart by its low 16 bits
       traffic(0, 100);
       for (int unsigned n = 0; n < NEXT_HOPS; n++)
-        table_write(TABLE_NEXT_HOP, n, next_hop_word(n % 61 != 7, {32'h5EED_0000 | (n / 128), 16'(n)}));
+        fill_write(TABLE_NEXT_HOP, n, next_hop_word(n % 61 != 7, {32'h5EED_0000 | (n / 128), 16'(n)}));
       // ranges at and above the depth, and ranges that wrap past 511
       bases = '{test_rng.below(512), test_rng.below(512), test_rng.below(512), 511, 400, 511, 0, 256};
       for (int unsigned m = 0; m < 8; m++) begin
@@ -2123,6 +2172,59 @@ module mopti_ecmp_tb;
       traffic(100, 0);
       run_cycles(1000);
       drain();
+      wide_groups();
+    endtask
+
+    // every member word written, then groups 43 to 45 with size1 of 1,025, 1,536 and 2,047, so
+    // each range covers the member table once and wraps into it again. DATA1 and DATA3 change
+    // only every 64 words to keep the ring traffic down.
+    task wide_groups();
+      int unsigned sizes [3] = '{1025, 1536, 2047};
+      logic [31:0] upper;
+      header_t chosen [$];
+      traffic(0, 100);
+      for (int unsigned a = 0; a < MEMBERS / 2; a++) begin
+        logic [63:0] data;
+        if (a % 64 == 0) upper = test_rng.word32();
+        if (current[0].member_known[2 * a]) continue;
+        data = {upper[31:16], 16'(test_rng.word32()), upper[15:0], 16'(test_rng.word32())};
+        data[0] = !test_rng.chance(6);
+        data[32] = !test_rng.chance(6);
+        fill_write(TABLE_MEMBER, a, data);
+      end
+      foreach (sizes[g])
+        table_write(TABLE_DESCRIPTOR, 43 + g,
+                    descriptor_word(1, test_rng.below(MEMBERS), sizes[g], g, 2 - g) | (test_rng.word32() & 32'hFC00_0000));
+      settle();
+
+      // one flow for each member of each group, dealt round the pipelines and sent in order
+      foreach (sizes[g]) begin
+        bit reached [MEMBERS];
+        int found = 0;
+        int tries = 0;
+        foreach (reached[m]) reached[m] = 0;
+        while (found < MEMBERS && tries < 40000) begin
+          header_t header = random_header(test_rng, 43 + g, 15);
+          hop_t hop;
+          tries++;
+          if (!current[0].lookup(header, hop)) fail("a wide group reaches an entry that was never written");
+          if (reached[current[0].last_member]) continue;
+          reached[current[0].last_member] = 1;
+          chosen.push_back(header);
+          found++;
+        end
+        note($sformatf("group %0d (size1 %0d): %0d flows from %0d drawn reach every member", 43 + g, sizes[g], found,
+                       tries));
+        if (found < MEMBERS)
+          fail($sformatf("group %0d (size1 %0d): flows reach %0d of %0d members", 43 + g, sizes[g], found, MEMBERS));
+      end
+      clear_flows();
+      foreach (chosen[k]) flows[k % PIPELINES].push_back(chosen[k]);
+      flows_in_order = 1;
+      traffic(100, 0);
+      run_cycles((chosen.size() + PIPELINES - 1) / PIPELINES + 10);
+      drain();
+      clear_flows();
     endtask
   endclass
 
@@ -2176,6 +2278,7 @@ module mopti_ecmp_tb;
     core_ready_last = 0;
     entropy_percent = 15;
     traffic_scramble = 0;
+    flows_in_order = 0;
     scramble_mask = RESET_MASK;
     write_open = 0;
     write_is_config = 0;
@@ -2204,6 +2307,7 @@ module mopti_ecmp_tb;
       grant_percent[p] = 0;
       grant_with_header_percent[p] = 0;
       single_grant[p] = -1;
+      flow_cursor[p] = 0;
     end
     for (int i = 0; i < 5; i++) staged[i] = '0;
     traffic_rng = new(64'(seed) * 1000 + 17);
