@@ -125,6 +125,8 @@ module mopti_ecmp_tb;
   bit traffic_scramble;
   logic [11:0] scramble_mask;
   header_t flows [PIPELINES][$];
+  bit flows_in_order;
+  int unsigned flow_cursor [PIPELINES];
   int unsigned traffic_groups [$];
 
   typedef struct {
@@ -356,7 +358,13 @@ module mopti_ecmp_tb;
     header_t header;
     flow = -1;
     if (flows[pipeline].size() > 0) begin
-      int unsigned pick = traffic_rng.below(flows[pipeline].size());
+      int unsigned pick;
+      if (flows_in_order) begin
+        pick = flow_cursor[pipeline] % flows[pipeline].size();
+        flow_cursor[pipeline]++;
+      end else begin
+        pick = traffic_rng.below(flows[pipeline].size());
+      end
       header = flows[pipeline][pick];
       flow = pipeline * 4096 + pick;
       if (traffic_scramble) header = scramble(traffic_rng, header, scramble_mask);
@@ -617,6 +625,13 @@ module mopti_ecmp_tb;
   class bench_runs;
 
     function int post_words(logic [15:0] words [$], bit firsts [$], bit forced = 0);
+      int gaps [$];
+      foreach (words[i]) gaps.push_back(0);
+      return post_gapped(words, firsts, gaps, 0, forced);
+    endfunction
+
+    // gaps[i] idle cycles go ahead of word i
+    function int post_gapped(logic [15:0] words [$], bit firsts [$], int gaps [$], bit idle_first, bit forced = 0);
       int id = next_frame++;
       frame_record_t record;
       record.word = '0;
@@ -633,6 +648,17 @@ module mopti_ecmp_tb;
       frames[id] = record;
       foreach (words[i]) begin
         ring_word_t word;
+        // a command for this node on the idle inputs, which the node must ignore
+        repeat (gaps[i]) begin
+          ring_word_t idle;
+          idle.valid = 0;
+          idle.first = idle_first;
+          idle.data = {1'b0, 7'(test_rng.word32()), NODE_ADDRESS};
+          idle.frame = id;
+          idle.index = -1;
+          idle.forced = forced;
+          tx_queue.push_back(idle);
+        end
         word.valid = 1;
         word.first = firsts[i];
         word.data = words[i];
@@ -850,6 +876,43 @@ module mopti_ecmp_tb;
       complete_write(8'hFF, read_applied, delay);
     endtask
 
+    // a write of a table fill, with the STATUS reads queued right behind the START. The last
+    // read stays in flight and the next write's staging follows it.
+    task fill_write(int unsigned table_code, int unsigned address, logic [63:0] data);
+      int ids [$];
+      int reads [$];
+      int status;
+      int id;
+      int limit = 400;
+      logic [15:0] value;
+      stage(table_code, address, data, ids);
+      open_write(table_code, address, data);
+      id = post_start(1);
+      for (int i = 0; i < 2; i++) reads.push_back(post_frame(command_word(0), REGISTER_STATUS, '0));
+      staged_wait(ids);
+      start_wait(id, STATUS_DONE, status);
+      if (status != STATUS_DONE) begin
+        cancel_write();
+        return;
+      end
+      forever begin
+        ring_wait(reads[0]);
+        expect_status(reads[0], STATUS_DONE, "STATUS read");
+        value = frames[reads[0]].read_data;
+        check_status_word(value, "STATUS in a table fill");
+        if (!value[0]) break;
+        limit--;
+        if (limit == 0) begin
+          fail($sformatf("the write to table %0d, address %0d did not finish within 400 STATUS reads", table_code,
+                         address));
+          break;
+        end
+        void'(reads.pop_front());
+        reads.push_back(post_frame(command_word(0), REGISTER_STATUS, '0));
+      end
+      finish_write(8'hFF, 0);
+    endtask
+
     task config_write(int unsigned register, logic [63:0] data, bit read_applied = 0);
       table_write(TABLE_CONFIG, register, data, read_applied, RETIRE_DELAY);
     endtask
@@ -891,9 +954,13 @@ module mopti_ecmp_tb;
     endtask
 
     function void clear_flows();
-      for (int p = 0; p < PIPELINES; p++) flows[p].delete();
+      for (int p = 0; p < PIPELINES; p++) begin
+        flows[p].delete();
+        flow_cursor[p] = 0;
+      end
       flow_result.delete();
       traffic_scramble = 0;
+      flows_in_order = 0;
     endfunction
 
     // random flows of a group that reach only written entries
@@ -976,6 +1043,28 @@ module mopti_ecmp_tb;
       ring_rst_n = 0;
       ring_edges = 0;
       // words already inside the node may be lost
+      foreach (ring_expect[c]) ring_expect[c].optional = 1;
+    endtask
+
+    // both fall at one instant, placed at least 1 ns away from a ring_clk edge
+    task both_resets_fall();
+      real half = ring_period_ns / 2.0;
+      real offset;
+      do begin
+        @(negedge clk);
+        offset = $realtime + period_ns * 0.25 - ring_phase_ns;
+        offset = offset - $floor(offset / half) * half;
+      end while (offset < 1.0 || offset > half - 1.0);
+      #(period_ns * 0.25);
+      ready_at_fall = core_ready === 1'b1;
+      core_reset_lasted = 0;
+      ring_ready_at_fall = ring_ready === 1'b1;
+      ring_reset_lasted = 0;
+      ring_reset_window = 1;
+      rst_n = 0;
+      ring_rst_n = 0;
+      rst_edges = 0;
+      ring_edges = 0;
       foreach (ring_expect[c]) ring_expect[c].optional = 1;
     endtask
 
@@ -1254,7 +1343,94 @@ module mopti_ecmp_tb;
         settle();
         require_distinct($sformatf("write across a core reset %0d", round), 8'hFF);
       end
+
+      both_resets(hot_member, 1, 0, 1, 1);
+      both_resets(70, 5, 1, 0, 0);
       drain();
+    endtask
+
+    // both resets fall together while slice 7 holds a write, then rise core first or ring first.
+    // The write ends there. Slices 0 to 6 keep the new word and slice 7 the old one, however much
+    // pipeline 7 grants, and nothing is left to replay or abort.
+    task both_resets(int unsigned base1, int unsigned size1, int unsigned select1, int unsigned select2,
+                     bit core_first);
+      logic [31:0] word = descriptor_word(1, base1, size1, select1, select2);
+      string what = core_first ? "both resets, core released first" : "both resets, ring released first";
+      logic [15:0] value;
+      int status;
+      int id;
+      traffic(20, 100);
+      config_write(0, test_rng.word32());
+      config_write(3, 12'hFFF);
+      config_write(4, {test_rng.word32(), test_rng.word32()});
+      withhold_seven(30);
+      run_cycles(40);
+      start_write(TABLE_DESCRIPTOR, hot_group, word);
+      wait_pending(8'h80);
+      run_cycles(50);
+
+      // a read inside the node when both fall
+      id = post_frame(command_word(0), REGISTER_STATUS, '0);
+      while (frames[id].driven < 3) @(posedge clk);
+      both_resets_fall();
+      run_cycles(20);
+      // the checker keeps the write open until the lookups after the resets are in
+      finish_write(8'h7F, NEVER / 2);
+      for (int i = 0; i < 5; i++) staged[i] = '0;
+      // around the release pipeline 7 grants in every cycle and the others present a header
+      traffic(100, 0);
+      pipeline_traffic(7, 0, 100);
+      repeat (4) @(posedge ring_clk);
+
+      if (core_first) begin
+        core_reset_rise();
+        wait_core_ready();
+        run_cycles(20);
+        traffic(20, 0);
+        pipeline_traffic(7, 0, 100);
+        run_cycles(40);
+        id = post_frame(command_word(0, test_rng.below(8)), REGISTER_STATUS, 16'hFFFF);
+        ring_reset_rise();
+        ring_wait(id);
+        expect_status(id, STATUS_DONE, $sformatf("%s: STATUS read in the first ready ring cycle", what));
+        if (frames[id].read_data !== 16'h0000)
+          fail($sformatf("%s: STATUS %04h in the first ready ring cycle", what, frames[id].read_data));
+      end else begin
+        id = post_start(0);
+        ring_reset_rise();
+        start_wait(id, STATUS_CORE_RESET, status);
+        read_status(value);
+        if (value !== 16'h0002) fail($sformatf("%s: STATUS %04h with the core still in reset", what, value));
+        write_register(REGISTER_CONTROL, CONTROL_ABORT, STATUS_NO_WRITE, status);
+        core_reset_rise();
+        wait_core_ready();
+        run_cycles(20);
+        traffic(20, 0);
+        pipeline_traffic(7, 0, 100);
+        run_cycles(40);
+      end
+
+      // no write left on either side
+      read_status(value);
+      if (value !== 16'h0000) fail($sformatf("%s: STATUS %04h after both resets", what, value));
+      write_register(REGISTER_CONTROL, CONTROL_ABORT, STATUS_NO_WRITE, status);
+      for (int i = 0; i < 5; i++) check_register(i, 16'h0000, $sformatf("%s: staging register", what));
+      read_register(REGISTER_APPLIED, value);
+      note($sformatf("%s: APPLIED %04h", what, value));
+      if (value !== 16'h0000 && value !== 16'h007F)
+        fail($sformatf("%s: APPLIED %04h, expected 0000 or 007F", what, value));
+      pipeline_traffic(7, 90, 100);
+      run_cycles(300);
+      write_retire = cycle + LATENCY + 1;
+      settle();
+      require_distinct(what, 8'h80);
+
+      // the word again brings slice 7 into step
+      traffic(20, 100);
+      pipeline_traffic(7, 90, 100);
+      table_write(TABLE_DESCRIPTOR, hot_group, word, 1, RETIRE_DELAY);
+      settle();
+      require_distinct($sformatf("%s: word written again", what), 8'h80);
     endtask
 
     task run_ring_reset();
@@ -1747,6 +1923,42 @@ module mopti_ecmp_tb;
       if (staged[1] !== 16'h6666) fail("the frame followed by a stray word did not stage DATA1");
       for (int i = 0; i < 5; i++) check_register(i, staged[i], "staged value after foreign frames");
 
+      // idle cycles between frames are allowed, a gap inside a frame breaks it
+      // on the idle cycles, ring_in_first is high or low and ring_in_data holds a command for this node
+      begin
+        int apart [$];
+        int broken [$];
+        for (int i = 0; i < 4; i++)
+          apart.push_back(post_gapped({command_word(1), 16'(i), 16'(test_rng.word32())}, {1'b1, 1'b0, 1'b0},
+                                      {1 + 2 * i, 0, 0}, i % 2));
+        apart.push_back(post_gapped({command_word(0), 16'(REGISTER_TARGET), 16'hFFFF}, {1'b1, 1'b0, 1'b0}, {1, 0, 0}, 1));
+        foreach (apart[k]) begin
+          ring_wait(apart[k]);
+          expect_status(apart[k], STATUS_DONE, "frame after idle cycles");
+        end
+        if (frames[apart[4]].read_data !== staged[REGISTER_TARGET])
+          fail($sformatf("TARGET read after idle cycles gave %04h, expected %04h", frames[apart[4]].read_data,
+                         staged[REGISTER_TARGET]));
+        for (int idle_first = 0; idle_first < 2; idle_first++) begin
+          broken.push_back(post_gapped({command_word(1), 16'h0001, 16'h1111}, {1'b1, 1'b0, 1'b0}, {0, 1, 0},
+                                       idle_first));
+          broken.push_back(post_gapped({command_word(1), 16'h0002, 16'h2222}, {1'b1, 1'b0, 1'b0}, {0, 0, 1},
+                                       idle_first));
+          broken.push_back(post_gapped({command_word(1), 16'(REGISTER_TARGET), 16'h1ABC}, {1'b1, 1'b0, 1'b0},
+                                       {0, 3, 2}, idle_first));
+          broken.push_back(post_gapped({command_word(0), 16'h0003, 16'h3333}, {1'b1, 1'b0, 1'b0}, {0, 0, 1},
+                                       idle_first));
+          broken.push_back(post_gapped({command_word(1), 16'(REGISTER_CONTROL), CONTROL_START}, {1'b1, 1'b0, 1'b0},
+                                       {0, 1, 0}, idle_first));
+        end
+        id = post_frame(command_word(1), 16'h0000, 16'h0F0F);
+        foreach (broken[k]) ring_wait(broken[k]);
+        ring_wait(id);
+        expect_status(id, STATUS_DONE, "frame right after a broken one");
+        for (int i = 0; i < 5; i++) check_register(i, staged[i], "staged value after frames with gaps");
+        check_register(REGISTER_STATUS, 16'h0000, "STATUS after a START with a gap");
+      end
+
       // reads of every register back to back
       begin
         int ids [$];
@@ -1944,7 +2156,7 @@ module mopti_ecmp_tb;
       // the whole next-hop table, each entry told apart by its low 16 bits
       traffic(0, 100);
       for (int unsigned n = 0; n < NEXT_HOPS; n++)
-        table_write(TABLE_NEXT_HOP, n, next_hop_word(n % 61 != 7, {32'h5EED_0000 | (n / 128), 16'(n)}));
+        fill_write(TABLE_NEXT_HOP, n, next_hop_word(n % 61 != 7, {32'h5EED_0000 | (n / 128), 16'(n)}));
       // ranges at and above the depth, and ranges that wrap past 511
       bases = '{test_rng.below(512), test_rng.below(512), test_rng.below(512), 511, 400, 511, 0, 256};
       for (int unsigned m = 0; m < 8; m++) begin
@@ -1960,6 +2172,59 @@ module mopti_ecmp_tb;
       traffic(100, 0);
       run_cycles(1000);
       drain();
+      wide_groups();
+    endtask
+
+    // every member word written, then groups 43 to 45 with size1 of 1,025, 1,536 and 2,047, so
+    // each range covers the member table once and wraps into it again. DATA1 and DATA3 change
+    // only every 64 words to keep the ring traffic down.
+    task wide_groups();
+      int unsigned sizes [3] = '{1025, 1536, 2047};
+      logic [31:0] upper;
+      header_t chosen [$];
+      traffic(0, 100);
+      for (int unsigned a = 0; a < MEMBERS / 2; a++) begin
+        logic [63:0] data;
+        if (a % 64 == 0) upper = test_rng.word32();
+        if (current[0].member_known[2 * a]) continue;
+        data = {upper[31:16], 16'(test_rng.word32()), upper[15:0], 16'(test_rng.word32())};
+        data[0] = !test_rng.chance(6);
+        data[32] = !test_rng.chance(6);
+        fill_write(TABLE_MEMBER, a, data);
+      end
+      foreach (sizes[g])
+        table_write(TABLE_DESCRIPTOR, 43 + g,
+                    descriptor_word(1, test_rng.below(MEMBERS), sizes[g], g, 2 - g) | (test_rng.word32() & 32'hFC00_0000));
+      settle();
+
+      // one flow for each member of each group, dealt round the pipelines and sent in order
+      foreach (sizes[g]) begin
+        bit reached [MEMBERS];
+        int found = 0;
+        int tries = 0;
+        foreach (reached[m]) reached[m] = 0;
+        while (found < MEMBERS && tries < 40000) begin
+          header_t header = random_header(test_rng, 43 + g, 15);
+          hop_t hop;
+          tries++;
+          if (!current[0].lookup(header, hop)) fail("a wide group reaches an entry that was never written");
+          if (reached[current[0].last_member]) continue;
+          reached[current[0].last_member] = 1;
+          chosen.push_back(header);
+          found++;
+        end
+        note($sformatf("group %0d (size1 %0d): %0d flows from %0d drawn reach every member", 43 + g, sizes[g], found,
+                       tries));
+        if (found < MEMBERS)
+          fail($sformatf("group %0d (size1 %0d): flows reach %0d of %0d members", 43 + g, sizes[g], found, MEMBERS));
+      end
+      clear_flows();
+      foreach (chosen[k]) flows[k % PIPELINES].push_back(chosen[k]);
+      flows_in_order = 1;
+      traffic(100, 0);
+      run_cycles((chosen.size() + PIPELINES - 1) / PIPELINES + 10);
+      drain();
+      clear_flows();
     endtask
   endclass
 
@@ -2013,6 +2278,7 @@ module mopti_ecmp_tb;
     core_ready_last = 0;
     entropy_percent = 15;
     traffic_scramble = 0;
+    flows_in_order = 0;
     scramble_mask = RESET_MASK;
     write_open = 0;
     write_is_config = 0;
@@ -2041,6 +2307,7 @@ module mopti_ecmp_tb;
       grant_percent[p] = 0;
       grant_with_header_percent[p] = 0;
       single_grant[p] = -1;
+      flow_cursor[p] = 0;
     end
     for (int i = 0; i < 5; i++) staged[i] = '0;
     traffic_rng = new(64'(seed) * 1000 + 17);
