@@ -199,3 +199,13 @@ ideal before the clock tree. Each run has a record beside this file.
      -
      - every mode at SS, TT and FF
      - handoff_sdc
+   * - result and answer hold budgets by corner, five slice builds
+     - both levels
+     - signed off, flat timing
+     - slice +46.9 ps, top +143.6 ps
+     - 0
+     - slice +5.6 ps, top +13.0 ps
+     - 0
+     - 0
+     - flat timing passes at SS and FF, least hold margin 16.7 ps
+     - result_budgets
