@@ -12,10 +12,11 @@ check_netlist_cmd = CHECK_ODB=$(1) CHECK_NETLIST=$(2) CHECK_SPEF=$(3) \
 FOURSTATE_SIM := poppy sim --top fourstate_tb --seed 1 --threads 4 --build-threads 4
 FOURSTATE_NETLIST_SIM := $(FOURSTATE_SIM) -nospecify
 
-# the timer of the flat run, one corner a session. openroad stands in for laypnr here: the
-# sign-off command's at_mean_arrival takes another path under laypnr, which picked another
-# reference register than sign-off and put the slice's output budgets up to 20 ps off
-FLAT_STA := openroad -threads $(THREADS_PNR) -no_init -no_splash -exit
+# the timers of the flat run, one corner a session. openroad stands in for laypnr on the slice
+# alone: the sign-off command's at_mean_arrival takes another path under laypnr, which picked
+# another reference register than sign-off and put the slice's output budgets up to 20 ps off
+FLAT_STA := $(CHECKS_PNR)
+FLAT_ALONE_STA := openroad -threads $(THREADS_PNR) -no_init -no_splash -exit
 
 # the timer of the hand-off's flat report, at three threads
 HANDOFF_STA := $(LAYPNR) -threads 3 -no_init -no_splash -exit
