@@ -186,7 +186,16 @@ functional ports keep the budgets above, so hold is checked as in mode
 ``func``. Each slice scan port is wired to a scan port of the top, whose
 budget is 4.0 ns from the top's mean clock arrival. A slice register may lie
 60 ps from that mean (30 ps to its station, and 30 ps from the station to the
-mean), and the variation adds 15 ps. The top's wire receives 500 ps.
+mean), and the variation adds 15 ps.
+
+The top's scan wires run from the ports in the south band of the spine to
+every slice, and are longest to the northern slices. A first budget of 500 ps
+for them was exceeded at SS by up to 152.7 ps on ``scan_out[2]`` of
+``u_slice0`` (run record ``result_budgets``). The scan outputs also end at the
+top's scan output ports, whose budget counts from the top's mean clock
+arrival, so their flat figure depends on the register that the flat session
+takes as that mean, and it moved by 66 ps between two timers. The top's wire
+therefore receives 725 ps for the scan inputs and 825 ps for the scan outputs.
 
 .. list-table::
    :header-rows: 1
@@ -195,11 +204,13 @@ mean), and the variation adds 15 ps. The top's wire receives 500 ps.
      - Maximum
      - Minimum
    * - ``scan_in``
-     - input 4,000 + 500 + 75 = 4,575 ps, rounded to 4,600 ps
+     - input 4,000 + 725 + 75 = 4,800 ps
      - input -75 ps
    * - ``scan_out``
-     - output 4,600 ps
+     - output 4,000 + 825 + 75 = 4,900 ps
      - output -75 ps
 
 Until the chains are stitched, each scan output follows its scan input
-through the slice, and that path keeps 10,000 - 4,600 - 4,600 - 300 = 500 ps.
+through the slice, and that path then has no slack left
+(10,000 - 4,800 - 4,900 - 300 = 0 ps). The chains are stitched at placement,
+before the first timing of mode ``shift``.

@@ -33,16 +33,30 @@ Hand-off files
    * - ``mopti_ecmp/mopti_ecmp.v``
      - routed netlist of the top, with the slices as instances of
        ``ecmp_slice`` and without filler, decap and tap cells
-   * - ``mopti_ecmp/mopti_ecmp.spef``
-     - the top's extracted parasitics, without the slices' insides
+   * - ``mopti_ecmp/mopti_ecmp_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the top's parasitics as sign-off extracted them, one corner each,
+       without the slices' insides
    * - ``mopti_ecmp/mopti_ecmp.func.sdc``, ``.shift.sdc``, ``.shared.sdc``
      - constraints by mode, as used for layout and sign-off
+   * - ``mopti_ecmp/mopti_ecmp.func.ss.sdc`` and the other five of
+       ``func`` and ``shift`` at SS, TT and FF
+     - stand-alone constraints, one mode and corner each, with the port delays
+       resolved into numbers (Flat timing results)
+   * - ``mopti_ecmp/mopti_ecmp.budgets.csv``
+     - the top's port budgets by mode and corner, in ps from the mean clock
+       arrival
    * - ``ecmp_slice/ecmp_slice.gds``, ``.lef``, ``_ss.lib``, ``_tt.lib``,
-       ``_ff.lib``, ``.v``, ``.spef``
+       ``_ff.lib``, ``.v``, ``_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the same views of the partition, for timing across both levels and for
        gate-level simulation
-   * - ``ecmp_slice/ecmp_slice.func.sdc``, ``.shift.sdc``, ``.shared.sdc``
+   * - ``ecmp_slice/ecmp_slice.func.sdc``, ``.shift.sdc``, ``.shared.sdc`` and
+       the six stand-alone files
      - the partition's constraints, which carry its port budgets
+   * - ``ecmp_slice/ecmp_slice.budgets.csv``
+     - the partition's port budgets by mode and corner (Slice port budgets)
+   * - ``flat_timing.txt``, ``flat_timing/``, ``reports/``
+     - the flat timing report and the fresh timing sessions that hold the
+       stand-alone constraints to sign-off's slack
 
 The timing views of both levels are written one corner per session, from the
 ``func`` constraints without ``set_driving_cell`` (``make views-top`` and
@@ -52,14 +66,16 @@ delay to every arc. Either would hide hold misses in the chip. ``scan_en`` is
 held at 0 in mode ``func`` and therefore has no arcs in the views, so timing
 the shift mode in the chip needs the netlist, the parasitics and the ``shift``
 constraints. ``write_timing_model`` leaves out the path exceptions inside the
-top, which are all on the ring crossings and its reset synchronizers, so the
-views are slightly pessimistic there and never optimistic at the ports.
+top, which are all on the ring crossings and its reset synchronizers. Against
+flat timing the slice's views are a few ps optimistic for hold on the result
+outputs (Flat timing results), which the top's margins cover.
 
 The SDC files source the sign-off command's ``sdc.tcl`` for the procedure
 ``at_mean_arrival``, which references each port delay to the mean clock
-arrival at the registers. Constraints for a chip flow without that file, and
-the timing of the top with its slices flat, are described in Flat timing
-results.
+arrival at the registers. The slice's hold budgets also follow the corner,
+which they read from ``SIGNOFF_ROLE``. The stand-alone files need neither, and
+are the ones for a chip flow. They and the timing of the top with its slices
+flat are described in Flat timing results.
 
 Outline and placement
 ---------------------

@@ -23,8 +23,12 @@ check-flat-timing``:
 - under laypnr, sign-off's ``sdc.tcl`` measures the mean arrival by another
   procedure, which chose another reference register.
 
-The check now reads the LEFs and the parasitics ahead of the constraints, runs
-under OpenROAD, and reads the register libraries as sign-off does. On the slice
+The check now reads the parasitics ahead of the constraints and the register
+libraries as sign-off does, and times the slice alone under OpenROAD with the
+LEFs read. The flat session stays under laypnr without LEFs: under OpenROAD,
+which then needs a hierarchical link to read each slice's parasitics by path,
+5,418 drivers were left partly unannotated. The check also covers mode
+``shift`` now. On the slice
 alone at SS, ``res_data[15]`` then has 165.114 ps of setup slack and 357.655 ps
 of hold slack, both equal to sign-off's own. With the earlier budgets (-130 ps
 for the results, -110 ps for the answers), the corrected check showed the real
@@ -98,6 +102,16 @@ Flat timing of build 5
 
 The least margin over all eight slices is 16.7 ps of hold at SS and 38.4 ps at
 FF, and 155.4 ps of setup.
+
+Scan budgets
+------------
+
+In mode ``shift`` at SS, the first run of the extended check found the scan
+ports of ``u_slice0``, ``u_slice1`` and ``u_slice4`` up to 152.7 ps short of
+their setup budget (``scan_out[2]`` of ``u_slice0``), with over 4.3 ns of
+setup slack flat. The top's scan wires to the northern slices take more than
+the 500 ps that the budget gave them. The scan budgets are now 4,800 ps, with
+725 ps for the top's wire. The slice rebuilt on them is identical to build 5.
 
 Not done
 --------

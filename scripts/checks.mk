@@ -60,14 +60,14 @@ FLAT_SLICE_NETLIST ?= build/signoff/ecmp_slice/layout/final.v
 FLAT_TOP_NETLIST ?= build/signoff/mopti_ecmp/layout/final.v
 FLAT_SLICE_SPEF ?= build/signoff/ecmp_slice/parasitics/{CORNER}.spef
 FLAT_TOP_SPEF ?= build/signoff/mopti_ecmp/parasitics/{CORNER}.spef
-flat_env = FLAT_LEFS='$(SLICE_LEFS)' FLAT_SLICE_SDC=constraints/ecmp_slice.func.sdc FLAT_TOP_SDC=constraints/mopti_ecmp.func.sdc
+flat_env = FLAT_LEFS='$(SLICE_LEFS)' FLAT_SLICE_SDC='constraints/ecmp_slice.{mode}.sdc' FLAT_TOP_SDC='constraints/mopti_ecmp.{mode}.sdc'
 
 # the register libraries are read as sign-off reads them, without the condition on the clock
 # gates' falling arc, since the kit's own copies move the gated registers' clock by up to 25 ps
 check-flat-timing: $(HANDOFF_SEQ_LIBS)
 	$(handoff_env) $(flat_env) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_SLICE_SPEF='$(FLAT_SLICE_SPEF)' FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
-	  scripts/flat_timing --sta "$(FLAT_STA)" --build $(CHECKS)/flat_timing
+	  scripts/flat_timing --sta "$(FLAT_STA)" --alone-sta "$(FLAT_ALONE_STA)" --build $(CHECKS)/flat_timing
 
 # the same on the placed databases, with estimated parasitics and ideal clocks, which
 # shakes out the script before routing; its slacks are no sign-off figures
@@ -83,10 +83,10 @@ check-flat-timing-placed: $(HANDOFF_SEQ_LIBS)
 	$(handoff_env) $(flat_env) FLAT_PROPAGATED=0 \
 	  FLAT_SLICE_NETLIST=$(CHECKS)/netlists/ecmp_slice_place.v FLAT_TOP_NETLIST=$(CHECKS)/netlists/mopti_ecmp_place.v \
 	  FLAT_SLICE_SPEF=$(CHECKS)/netlists/ecmp_slice_place.spef FLAT_TOP_SPEF=$(CHECKS)/netlists/mopti_ecmp_place.spef \
-	  scripts/flat_timing --sta "$(FLAT_STA)" --build $(CHECKS)/flat_timing_placed
+	  scripts/flat_timing --sta "$(FLAT_STA)" --alone-sta "$(FLAT_ALONE_STA)" --build $(CHECKS)/flat_timing_placed
 
 # every check fails on its bad inputs under tests/cases
 check-cases: $(HANDOFF_SEQ_LIBS)
 	$(placed_netlists)
-	$(handoff_env) FLAT_LEFS='$(SLICE_LEFS)' FOURSTATE_SIM="$(FOURSTATE_SIM)" FLAT_STA="$(FLAT_STA)" \
+	$(handoff_env) FLAT_LEFS='$(SLICE_LEFS)' FOURSTATE_SIM="$(FOURSTATE_SIM)" FLAT_STA="$(FLAT_STA)" FLAT_ALONE_STA="$(FLAT_ALONE_STA)" \
 	  scripts/cases $(CHECKS)/cases

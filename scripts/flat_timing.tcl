@@ -18,7 +18,7 @@ proc need {name} {
   return $::env($name)
 }
 
-set inputs {FLAT_LEFS FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_SLICE_SDC}
+set inputs {FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_SLICE_SDC}
 if {$level eq "flat"} {
   lappend inputs FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SDC
 }
@@ -28,9 +28,12 @@ foreach name $inputs {
 set libs [need [dict get {ss SS_LIBS ff FF_LIBS} $corner]]
 
 # the macros' abstracts mark them as blocks, which the mean clock arrival leaves out as sign-off
-# does. without them the slice's budgets count from an SRAM's clock pin
-foreach lef $::env(FLAT_LEFS) {
-  read_lef $lef
+# does. without them the slice's budgets count from an SRAM's clock pin. the flat session reads
+# none, since its slice ports are judged between registers and not against a budget
+if {$level eq "slice" && [info exists ::env(FLAT_LEFS)]} {
+  foreach lef [need FLAT_LEFS] {
+    read_lef $lef
+  }
 }
 
 # libraries of the corner, macros last
@@ -48,7 +51,7 @@ if {$level eq "slice"} {
   set instances {""}
 } else {
   read_verilog $::env(FLAT_TOP_NETLIST)
-  link_design -hier mopti_ecmp
+  link_design mopti_ecmp
   read_spef $::env(FLAT_TOP_SPEF)
   set instances {}
   for {set s 0} {$s < 8} {incr s} {
