@@ -110,8 +110,13 @@ In mode ``shift`` at SS, the first run of the extended check found the scan
 ports of ``u_slice0``, ``u_slice1`` and ``u_slice4`` up to 152.7 ps short of
 their setup budget (``scan_out[2]`` of ``u_slice0``), with over 4.3 ns of
 setup slack flat. The top's scan wires to the northern slices take more than
-the 500 ps that the budget gave them. The scan budgets are now 4,800 ps, with
-725 ps for the top's wire. The slice rebuilt on them is identical to build 5.
+the 500 ps that the budget gave them. With 4,800 ps for both, the flat
+session under laypnr still found ``scan_out[2]`` of ``u_slice0`` 18.8 ps short,
+since a scan output ends at a top port whose budget counts from the mean clock
+arrival that the flat session measures, and the two timers took different
+registers for it. The scan budgets are now 4,800 ps in and 4,900 ps out, and
+the check passes in both modes (least setup margin 36.7 ps, ``scan_in[3]`` of
+``u_slice0`` at SS). The slice rebuilt on them is identical to build 5.
 
 Not done
 --------
