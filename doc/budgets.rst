@@ -77,13 +77,13 @@ after the slice's ``res_data[15]`` register, with the late and early derates
 applied and 26.9 ps of common path credited back.
 
 The hold budgets of the outputs are therefore set by corner. The padding is
-placed for FF, where flat timing leaves every output at least 38 ps more hold
+placed for FF, where flat timing leaves every output at least 46.6 ps more hold
 slack than its budget predicts with -110 ps for the answers and -130 ps for the
-results. At SS the same budgets would leave the results up to 23.3 ps and
-``wr_applied`` up to 19.3 ps short, so at SS both are 40 ps earlier, -150 ps
-and -170 ps. Every slice has more than 300 ps of hold slack at its outputs at
-SS, so the SS budgets add no padding. A layout session with both corners loaded
-reads the FF values. A single budget for both corners was tried (run record
+results. At SS the same budgets would leave the results up to 6.9 ps and
+``wr_applied`` up to 4.9 ps short, so at SS both are 40 ps earlier, -150 ps
+and -170 ps, which leaves at least 33.1 ps. Every slice has more than 300 ps of
+hold slack at its outputs at SS, so the SS budgets add no padding. A layout
+session with both corners loaded reads the FF values. A single budget for both corners was tried (run record
 ``result_budgets``): with -140 ps for the answers and -160 ps for the results,
 the padding left the answers 143 ps short of setup at SS in layout, because a
 delay cell is about three times slower there than at FF.
@@ -177,6 +177,60 @@ therefore the same for all eight slices and both orientations, and one set of
 views serves them all. The views are written from the slice's constraints
 without their driving cells, whose delay would go into every arc and hide hold
 misses at the top.
+
+Flat figures
+------------
+
+``make check-flat-timing`` in the release run (run record ``release_1_0``)
+holds every port of the eight slices to these budgets, in both modes at SS and
+FF. The least margin of each group over the eight slices, flat slack less the
+slack that the slice alone predicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS / FF
+     - Hold, SS / FF
+   * - ``hdr_valid``, ``hdr_data``
+     - +226.2 / +303.9 ps
+     - +75.2 / +46.6 ps
+   * - ``slot_grant``
+     - +267.1 / +320.1 ps
+     - +78.0 / +49.3 ps
+   * - ``wr_valid`` to ``wr_data``, ``rst_n``
+     - +216.0 / +296.7 ps
+     - +80.0 / +48.5 ps
+   * - ``res_valid``, ``res_data``
+     - +143.4 / +157.0 ps
+     - +33.1 / +59.6 ps
+   * - ``wr_ack``, ``wr_applied``
+     - +154.0 / +274.4 ps
+     - +35.1 / +46.6 ps
+   * - ``scan_in``, mode ``shift``
+     - +36.7 / +408.2 ps
+     - +141.3 / +103.8 ps
+   * - ``scan_out``, mode ``shift``
+     - +81.2 / +475.9 ps
+     - +125.8 / +92.6 ps
+
+The west column is placed in R0 and the east column in MY, and the figures
+cover both. Every margin is positive, so one set of budgets serves all eight
+placements and both orientations.
+
+Abstract and views at the top
+-----------------------------
+
+Sign-off at the top already ties the slice's abstract to its layout in three
+checks. ``macros`` holds the LEF, the Liberty views and the RTL model of
+``ecmp_slice`` to the same pins. ``routing`` judges the top's wires against the
+LEF's pins and obstructions, and ``lvs`` extracts the merged GDS, with the
+slice's own layout inside, and finds every pin on the net that the database
+gives it. ``levels`` requires the slice's own whole run to pass on the same GDS
+and RTL. No project check repeats these. What sign-off does not judge is the
+slice's Liberty against its layout and the match of the two levels' budgets,
+which the flat timing check (``make check-flat-timing``) and the hand-off's flat
+report (Flat timing results) cover.
 
 Shift mode
 ----------

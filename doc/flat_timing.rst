@@ -9,9 +9,9 @@ against the slack that the slice predicts alone. The same boundary paths are
 also timed with the top alone, each slice read as a cell of its timing view,
 which is how a chip flow sees the macro.
 
-The figures are from the layouts of commit 82b11a5, timed by ``make handoff``
-with the scripts of commit 52856c4, and will be refreshed when the layouts are
-rebuilt. Every file named below is written by ``make handoff`` under ``build/handoff``.
+The figures are from the release run of commit dd41ce9 (run record
+``release_1_0``), timed by ``make handoff``. Every file named below is written
+by ``make handoff`` under ``build/handoff``.
 
 What was read
 -------------
@@ -123,41 +123,40 @@ From ``flat_timing/summary.tsv``:
      - Top with views, worst hold
    * - ``func``
      - SS
-     - +46.4 ps
+     - +64.1 ps
      - 0
-     - +30.9 ps
-     - +170.6 ps
-     - +36.1 ps
+     - +28.1 ps
+     - +143.6 ps
+     - +38.2 ps
    * - ``func``
      - FF
-     - +311.5 ps
+     - +303.3 ps
      - 0
-     - +9.6 ps
-     - +311.5 ps
-     - +11.0 ps
+     - +7.5 ps
+     - +303.3 ps
+     - +13.0 ps
    * - ``shift``
      - SS
-     - +325.0 ps
+     - +323.8 ps
      - 0
-     - +30.9 ps
-     - +325.0 ps
-     - +36.1 ps
+     - +28.1 ps
+     - +323.8 ps
+     - +38.2 ps
    * - ``shift``
      - FF
-     - +664.7 ps
+     - +660.0 ps
      - 0
-     - +9.6 ps
-     - +664.7 ps
-     - +11.0 ps
+     - +7.5 ps
+     - +660.0 ps
+     - +13.0 ps
 
 The flat design has no violation in either mode at either corner. The flat
-WNS at SS in mode ``func`` (+46.4 ps) is on no slice port, whose least flat
-setup slack is +185.4 ps, and the top with views has +170.6 ps, so the path
-lies inside a slice. In mode ``func`` the top with views gives the top's
-sign-off figures within 0.1 ps. In mode ``shift`` the router's timer gives
-6.7 ps less setup slack at SS and 2.9 ps less at FF than sign-off (+331.7 ps
-and +667.6 ps), where OpenSTA on the same files gives sign-off's figures
-(run record ``handoff_sdc``). That difference was not traced.
+WNS at SS in mode ``func`` (+64.1 ps) lies inside a slice, since the top with
+views has +143.6 ps. In mode ``func`` the top with views gives the top's
+sign-off figures. In mode ``shift`` the router's timer gives 6.6 ps less setup
+slack at SS and 2.8 ps less at FF than sign-off (+330.4 ps and +662.8 ps),
+where OpenSTA on the same files gives sign-off's figures (run record
+``handoff_sdc``). That difference was not traced.
 
 Slice ports against their budgets
 ---------------------------------
@@ -178,61 +177,61 @@ slacks themselves). At SS:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +260.2 / +89.5
-     - +284.4 / +92.1
-     - +314.4 / -24.0
-     - +196.6 / +20.3
-     - +4541.2 / +602.2
-     - +213.6 / +158.4
+     - +227.8 / +79.6
+     - +275.7 / +93.8
+     - +168.5 / +34.0
+     - +199.1 / +78.2
+     - +4560.1 / +607.3
+     - +217.2 / +146.4
    * - ``u_slice1``
-     - +259.5 / +90.3
-     - +283.7 / +92.8
-     - +313.2 / -22.2
-     - +255.0 / +30.3
-     - +4689.2 / +441.5
-     - +216.9 / +155.9
+     - +262.1 / +80.6
+     - +267.2 / +101.8
+     - +175.8 / +33.2
+     - +269.7 / +88.0
+     - +4693.5 / +447.6
+     - +271.1 / +96.9
    * - ``u_slice2``
-     - +257.8 / +95.9
-     - +281.7 / +97.3
-     - +315.7 / -22.7
-     - +261.0 / +16.8
-     - +4887.4 / +291.3
-     - +243.2 / +133.8
+     - +231.7 / +75.1
+     - +292.8 / +77.9
+     - +148.2 / +56.9
+     - +271.1 / +36.6
+     - +4935.3 / +248.7
+     - +241.6 / +124.9
    * - ``u_slice3``
-     - +216.4 / +95.7
-     - +278.2 / +99.7
-     - +315.3 / -21.9
-     - +140.5 / -8.2
-     - +5139.6 / +118.0
-     - +242.5 / +130.0
+     - +226.3 / +77.5
+     - +288.4 / +81.5
+     - +143.4 / +54.9
+     - +155.7 / +36.1
+     - +5152.9 / +87.3
+     - +243.8 / +122.8
    * - ``u_slice4``
-     - +275.2 / +81.2
-     - +283.5 / +92.7
-     - +311.0 / -21.0
-     - +186.1 / -7.4
-     - +4659.2 / +542.8
-     - +209.9 / +154.7
+     - +257.4 / +88.3
+     - +270.5 / +98.3
+     - +173.0 / +35.0
+     - +216.4 / +47.8
+     - +4629.8 / +521.6
+     - +224.3 / +140.1
    * - ``u_slice5``
-     - +270.6 / +80.6
-     - +278.8 / +97.1
-     - +312.8 / -22.2
-     - +273.5 / +29.0
-     - +4794.3 / +400.5
-     - +227.1 / +145.0
+     - +259.2 / +84.2
+     - +285.3 / +85.5
+     - +158.1 / +50.6
+     - +276.6 / +82.4
+     - +4791.1 / +424.1
+     - +216.0 / +146.7
    * - ``u_slice6``
-     - +235.8 / +104.2
-     - +269.7 / +107.6
-     - +324.0 / -31.6
-     - +275.1 / -10.3
-     - +4971.9 / +270.5
-     - +247.5 / +128.8
+     - +228.5 / +80.6
+     - +287.7 / +82.6
+     - +156.0 / +53.8
+     - +274.1 / +35.1
+     - +4950.3 / +225.1
+     - +256.1 / +108.4
    * - ``u_slice7``
-     - +257.0 / +91.3
-     - +273.9 / +103.7
-     - +324.5 / -30.5
-     - +184.3 / -12.2
-     - +5111.5 / +105.6
-     - +275.0 / +104.4
+     - +246.0 / +86.4
+     - +291.3 / +78.4
+     - +153.4 / +55.6
+     - +154.0 / +37.7
+     - +5110.1 / +102.4
+     - +273.6 / +95.2
 
 At FF:
 
@@ -248,74 +247,74 @@ At FF:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +318.4 / +55.7
-     - +325.4 / +59.1
-     - +318.7 / +40.8
-     - +292.0 / +55.6
-     - +4926.1 / +304.9
-     - +294.6 / +85.5
+     - +304.3 / +50.2
+     - +324.3 / +59.9
+     - +171.2 / +60.6
+     - +295.1 / +48.8
+     - +4932.3 / +308.5
+     - +296.9 / +82.6
    * - ``u_slice1``
-     - +316.2 / +56.5
-     - +324.9 / +59.7
-     - +318.3 / +41.8
-     - +314.6 / +58.7
-     - +5004.6 / +233.4
-     - +295.1 / +85.6
+     - +319.3 / +51.4
+     - +320.2 / +63.6
+     - +174.4 / +59.5
+     - +322.2 / +54.5
+     - +5008.8 / +233.3
+     - +322.1 / +60.0
    * - ``u_slice2``
-     - +315.9 / +58.8
-     - +325.5 / +60.8
-     - +318.6 / +42.8
-     - +319.3 / +56.1
-     - +5105.9 / +146.4
-     - +308.2 / +74.8
+     - +309.5 / +46.6
+     - +335.9 / +49.3
+     - +158.9 / +74.2
+     - +322.2 / +46.6
+     - +5126.2 / +130.1
+     - +309.2 / +71.7
    * - ``u_slice3``
-     - +297.0 / +58.4
-     - +324.3 / +61.4
-     - +318.5 / +43.6
-     - +262.6 / +53.4
-     - +5251.5 / +64.2
-     - +311.3 / +72.0
+     - +305.3 / +48.6
+     - +332.9 / +51.7
+     - +157.0 / +72.7
+     - +274.4 / +47.2
+     - +5235.9 / +48.6
+     - +310.9 / +70.2
    * - ``u_slice4``
-     - +323.9 / +49.5
-     - +326.5 / +58.2
-     - +316.0 / +43.5
-     - +288.0 / +51.7
-     - +4983.4 / +279.9
-     - +292.4 / +87.4
+     - +318.1 / +53.5
+     - +322.8 / +61.1
+     - +171.9 / +61.1
+     - +300.6 / +48.5
+     - +4966.4 / +272.4
+     - +301.4 / +78.7
    * - ``u_slice5``
-     - +321.1 / +50.2
-     - +323.5 / +60.9
-     - +317.8 / +42.2
-     - +322.9 / +58.1
-     - +5060.1 / +208.4
-     - +300.2 / +81.1
+     - +318.9 / +52.0
+     - +331.1 / +53.8
+     - +163.6 / +70.4
+     - +325.2 / +54.3
+     - +5056.5 / +215.8
+     - +296.8 / +83.5
    * - ``u_slice6``
-     - +306.4 / +64.1
-     - +317.7 / +67.5
-     - +324.5 / +36.1
-     - +326.0 / +52.0
-     - +5157.8 / +136.6
-     - +310.5 / +73.4
+     - +304.0 / +49.1
+     - +333.4 / +51.3
+     - +161.7 / +72.9
+     - +324.1 / +46.7
+     - +5126.3 / +118.7
+     - +317.2 / +64.5
    * - ``u_slice7``
-     - +314.5 / +56.5
-     - +319.7 / +65.5
-     - +324.4 / +36.8
-     - +285.3 / +51.8
-     - +5223.0 / +58.8
-     - +325.6 / +59.3
+     - +314.5 / +53.1
+     - +333.7 / +50.8
+     - +161.9 / +72.8
+     - +278.3 / +48.3
+     - +5220.0 / +57.9
+     - +324.7 / +57.9
 
-At SS the result outputs of every slice have up to 31.6 ps less hold slack
-flat than their budget (``u_slice6``), and the ``wr`` ports of ``u_slice3``,
-``u_slice4``, ``u_slice6`` and ``u_slice7`` up to 12.2 ps less. The flat hold
-slack of those ports is at least 281.5 ps for the results and 171.5 ps for
-the ``wr`` interface, so nothing fails. At FF every port is within its budget.
+Every port of every slice is within its budget in both modes at both corners.
+The least margins are 33.2 ps of hold at SS on the results of ``u_slice1``,
+46.6 ps of hold at FF on the header inputs of ``u_slice2``, and 143.4 ps of
+setup on the results of ``u_slice3`` in mode ``func``. The flat hold slack of
+the result outputs at SS is at least 350.8 ps.
 
-``make check-flat-timing`` reported 6.5 ps at most on two slices for the same
-layouts (run record ``slice_budgets``). Its flat slacks of the result outputs
-are the same as these, but its budgets come from the layout's constraints, in which the
-router's timer takes another reference register than sign-off does, and
-which put the result outputs' hold budget 25.1 ps below the slice's sign-off
-slack at SS.
+``make check-flat-timing`` judges the same ports with the layout's own
+constraints and gives the same least margins in mode ``func`` within 0.1 ps.
+On the scan ports in mode ``shift`` its figures differ by up to 7 ps, because
+its flat session measures the top's mean clock arrival over every register,
+the slices' included, where the stand-alone constraints take sign-off's
+reference register.
 
 In mode ``shift`` the functional ports keep the margins of mode ``func``. The
 scan ports differ. Each figure below is the worst over the ports and
@@ -328,21 +327,18 @@ instances, so the three need not come from one port.
      - ``scan`` setup, flat / budget / flat less budget
      - ``scan`` hold, flat / budget / flat less budget
    * - SS
-     - +4,395.5 / +4,546.2 / -226.7 ps (``u_slice0``)
-     - +320.5 / +142.5 / +119.2 ps
+     - +4,408.2 / +4,267.9 / +29.8 ps (``u_slice0``)
+     - +289.6 / +127.2 / +120.0 ps
    * - FF
-     - +5,054.5 / +4,841.3 / +165.4 ps
-     - +145.9 / +22.3 / +104.4 ps
-
-At SS the scan input of ``u_slice0`` has 226.7 ps less setup slack flat than
-the slice alone predicts, with 4.4 ns of slack left.
+     - +5,061.5 / +4,548.6 / +402.9 ps
+     - +134.5 / +16.6 / +107.0 ps
 
 Timing views against flat
 -------------------------
 
 The top with the slice's views gives these differences to the flat slack on
-the same ports (flat less views, over the eight instances, which differ by
-0.5 ps at most). A negative figure means the views are optimistic.
+the same ports (flat less views, the worst over the eight instances, which
+differ by up to 2.4 ps). A negative figure means the views are optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -353,40 +349,40 @@ the same ports (flat less views, over the eight instances, which differ by
      - FF setup
      - FF hold
    * - ``hdr``
+     - -9.6 ps
+     - -9.0 ps
      - -3.0 ps
-     - -5.9 ps
-     - -1.4 ps
-     - -3.2 ps
+     - -5.1 ps
    * - ``slot``
-     - +1.8 ps
-     - -1.1 ps
-     - +0.7 ps
-     - -0.3 ps
-   * - ``res``
-     - +5.7 ps
-     - -12.4 ps
-     - +3.1 ps
-     - -5.6 ps
-   * - ``wr``
-     - -2.1 ps
-     - -6.2 ps
-     - -1.1 ps
-     - -2.1 ps
-   * - ``scan``
-     - +0.1 ps
-     - -6.3 ps
-     - 0.0 ps
+     - +3.5 ps
      - -2.8 ps
+     - +2.2 ps
+     - -2.2 ps
+   * - ``res``
+     - +1.1 ps
+     - -8.3 ps
+     - -0.6 ps
+     - -2.5 ps
+   * - ``wr``
+     - -1.4 ps
+     - -4.6 ps
+     - -0.2 ps
+     - -1.8 ps
+   * - ``scan``
+     - +1.1 ps
+     - -13.1 ps
+     - +0.4 ps
+     - -6.3 ps
    * - ``rst_n``
-     - -0.1 ps
-     - +0.3 ps
-     - +0.1 ps
-     - +0.1 ps
+     - +5.1 ps
+     - -4.6 ps
+     - +2.9 ps
+     - -2.7 ps
 
 The modes give the same differences. The views are optimistic for hold on
-every interface but ``rst_n``, by up to 12.4 ps on the results at SS and
-5.6 ps at FF. A chip flow that times ``mopti_ecmp`` with its slices as views
-should keep that much hold margin on the boundary paths.
+every interface, by up to 13.1 ps on the scan ports and 9.0 ps on the header
+inputs at SS, and 6.3 ps at FF. A chip flow that times ``mopti_ecmp`` with its
+slices as views should keep that much hold margin on the boundary paths.
 
 Limits of the run
 -----------------

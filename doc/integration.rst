@@ -8,8 +8,9 @@ ring node at 100 MHz on ``ring_clk``. The chip feeds its supplies from bumps
 above it and drives its ports from registers beside its edges. ``make
 handoff`` collects what the chip needs into ``build/handoff``.
 
-The figures in these notes are read from the layouts of commit 82b11a5, on
-which both levels passed sign-off (run record ``slice_budgets``). Each figure
+The figures in these notes are read from the release run of commit dd41ce9,
+in which both levels passed sign-off with the release bars (run record
+``release_1_0``). Each figure
 is given once, in the table or sentence that names the run record or make
 target that produced it, and is to be read again from there when the layouts
 are rebuilt.
@@ -279,31 +280,31 @@ together with the chip registers that talk to them.
      - Source
    * - ``clk``, mean over the top's 5,897 rising-edge registers, from an ideal
        edge at the pin
-     - 489.3 ps
-     - 370.9 ps
-     - 303.4 ps
+     - 475.3 ps
+     - 360.0 ps
+     - 294.3 ps
      - ``make views-top``, logs ``views_ss`` to ``views_ff``
    * - ``clk``, spread of the same registers
-     - 477.1 to 498.9 ps
-     - 361.4 to 378.2 ps
-     - 295.3 to 309.6 ps
+     - 466.2 to 483.8 ps
+     - 353.3 to 366.4 ps
+     - 288.9 to 300.5 ps
      - the same
    * - ``clk``, earliest to latest clock tree path in the timing view, rising
        edge of 0 ps slew
-     - 453.1 to 510.9 ps
-     - 343.7 to 389.0 ps
-     - 280.5 to 320.1 ps
+     - 446.5 to 498.7 ps
+     - 336.1 to 379.9 ps
+     - 272.8 to 312.6 ps
      - ``make views-top``, ``mopti_ecmp_<corner>.lib``
    * - ``ring_clk``, the same
-     - 90.6 to 97.6 ps
-     - 67.7 to 72.8 ps
-     - 54.7 to 59.0 ps
+     - 91.9 to 99.2 ps
+     - 68.3 to 74.0 ps
+     - 55.1 to 60.1 ps
      - the same
    * - mean clock arrival in sign-off, ``clk`` and ``ring_clk``
-     - 524.9 ps, 102.6 ps
-     - 400.1 ps, 76.0 ps
-     - 328.3 ps, 61.1 ps
-     - sign-off run of the top, run record ``slice_budgets``
+     - 507.6 ps, 105.5 ps
+     - 386.5 ps, 78.1 ps
+     - 317.0 ps, 62.6 ps
+     - sign-off run of the top, run record ``release_1_0``
 
 The first two rows take each register midway between its early and late
 arrival. The timing views give the clock tree paths against the slew at the
@@ -437,18 +438,18 @@ and counts the drop down to its cells and the slices' M6 pins.
      - Run
    * - slice, from its M6 supply pins
      - 0.5% (3.5 mV)
-     - 0.217% (1.52 mV)
-     - 0.240% (1.68 mV)
-     - sign-off of the slice, run record ``slice_budgets``
+     - 0.182% (1.28 mV)
+     - 0.200% (1.40 mV)
+     - sign-off of the slice, run record ``release_1_0``
    * - top, from the bump feed points
      - 1.5% (10.5 mV)
-     - 1.098% (7.69 mV)
-     - 1.130% (7.91 mV)
+     - 1.342% (9.39 mV)
+     - 1.124% (7.87 mV)
      - sign-off of the top, the same record
    * - both levels
      - 2% (14 mV)
-     - 1.316% (9.21 mV)
-     - 1.371% (9.59 mV)
+     - 1.524% (10.67 mV)
+     - 1.324% (9.27 mV)
      - ``make check-ir``, the same record
 
 The drop rests on the SRAMs' Liberty power (see SRAM views).
@@ -474,7 +475,7 @@ Layers
 
 Both layer limits are held by sign-off's routing check, which found no net
 above M6 in the slice and none above M7 at the top (run record
-``slice_budgets``). M8 and M9 carry power only. Over a slice the top routes
+``release_1_0``). M8 and M9 carry power only. Over a slice the top routes
 signals on M7 alone, and its wires from the spine to the strips run in the
 gaps and end channels. ASAP7 has no routing layer above M9. The chip therefore
 routes nothing over the macro, reaches its signal pins at the edges and joins
@@ -525,8 +526,7 @@ check traces every chain through the top's netlist and, for chains 0 to 31,
 through the slice's, then shifts a marker and a repeated pattern through all
 chains at once at 10 ns with ``scan_en`` high. Each ``scan_out`` must repeat
 its ``scan_in`` after the traced number of cycles and with the traced polarity.
-The same check passed in the clean ``make signoff`` run on commit a6bb654,
-whose layouts are identical (run record ``make_signoff_clean``). At 10 ns a
+It passed in the release run (run record ``release_1_0``). At 10 ns a
 load of the longest chain, chain 40, takes 751 cycles, or 7.51 us.
 
 Mode ``shift`` (``constraints/mopti_ecmp.shift.sdc``) holds ``scan_en`` at 1 by
@@ -534,8 +534,8 @@ case analysis and times both clocks at 10 ns, with 300 ps of setup and 10 ps of
 hold uncertainty. It reads the same port budgets as mode ``func``, so the scan
 ports have 4,000 ps in and out, and the functional ports keep their budgets
 and their hold checks. Sign-off timed both modes on the layout (run record
-``slice_budgets``). In mode ``shift`` it found +331.7 ps of setup slack at SS
-and +10.9 ps of hold slack at FF.
+``release_1_0``). In mode ``shift`` it found +330.4 ps of setup slack at SS
+and +13.0 ps of hold slack at FF.
 
 SRAM views
 ----------
@@ -568,10 +568,10 @@ sign-off configuration. The following rest on these views and are estimates:
      - Of it in the SRAMs or slices
      - Run
    * - ``ecmp_slice``
-     - 18.6 mW
+     - 18.5 mW
      - 16.9 mW in the six SRAMs
-     - sign-off of the slice, run record ``slice_budgets``
+     - sign-off of the slice, run record ``release_1_0``
    * - ``mopti_ecmp``
-     - 154.0 mW
-     - 148.8 mW in the eight slices
+     - 153.0 mW
+     - 147.9 mW in the eight slices
      - sign-off of the top, the same record

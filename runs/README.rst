@@ -207,5 +207,16 @@ ideal before the clock tree. Each run has a record beside this file.
      - slice +5.6 ps, top +13.0 ps
      - 0
      - 0
-     - flat timing passes at SS and FF, least hold margin 16.7 ps
+     - flat timing passes at SS and FF, least hold margin 33.1 ps
      - result_budgets
+   * - release 1.0: ``make signoff`` with the release bars and ``make handoff``
+       on a clean checkout of dd41ce9
+     - both levels
+     - signed off, hand-off written
+     - slice +46.9 ps, top +143.6 ps
+     - 0
+     - slice +5.6 ps, top +13.0 ps
+     - 0
+     - 0
+     - every project check passes; 67.2 and 13.6 minutes
+     - release_1_0

@@ -31,10 +31,12 @@ which then needs a hierarchical link to read each slice's parasitics by path,
 ``shift`` now. On the slice
 alone at SS, ``res_data[15]`` then has 165.114 ps of setup slack and 357.655 ps
 of hold slack, both equal to sign-off's own. With the earlier budgets (-130 ps
-for the results, -110 ps for the answers), the corrected check showed the real
-shortfall at SS: the results of every slice up to 23.3 ps and ``wr_applied``
-of the southern slices up to 19.3 ps. At FF every output had 38.4 ps or more to
-spare.
+for the results, -110 ps for the answers), a first corrected run, whose flat
+session was under OpenROAD, put the results up to 23.3 ps and ``wr_applied``
+up to 19.3 ps short at SS, but that session left 5,418 drivers partly
+unannotated. With the flat session back under laypnr, the same budgets leave
+the results up to 6.9 ps and ``wr_applied`` up to 4.9 ps short at SS, and at FF
+every output 46.6 ps or more to spare.
 
 Builds
 ------
@@ -85,23 +87,20 @@ sign-off sets in each of its sessions. A layout session holds both corners
 and reads the fast values, so the padding is placed for FF, where the flat
 design needs it. At SS every output already has over 300 ps of hold slack.
 
-Flat timing of build 5
-----------------------
+Flat timing of the release
+--------------------------
 
-``make check-flat-timing`` on the sign-off netlists and parasitics of build 5
-(the slice of commit fb82b21 and the top signed off with it):
+``make check-flat-timing`` in the release run (run record ``release_1_0``), on
+the layouts of build 5 with the scan budgets below:
 
 ::
 
-    ss flat: wns 64.1 ps, tns 0.0 ps, hold 28.09 ps pass
-    ss u_slice1: 731 ports, flat less predicted: setup +191.6 ps (res_valid), hold +16.7 ps (res_data[6]), 0 worse than the budget pass
-    ss u_slice3: 731 ports, flat less predicted: setup +155.4 ps (res_data[20]), hold +21.3 ps (wr_applied), 0 worse than the budget pass
-    ff flat: wns 297.2 ps, tns 0.0 ps, hold 7.38 ps pass
-    ff u_slice2: 731 ports, flat less predicted: setup +165.0 ps (res_data[20]), hold +38.4 ps (wr_applied), 0 worse than the budget pass
-    flat timing: PASS in 617 s
-
-The least margin over all eight slices is 16.7 ps of hold at SS and 38.4 ps at
-FF, and 155.4 ps of setup.
+    func ss flat: wns 64.1 ps, tns 0.0 ps, hold 28.12 ps pass
+    func ss u_slice1: 731 ports, flat less predicted: setup +175.9 ps (res_valid), hold +33.1 ps (res_data[35]), 0 worse than the budget pass
+    func ff flat: wns 275.6 ps, tns 0.0 ps, hold 7.48 ps pass
+    func ff u_slice2: 731 ports, flat less predicted: setup +158.9 ps (res_data[20]), hold +46.6 ps (hdr_data[367]), 0 worse than the budget pass
+    shift ss u_slice0: 731 ports, flat less predicted: setup +36.7 ps (scan_in[3]), hold +34.0 ps (res_data[9]), 0 worse than the budget pass
+    flat timing: PASS in 153 s
 
 Scan budgets
 ------------
