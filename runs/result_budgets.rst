@@ -20,23 +20,22 @@ check-flat-timing``:
 - the constraints were read before the parasitics, so the mean clock arrival,
   which is measured as the constraints are read, came from unloaded wires;
 - the SRAMs counted among the registers, since the session read no LEF;
-- under laypnr, sign-off's ``sdc.tcl`` measures the mean arrival by another
-  procedure, which chose another reference register.
+- under the router's timer, sign-off's ``sdc.tcl`` measures the mean arrival by
+  another procedure, which chose another reference register.
 
 The check now reads the parasitics ahead of the constraints and the register
 libraries as sign-off does, and times the slice alone under OpenROAD with the
-LEFs read. The flat session stays under laypnr without LEFs: under OpenROAD,
-which then needs a hierarchical link to read each slice's parasitics by path,
-5,418 drivers were left partly unannotated. The check also covers mode
-``shift`` now. On the slice
-alone at SS, ``res_data[15]`` then has 165.114 ps of setup slack and 357.655 ps
-of hold slack, both equal to sign-off's own. With the earlier budgets (-130 ps
-for the results, -110 ps for the answers), a first corrected run, whose flat
-session was under OpenROAD, put the results up to 23.3 ps and ``wr_applied``
-up to 19.3 ps short at SS, but that session left 5,418 drivers partly
-unannotated. With the flat session back under laypnr, the same budgets leave
-the results up to 6.9 ps and ``wr_applied`` up to 4.9 ps short at SS, and at FF
-every output 46.6 ps or more to spare.
+LEFs read. The flat session stays with the router's timer, without LEFs: under
+OpenROAD, which then needs a hierarchical link to read each slice's parasitics
+by path, 5,418 drivers were left partly unannotated. The check also covers mode
+``shift`` now. On the slice alone at SS, ``res_data[15]`` then has 165.114 ps
+of setup slack and 357.655 ps of hold slack, both equal to sign-off's own. With
+the earlier budgets (-130 ps for the results, -110 ps for the answers), a first
+corrected run, whose flat session was under OpenROAD, put the results up to
+23.3 ps and ``wr_applied`` up to 19.3 ps short at SS, but that session left
+5,418 drivers partly unannotated. With the flat session back on the router's
+timer, the same budgets leave the results up to 6.9 ps and ``wr_applied`` up to
+4.9 ps short at SS, and at FF every output 46.6 ps or more to spare.
 
 Builds
 ------
@@ -110,7 +109,7 @@ ports of ``u_slice0``, ``u_slice1`` and ``u_slice4`` up to 152.7 ps short of
 their setup budget (``scan_out[2]`` of ``u_slice0``), with over 4.3 ns of
 setup slack flat. The top's scan wires to the northern slices take more than
 the 500 ps that the budget gave them. With 4,800 ps for both, the flat
-session under laypnr still found ``scan_out[2]`` of ``u_slice0`` 18.8 ps short,
+session on the router's timer still found ``scan_out[2]`` of ``u_slice0`` 18.8 ps short,
 since a scan output ends at a top port whose budget counts from the mean clock
 arrival that the flat session measures, and the two timers took different
 registers for it. The scan budgets are now 4,800 ps in and 4,900 ps out, and
