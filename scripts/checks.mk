@@ -9,7 +9,8 @@ CHECK_TOP_DEF ?= build/mopti_ecmp/$(CHECK_STAGE).def
 CHECK_VT_FILES ?= $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 
 .PHONY: checks check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
-  check-fourstate check-fourstate-netlist check-ir check-flat-timing check-flat-timing-placed check-cases
+  check-fourstate check-fourstate-netlist check-ir check-flat-timing check-flat-timing-placed check-hold-cells \
+  check-cases
 
 checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing
@@ -84,6 +85,16 @@ check-flat-timing-placed: $(HANDOFF_SEQ_LIBS)
 	  FLAT_SLICE_NETLIST=$(CHECKS)/netlists/ecmp_slice_place.v FLAT_TOP_NETLIST=$(CHECKS)/netlists/mopti_ecmp_place.v \
 	  FLAT_SLICE_SPEF=$(CHECKS)/netlists/ecmp_slice_place.spef FLAT_TOP_SPEF=$(CHECKS)/netlists/mopti_ecmp_place.spef \
 	  scripts/flat_timing --sta "$(FLAT_STA)" --alone-sta "$(FLAT_ALONE_STA)" --build $(CHECKS)/flat_timing_placed
+
+# release 1.1 allows half the hold cells of release 1.0 at each level, as cells,um2. release 1.0
+# itself exceeds these, so the target is not part of make checks
+HOLD_LIMIT_TOP := 8065,609
+HOLD_LIMIT_SLICE := 1283,92
+
+check-hold-cells:
+	@mkdir -p $(CHECKS)
+	scripts/hold_cells --def $(CHECK_SLICE_DEF) --def $(CHECK_TOP_DEF) --lef $(TOP_SLICE_LEF) \
+	  --limit ecmp_slice=$(HOLD_LIMIT_SLICE) --limit mopti_ecmp=$(HOLD_LIMIT_TOP) --csv $(CHECKS)/hold_cells_$(CHECK_STAGE).csv
 
 # every check fails on its bad inputs under tests/cases
 check-cases: $(HANDOFF_SEQ_LIBS)
