@@ -30,10 +30,11 @@ export SS_LIBS TT_LIBS FF_LIBS MACRO_LIBS
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHLx* DLLx* \
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
-# cells that layout repair may not add. hold repair may take the delay cells, which the
-# *xp* pattern bars: one HB4xp67 gives about 34 ps at FF, where a BUFx2 gives 10
+# cells that layout repair may not add. hold repair takes only the RVT delay cells HB4xp67,
+# the most delay for its area (about 38 ps at FF in 0.102 um2), and HB1xp67 for small needs;
+# the *xp* pattern bars them elsewhere
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHLx* DLLx* DFF*
-PNR_HOLD_CELLS := HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+PNR_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PNR_DONT_USE PNR_HOLD_CELLS
 
 # $(1) top, $(2) sources, $(3) constraints, $(4) netlist, $(5) report folder
