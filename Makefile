@@ -128,6 +128,10 @@ $(SLICE_BUILD)/$(SLICE)_%.lib: $(SLICE_BUILD)/stamps/view_%.sha
 	  $(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_$*.log)
 	@grep -h "^views" $(SLICE_BUILD)/logs/views_$*.log
 
+# the mean insertion of the slice's registers, written with each timing view
+$(SLICE_BUILD)/$(SLICE)_%.insertion: $(SLICE_BUILD)/$(SLICE)_%.lib
+	@test -s $@ || { echo "$@: not written with $<"; exit 1; }
+
 # synthesis through global placement, with the checks that stop a landing
 ci-slice: $(SLICE_BUILD)/place.odb flow/common/ci.tcl
 	$(slice_env) $(call pnr_cmd,flow/common/ci.tcl,$(SLICE_BUILD)/logs/ci.log) \
@@ -151,7 +155,8 @@ TOP_SLICE_LEF := $(SLICE_BUILD)/$(SLICE).lef
 TOP_SLICE_SS := $(SLICE_BUILD)/$(SLICE)_ss.lib
 TOP_SLICE_FF := $(SLICE_BUILD)/$(SLICE)_ff.lib
 TOP_TCL := $(TOP_FLOW)/setup.tcl flow/common/scan.tcl flow/common/reports.tcl
-TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(SLICE_BUILD)/$(SLICE)_$(corner).lib)
+TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(SLICE_BUILD)/$(SLICE)_$(corner).lib) \
+  $(foreach corner,ss ff,$(SLICE_BUILD)/$(SLICE)_$(corner).insertion)
 
 top_env = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=$(TOP_FLOW) SDC_FILE=$(TOP_SDC) \
   SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_VIEW_DIR=$(SLICE_BUILD)

@@ -9,6 +9,6 @@ source [file join [file dirname [info script]] ecmp_slice.shared.sdc]
 
 # scan ports
 set_input_delay {*}$core -max 385 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min -15 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 320 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min -110 [get_ports {scan_out[*]}]

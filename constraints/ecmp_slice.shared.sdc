@@ -22,7 +22,7 @@ set boundary_inputs [get_ports {rst_n hdr_valid hdr_data[*] slot_grant wr_valid 
 set boundary_outputs [get_ports {res_valid res_data[*] wr_ack wr_applied}]
 
 set_input_delay {*}$core -max 385 $boundary_inputs
-set_input_delay {*}$core -min -15 $boundary_inputs
+set_input_delay {*}$core -min 0 $boundary_inputs
 # at the slow corner the top clocks the stations and the update engine later against the
 # slice's registers than at the fast one, so there the hold budgets are 40 ps earlier. a
 # session with several corners, as in layout, takes the fast corner's, which sets the padding

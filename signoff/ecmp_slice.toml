@@ -29,7 +29,7 @@ output_ns = [-0.075, 4.9]
 # tighten it
 [[timing.port]]
 name = "*"
-input_ns = [-0.015, 0.385]
+input_ns = [0.0, 0.385]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

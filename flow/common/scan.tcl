@@ -387,3 +387,215 @@ proc scan_stitch_named {chains in_port out_port} {
     puts "scan: chain $k holds [llength $order] flops on $clocks, $pairs synchronizers kept in order"
   }
 }
+
+# the instance and net behind a pin, through the buffers that repair put on a link
+proc link_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0 && [$net getFirstOutput] eq "NULL"} {
+      return [list port [lindex [$net getBTerms] 0]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return [list other $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# the flops of each chain in shift order, read from the stitched netlist
+proc scan_chains {in_port out_port} {
+  set block [ord::get_db_block]
+  set next {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [link_source [[$inst findITerm SI] getNet]] kind source
+    if {$kind eq "flop"} {
+      dict set next [$source getName] $inst
+    } elseif {$kind eq "port"} {
+      dict set next [$source getName] $inst
+    } else {
+      error "scan: [$inst getName]/SI is not fed by a flop or a port"
+    }
+  }
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^$in_port\\\[(\\d+)\\\]$" [$bterm getName] -> k] || ![dict exists $next [$bterm getName]]} {
+      continue
+    }
+    set order {}
+    set key [$bterm getName]
+    while {[dict exists $next $key]} {
+      set inst [dict get $next $key]
+      lappend order $inst
+      set key [$inst getName]
+      if {[llength $order] > 100000} {
+        error "scan: chain $k loops"
+      }
+    }
+    lassign [link_source [[$block findBTerm "$out_port\[$k\]"] getNet]] kind last
+    if {$kind ne "flop" || $last ne [lindex $order end]} {
+      error "scan: chain $k does not end on $out_port\[$k\]"
+    }
+    dict set chains $k $order
+  }
+  return $chains
+}
+
+# the clock nets from the flop's leaf up to the root, through buffers and clock gates
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength $path] < 64} {
+    set path [linsert $path 0 $net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $path
+}
+
+# a chain's flops in the order of a walk over their clock tree: each leaf's flops together,
+# nearest first, and sibling branches one after the other, nearest first. a link between two
+# flops then has the shortest unshared clock path that the chain allows
+proc tree_order {flops start} {
+  set children {}
+  set members {}
+  set root ""
+  foreach inst $flops {
+    set path [clock_path $inst]
+    set root [lindex $path 0]
+    foreach parent [lrange $path 0 end-1] child [lrange $path 1 end] {
+      dict set children $parent $child 1
+    }
+    dict lappend members [lindex $path end] $inst
+    foreach net $path {
+      dict lappend below $net {*}[scan_location $inst]
+    }
+  }
+  set ::tree_walk {}
+  set ::tree_position $start
+  tree_visit $root $children $members $below
+  return $::tree_walk
+}
+
+proc tree_visit {net children members below} {
+  if {[dict exists $members $net]} {
+    set order [scan_order [dict get $members $net] $::tree_position]
+    lappend ::tree_walk {*}$order
+    set ::tree_position [scan_location [lindex $order end]]
+  }
+  if {![dict exists $children $net]} {
+    return
+  }
+  set left [dict keys [dict get $children $net]]
+  while {[llength $left] > 0} {
+    lassign $::tree_position x y
+    set best ""
+    foreach child $left {
+      set points [dict get $below $child]
+      set count [expr {[llength $points] / 2}]
+      set cx 0.0
+      set cy 0.0
+      foreach {px py} $points {
+        set cx [expr {$cx + $px / $count}]
+        set cy [expr {$cy + $py / $count}]
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $child
+        set best_distance $distance
+      }
+    }
+    set left [lsearch -all -inline -not -exact $left $best]
+    tree_visit $best $children $members $below
+  }
+}
+
+# chains stitched again once the tree stands, each in the order of tree_order, so that
+# neighbours in a chain share a leaf where they can. the chains keep their flops, ports and
+# synchronizer pairs; buffers left on old links are removed
+proc scan_restitch {in_port out_port} {
+  set block [ord::get_db_block]
+  set total_before 0
+  set total_after 0
+  dict for {k order} [scan_chains $in_port $out_port] {
+    set first_net [[[lindex $order 0] findITerm SI] getNet]
+    set out_net [[$block findBTerm "$out_port\[$k\]"] getNet]
+    set out_driver [$out_net getFirstOutput]
+    set start [port_location [$block findBTerm "$in_port\[$k\]"]]
+
+    lassign [synchronizers_together [tree_order $order $start]] new pairs
+    if {[llength $new] != [llength $order]} {
+      error "scan: chain $k lost flops in the new order"
+    }
+    set before [leaf_changes $order]
+    set after [leaf_changes $new]
+    incr total_before $before
+    incr total_after $after
+
+    set old_nets {}
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+    }
+    set net $first_net
+    foreach inst $new {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+
+    # the last flop drives the output port, directly or through the port's buffer
+    if {$out_driver ne "NULL" && [regexp {^(BUF|HB)} [[[$out_driver getInst] getMaster] getName]]} {
+      set input [[$out_driver getInst] findITerm A]
+      lappend old_nets [$input getNet]
+      $input disconnect
+      $input connect $net
+    } else {
+      set bterm [$block findBTerm "$out_port\[$k\]"]
+      $bterm disconnect
+      $bterm connect $net
+    }
+    foreach old [lsort -unique $old_nets] {
+      if {$old ne $first_net} {
+        prune_unloaded $old
+      }
+    }
+    puts "scan: chain $k stitched again, [llength $new] flops, leaf changes $before -> $after, $pairs synchronizers kept in order"
+  }
+  puts "scan: leaf changes along all chains $total_before -> $total_after"
+}
+
+proc leaf_changes {order} {
+  set changes 0
+  set previous ""
+  foreach inst $order {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}

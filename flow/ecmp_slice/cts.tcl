@@ -1,5 +1,6 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
+source [file dirname [info script]]/../common/scan.tcl
 source [file dirname [info script]]/../common/reports.tcl
 load_stage place
 
@@ -80,6 +81,10 @@ dict for {name net} $macro_clocks {
 }
 detailed_placement
 
+# chains in the order of the tree, so that few links cross from one leaf to another
+scan_restitch scan_in scan_out
+save_stage tree
+
 estimate_parasitics -placement
 report_clock_tree tree
 
@@ -89,7 +94,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 10
-repair_hold 10
+repair_hold 5
 detailed_placement
 check_placement
 

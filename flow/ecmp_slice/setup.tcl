@@ -42,12 +42,11 @@ proc load_stage {name} {
 # once the functional round is done. the delay cells are freed for this, and slews are
 # mended before the last round, as the weakest of them can't drive a macro input far
 proc repair_hold {margin} {
-  unset_dont_use $::env(PNR_HOLD_CELLS)
-  repair_timing -hold -hold_margin $margin
+  hold_round $margin
   read_sdc $::env(SHIFT_SDC_FILE)
   set registers [all_registers]
   set_false_path -hold -from $registers -to $registers
-  repair_timing -hold -hold_margin $margin
+  hold_round $margin
   unset_path_exceptions -hold -from $registers -to $registers
   read_sdc $::env(SDC_FILE)
 
@@ -57,7 +56,16 @@ proc repair_hold {margin} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10
   read_sdc $::env(SDC_FILE)
-  repair_timing -hold -hold_margin $margin
+  hold_round $margin
+}
+
+# padding only from the delay cells, which give the most delay for their area, and only
+# where hold is missed
+proc hold_round {margin} {
+  set_dont_use BUF*
+  unset_dont_use $::env(PNR_HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  unset_dont_use BUF*
   set_dont_use $::env(PNR_DONT_USE)
 }
 

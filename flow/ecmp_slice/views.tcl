@@ -26,4 +26,10 @@ puts "views $view from $stage: wns [format %.1f [sta::worst_slack -max]] hold [f
 if {$stage ne "place"} {
   report_clock_tree views_$view
 }
+
+# the mean clock arrival of the registers, from an ideal edge at the clock pin. the view gives
+# only the least and the most, and the top balances its own registers against the mean
+set insertion [open $build/$::env(DESIGN)_$view.insertion w]
+puts $insertion [format %.2f [mean_clock_arrival clk]]
+close $insertion
 write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $build/$::env(DESIGN)_$view.lib

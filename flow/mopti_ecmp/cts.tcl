@@ -303,13 +303,21 @@ proc delay_pin {pin plan name} {
   return [llength $cells]
 }
 
-# the slices' registers are clocked at the pin's arrival and the slice's insertion, midway
-# between the least and the most that its timing view gives at the pin's slew
+# the slices' registers are clocked, on average, at the pin's arrival and the mean insertion
+# that the slice's views session measured from an ideal edge. the view's own tables, midway
+# between the least and the most, put the mean 13 ps late and the top's registers after it,
+# which flat timing showed as 9 ps less hold on the header inputs at FF. the view's change of
+# insertion with the slew at the pin is added
 proc slice_register_arrival {slice corner} {
   set pin u_slice$slice/clk
-  set slew [pin_slew $pin $corner]
-  set insertion [block_insertion $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.lib clk $slew]
-  expr {[pin_arrival $pin $corner] + ([lindex $insertion 0] + [lindex $insertion 1]) / 2}
+  set view $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.lib
+  set channel [open $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.insertion]
+  set mean [string trim [read $channel]]
+  close $channel
+  set at_slew [block_insertion $view clk [pin_slew $pin $corner]]
+  set ideal [block_insertion $view clk 0]
+  set slew_delay [expr {([lindex $at_slew 0] + [lindex $at_slew 1] - [lindex $ideal 0] - [lindex $ideal 1]) / 2}]
+  expr {[pin_arrival $pin $corner] + $mean + $slew_delay}
 }
 
 proc group_pin {group} {
@@ -395,6 +403,11 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement
+
+# chains in the order of the tree, so that few links cross from one leaf to another
+scan_restitch scan_in scan_out
+detailed_placement
+save_stage tree
 report_clock_tree tree
 set views {}
 foreach corner $corners {
@@ -411,10 +424,7 @@ report_stage tree
 # repair on the global routes too
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-# flat timing takes the port budgets from the mean arrival over every register, the
-# slices' too, which moved the header inputs' hold at FF by about 9 ps, so the
-# repair leaves 15 ps
-repair_hold 15
+repair_hold 5
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/cts_congestion.rpt

@@ -20,10 +20,7 @@ report_stage groute
 # repair on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-# flat timing takes the port budgets from the mean arrival over every register, the
-# slices' too, which moved the header inputs' hold at FF by about 9 ps, so the
-# repair leaves 15 ps
-repair_hold 15
+repair_hold 5
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt

@@ -48,20 +48,16 @@ proc save_stage {name} {
 }
 
 # hold repair in both modes. the shift round takes every path, also the chains from register
-# to register, which func leaves untimed, and at its 10 ns it sees no setup. the delay cells
-# are freed for it, and slews are mended before the last round. the 4,752 header and grant
-# inputs need two cells each, over the repair's default cap of 20% of the cells. ends that
-# meet the margin are left alone. the repair would pad them further for crosstalk, which no
-# check here reads, and that took 6,900 more cells
+# to register, which func leaves untimed, and at its 10 ns it sees no setup. slews are mended
+# before the last round. the 4,752 header and grant inputs need a cell each, over the repair's
+# default cap of 20% of the cells
 proc repair_hold {margin} {
-  unset_dont_use $::env(PNR_HOLD_CELLS)
-  repair_timing -hold -hold_margin $margin -hold_missed_only -max_buffer_percent 50
+  hold_round $margin
   read_sdc $::env(SHIFT_SDC_FILE)
-  repair_timing -hold -hold_margin $margin -hold_missed_only -max_buffer_percent 50
+  hold_round $margin
   read_sdc $::env(SDC_FILE)
   repair_design
-  repair_timing -hold -hold_margin $margin -hold_missed_only -max_buffer_percent 50
-  set_dont_use $::env(PNR_DONT_USE)
+  hold_round $margin
 
   # the case analysis on scan_en hides its tree from the repairs, so they neither see nor
   # mend its slews. a hold round had made one of its buffers a delay cell, 57 ps over the
@@ -69,4 +65,15 @@ proc repair_hold {margin} {
   unset_case_analysis [get_ports scan_en]
   repair_design
   read_sdc $::env(SDC_FILE)
+}
+
+# padding only from the delay cells, which give the most delay for their area, and only where
+# hold is missed. the repair would pad ends that meet the margin further for crosstalk, which
+# no check here reads, and that took 6,900 more cells
+proc hold_round {margin} {
+  set_dont_use BUF*
+  unset_dont_use $::env(PNR_HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin -hold_missed_only -max_buffer_percent 50
+  unset_dont_use BUF*
+  set_dont_use $::env(PNR_DONT_USE)
 }
