@@ -199,7 +199,7 @@ dict for {name net} $gated {
 }
 lappend tree_nets ring_clk
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_cell -root_buf $clock_cell \
-  -max_skew 20 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -max_skew 5 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 detailed_placement
 estimate_parasitics -placement
 
@@ -266,23 +266,35 @@ foreach cell $delay_cells {
 }
 
 proc plan_delay {plan} {
-  lassign $plan count extra
-  set steps [dict get $::delays $::clock_cell]
-  set extras [expr {$extra eq "" ? [lrepeat [llength $steps] 0] : [dict get $::delays $extra]}]
-  lmap step $steps more $extras {expr {$count * $step + $more}}
+  lassign $plan count extras
+  set totals [lmap step [dict get $::delays $::clock_cell] {expr {$count * $step}}]
+  foreach extra $extras {
+    set totals [lmap total $totals more [dict get $::delays $extra] {expr {$total + $more}}]
+  }
+  return $totals
 }
 
-# the chain whose worse error over the corners is least
+# the chain whose worse error over the corners is least, an error at SS counting a third as
+# much: the header inputs' hold at FF is what the balance buys. up to two buffers of other sizes
+# fit the ratio of the SS and FF delays, which differs by size
+set plan_weights [lmap corner $corners {expr {$corner eq "ss" ? 1.0 / 3 : 1.0}}]
 proc delay_plan {needs} {
-  set best [list 0 "" [tcl::mathfunc::max {*}[lmap need $needs {expr {abs($need)}}]]]
+  set choices {{}}
+  foreach first $::delay_cells {
+    lappend choices [list $first]
+    foreach second [lrange $::delay_cells [lsearch $::delay_cells $first] end] {
+      lappend choices [list $first $second]
+    }
+  }
+  set best [list 0 {} [tcl::mathfunc::max {*}[lmap need $needs weight $::plan_weights {expr {$weight * abs($need)}}]]]
   for {set count 0} {$count <= 12} {incr count} {
-    foreach extra [concat {{}} $::delay_cells] {
+    foreach extras $choices {
       set error 0
-      foreach need $needs total [plan_delay [list $count $extra]] {
-        set error [expr {max($error, abs($need - $total))}]
+      foreach need $needs total [plan_delay [list $count $extras]] weight $::plan_weights {
+        set error [expr {max($error, $weight * abs($need - $total))}]
       }
       if {$error < [lindex $best 2] - 0.01} {
-        set best [list $count $extra $error]
+        set best [list $count $extras $error]
       }
     }
   }
@@ -290,12 +302,9 @@ proc delay_plan {needs} {
 }
 
 proc delay_pin {pin plan name} {
-  lassign $plan count extra
+  lassign $plan count extras
   lassign [centre_of [[ord::get_db_block] findInst [file dirname $pin]]] x y
-  set cells [lrepeat $count $::clock_cell]
-  if {$extra ne ""} {
-    lappend cells $extra
-  }
+  set cells [concat [lrepeat $count $::clock_cell] $extras]
   foreach cell $cells {
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
@@ -348,9 +357,10 @@ proc mean {values} {
 
 # everything is delayed to the latest of the slices' registers and the groups of top
 # registers. each half's line gives its groups what they all need, and each group's own chain
-# the rest. twice, the second round for what the first left
+# the rest. the later rounds mend what the earlier left, until the groups lie within 2 ps
+# of the latest at FF
 set halves {south {3 2} north {1 0}}
-foreach round {1 2} {
+foreach round {1 2 3 4} {
   set means [group_means]
   set inside {}
   dict for {half rows} $halves {
@@ -364,6 +374,14 @@ foreach round {1 2} {
       {*}[lmap {half values} $inside {lindex $values $k}]
   }]
   puts "clock: round $round, target [lmap time $target {format %.1f $time}] ps"
+  set spread [lmap corner $corners k [lsearch -all $corners *] {
+    expr {[lindex $target $k] - min([tcl::mathfunc::min {*}[dict values [dict map {group values} $means {dict get $values $corner}]]],
+      [tcl::mathfunc::min {*}[lmap {half values} $inside {lindex $values $k}]])}
+  }]
+  puts "clock: round $round, spread [lmap time $spread {format %.1f $time}] ps"
+  if {$round > 1 && [lindex $spread [lsearch $corners ff]] < 2.0} {
+    break
+  }
 
   global_route -start_incremental
   set added 0
@@ -424,7 +442,9 @@ report_stage tree
 # repair on the global routes too
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_hold 5
+pad_header_inputs 2
+estimate_parasitics -global_routing
+repair_hold 2
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/cts_congestion.rpt

@@ -77,3 +77,84 @@ proc hold_round {margin} {
   unset_dont_use BUF*
   set_dont_use $::env(PNR_DONT_USE)
 }
+
+# the header and grant inputs each get the one delay cell, or the pair, of least area that
+# covers their hold miss at both corners. left to itself the repair put two cells on nearly
+# every input (HB3xp67 and HB2xp67 mostly, 0.18 um2 a bit), where one HB4xp67 suffices
+# for most. the cells' delays are measured in place on the worst input, and the repair
+# afterwards mends any input that the estimate left short
+proc pad_header_inputs {margin} {
+  set ports [get_ports {hdr*_valid hdr*_data[*] slot*_grant}]
+  set worst ""
+  foreach port $ports {
+    set path [lindex [find_timing_paths -from $port -path_delay min -scene ff] 0]
+    if {$worst eq "" || [get_property $path slack] < $worst_slack} {
+      set worst $port
+      set worst_slack [get_property $path slack]
+    }
+  }
+
+  set cells [lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
+  set delays {}
+  foreach cell $cells {
+    unset_dont_use $cell
+    foreach corner $::corners {
+      set path [lindex [find_timing_paths -from $worst -path_delay min -scene $corner] 0]
+      set pin [get_property $path endpoint]
+      set before [get_property $path slack]
+      begin_trial
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_trial -net_name hold_trial_net
+      estimate_parasitics -global_routing
+      set after [get_property [lindex [find_timing_paths -from $worst -path_delay min -scene $corner] 0] slack]
+      end_trial -undo
+      dict set delays $cell $corner [expr {$after - $before}]
+    }
+    puts "hold: $cell adds [dict get $delays $cell] ps on [get_full_name $worst]"
+  }
+  estimate_parasitics -global_routing
+
+  # choices by area: one cell, then HB4xp67 with one more
+  set choices {}
+  foreach cell $cells {
+    lappend choices [list $cell]
+  }
+  foreach cell $cells {
+    lappend choices [list [lindex $cells end] $cell]
+  }
+
+  set added 0
+  set counts {}
+  foreach port $ports {
+    set needs {}
+    set pin ""
+    foreach corner $::corners {
+      set path [lindex [find_timing_paths -from $port -path_delay min -scene $corner] 0]
+      dict set needs $corner [expr {$margin - [get_property $path slack]}]
+      set pin [get_property $path endpoint]
+    }
+    if {[tcl::mathfunc::max {*}[dict values $needs]] <= 0} {
+      continue
+    }
+    set chosen [lindex $choices end]
+    foreach choice $choices {
+      set enough 1
+      foreach corner $::corners {
+        set total [tcl::mathop::+ {*}[lmap cell $choice {dict get $delays $cell $corner}]]
+        if {$total < [dict get $needs $corner]} {
+          set enough 0
+        }
+      }
+      if {$enough} {
+        set chosen $choice
+        break
+      }
+    }
+    foreach cell $chosen {
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_header -net_name hold_header_net
+      incr added
+    }
+    dict incr counts [join $chosen +]
+  }
+  set_dont_use $::env(PNR_DONT_USE)
+  puts "hold: [llength $ports] header and grant inputs, $added delay cells: $counts"
+}
