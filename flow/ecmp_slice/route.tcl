@@ -15,7 +15,7 @@ report_stage groute
 # repair on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_hold 5
+repair_hold 8
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt

@@ -362,6 +362,7 @@ proc mean {values} {
 set halves {south {3 2} north {1 0}}
 foreach round {1 2 3 4} {
   set means [group_means]
+  puts "clock: round $round, groups [lmap corner $corners {format %.1f-%.1f [tcl::mathfunc::min {*}[dict values [dict map {group values} $means {dict get $values $corner}]]] [tcl::mathfunc::max {*}[dict values [dict map {group values} $means {dict get $values $corner}]]]}] ps"
   set inside {}
   dict for {half rows} $halves {
     dict set inside $half [lmap corner $corners {
@@ -369,30 +370,40 @@ foreach round {1 2 3 4} {
         [slice_register_arrival [expr {$row + 4}] $corner]}]]
     }]
   }
-  set target [lmap corner $corners k [lsearch -all $corners *] {
-    tcl::mathfunc::max {*}[dict values [dict map {group values} $means {dict get $values $corner}]] \
-      {*}[lmap {half values} $inside {lindex $values $k}]
-  }]
-  puts "clock: round $round, target [lmap time $target {format %.1f $time}] ps"
+  # the target stays that of the first round, since a chain that overshoots would otherwise
+  # raise it, and every other group after it, in each round
+  if {$round == 1} {
+    set target [lmap corner $corners k [lsearch -all $corners *] {
+      tcl::mathfunc::max {*}[dict values [dict map {group values} $means {dict get $values $corner}]] \
+        {*}[lmap {half values} $inside {lindex $values $k}]
+    }]
+  }
+  puts "clock: round $round, target [lmap time $target {format %.1f $time}] ps, slices [dict map {half values} $inside {lmap time $values {format %.1f $time}}]"
   set spread [lmap corner $corners k [lsearch -all $corners *] {
-    expr {[lindex $target $k] - min([tcl::mathfunc::min {*}[dict values [dict map {group values} $means {dict get $values $corner}]]],
-      [tcl::mathfunc::min {*}[lmap {half values} $inside {lindex $values $k}]])}
+    set times [concat [dict values [dict map {group values} $means {dict get $values $corner}]] \
+      [lmap {half values} $inside {lindex $values $k}]]
+    expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
   }]
   puts "clock: round $round, spread [lmap time $spread {format %.1f $time}] ps"
   if {$round > 1 && [lindex $spread [lsearch $corners ff]] < 2.0} {
     break
   }
 
+  # the first round aims short, because a chain inserted far from where its cells were
+  # measured comes out slower, and a group that overshoots can't be brought back
+  set share [expr {$round == 1 ? 0.85 : 1.0}]
   global_route -start_incremental
   set added 0
   dict for {half rows} $halves {
-    set plan [delay_plan [lmap goal $target time [dict get $inside $half] {expr {$goal - $time}}]]
-    incr added [delay_pin clk_slices_$half/A $plan clk_balance_slices_$half]
+    set plan [delay_plan [lmap goal $target time [dict get $inside $half] {expr {$share * ($goal - $time)}}]]
+    if {[lindex $plan 2] < 1.0 || [lindex $plan 0] > 0 || [llength [lindex $plan 1]] > 0} {
+      incr added [delay_pin clk_slices_$half/A $plan clk_balance_slices_$half]
+    }
 
     set needs {}
     dict for {group values} $means {
       if {[lindex $group 1] in $rows} {
-        dict set needs $group [lmap goal $target corner $corners {expr {$goal - [dict get $values $corner]}}]
+        dict set needs $group [lmap goal $target corner $corners {expr {$share * ($goal - [dict get $values $corner])}}]
       }
     }
     set common [lmap corner $corners k [lsearch -all $corners *] {
