@@ -11,8 +11,21 @@ if {$stage ne "place"} {
 }
 load_stage $stage
 
+# the abstract states SYMMETRY Y, so that a placer offers R0 and MY alone: in MX and R180
+# the M4 and M6 pins fall half a track off the kit's grid. write_abstract_lef writes no
+# SYMMETRY, so the line goes in after SIZE
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $build/$::env(DESIGN).lef
+  set lef_file $build/$::env(DESIGN).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set stream [open $lef_file]
+  set abstract [read $stream]
+  close $stream
+  if {[regsub -all -line {^([ \t]*)SIZE [^;]*;$} $abstract "&\n\\1SYMMETRY Y ;" abstract] != 1} {
+    error "views: expected one SIZE statement in $lef_file"
+  }
+  set stream [open $lef_file w]
+  puts -nonewline $stream $abstract
+  close $stream
   exit
 }
 
