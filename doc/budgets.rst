@@ -171,12 +171,14 @@ Placement and orientation
 -------------------------
 
 Mirroring a slice moves its pins from one vertical edge to the other, and the
-stations are placed beside the pins in either orientation. The top's clock
-tree is balanced for the 30 ps skew at every placement. The budgets are
-therefore the same for all eight slices and both orientations, and one set of
-views serves them all. The views are written from the slice's constraints
-without their driving cells, whose delay would go into every arc and hide hold
-misses at the top.
+stations are placed beside the pins in either orientation. R0 and MY are the
+only orientations that keep the slice's M4 and M6 pins on the kit's tracks,
+and its abstract allows no other (``SYMMETRY Y``, Mopti-ECMP integration
+notes, section Pins). The top's clock tree is balanced for the 30 ps skew at
+every placement. The budgets are therefore the same for all eight slices and
+both orientations, and one set of views serves them all. The views are
+written from the slice's constraints without their driving cells, whose delay
+would go into every arc and hide hold misses at the top.
 
 Flat figures
 ------------

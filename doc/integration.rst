@@ -28,7 +28,7 @@ Hand-off files
        The kit's SRAM macros have no layout, so their cells are left empty
    * - ``mopti_ecmp/mopti_ecmp.lef``
      - abstract: signal pins on M4 to M6, supply pins on M9, obstructions on
-       M1 to M9
+       M1 to M9, ``SYMMETRY Y`` (Pins)
    * - ``mopti_ecmp/mopti_ecmp_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views, one corner each, in mode ``func``
    * - ``mopti_ecmp/mopti_ecmp.v``
@@ -252,10 +252,54 @@ track offset (207.984 um) is a whole number of M5 pitches. In MX and R180 the
 height less twice the track offset is 9,999.5 M4 pitches and 7,499.5 M6
 pitches. The 5,144 west and east pins then fall half a track off the kit's M4
 and M6 tracks, while the south pins stay on track, and no vertical shift of
-the origin puts both layers back on track. Those two orientations therefore
+the origin puts both layers back on track. Those two orientations would
 need a router that reaches pins off track, or a chip track grid offset to
-suit. The abstract has no ``SYMMETRY`` statement, and a tool that takes legal
-orientations from it allows R0 alone until ``SYMMETRY X Y`` is added.
+suit. The abstract therefore states ``SYMMETRY Y``, so that a placer that takes
+the legal orientations from it offers R0 and MY alone.
+
+The slice's abstract has the same property. Its 733 signal pins lie on the west
+and east edges only, 367 on M4 and 366 on M6, and none is on a vertical layer.
+A mirror about the vertical axis leaves every pin at its height, so MY keeps
+them on track wherever R0 does. In MX and R180 the height less twice the track
+offset is 2,339.5 M4 pitches and 1,754.5 M6 pitches, and every pin falls half a
+track off. Putting them back would take a vertical shift of 0.024 um modulo
+0.048 um for M4 and of 0.032 um modulo 0.064 um for M6, which no origin meets
+at once. The slice's abstract therefore states ``SYMMETRY Y`` as well. The top
+places the slice in these two orientations only, and every origin is a
+multiple of 0.192 um in y (Outline and placement).
+
+.. list-table:: Pin offsets from the kit's tracks, origin on the 0.192 um grid
+   :header-rows: 1
+
+   * - Orientation
+     - Slice, M4 and M6 pins
+     - Top, M4 and M6 pins
+     - Top, M5 pins
+     - Allowed by the abstracts
+   * - R0
+     - on track
+     - on track
+     - on track
+     - yes
+   * - MX
+     - 0.024 um and 0.032 um off
+     - 0.024 um and 0.032 um off
+     - on track
+     - no
+   * - MY
+     - on track
+     - on track
+     - on track
+     - yes
+   * - R180
+     - 0.024 um and 0.032 um off
+     - 0.024 um and 0.032 um off
+     - on track
+     - no
+
+The offsets were computed from the pin shapes of both abstracts (``make
+views-slice`` and ``make views-top``) against the track grid of the kit's
+floorplan settings. They are the same for every pin of a layer.
 
 Clocks
 ------
