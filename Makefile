@@ -70,10 +70,19 @@ $(SLICE_BUILD)/%.odb: $(SLICE_BUILD)/stamps/%.sha
 	$(slice_env) $(call pnr_cmd,$(SLICE_FLOW)/$*.tcl,$(SLICE_BUILD)/logs/$*.log)
 	@grep -h "^stage" $(SLICE_BUILD)/logs/$*.log || true
 
-# global and detailed route and fill, into final.odb and final.def
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/stamps/route.sha
+# global and detailed route and fill, into routed.odb, then the hold ECO on the extracted
+# wires, into final.odb and final.def
+$(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/stamps/route.sha
 	$(slice_env) $(call pnr_cmd,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/logs/route.log)
 	@grep -h "^stage" $(SLICE_BUILD)/logs/route.log
+
+$(SLICE_BUILD)/stamps/eco.sha: $(SLICE_BUILD)/routed.odb $(SLICE_SDC_ALL) $(SLICE_SHIFT_SDC) $(SLICE_FLOW)/setup.tcl \
+  $(SLICE_FLOW)/eco.tcl flow/common/eco.tcl $(COMMON_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/stamps/eco.sha
+	$(handoff_env) $(slice_env) $(call pnr_cmd,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/logs/eco.log)
+	@grep -h "^stage\|^eco" $(SLICE_BUILD)/logs/eco.log
 
 # GDS of the routed layout with the kit's cell layouts; the kit has none for the fakeram
 # macros, which stay empty cells
@@ -124,7 +133,7 @@ $(SLICE_BUILD)/$(SLICE).lef: $(SLICE_BUILD)/stamps/view_lef.sha
 	  $(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_lef.log)
 
 $(SLICE_BUILD)/$(SLICE)_%.lib: $(SLICE_BUILD)/stamps/view_%.sha
-	$(slice_env) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=$* VIEWS_FROM=$(SLICE_VIEWS_FROM) \
+	$(handoff_env) $(slice_env) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=$* VIEWS_FROM=$(SLICE_VIEWS_FROM) \
 	  $(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_$*.log)
 	@grep -h "^views" $(SLICE_BUILD)/logs/views_$*.log
 
@@ -204,11 +213,19 @@ $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%.sha
 	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/$*.tcl,$(TOP_BUILD)/logs/$*.log)
 	@grep -h "^stage" $(TOP_BUILD)/logs/$*.log || true
 
-# global and detailed route, fill and extraction, into final.odb, final.def, final.spef and
-# final.v
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/route.sha
+# global and detailed route into routed.odb, then the hold ECO on the extracted wires, fill and
+# extraction, into final.odb, final.def, final.spef and final.v
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/stamps/route.sha
 	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/route.log)
-	@grep -h "^stage\|^boundary [a-z]*:" $(TOP_BUILD)/logs/route.log
+	@grep -h "^stage" $(TOP_BUILD)/logs/route.log
+
+$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/routed.odb $(TOP_SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_SHIFT_SDC) $(TOP_FLOW)/eco.tcl \
+  flow/common/eco.tcl flow/common/blocks.tcl $(TOP_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco.sha
+	$(handoff_env) $(top_env) $(call pnr_cmd,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/eco.log)
+	@grep -h "^stage\|^eco\|^boundary [a-z]*:" $(TOP_BUILD)/logs/eco.log
 
 # GDS with the slice's own GDS in each slice and the kit's cell layouts. the slice's LEF goes by
 # its full path, since the reader takes a relative one from the DEF's folder
@@ -275,6 +292,10 @@ $(HANDOFF_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	awk '/timing_type : combinational_fall;/ { fall = 1; print; next } \
 	  fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { fall = 0; next } { fall = 0; print }' $< > $@
 	@test $$(wc -l < $@) -lt $$(wc -l < $<) || { echo "$@: no condition removed"; rm -f $@; exit 1; }
+
+# the hold ECOs and the slice's timing views read the register libraries as sign-off reads them
+$(SLICE_BUILD)/stamps/eco.sha $(TOP_BUILD)/stamps/eco.sha: $(HANDOFF_SEQ_LIBS)
+$(SLICE_BUILD)/stamps/view_ss.sha $(SLICE_BUILD)/stamps/view_tt.sha $(SLICE_BUILD)/stamps/view_ff.sha: $(HANDOFF_SEQ_LIBS)
 
 handoff_spefs = for corner in $(HANDOFF_CORNERS); do \
   cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$${corner,,}.spef || exit 1; done

@@ -15,7 +15,7 @@ report_stage groute
 # repair on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_hold 8
+repair_hold 5
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
@@ -37,16 +37,4 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 global_connect
 check_placement
 
-# saved ahead of extraction, which drops the router's patches
-save_stage final
-
-# extracted timing, the same parasitics read for each corner
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
-write_spef $build/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
-}
-report_stage final
-report_clock_tree final
-puts "stage final: [format %.1f [sta::worst_slack -max]] ps"
+save_stage routed

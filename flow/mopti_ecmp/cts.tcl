@@ -362,6 +362,11 @@ proc mean {values} {
 set halves {south {3 2} north {1 0}}
 foreach round {1 2 3 4} {
   set means [group_means]
+  if {$round == 1} {
+    dict for {group values} $means {
+      puts "clock: before balance $group [dict map {corner time} $values {format %.1f $time}] ps"
+    }
+  }
   puts "clock: round $round, groups [lmap corner $corners {format %.1f-%.1f [tcl::mathfunc::min {*}[dict values [dict map {group values} $means {dict get $values $corner}]]] [tcl::mathfunc::max {*}[dict values [dict map {group values} $means {dict get $values $corner}]]]}] ps"
   set inside {}
   dict for {half rows} $halves {
@@ -372,9 +377,12 @@ foreach round {1 2 3 4} {
   }
   # the target stays that of the first round, since a chain that overshoots would otherwise
   # raise it, and every other group after it, in each round
+  # the free branches of the strips, which clock no header register, are left out of it: one of
+  # them came out 16 ps after every other group at FF, and all would have been delayed to it
   if {$round == 1} {
+    set leading [dict filter $means script {group values} {expr {[lindex $group 2] ne "free"}}]
     set target [lmap corner $corners k [lsearch -all $corners *] {
-      tcl::mathfunc::max {*}[dict values [dict map {group values} $means {dict get $values $corner}]] \
+      tcl::mathfunc::max {*}[dict values [dict map {group values} $leading {dict get $values $corner}]] \
         {*}[lmap {half values} $inside {lindex $values $k}]
     }]
   }

@@ -81,8 +81,9 @@ proc hold_round {margin} {
 # the header and grant inputs each get the one delay cell, or the pair, of least area that
 # covers their hold miss at both corners. left to itself the repair put two cells on nearly
 # every input (HB3xp67 and HB2xp67 mostly, 0.18 um2 a bit), where one HB4xp67 suffices
-# for most. the cells' delays are measured in place on the worst input, and the repair
-# afterwards mends any input that the estimate left short
+# for most. each choice is measured in place on the worst input, a pair as a pair. about 390
+# inputs still come out a little short once the new nets are timed, and the repair mends them;
+# a guard of 1.5 ps on every choice cost more than it saved (8,701 cells against 8,464)
 proc pad_header_inputs {margin} {
   set ports [get_ports {hdr*_valid hdr*_data[*] slot*_grant}]
   set worst ""
@@ -94,53 +95,76 @@ proc pad_header_inputs {margin} {
     }
   }
 
+  # choices by area: one cell, then every pair
   set cells [lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
-  set delays {}
+  unset_dont_use $cells
+  set areas {}
   foreach cell $cells {
-    unset_dont_use $cell
+    set master [[ord::get_db] findMaster $cell]
+    dict set areas $cell [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  set choices {}
+  foreach first $cells {
+    lappend choices [list [dict get $areas $first] [list $first]]
+    foreach second [lrange $cells [lsearch $cells $first] end] {
+      lappend choices [list [expr {[dict get $areas $first] + [dict get $areas $second]}] [list $second $first]]
+    }
+  }
+  set choices [lmap choice [lsort -integer -index 0 $choices] {lindex $choice 1}]
+
+  set delays {}
+  foreach choice $choices {
     foreach corner $::corners {
       set path [lindex [find_timing_paths -from $worst -path_delay min -scene $corner] 0]
       set pin [get_property $path endpoint]
       set before [get_property $path slack]
       begin_trial
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_trial -net_name hold_trial_net
+      foreach cell $choice {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_trial -net_name hold_trial_net
+      }
       estimate_parasitics -global_routing
       set after [get_property [lindex [find_timing_paths -from $worst -path_delay min -scene $corner] 0] slack]
       end_trial -undo
-      dict set delays $cell $corner [expr {$after - $before}]
+      dict set delays $choice $corner [expr {$after - $before}]
     }
-    puts "hold: $cell adds [dict get $delays $cell] ps on [get_full_name $worst]"
+    puts "hold: [join $choice +] adds [dict map {corner delay} [dict get $delays $choice] {format %.1f $delay}] ps on [get_full_name $worst]"
   }
   estimate_parasitics -global_routing
 
-  # choices by area: one cell, then HB4xp67 with one more
-  set choices {}
-  foreach cell $cells {
-    lappend choices [list $cell]
-  }
-  foreach cell $cells {
-    lappend choices [list [lindex $cells end] $cell]
+  # the needs of both modes: in shift the clock gates are open, which moves the reference
+  # register, and a padding made for func alone left 1,500 inputs short there
+  set all_needs {}
+  foreach mode {shift func} {
+    read_sdc $::env([expr {$mode eq "shift" ? "SHIFT_SDC_FILE" : "SDC_FILE"}])
+    estimate_parasitics -global_routing
+    foreach port $ports {
+      foreach corner $::corners {
+        set path [lindex [find_timing_paths -from $port -path_delay min -scene $corner] 0]
+        set need [expr {$margin - [get_property $path slack]}]
+        set key [list [get_full_name $port] $corner]
+        if {![dict exists $all_needs $key] || $need > [dict get $all_needs $key]} {
+          dict set all_needs $key $need
+        }
+      }
+    }
   }
 
   set added 0
   set counts {}
   foreach port $ports {
     set needs {}
-    set pin ""
     foreach corner $::corners {
-      set path [lindex [find_timing_paths -from $port -path_delay min -scene $corner] 0]
-      dict set needs $corner [expr {$margin - [get_property $path slack]}]
-      set pin [get_property $path endpoint]
+      dict set needs $corner [dict get $all_needs [list [get_full_name $port] $corner]]
     }
     if {[tcl::mathfunc::max {*}[dict values $needs]] <= 0} {
       continue
     }
+    set pin [get_property [lindex [find_timing_paths -from $port -path_delay min] 0] endpoint]
     set chosen [lindex $choices end]
     foreach choice $choices {
       set enough 1
       foreach corner $::corners {
-        set total [tcl::mathop::+ {*}[lmap cell $choice {dict get $delays $cell $corner}]]
-        if {$total < [dict get $needs $corner]} {
+        if {[dict get $delays $choice $corner] < [dict get $needs $corner]} {
           set enough 0
         }
       }

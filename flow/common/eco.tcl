@@ -1,0 +1,57 @@
+# hold ECO on a routed layout: the hold misses that the extracted wires show, in both modes,
+# get delay cells, which are placed and routed with the nets they touch, the rest of the
+# wiring left as it is
+proc eco_hold {margin layers} {
+  set block [ord::get_db_block]
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+  extract_parasitics
+  write_spef $::build/eco.spef
+  read_spefs $::build/eco.spef
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  puts "eco: hold before [format %.1f [sta::worst_slack -min]] ps"
+
+  remove_fillers
+  global_route -start_incremental
+  hold_round $margin
+  read_sdc $::env(SHIFT_SDC_FILE)
+  hold_round $margin
+  read_sdc $::env(SDC_FILE)
+  detailed_placement
+  check_placement
+
+  # wires of every net that a new cell touches are routed again
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "eco: $added delay cells"
+  lassign $layers bottom top
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::reports/eco_drc.rpt
+}
+
+# the same parasitics at every corner of the session
+proc read_spefs {file} {
+  set defined [lmap scene [sta::scenes] {$scene name}]
+  foreach corner $::corners {
+    if {$corner ni $defined} {
+      read_spef $file
+      return
+    }
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $file
+  }
+}

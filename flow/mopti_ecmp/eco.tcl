@@ -1,0 +1,43 @@
+# the fast corner alone, as sign-off times it: with both corners loaded the port budgets
+# count from another reference register, which read up to 3.4 ps more hold than sign-off
+set corners {ff}
+source $::env(FLOW_DIR)/setup.tcl
+source [file dirname [info script]]/../common/scan.tcl
+source [file dirname [info script]]/../common/reports.tcl
+source [file dirname [info script]]/../common/blocks.tcl
+source [file dirname [info script]]/../common/eco.tcl
+set ::clock_tree_built 1
+load_stage routed
+
+set_dont_use $::env(PNR_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# the routed hold misses
+eco_hold 1.5 {M2 M7}
+
+# filler and decap in the strips and the spine, the only rows, supplies joined
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# saved ahead of extraction, which drops the router's patches
+save_stage final
+write_verilog -remove_cells {TAPCELL_* DECAP* FILLER*} $build/final.v
+
+# extracted timing, the same parasitics read for each corner
+extract_parasitics
+write_spef $build/final.spef
+read_spefs $build/final.spef
+report_stage final
+report_clock_tree final
+set views {}
+foreach corner $corners {
+  dict set views $corner $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.lib
+}
+report_block_boundaries final ecmp_slice $views clk
+puts "stage final: [format %.1f [sta::worst_slack -max]] ps"
+
+# the shift mode on the same parasitics
+read_sdc $::env(SHIFT_SDC_FILE)
+report_stage final_shift
