@@ -66,8 +66,9 @@ proc centre_of {inst} {
 
 set clock_cell BUFx12_ASAP7_75t_L
 set clock_master [[ord::get_db] findMaster $clock_cell]
-proc clock_buffer {name x y input} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::clock_master $name]
+proc clock_buffer {name x y input {cell ""}} {
+  set master [expr {$cell eq "" ? $::clock_master : [[ord::get_db] findMaster $cell]}]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
@@ -82,14 +83,24 @@ proc move_to {iterm net} {
   $iterm connect $net
 }
 
-# the trunk runs from the port at the foot of the spine to its centre, and from there by equal
-# ways to the gap in the middle of each half, between rows 3 and 2 and between rows 1 and 0
+# the trunk runs up the spine from the port at its foot to the gap in the middle of each half,
+# between rows 3 and 2 and between rows 1 and 0, in three stages of BUFx24 about 120 um apart.
+# the header inputs pay a tenth of the registers' whole insertion in hold, since their budget
+# counts from a reference register with no common path credited, so the trunk takes the
+# shortest way to the north half, whose branches are the latest, and the south half is
+# delayed to it by the balance below
+set trunk_cell BUFx24_ASAP7_75t_L
 set clk_net [[$block findBTerm clk] getNet]
 set sinks [$clk_net getITerms]
-set root [clock_buffer clk_root $spine_x 1.5 $clk_net]
-set center_y [expr {([lindex $tops 2] + [lindex $bottoms 1]) / 2}]
-set trunk [clock_buffer clk_trunk_1 $spine_x [expr {1.5 + ($center_y - 1.5) / 3}] $root]
-set trunk [clock_buffer clk_trunk_2 $spine_x [expr {1.5 + 2 * ($center_y - 1.5) / 3}] $trunk]
+set gaps {}
+foreach {half low high} {south 3 2 north 1 0} {
+  dict set gaps $half [expr {([lindex $tops $low] + [lindex $bottoms $high]) / 2}]
+}
+set root [clock_buffer clk_root $spine_x 1.5 $clk_net $trunk_cell]
+set step [expr {([dict get $gaps north] - 1.5) / 3}]
+set trunk_1 [clock_buffer clk_trunk_1 $spine_x [expr {1.5 + $step}] $root $trunk_cell]
+set trunk_2 [clock_buffer clk_trunk_2 $spine_x [expr {1.5 + 2 * $step}] $trunk_1 $trunk_cell]
+set feeds [dict create south $trunk_1 north $trunk_2]
 
 # in each half the node at the gap splits into the slice branch and the register branch. the
 # slice branch reaches the four clock pins of the half by equal ways. the register branch runs
@@ -99,9 +110,8 @@ set trunk [clock_buffer clk_trunk_2 $spine_x [expr {1.5 + 2 * ($center_y - 1.5) 
 set taps {}
 foreach {half rows} {south {3 2} north {1 0}} {
   lassign $rows low high
-  set gap_y [expr {([lindex $tops $low] + [lindex $bottoms $high]) / 2}]
-  set center [clock_buffer clk_center_$half $spine_x $center_y $trunk]
-  set node [clock_buffer clk_node_$half $spine_x $gap_y $center]
+  set gap_y [dict get $gaps $half]
+  set node [clock_buffer clk_node_$half $spine_x $gap_y [dict get $feeds $half]]
 
   set pin_heights {}
   foreach row $rows {
@@ -133,7 +143,7 @@ foreach {half rows} {south {3 2} north {1 0}} {
 
 # the trunk on M6 and M7 alone, so that its routes, and the balance, do not change with what
 # is routed around them. the taps' nets are the roots of trees, whose nets would take it over
-set_net_routing -layers M6-M7 [get_nets {clk_root_net clk_trunk_* clk_center_* clk_node_* clk_slices_* clk_line_*
+set_net_routing -layers M6-M7 [get_nets {clk_root_net clk_trunk_* clk_node_* clk_slices_* clk_line_*
   clk_drive_* clk_feed_*}]
 
 # each station's clock gate moves to its tap, and the tap feeds the gate and, through a buffer
@@ -428,6 +438,53 @@ foreach round {1 2 3 4} {
   reroute
   puts "clock: round $round, $added buffers"
 }
+# the chains move a group in steps of 8 ps at FF at the least, so each group is trimmed by the
+# size of the buffer at its root: the tap of a strip row for its gated registers, then the
+# free-running branch's own buffer, and the tap of each spine row. a few registers of a group
+# stand for all of it, since a size moves them alike
+set samples {}
+dict for {name time} [register_arrivals [lindex $corners 0]] {
+  set group [tree_group [$block findInst $name]]
+  if {![dict exists $samples $group] || [llength [dict get $samples $group]] < 6} {
+    dict lappend samples $group $name/CLK
+  }
+}
+proc sample_error {group} {
+  set error 0
+  foreach corner $::corners weight $::plan_weights goal $::target {
+    set times [lmap pin [dict get $::samples $group] {pin_arrival $pin $corner}]
+    set error [expr {$error + $weight * abs([mean $times] - $goal)}]
+  }
+  return $error
+}
+proc trim {inst_name group} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set best [[$inst getMaster] getName]
+  set best_error [sample_error $group]
+  foreach size {6f 8 10 12 16f 24} {
+    set cell BUFx${size}_ASAP7_75t_L
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set error [sample_error $group]
+    if {$error < $best_error - 0.1} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  puts "clock: trim $inst_name to $best for $group, weighted error [format %.1f $best_error] ps"
+}
+foreach column {west east} {
+  foreach row {0 1 2 3} {
+    trim clk_tap_${column}_$row [list $column $row gated]
+    trim clk_free_${column}_$row [list $column $row free]
+  }
+}
+foreach row {0 1 2 3} {
+  trim clk_tap_spine_$row [list spine $row tap]
+}
+detailed_placement
+estimate_parasitics -global_routing
+
 set means [group_means]
 dict for {group values} $means {
   puts "clock: $group [dict map {corner time} $values {format %.1f $time}] ps"
@@ -461,9 +518,12 @@ report_stage tree
 # repair on the global routes too
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-pad_header_inputs 2
-estimate_parasitics -global_routing
+# the header and grant inputs are padded on the full global routes of the next stage. padded
+# here, on the tree's routes, 1,172 of them came out short there and took a second cell
+set header_inputs [get_ports {hdr*_valid hdr*_data[*] slot*_grant}]
+set_false_path -hold -from $header_inputs
 repair_hold 2
+unset_path_exceptions -hold -from $header_inputs
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/cts_congestion.rpt

@@ -81,19 +81,18 @@ proc hold_round {margin} {
 # the header and grant inputs each get the one delay cell, or the pair, of least area that
 # covers their hold miss at both corners. left to itself the repair put two cells on nearly
 # every input (HB3xp67 and HB2xp67 mostly, 0.18 um2 a bit), where one HB4xp67 suffices
-# for most. each choice is measured in place on the worst input, a pair as a pair. about 390
-# inputs still come out a little short once the new nets are timed, and the repair mends them;
-# a guard of 1.5 ps on every choice cost more than it saved (8,701 cells against 8,464)
+# for most. each choice is measured in place on the median input, a pair as a pair: measured on
+# the worst one, whose wire is longest, they came out about 2 ps slow for 1,500 inputs. the few
+# still short once the new nets are timed get one small cell from a second call, where the
+# repair would have put three
 proc pad_header_inputs {margin} {
   set ports [get_ports {hdr*_valid hdr*_data[*] slot*_grant}]
-  set worst ""
+  set slacks {}
   foreach port $ports {
     set path [lindex [find_timing_paths -from $port -path_delay min -scene ff] 0]
-    if {$worst eq "" || [get_property $path slack] < $worst_slack} {
-      set worst $port
-      set worst_slack [get_property $path slack]
-    }
+    lappend slacks [list $port [get_property $path slack]]
   }
+  set worst [lindex [lsort -real -index 1 $slacks] [expr {[llength $slacks] / 2}] 0]
 
   # choices by area: one cell, then every pair
   set cells [lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
@@ -137,10 +136,11 @@ proc pad_header_inputs {margin} {
   foreach mode {shift func} {
     read_sdc $::env([expr {$mode eq "shift" ? "SHIFT_SDC_FILE" : "SDC_FILE"}])
     estimate_parasitics -global_routing
+    set offsets [reference_offsets]
     foreach port $ports {
       foreach corner $::corners {
         set path [lindex [find_timing_paths -from $port -path_delay min -scene $corner] 0]
-        set need [expr {$margin - [get_property $path slack]}]
+        set need [expr {$margin + [dict get $offsets $corner] - [get_property $path slack]}]
         set key [list [get_full_name $port] $corner]
         if {![dict exists $all_needs $key] || $need > [dict get $all_needs $key]} {
           dict set all_needs $key $need
@@ -181,4 +181,30 @@ proc pad_header_inputs {margin} {
   }
   set_dont_use $::env(PNR_DONT_USE)
   puts "hold: [llength $ports] header and grant inputs, $added delay cells: $counts"
+}
+
+# sign-off times one corner a session, so that its port budgets count from the register nearest
+# that corner's mean, where a session with both corners takes the register nearest the mean at
+# both. how much earlier the one-corner reference is clocked, by corner, is what sign-off reads
+# less hold on every input; at FF it had been up to 2.5 ps, which the hold ECO then mended by
+# making 1,945 port buffers delay cells
+proc reference_offsets {} {
+  set reference [lindex [at_mean_arrival clk] end]
+  set block [ord::get_db_block]
+  set offsets {}
+  foreach corner $::corners {
+    set arrivals [register_arrivals $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set nearest ""
+    dict for {name time} $arrivals {
+      if {$nearest eq "" || abs($time - $mean) < abs($nearest_time - $mean)} {
+        set nearest $name
+        set nearest_time $time
+      }
+    }
+    set offset [expr {[pin_arrival [get_full_name $reference] $corner] - $nearest_time}]
+    dict set offsets $corner [expr {max(0.0, $offset)}]
+    puts "hold: reference [get_full_name $reference], at $corner [format %.1f $offset] ps after $nearest/CLK, the register nearest the mean"
+  }
+  return $offsets
 }
