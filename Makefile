@@ -219,12 +219,20 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/stamps/route.sha
 	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/route.log)
 	@grep -h "^stage" $(TOP_BUILD)/logs/route.log
 
-$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/routed.odb $(TOP_SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_SHIFT_SDC) $(TOP_FLOW)/eco.tcl \
-  flow/common/eco.tcl flow/common/blocks.tcl $(TOP_TCL) FORCE
+# sign-off's parasitics of the routed layout, at FF, for the ECO
+TOP_ECO_SPEF := $(TOP_BUILD)/eco_parasitics/parasitics/FF.spef
+$(TOP_ECO_SPEF): $(TOP_BUILD)/routed.odb $(TOP_SLICE_VIEWS)
+	rm -rf $(TOP_BUILD)/eco_parasitics
+	signoff run signoff/$(TOP).toml -D layout=$(TOP_BUILD)/routed --only parasitics --out $(TOP_BUILD)/eco_parasitics \
+	  -j $(SIGNOFF_JOBS) > $(TOP_BUILD)/logs/eco_parasitics.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/eco_parasitics.log; exit 1; }
+	@test -s $@ || { echo "$@: not written"; exit 1; }
+
+$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/routed.odb $(TOP_ECO_SPEF) $(TOP_SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_SHIFT_SDC) \
+  $(TOP_FLOW)/eco.tcl flow/common/eco.tcl flow/common/blocks.tcl $(TOP_TCL) FORCE
 	$(call stamp,$(pnr_settings))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco.sha
-	$(handoff_env) $(top_env) $(call pnr_cmd,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/eco.log)
+	$(handoff_env) $(top_env) ECO_SPEF=$(TOP_ECO_SPEF) $(call pnr_cmd,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/eco.log)
 	@grep -h "^stage\|^eco\|^boundary [a-z]*:" $(TOP_BUILD)/logs/eco.log
 
 # GDS with the slice's own GDS in each slice and the kit's cell layouts. the slice's LEF goes by

@@ -1,13 +1,15 @@
 include = ["signoff/mopti_ecmp.limits.toml", "signoff/mopti_ecmp.power.toml"]
 design = "design.json"
 
-# the slice's views; -D slice_views=FOLDER points an early run at other ones
+# the slice's views; -D slice_views=FOLDER points an early run at other ones. the layout's hold
+# ECO reads the parasitics of the routed layout ahead of it, from -D layout=build/mopti_ecmp/routed
 [vars]
 slice_views = "build/ecmp_slice"
+layout = "build/mopti_ecmp/final"
 
 [files]
 synth = "build/mopti_ecmp/synth.v"
-def = "build/mopti_ecmp/final.def"
+def = "$layout.def"
 gds = "build/mopti_ecmp/final.gds"
 
 [[mode]]

@@ -1,12 +1,16 @@
 # hold ECO on a routed layout: the hold misses that the extracted wires show, in both modes,
 # get delay cells, which are placed and routed with the nets they touch, the rest of the
-# wiring left as it is
-proc eco_hold {margin layers} {
+# wiring left as it is. the parasitics are extracted here, or read from spef, and the script
+# first runs ahead of the general repair
+proc eco_hold {margin layers {spef ""} {first ""}} {
   set block [ord::get_db_block]
-  set_extraction_rules_file $::platform/rcx_patterns.rules
-  extract_parasitics
-  write_spef $::build/eco.spef
-  read_spefs $::build/eco.spef
+  if {$spef eq ""} {
+    set_extraction_rules_file $::platform/rcx_patterns.rules
+    extract_parasitics
+    set spef $::build/eco.spef
+    write_spef $spef
+  }
+  read_spefs $spef
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
@@ -15,6 +19,7 @@ proc eco_hold {margin layers} {
 
   remove_fillers
   global_route -start_incremental
+  uplevel #0 $first
   hold_round $margin
   read_sdc $::env(SHIFT_SDC_FILE)
   hold_round $margin

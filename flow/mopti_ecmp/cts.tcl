@@ -83,24 +83,18 @@ proc move_to {iterm net} {
   $iterm connect $net
 }
 
-# the trunk runs up the spine from the port at its foot to the gap in the middle of each half,
-# between rows 3 and 2 and between rows 1 and 0, in three stages of BUFx24 about 120 um apart.
-# the header inputs pay a tenth of the registers' whole insertion in hold, since their budget
-# counts from a reference register with no common path credited, so the trunk takes the
-# shortest way to the north half, whose branches are the latest, and the south half is
-# delayed to it by the balance below
-set trunk_cell BUFx24_ASAP7_75t_L
+# the trunk runs from the port at the foot of the spine to its centre, and from there by equal
+# ways to the gap in the middle of each half, between rows 3 and 2 and between rows 1 and 0.
+# equal ways keep the halves balanced under any error of the wire estimates: a trunk straight
+# up to each half's gap, in three BUFx24 stages, was 8 ps shorter at FF, but sign-off's
+# extraction made its 120 um stages 7 ps slower each than the layout's, and the north half's
+# stations then came 10 ps late
 set clk_net [[$block findBTerm clk] getNet]
 set sinks [$clk_net getITerms]
-set gaps {}
-foreach {half low high} {south 3 2 north 1 0} {
-  dict set gaps $half [expr {([lindex $tops $low] + [lindex $bottoms $high]) / 2}]
-}
-set root [clock_buffer clk_root $spine_x 1.5 $clk_net $trunk_cell]
-set step [expr {([dict get $gaps north] - 1.5) / 3}]
-set trunk_1 [clock_buffer clk_trunk_1 $spine_x [expr {1.5 + $step}] $root $trunk_cell]
-set trunk_2 [clock_buffer clk_trunk_2 $spine_x [expr {1.5 + 2 * $step}] $trunk_1 $trunk_cell]
-set feeds [dict create south $trunk_1 north $trunk_2]
+set root [clock_buffer clk_root $spine_x 1.5 $clk_net]
+set center_y [expr {([lindex $tops 2] + [lindex $bottoms 1]) / 2}]
+set trunk [clock_buffer clk_trunk_1 $spine_x [expr {1.5 + ($center_y - 1.5) / 3}] $root]
+set trunk [clock_buffer clk_trunk_2 $spine_x [expr {1.5 + 2 * ($center_y - 1.5) / 3}] $trunk]
 
 # in each half the node at the gap splits into the slice branch and the register branch. the
 # slice branch reaches the four clock pins of the half by equal ways. the register branch runs
@@ -110,8 +104,9 @@ set feeds [dict create south $trunk_1 north $trunk_2]
 set taps {}
 foreach {half rows} {south {3 2} north {1 0}} {
   lassign $rows low high
-  set gap_y [dict get $gaps $half]
-  set node [clock_buffer clk_node_$half $spine_x $gap_y [dict get $feeds $half]]
+  set gap_y [expr {([lindex $tops $low] + [lindex $bottoms $high]) / 2}]
+  set center [clock_buffer clk_center_$half $spine_x $center_y $trunk]
+  set node [clock_buffer clk_node_$half $spine_x $gap_y $center]
 
   set pin_heights {}
   foreach row $rows {
@@ -143,7 +138,7 @@ foreach {half rows} {south {3 2} north {1 0}} {
 
 # the trunk on M6 and M7 alone, so that its routes, and the balance, do not change with what
 # is routed around them. the taps' nets are the roots of trees, whose nets would take it over
-set_net_routing -layers M6-M7 [get_nets {clk_root_net clk_trunk_* clk_node_* clk_slices_* clk_line_*
+set_net_routing -layers M6-M7 [get_nets {clk_root_net clk_trunk_* clk_center_* clk_node_* clk_slices_* clk_line_*
   clk_drive_* clk_feed_*}]
 
 # each station's clock gate moves to its tap, and the tap feeds the gate and, through a buffer

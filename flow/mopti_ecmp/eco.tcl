@@ -12,8 +12,15 @@ load_stage routed
 set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# the routed hold misses
-eco_hold 1.5 {M2 M7}
+# the header and grant inputs' padding and the routed hold misses, on sign-off's own parasitics
+# of the routed layout. padded on the route stage's estimates, which gave the clock 6% less
+# delay at FF than sign-off's extraction, 1,290 inputs missed hold in sign-off by up to 3.1 ps,
+# and an ECO on this session's own extraction did not see them. the padding's second call
+# mends what the first left short
+eco_hold 1 {M2 M7} $::env(ECO_SPEF) {
+  pad_header_inputs 1 0
+  pad_header_inputs 1 0
+}
 
 # filler and decap in the strips and the spine, the only rows, supplies joined
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*

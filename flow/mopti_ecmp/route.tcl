@@ -17,22 +17,12 @@ global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage groute
 
-# repair on the global routes
-# the header padding's new nets are routed before the second call, which mends what the first
-# left short, and before the general repair: timed without routes, they read short, and the
-# repair had made 1,819 port buffers delay cells for it
+# repair on the global routes. the header and grant inputs are left to the hold ECO, which pads
+# them on sign-off's parasitics of the routed layout
+set header_inputs [get_ports {hdr*_valid hdr*_data[*] slot*_grant}]
+set_false_path -hold -from $header_inputs
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-pad_header_inputs 2
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
-pad_header_inputs 2
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
 repair_hold 2
 detailed_placement
 check_placement

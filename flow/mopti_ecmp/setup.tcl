@@ -85,7 +85,7 @@ proc hold_round {margin} {
 # the worst one, whose wire is longest, they came out about 2 ps slow for 1,500 inputs. the few
 # still short once the new nets are timed get one small cell from a second call, where the
 # repair would have put three
-proc pad_header_inputs {margin} {
+proc pad_header_inputs {margin {estimate 1}} {
   set ports [get_ports {hdr*_valid hdr*_data[*] slot*_grant}]
   set slacks {}
   foreach port $ports {
@@ -121,21 +121,27 @@ proc pad_header_inputs {margin} {
       foreach cell $choice {
         insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_trial -net_name hold_trial_net
       }
-      estimate_parasitics -global_routing
+      if {$estimate} {
+        estimate_parasitics -global_routing
+      }
       set after [get_property [lindex [find_timing_paths -from $worst -path_delay min -scene $corner] 0] slack]
       end_trial -undo
       dict set delays $choice $corner [expr {$after - $before}]
     }
     puts "hold: [join $choice +] adds [dict map {corner delay} [dict get $delays $choice] {format %.1f $delay}] ps on [get_full_name $worst]"
   }
-  estimate_parasitics -global_routing
+  if {$estimate} {
+    estimate_parasitics -global_routing
+  }
 
   # the needs of both modes: in shift the clock gates are open, which moves the reference
   # register, and a padding made for func alone left 1,500 inputs short there
   set all_needs {}
   foreach mode {shift func} {
     read_sdc $::env([expr {$mode eq "shift" ? "SHIFT_SDC_FILE" : "SDC_FILE"}])
-    estimate_parasitics -global_routing
+    if {$estimate} {
+      estimate_parasitics -global_routing
+    }
     set offsets [reference_offsets]
     foreach port $ports {
       foreach corner $::corners {
