@@ -28,17 +28,21 @@ and hold are read at 40 ps clock slew and 10 to 40 ps data slew.
      - 88 ps
      - 84 ps (``SDFHx1``, SS) with the 5% late derate
    * - partner clock-to-output, early
-     - 30 ps
-     - 31.8 ps (``DFFHQNx1``, FF) with the 5% early derate
+     - 28.8 ps
+     - ``SDFHx1`` at FF with the 5% early derate, as sign-off reads it in the
+       routed top
    * - partner setup
      - 25 ps
      - ``SDFHx1`` at SS
    * - partner hold
      - 14 ps
      - ``DFFHQNx1`` at FF
-   * - clock skew, station to slice register
+   * - clock skew, station to slice register, setup and outputs
      - 30 ps
      - planned, either way
+   * - clock skew, station to slice register, input hold
+     - 13 ps
+     - planned; the routed top of the release build gives 12 ps at most at FF
    * - on-chip variation of the clock
      - 15 ps
      - 5% of 150 ps of unshared insertion, on each of the two sides
@@ -59,7 +63,11 @@ Functional ports
 
 A slice input sees the partner launch late by its skew and variation, so its
 maximum delay is 88 + 250 + 30 + 15 = 383 ps, rounded up to 385 ps. Its
-minimum delay is the early launch less the same terms, 30 - 30 - 15 = -15 ps.
+minimum delay is the early launch less the hold skew and the variation,
+28.8 - 13 - 15 = 0.8 ps, rounded down to 0 ps. The hold skew is the one that
+the top's balance now holds (Mopti-ECMP plan, Clock tree). Release 1.0 took
+the 30 ps of the setup side for it as well, which gave -15 ps and cost every
+slice input about 15 ps of padding at FF.
 A slice output must reach the partner ahead of its setup time with the
 partner's clock early, so its maximum delay is 250 + 25 + 30 + 15 = 320 ps.
 For hold the partner's clock is late, and the FF terms give a minimum delay of
@@ -110,7 +118,7 @@ the same run, against the 250 ps above, so their maximum output delay is
    * - ``rst_n``, ``hdr_valid``, ``hdr_data``, ``slot_grant``, ``wr_valid``,
        ``wr_abort``, ``wr_table``, ``wr_addr``, ``wr_data``
      - input 385 ps
-     - input -15 ps
+     - input 0 ps
    * - ``res_valid``, ``res_data``
      - output 170 ps
      - output -130 ps at FF, -170 ps at SS
@@ -119,7 +127,7 @@ the same run, against the 250 ps above, so their maximum output delay is
      - output -110 ps at FF, -150 ps at SS
    * - ``scan_in``, ``scan_out`` in mode ``func``
      - input 385 ps, output 320 ps
-     - input -15 ps, output -110 ps
+     - input 0 ps, output -110 ps
 
 ``rst_n`` is synchronous at the slice, since it comes from a register of the
 top's reset fan-out, and has the budget of any other input. In mode ``func``
@@ -146,8 +154,8 @@ branch's insertion delay from the slice's share.
 Hold padding
 ------------
 
-At FF the boundary path is short of hold on every bit, because an early
-launch of 30 ps does not cover the skew, variation, hold time and
+At FF the boundary path is short of hold on most bits, because an early
+launch of 28.8 ps does not cover the skew, variation, hold time and
 uncertainty. The padding is placed on one side only, in the slice, between
 each input pin and its register and between each output register and its
 pin. The negative minimum delays above oblige the slice to add it:
@@ -158,7 +166,7 @@ pin. The negative minimum delays above oblige the slice to add it:
    * - Direction
      - Least delay inside the slice at FF
    * - pin to input register
-     - 14 + 10 - (-15) = 39 ps
+     - 14 + 10 - 0 = 24 ps
    * - output register to pin, after clock-to-output, results
      - 130 + 10 - 30 = 110 ps
    * - output register to pin, after clock-to-output, answers

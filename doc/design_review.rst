@@ -193,3 +193,88 @@ the slice outline at 55.8% utilization, the 643 outer pins against the M4 and M6
 tracks in both orientations, the stage timing estimated at SS with the 16 by 11
 scale tightest at about 0.9 ns, and the modes, clocks and port patterns of the
 locked limits.
+
+Clock, scan and padding plan of release 1.1
+-------------------------------------------
+
+Release 1.1 changed the clock balance at the top, the order of the scan chains,
+the hold padding and the slice's input hold budget, to recover the area of the
+hold cells. The changed plan was reviewed in the same way, against the
+requirements and the routed layouts of that time, and cases D1 to D6 are the
+result. The fixes are in the Mopti-ECMP plan, sections Clock tree, Scan and
+Hold padding, and in the Slice port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The slice padded its inputs to 5 ps of hold on global routes, and then
+       8 ps, but detailed routing and extraction took 7.3 ps from
+       ``hdr_data[263]`` to ``header_s2[263]``, which sign-off read at -1.4 ps
+       in mode ``shift`` at FF. A larger margin on the estimates did not move the
+       routed figure.
+     - serious
+     - A hold ECO on the routed, extracted layout, in a session with the fast
+       corner alone, as sign-off times it, and with sign-off's register
+       libraries.
+     - the slice's sign-off slack, +1.7 ps of hold at FF after the ECO
+   * - D2
+     - The top padded to 2 ps on the layout's own timing, which reads the kit's
+       register libraries and its own extraction. Sign-off read 1,290 header
+       inputs short of hold at FF, by up to 3.1 ps, because its extraction gives
+       the clock about 6% more delay (mean arrival 306.5 ps against 288.1 ps).
+     - serious
+     - The top's header padding moves into its hold ECO, which reads sign-off's
+       own parasitics of the routed layout and sign-off's register libraries.
+     - the release run's sign-off at both corners and in both modes
+   * - D3
+     - The balance could not reach its 2 ps target. Its smallest chain step is
+       one BUFx6f, 8.1 ps at FF, and with the target allowed to rise each round
+       it rose from 296.7 ps to 309.1 ps at FF while the groups stayed 7 ps
+       apart.
+     - minor
+     - The target is fixed in the first round, which aims 15% short, and each
+       group is then trimmed by the size of the buffer at its root. The plan
+       states the spread that this reaches.
+     - the tree stage's balance report (lines ``clock: trim`` and the group
+       means)
+   * - D4
+     - The slice's minimum input delay of 0 ps rests on a skew of at most 15 ps
+       between a station register and the slice's mean, which no check holds,
+       and the derivation used 30 ps of early clock-to-output where the
+       station's SDFHx1 gives 28.8 ps at FF. With the skews of the build under
+       review (-3.5 to +5.8 ps at FF), the budget still holds with 10.3 ps to
+       spare.
+     - minor
+     - The derivation takes 28.8 ps and a planned skew of 13 ps, and flat timing
+       holds every slice port to its budget at SS and FF in both modes.
+     - ``make check-flat-timing`` in the release run
+   * - D5
+     - The plan quoted the slices' mean insertion as about 13 ps earlier than
+       the midpoint of the view's tables. The build wrote SS 189.5 ps and FF
+       112.6 ps, 8.2 to 8.6 ps and 7.1 ps below that midpoint.
+     - minor
+     - The documents quote the figures that the build writes.
+     - the views sessions' ``ecmp_slice_ss.insertion`` and
+       ``ecmp_slice_ff.insertion``
+   * - D6
+     - The header padding chose among one cell and HB4xp67 with one more, and
+       summed the delays of single trials. HB3xp67 with HB1xp67, and two
+       HB2xp67, are 0.540 um wide against 0.594 um for HB4xp67 with HB1xp67 and
+       give 43.4 ps and 42.1 ps at FF.
+     - minor
+     - Every single cell and pair is measured in place, as a pair, and the
+       cheapest that covers the input's need is taken.
+     - the ECO's padding report (lines ``hold:``)
+
+The same review found sound the scan plan (the scan input's unconditioned hold
+arc is timed in both modes, synchronizer pairs stay together, chain lengths and
+polarities are unchanged and no chain uses a falling-edge flop), the abstracts'
+``SYMMETRY Y`` against the tracks of both levels, and the output hold budgets,
+which the corrected mean only loosens.

@@ -384,7 +384,7 @@ All slice ports are registered inside the slice, and each top-side end is a
 station, engine or reset register, so each boundary path is a register, a short
 wire and a register. The Slice port budgets derive each port's budget from that
 before the slice hardens, and the budgets must hold for all eight placements in
-both orientations. They carry the planned skew of up to 30 ps either way between
+both orientations. They carry the planned skew of up to 13 ps either way between
 a station register and its slice register, and the on-chip variation of the
 clock path that each side does not share. At FF this leaves all boundary bits
 short of hold. The padding is therefore placed on one named side only, the
@@ -637,8 +637,9 @@ the end of its cycle.
      - 643 ``SDFHx1`` at 1.35 x 0.27 um
      - 234 um2
    * - input hold padding (estimate)
-     - 594 inputs x two ``HB4xp67`` at 0.102 um2
-     - 121 um2
+     - 594 inputs x one ``HB4xp67`` at 0.102 um2, and one more small cell on
+       about half of them
+     - 78 um2
    * - clock gates and buffers (estimate)
      -
      - 20 um2
@@ -647,11 +648,12 @@ the end of its cycle.
      - 1,175 um2, 32% filled
 
 The input ports may change at the clock edge (the specification's minimum input
-delay is 0). Each header input therefore needs padding of about the strip's
-clock insertion delay at FF, planned at 60 ps, and one ``HB4xp67`` gives about
-34 ps at FF. Because the strips and the spine are narrower than 14 um, the
-floorplan script places their tap cells itself, within sign-off's 30 um tap
-distance.
+delay is 0). Each header input therefore needs padding for the hold time, the
+10 ps uncertainty and the on-chip variation of the whole clock insertion, which
+no common path offsets, since the budget counts from a reference register (Hold
+padding). That comes to about 42 ps at FF, and one ``HB4xp67`` gives about the
+same. Because the strips and the spine are narrower than 14 um, the floorplan
+script places their tap cells itself, within sign-off's 30 um tap distance.
 
 Layers
 ------
@@ -683,7 +685,7 @@ it as a trunk. The trunk feeds each slice's clock pin on its inner edge and,
 through the gaps and end channels, a vertical trunk in each station strip. The
 top's branches are balanced against the insertion delay given by each slice's
 timing views, so that a station register and the slice register it talks to are
-clocked within 30 ps of each other. The views are written one corner per session
+clocked within 13 ps of each other. The views are written one corner per session
 and from an SDC without a driving cell on the clock port. A driving cell there
 adds 25 ps to every arc, and a session with several corners gives the fast view
 the slow clock-to-output. Either would hide hold misses at the top. Inside the
@@ -691,6 +693,28 @@ slice, the macros' clock pins hang on the register tree rather than on a
 separate macro tree, which would clock them well ahead of the registers and cost
 hold buffers. All trees are built for sign-off's 60 ps clock slew. ``ring_clk``
 has a small tree at the south end of the spine.
+
+The top's own registers fall into groups by the root of their tree: the free
+and the gated branch of each strip row, and each spine row. Each group and each
+half's slices are delayed to the latest of them, the slices' registers counted
+at the clock pin's arrival and the mean insertion that the slice's views session
+measures (SS 189.5 ps, FF 112.6 ps). A chain of BUFx12 with up to two buffers
+of other sizes does most of it, aiming 15% short in the first round, since a
+chain that overshoots cannot be undone, and a second round mends the rest. The
+error counts three times as much at FF as at SS, because the header inputs'
+hold at FF is what the balance buys. The smallest chain step is 8 ps at FF, so
+each group is then trimmed by the size of the buffer at its root. On the
+layout's estimates at the tree stage of the release build, the gated groups,
+which hold every header register, lie within 0.7 ps of each other at FF and
+4.2 ps at SS, and the spine's within 1.4 ps at FF. The free branches, which hold
+no header register, are left out of the target, and lie from 3.7 ps before to
+7.6 ps after the gated groups at FF.
+
+The trunk reaches both halves by equal ways, from the port at the foot of the
+spine to its centre and back to each half's gap. A trunk straight up to each
+half's gap was 8 ps shorter at FF, but sign-off's extraction made its 120 um
+stages about 7 ps slower each than the layout's estimates, so the north half
+came out 10 ps late.
 
 Wide data registers are clock-gated by their stage's valid through a wrapper
 around the ASAP7 ``ICGx1`` cell, whose test enable is ``scan_en``. Valid bits,
@@ -855,9 +879,41 @@ spine's chain is the longest, because the update engine keeps one output
 register copy and one capture register for each slice, and sets the load time at
 7.5 us. Scan flops
 replace the plain ones after the floorplan, and the chains are stitched by
-location after the first global placement. ASAP7's scan flop, ``SDFHx1``, has
-only an inverted output, so each chain inverts at every cell, which the shift
-test expects. ``scan_en`` gets a buffer tree and opens all clock gates.
+location after the first global placement. Once the clock tree stands, each
+chain is stitched again in the order of a walk over its flops' clock tree: the
+flops of one leaf buffer together, nearest first, and sibling branches one after
+another. A link then crosses from one leaf to another only where the chain must,
+and a link inside a leaf has its unshared clock path at its shortest. The chains
+keep their flops, ports and synchronizer pairs, and no lock-up latch is needed,
+since the few crossing links that miss hold get a delay cell. In the slice the
+walk cut the leaf changes along the four chains from 470 to 107, and at the
+top's ten chains from 948 to 335. ASAP7's scan flop, ``SDFHx1``, has only an
+inverted output, so each chain inverts at every cell, which the shift test
+expects. ``scan_en`` gets a buffer tree and opens all clock gates.
+
+Hold padding
+------------
+
+Hold is padded only where it is missed, with the RVT delay cells ``HB1xp67`` to
+``HB4xp67`` and no plain buffers, since ``HB4xp67`` gives the most delay for its
+area (about 42 ps at FF in 0.102 um2). Layout pads to 5 ps in the slice and 2 ps
+at the top, in both modes. The last misses are mended by a hold ECO on the
+routed layout, in a session with the fast corner alone and with sign-off's
+register libraries, as sign-off times it. The slice's ECO extracts its own
+parasitics. The top's reads sign-off's parasitics of the routed layout, because
+its own extraction gives the clock about 6% less delay and read the header
+inputs up to 5 ps too well.
+
+The header and grant inputs are the top's main padding. Their budget counts from
+the reference register that the specification's budgets name, the register
+nearest the mean clock arrival, and the timer credits no common clock path
+between that register and the capturing one. Each input therefore pays the
+hold time, the uncertainty and a tenth of the whole insertion (about 29 ps at
+FF). The top's hold ECO pads them on sign-off's parasitics. For each input it
+takes the one delay cell, or the pair, of least area that covers its need at FF
+in both modes, each choice measured in place on the median input, and a second
+call mends what the first left short. Left to the repair, nearly every input
+got two cells.
 
 Verification and sign-off
 -------------------------

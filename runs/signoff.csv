@@ -2,33 +2,33 @@ name,figure,value
 ecmp_slice,bench_cycles,22698
 ecmp_slice,bench_latency_cycles,12
 ecmp_slice,bench_lookups_per_cycle,8
-ecmp_slice,cell_area_um2,1909.62
+ecmp_slice,cell_area_um2,1832.21
 ecmp_slice,core_area_um2,9446.44
 ecmp_slice,die_area_um2,9874.28
 ecmp_slice,excepted_endpoints,0
 ecmp_slice,exceptions,2
-ecmp_slice,hold_slack_ns,0.005608
+ecmp_slice,hold_slack_ns,0.001692
 ecmp_slice,period_ns,1
-ecmp_slice,power_mw,18.4885
-ecmp_slice,setup_slack_ns,0.046869
+ecmp_slice,power_mw,18.4786
+ecmp_slice,setup_slack_ns,0.051088
 ecmp_slice,synth_cells,9041
 ecmp_slice,timed_endpoints,6616
-ecmp_slice,wire_length_um,175138
+ecmp_slice,wire_length_um,174879
 mopti_ecmp,bench_cycles,22698
 mopti_ecmp,bench_latency_cycles,12
 mopti_ecmp,bench_lookups_per_cycle,8
-mopti_ecmp,cell_area_um2,4541.74
+mopti_ecmp,cell_area_um2,4059.07
 mopti_ecmp,core_area_um2,98319.2
 mopti_ecmp,die_area_um2,99843.8
 mopti_ecmp,excepted_endpoints,564
 mopti_ecmp,exceptions,18
 mopti_ecmp,glookups_per_s,8
-mopti_ecmp,hold_slack_ns,0.013001
+mopti_ecmp,hold_slack_ns,0.000273
 mopti_ecmp,max_delays_ns,1
 mopti_ecmp,multicycles,19
 mopti_ecmp,period_ns,1
-mopti_ecmp,power_mw,153.046
-mopti_ecmp,setup_slack_ns,0.143554
-mopti_ecmp,synth_cells,12718
+mopti_ecmp,power_mw,153.274
+mopti_ecmp,setup_slack_ns,0.242022
+mopti_ecmp,synth_cells,12719
 mopti_ecmp,timed_endpoints,36292
-mopti_ecmp,wire_length_um,182700
+mopti_ecmp,wire_length_um,175699
