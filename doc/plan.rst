@@ -705,10 +705,12 @@ error counts three times as much at FF as at SS, because the header inputs'
 hold at FF is what the balance buys. The smallest chain step is 8 ps at FF, so
 each group is then trimmed by the size of the buffer at its root. On the
 layout's estimates at the tree stage of the release build, the gated groups,
-which hold every header register, lie within 0.7 ps of each other at FF and
-4.2 ps at SS, and the spine's within 1.4 ps at FF. The free branches, which hold
-no header register, are left out of the target, and lie from 3.7 ps before to
-7.6 ps after the gated groups at FF.
+which hold every header register, lie within 2.7 ps of each other at FF
+(292.3 to 295.0 ps) and 7.2 ps at SS, and the spine's within 2.5 ps at FF. The
+free branches, which hold no header register, are left out of the target, and
+lie from 289.4 to 294.8 ps at FF. The trees below the taps are built for 20 ps
+of skew. A 5 ps target gave the same padding but 98 more clock buffers, which
+put the top's power at the workload 0.5 mW higher.
 
 The trunk reaches both halves by equal ways, from the port at the foot of the
 spine to its centre and back to each half's gap. A trunk straight up to each

@@ -102,6 +102,12 @@ unless the row says otherwise.
      - 1,007, 82.2 um2
      - 7,346, 625.4 um2
      - slice +1.7 ps, top +0.3 ps
+   * - release 1.1
+     - the trees below the top's taps built for 20 ps of skew, as in release
+       1.0, in place of 5 ps
+     - 1,007, 82.2 um2
+     - 7,165, 625.4 um2
+     - see run record ``release_1_1``
 
 The scan links went from 5,078 to 4 at the top and from 275 to 6 in the slice
 once the margin came down and the chains were stitched again. The leaf changes
@@ -120,11 +126,17 @@ the routed layout in the ECO closed both.
 Result
 ------
 
-On sign-off's parasitics, 2,465 header inputs take one ``HB4xp67`` and 2,275
-take a pair (``HB4xp67`` with ``HB1xp67`` on 1,475, ``HB3xp67`` with
-``HB1xp67`` on 800), because their need lies above the 42.2 ps that one
+On sign-off's parasitics, 2,351 header inputs take one ``HB4xp67`` and 2,390
+take a pair (``HB4xp67`` with ``HB1xp67`` on 2,367, ``HB3xp67`` with
+``HB1xp67`` on 23), because their need lies above the 42 ps that one
 ``HB4xp67`` gives at FF. The top's 625.4 um2 is 2.7% over the target of
-609 um2, while its 7,346 cells are within the 8,065 allowed. The slice meets
+609 um2, while its 7,165 cells are within the 8,065 allowed.
+
+The trees below the top's taps had been built for 5 ps of skew since 40783c6.
+Sign-off's power check put the top at 153.27 mW on the layout of 157935e,
+against 153.05 mW for release 1.0, all of it in the clock (2.50 mW against
+2.10 mW), and the tree held 98 more buffers than one built for 20 ps. Built for
+20 ps, as in release 1.0, the top gave the same padding area and 152.74 mW. The slice meets
 both of its targets. The top's target stays open: what limits it is the
 insertion that the header inputs pay for, which the slices' own insertion and
 the trunk to them set, and which no padding choice removes.

@@ -204,7 +204,7 @@ dict for {name net} $gated {
 }
 lappend tree_nets ring_clk
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_cell -root_buf $clock_cell \
-  -max_skew 5 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -max_skew 20 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 detailed_placement
 estimate_parasitics -placement
 
