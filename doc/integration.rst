@@ -532,8 +532,13 @@ The top has 42 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all
 starting and ending on the south edge. ``scan_en`` high shifts the chains and
 opens all clock gates. The reset synchronizers are on no chain. The chains are
 stitched in the layout, and in the RTL each scan output follows its scan
-input. ASAP7's scan flop, ``SDFHx1``, has only an inverted output, so a chain
-inverts at each register and comes out inverted when its length is odd.
+input. The layout stitches each chain by location after placement and again,
+once the clock tree stands, in the order of its flops' clock tree, so that
+neighbours in a chain share a leaf buffer wherever the chain allows. The order
+of the registers along a chain is therefore the layout's and is read from the
+routed netlist, not from the RTL. ASAP7's scan flop, ``SDFHx1``, has only an
+inverted output, so a chain inverts at each register and comes out inverted
+when its length is odd.
 
 .. list-table::
    :header-rows: 1
