@@ -259,7 +259,17 @@ for them was exceeded at SS by up to 152.7 ps on ``scan_out[2]`` of
 top's scan output ports, whose budget counts from the top's mean clock
 arrival, so their flat figure depends on the register that the flat session
 takes as that mean, and it moved by 66 ps between two timers. The top's wire
-therefore receives 725 ps for the scan inputs and 825 ps for the scan outputs.
+then received 725 ps for the scan inputs and 825 ps for the scan outputs.
+
+In the layout of release 1.1 the wire from ``scan_in[1]`` to ``u_slice0``, the
+northernmost slice of the west column, runs about 390 um up the spine through
+17 buffers and takes 795 ps at SS without derates (a timing session of the top
+with the slice's views on sign-off's parasitics). With the 5% derate the flat
+run found ``scan_in[0]`` and ``scan_in[1]`` of ``u_slice0`` 29.9 ps and
+39.5 ps worse than the slice's own slack, and ``scan_out[1]`` 2.8 ps worse
+(``make check-flat-timing`` on the layouts of commit c6f5f5d). The top's wire
+therefore receives 925 ps both ways. The slice keeps more than 4 ns of setup
+slack on its scan ports in mode ``shift``, so the larger share costs nothing.
 
 .. list-table::
    :header-rows: 1
@@ -268,13 +278,15 @@ therefore receives 725 ps for the scan inputs and 825 ps for the scan outputs.
      - Maximum
      - Minimum
    * - ``scan_in``
-     - input 4,000 + 725 + 75 = 4,800 ps
+     - input 4,000 + 925 + 75 = 5,000 ps
      - input -75 ps
    * - ``scan_out``
-     - output 4,000 + 825 + 75 = 4,900 ps
+     - output 4,000 + 925 + 75 = 5,000 ps
      - output -75 ps
 
 Until the chains are stitched, each scan output follows its scan input
-through the slice, and that path then has no slack left
-(10,000 - 4,800 - 4,900 - 300 = 0 ps). The chains are stitched at placement,
-before the first timing of mode ``shift``.
+through the slice, and that path would then miss by 300 ps
+(10,000 - 5,000 - 5,000 - 300). The chains are stitched at placement, before
+the first timing of mode ``shift``, and no step times the slice's netlist in
+mode ``shift`` before that: synthesis reads mode ``func`` alone, and the early
+sign-off run reads the placed layout.
