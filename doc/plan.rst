@@ -638,8 +638,8 @@ the end of its cycle.
      - 234 um2
    * - input hold padding (estimate)
      - 594 inputs x one ``HB4xp67`` at 0.102 um2, and one more small cell on
-       about half of them
-     - 78 um2
+       a few of them
+     - 62 um2
    * - clock gates and buffers (estimate)
      -
      - 20 um2
@@ -695,22 +695,30 @@ hold buffers. All trees are built for sign-off's 60 ps clock slew. ``ring_clk``
 has a small tree at the south end of the spine.
 
 The top's own registers fall into groups by the root of their tree: the free
-and the gated branch of each strip row, and each spine row. Each group and each
-half's slices are delayed to the latest of them, the slices' registers counted
+and the gated branch of each strip row, and each spine row. The target is the
+latest of the groups and of each half's slices, the slices' registers counted
 at the clock pin's arrival and the mean insertion that the slice's views session
-measures (SS 189.5 ps, FF 112.6 ps). A chain of BUFx12 with up to two buffers
-of other sizes does most of it, aiming 15% short in the first round, since a
-chain that overshoots cannot be undone, and a second round mends the rest. The
-error counts three times as much at FF as at SS, because the header inputs'
-hold at FF is what the balance buys. The smallest chain step is 8 ps at FF, so
-each group is then trimmed by the size of the buffer at its root. On the
-layout's estimates at the tree stage of the release build, the gated groups,
-which hold every header register, lie within 2.7 ps of each other at FF
-(292.3 to 295.0 ps) and 7.2 ps at SS, and the spine's within 2.5 ps at FF. The
-free branches, which hold no header register, are left out of the target, and
-lie from 289.4 to 294.8 ps at FF. The trees below the taps are built for 20 ps
-of skew. A 5 ps target gave the same padding but 98 more clock buffers, which
-put the top's power at the workload 0.5 mW higher.
+measures (SS 189.5 ps, FF 112.6 ps). Each group is delayed to the target,
+except the gated groups, which hold every header register and are clocked
+10 ps ahead of it at FF (16 ps at SS, in proportion to the target). A header
+input's hold runs from the reference register, near the mean of all
+registers, to its station, so an earlier station needs less padding on the
+4,752 header and grant inputs; the station's outputs to the slices lose the
+same hold, of which flat timing at FF had about 22 ps beyond the slices' own
+slack, and the inputs lose the same setup, of 260 ps at SS. A chain of BUFx12
+with up to two buffers of other sizes does most of the delay, aiming 15% short
+in the first round, since a chain that overshoots cannot be undone, and later
+rounds mend the rest. The error counts three times as much at FF as at SS,
+because the header inputs' hold at FF is what the balance buys. The smallest
+chain step is 8 ps at FF, so each group is then trimmed by the size of the
+buffer at its root. On the layout's estimates at the tree stage of release
+1.1, with a target of 294.0 ps at FF and 478.8 ps at SS, the gated groups lie
+from 282.0 to 284.3 ps at FF and 454.2 to 460.8 ps at SS, the spine's from
+291.0 to 293.8 ps at FF, and the free branches, which hold no header register
+and are left out of the target, from 288.6 to 294.7 ps at FF. The trees below
+the taps are built for 20 ps of skew. A 5 ps target gave the same padding but
+98 more clock buffers, which put the top's power at the workload 0.5 mW
+higher.
 
 The trunk reaches both halves by equal ways, from the port at the foot of the
 spine to its centre and back to each half's gap. A trunk straight up to each
@@ -911,7 +919,7 @@ the reference register that the specification's budgets name, the register
 nearest the mean clock arrival, and the timer credits no common clock path
 between that register and the capturing one. Each input therefore pays the
 hold time, the uncertainty and a tenth of the whole insertion (about 29 ps at
-FF). The top's hold ECO pads them on sign-off's parasitics. For each input it
+FF), less the lead of its station's clock (Clock tree). The top's hold ECO pads them on sign-off's parasitics. For each input it
 takes the one delay cell, or the pair, of least area that covers its need at FF
 in both modes, each choice measured in place on the median input, and a second
 call mends what the first left short. Left to the repair, nearly every input

@@ -102,11 +102,16 @@ unless the row says otherwise.
      - 1,007, 82.2 um2
      - 7,346, 625.4 um2
      - slice +1.7 ps, top +0.3 ps
-   * - release 1.1
+   * - c6f5f5d
      - the trees below the top's taps built for 20 ps of skew, as in release
        1.0, in place of 5 ps
      - 1,007, 82.2 um2
      - 7,165, 625.4 um2
+     - slice +1.7 ps, top +0.7 ps (``make signoff`` from a clean checkout)
+   * - release 1.1
+     - the header stations' clocks 10 ps ahead of the target at FF
+     - 1,007, 82.2 um2
+     - 5,047, 500.4 um2
      - see run record ``release_1_1``
 
 The scan links went from 5,078 to 4 at the top and from 275 to 6 in the slice
@@ -126,17 +131,27 @@ the routed layout in the ECO closed both.
 Result
 ------
 
-On sign-off's parasitics, 2,351 header inputs take one ``HB4xp67`` and 2,390
-take a pair (``HB4xp67`` with ``HB1xp67`` on 2,367, ``HB3xp67`` with
-``HB1xp67`` on 23), because their need lies above the 42 ps that one
-``HB4xp67`` gives at FF. The top's 625.4 um2 is 2.7% over the target of
-609 um2, while its 7,165 cells are within the 8,065 allowed.
+On the layout of c6f5f5d, 2,351 header inputs took one ``HB4xp67`` and 2,390
+a pair (``HB4xp67`` with ``HB1xp67`` on 2,367, ``HB3xp67`` with ``HB1xp67``
+on 23), because their need at FF lay above the 42 ps that one ``HB4xp67``
+gives: 625.4 um2, 2.7% over the target of 609 um2, with 7,165 cells within the
+8,065 allowed.
 
 The trees below the top's taps had been built for 5 ps of skew since 40783c6.
 Sign-off's power check put the top at 153.27 mW on the layout of 157935e,
 against 153.05 mW for release 1.0, all of it in the clock (2.50 mW against
 2.10 mW), and the tree held 98 more buffers than one built for 20 ps. Built for
-20 ps, as in release 1.0, the top gave the same padding area and 152.74 mW. The slice meets
-both of its targets. The top's target stays open: what limits it is the
-insertion that the header inputs pay for, which the slices' own insertion and
-the trunk to them set, and which no padding choice removes.
+20 ps, as in release 1.0, the top gave the same padding area and 152.74 mW.
+
+What limited c6f5f5d was the insertion that the header inputs pay for, from a
+reference register near the mean of all registers to a station clocked at the
+target. Before the balance, the header stations' gated groups already came
+10 to 15 ps ahead of the target at FF, and the balance delayed them to it.
+Release 1.1 leaves them 10 ps ahead at FF, 16 ps at SS (the tree stage's
+estimates put them 9.7 to 12.0 ps ahead at FF). The ECO then gave 4,513 header
+inputs one ``HB4xp67``, 234 a pair and 52 one ``HB1xp67`` more: 5,047 cells and
+500.4 um2 at the top, within both targets. The station outputs paid for it in
+flat timing, whose least hold margin over the slices' own slack at FF fell
+from 22.5 ps to 11.4 ps (``hdr_data[343]`` of ``u_slice1``), and the setup of
+the header inputs in the same way, still above 200 ps at SS. The slice meets
+both of its targets, unchanged since 157935e.

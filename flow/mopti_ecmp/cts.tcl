@@ -363,7 +363,21 @@ proc mean {values} {
 # everything is delayed to the latest of the slices' registers and the groups of top
 # registers. each half's line gives its groups what they all need, and each group's own chain
 # the rest. the later rounds mend what the earlier left, until the groups lie within 2 ps
-# of the latest at FF
+# of their goals at FF
+# the header stations, the gated groups of the strips, are clocked header_lead_ff ahead of the
+# target at FF, and at SS by as much more as the target is longer there. a header or grant
+# input's hold runs from the reference register, near the mean of all registers, to its
+# station, and each input took one or two delay cells at FF; an earlier station needs fewer.
+# the station's outputs to the slices lose the same hold, of which flat timing at FF had about
+# 22 ps beyond the slices' own slack, and the inputs' setup loses it too, of 260 ps at SS
+set header_lead_ff 10.0
+proc group_goal {group} {
+  if {[lindex $group 2] ne "gated"} {
+    return $::target
+  }
+  set ff [lindex $::target [lsearch $::corners ff]]
+  lmap goal $::target {expr {$goal - $::header_lead_ff * $goal / $ff}}
+}
 set halves {south {3 2} north {1 0}}
 foreach round {1 2 3 4} {
   set means [group_means]
@@ -392,10 +406,12 @@ foreach round {1 2 3 4} {
     }]
   }
   puts "clock: round $round, target [lmap time $target {format %.1f $time}] ps, slices [dict map {half values} $inside {lmap time $values {format %.1f $time}}]"
+  # the spread of the groups and slices about their own goals
   set spread [lmap corner $corners k [lsearch -all $corners *] {
-    set times [concat [dict values [dict map {group values} $means {dict get $values $corner}]] \
-      [lmap {half values} $inside {lindex $values $k}]]
-    expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+    set errors [concat [dict values [dict map {group values} $means {
+      expr {[dict get $values $corner] - [lindex [group_goal $group] $k]}}]] \
+      [lmap {half values} $inside {expr {[lindex $values $k] - [lindex $target $k]}}]]
+    expr {[tcl::mathfunc::max {*}$errors] - [tcl::mathfunc::min {*}$errors]}
   }]
   puts "clock: round $round, spread [lmap time $spread {format %.1f $time}] ps"
   if {$round > 1 && [lindex $spread [lsearch $corners ff]] < 2.0} {
@@ -416,7 +432,7 @@ foreach round {1 2 3 4} {
     set needs {}
     dict for {group values} $means {
       if {[lindex $group 1] in $rows} {
-        dict set needs $group [lmap goal $target corner $corners {expr {$share * ($goal - [dict get $values $corner])}}]
+        dict set needs $group [lmap goal [group_goal $group] corner $corners {expr {$share * ($goal - [dict get $values $corner])}}]
       }
     }
     set common [lmap corner $corners k [lsearch -all $corners *] {
@@ -446,7 +462,7 @@ dict for {name time} [register_arrivals [lindex $corners 0]] {
 }
 proc sample_error {group} {
   set error 0
-  foreach corner $::corners weight $::plan_weights goal $::target {
+  foreach corner $::corners weight $::plan_weights goal [group_goal $group] {
     set times [lmap pin [dict get $::samples $group] {pin_arrival $pin $corner}]
     set error [expr {$error + $weight * abs([mean $times] - $goal)}]
   }
