@@ -364,12 +364,12 @@ proc mean {values} {
 # registers. each half's line gives its groups what they all need, and each group's own chain
 # the rest. the later rounds mend what the earlier left, until the groups lie within 2 ps
 # of their goals at FF
-# the header stations, the gated groups of the strips, are clocked header_lead_ff ahead of the
-# target at FF, and at SS by as much more as the target is longer there. a header or grant
-# input's hold runs from the reference register, near the mean of all registers, to its
-# station, and each input took one or two delay cells at FF; an earlier station needs fewer.
-# the station's outputs to the slices lose the same hold, of which flat timing at FF had about
-# 22 ps beyond the slices' own slack, and the inputs' setup loses it too, of 260 ps at SS
+# the header stations' data registers, the gated groups of the strips, aim header_lead_ff
+# ahead of the target at FF, and at SS by as much more as the target is longer there. a
+# header input's hold runs from the reference register to its station, so an earlier station
+# needs less padding, but the reference is one of these registers and moves with them, and
+# the inputs gain only about a quarter of the lead. the stations' outputs to the slices lose
+# all of it
 set header_lead_ff 10.0
 proc group_goal {group} {
   if {[lindex $group 2] ne "gated"} {
