@@ -68,6 +68,17 @@ minimum delay is the early launch less the hold skew and the variation,
 the top's balance now holds (Mopti-ECMP plan, Clock tree). Release 1.0 took
 the 30 ps of the setup side for it as well, which gave -15 ps and cost every
 slice input about 15 ps of padding at FF.
+
+Release 1.1 clocks the header stations ahead of the balance target (Mopti-ECMP
+plan, Clock tree), and the 13 ps is then exceeded on the header inputs. On
+sign-off's parasitics a slice's mean register arrival lags its header station's
+data registers by 9.4 to 17.9 ps at FF, and by 19.0 ps for the earliest
+register of pipeline 1, which by the derivation above would give -5.2 ps. The
+header inputs hold their 0 ps budget with margin that no term of the
+derivation counts: flat timing leaves each of them at least 11.4 ps more hold
+at FF than the slice's own slack (Flat figures). Their minimum delay of 0 ps
+therefore rests on that measured margin, which ``make check-flat-timing``
+holds on every build.
 A slice output must reach the partner ahead of its setup time with the
 partner's clock early, so its maximum delay is 250 + 25 + 30 + 15 = 320 ps.
 For hold the partner's clock is late, and the FF terms give a minimum delay of
@@ -191,7 +202,7 @@ would go into every arc and hide hold misses at the top.
 Flat figures
 ------------
 
-``make check-flat-timing`` in the release run (run record ``release_1_0``)
+``make check-flat-timing`` in the release run (run record ``release_1_1``)
 holds every port of the eight slices to these budgets, in both modes at SS and
 FF. The least margin of each group over the eight slices, flat slack less the
 slack that the slice alone predicts:
@@ -203,26 +214,26 @@ slack that the slice alone predicts:
      - Setup, SS / FF
      - Hold, SS / FF
    * - ``hdr_valid``, ``hdr_data``
-     - +226.2 / +303.9 ps
-     - +75.2 / +46.6 ps
+     - +296.2 / +337.4 ps
+     - +25.4 / +11.4 ps
    * - ``slot_grant``
-     - +267.1 / +320.1 ps
-     - +78.0 / +49.3 ps
+     - +292.0 / +336.6 ps
+     - +43.5 / +21.3 ps
    * - ``wr_valid`` to ``wr_data``, ``rst_n``
-     - +216.0 / +296.7 ps
-     - +80.0 / +48.5 ps
+     - +230.7 / +308.3 ps
+     - +50.8 / +24.1 ps
    * - ``res_valid``, ``res_data``
-     - +143.4 / +157.0 ps
-     - +33.1 / +59.6 ps
+     - +128.6 / +144.6 ps
+     - +66.4 / +80.3 ps
    * - ``wr_ack``, ``wr_applied``
-     - +154.0 / +274.4 ps
-     - +35.1 / +46.6 ps
+     - +82.1 / +237.8 ps
+     - +48.8 / +62.4 ps
    * - ``scan_in``, mode ``shift``
-     - +36.7 / +408.2 ps
-     - +141.3 / +103.8 ps
+     - +199.8 / +588.0 ps
+     - +130.1 / +93.8 ps
    * - ``scan_out``, mode ``shift``
-     - +81.2 / +475.9 ps
-     - +125.8 / +92.6 ps
+     - +154.1 / +560.3 ps
+     - +124.1 / +103.3 ps
 
 The west column is placed in R0 and the east column in MY, and the figures
 cover both. Every margin is positive, so one set of budgets serves all eight
@@ -284,9 +295,14 @@ slack on its scan ports in mode ``shift``, so the larger share costs nothing.
      - output 4,000 + 925 + 75 = 5,000 ps
      - output -75 ps
 
+The header stations, clocked ahead of the target, lie up to 34.7 ps from the
+slice's registers at SS (pipeline 1), 4.7 ps over the 30 ps above. The 130 ps
+between the measured wire and its 925 ps share covers it.
+
 Until the chains are stitched, each scan output follows its scan input
-through the slice, and that path would then miss by 300 ps
-(10,000 - 5,000 - 5,000 - 300). The chains are stitched at placement, before
-the first timing of mode ``shift``, and no step times the slice's netlist in
-mode ``shift`` before that: synthesis reads mode ``func`` alone, and the early
-sign-off run reads the placed layout.
+through the slice, and that path would then miss by 300 ps and its own delay
+(10,000 - 5,000 - 5,000 - 300). Mode ``shift`` therefore applies only to the
+stitched netlist. The chains are stitched right after the first global
+placement, before the first timing of mode ``shift``, and no step times the
+slice's netlist in mode ``shift`` before that: synthesis reads mode ``func``
+alone, and the early sign-off run reads the placed layout.

@@ -278,3 +278,84 @@ arc is timed in both modes, synchronizer pairs stay together, chain lengths and
 polarities are unchanged and no chain uses a falling-edge flop), the abstracts'
 ``SYMMETRY Y`` against the tracks of both levels, and the output hold budgets,
 which the corrected mean only loosens.
+
+Release 1.1 then clocked the header stations ahead of the balance target and
+raised the slice's scan budgets in mode ``shift``. Both changes were reviewed
+apart from their design, against the requirements, the plan and the layout of
+commit 23ab1f8, and cases D7 to D11 are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D7
+     - The top's sign-off record was renewed from a run of five checks on the
+       changed layout, and the clocks, electrical, DRC, LVS and IR checks had
+       not run on it. The layout's own final report read -2.9 ps of hold at FF
+       on ``hdr1_data[400]``, where sign-off read +0.6 ps.
+     - serious
+     - The release run signs off the changed layout with every check. The
+       layout's own figure stays unexplained, since the hold ECO pads on
+       sign-off's parasitics.
+     - the release run, run record ``release_1_1``
+   * - D8
+     - The plan credited the header inputs with the whole lead of their
+       stations, 10 ps at FF, and a setup cost of 16 ps at SS. The reference
+       register lies among the stations' own data registers, 4,736 of the
+       top's 5,897, and moved with them: the inputs gained 2.7 ps of hold at
+       FF and 3.5 ps at SS and lost 5.0 ps of setup. The padding fell because
+       most inputs then needed less than one ``HB4xp67`` (38.5 to 42.1 ps at
+       FF). The 16 valid and grant inputs sit on free branches and gained
+       nothing.
+     - minor
+     - The plan states the measured gain and cost, and the padding record the
+       counts by cell. The top's hold-cell area meets its target with about
+       3 ps of hold to spare on where the reference falls.
+     - ``make check-hold-cells`` and the ECO's padding report (lines
+       ``hold:``) in the release run
+   * - D9
+     - The slice's minimum input delay of 0 ps was derived for at most 13 ps
+       between a station register and the slice's registers. With the lead, a
+       slice lags its header station by 9.4 to 17.9 ps at FF on average and
+       by 19.0 ps for the earliest register of pipeline 1, which gives
+       -5.2 ps by the same derivation.
+     - minor
+     - The slice port budgets state the measured skew, and the header inputs'
+       budget rests on the margin that flat timing measures beyond the
+       derivation (11.4 ps at FF at the least).
+     - ``make check-flat-timing`` in the release run
+   * - D10
+     - The lead is set at FF and scaled to SS, but the balance stops on the
+       FF spread alone. The gated groups came 9.7 to 12.0 ps ahead at FF and
+       18.0 to 24.6 ps ahead at SS, and the rounds ended with 8.8 ps of spread
+       at FF, not the 2 ps that the plan stated, because the north slices
+       moved after the target was fixed.
+     - minor
+     - The plan gives the lead and spread as measured. The stop test is
+       unchanged.
+     - the tree stage's balance report (lines ``clock:``)
+   * - D11
+     - With the scan budgets at 5,000 ps, the slice's unstitched path from
+       ``scan_in`` to ``scan_out`` misses by 300 ps and its own delay in mode
+       ``shift``, where the slice port budgets stated 300 ps. The hand-off
+       constraints of the slice carry these budgets.
+     - minor
+     - The slice port budgets and the integration notes state that mode
+       ``shift`` applies only to the stitched netlist. The layout stitches
+       right after the first global placement.
+     - the early sign-off run in CI, which reads the placed layout
+
+The same review found the raised scan budgets hide no failure in mode
+``shift`` (flat margins of at least +154.1 ps at SS, slice setup slack above
+4.2 ns on its scan ports), found that no gated station register drives a
+result station or the update engine, and found that the stations' scan links
+only gain hold, since the only crossing between a free and a gated branch in
+a chain runs from ``station_valid`` into the data registers. It did not run
+DRC, LVS, IR or electrical checks, did not time TT, and did not trace why the
+flat setup margin of ``wr_ack`` at SS fell from 115.9 ps to 82.1 ps
+(``u_slice3``).

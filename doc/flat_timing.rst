@@ -9,8 +9,8 @@ against the slack that the slice predicts alone. The same boundary paths are
 also timed with the top alone, each slice read as a cell of its timing view,
 which is how a chip flow sees the macro.
 
-The figures are from the release run of commit dd41ce9 (run record
-``release_1_0``), timed by ``make handoff``. Every file named below is written
+The figures are from the release run of commit 23ab1f8 (run record
+``release_1_1``), timed by ``make handoff``. Every file named below is written
 by ``make handoff`` under ``build/handoff``.
 
 What was read
@@ -123,40 +123,39 @@ From ``flat_timing/summary.tsv``:
      - Top with views, worst hold
    * - ``func``
      - SS
-     - +64.1 ps
+     - +43.1 ps
      - 0
-     - +28.1 ps
-     - +143.6 ps
-     - +38.2 ps
+     - +25.4 ps
+     - +201.0 ps
+     - +25.4 ps
    * - ``func``
      - FF
-     - +303.3 ps
+     - +326.7 ps
      - 0
-     - +7.5 ps
-     - +303.3 ps
-     - +13.0 ps
+     - +0.6 ps
+     - +326.7 ps
+     - +0.6 ps
    * - ``shift``
      - SS
-     - +323.8 ps
+     - +267.9 ps
      - 0
-     - +28.1 ps
-     - +323.8 ps
-     - +38.2 ps
+     - +25.4 ps
+     - +267.9 ps
+     - +25.4 ps
    * - ``shift``
      - FF
-     - +660.0 ps
+     - +648.1 ps
      - 0
-     - +7.5 ps
-     - +660.0 ps
-     - +13.0 ps
+     - +0.6 ps
+     - +648.1 ps
+     - +0.6 ps
 
 The flat design has no violation in either mode at either corner. The flat
-WNS at SS in mode ``func`` (+64.1 ps) lies inside a slice, since the top with
-views has +143.6 ps. In mode ``func`` the top with views gives the top's
-sign-off figures. In mode ``shift`` the router's timer gives 6.6 ps less setup
-slack at SS and 2.8 ps less at FF than sign-off (+330.4 ps and +662.8 ps),
-where OpenSTA on the same files gives sign-off's figures (run record
-``handoff_sdc``). That difference was not traced.
+WNS at SS in mode ``func`` (+43.1 ps) lies inside a slice, since the top with
+views has +201.0 ps. In mode ``func`` the top with views gives the top's
+sign-off figures. In mode ``shift`` the router's timer gives 6.3 ps less setup
+slack at SS and 2.8 ps less at FF than sign-off (+274.2 ps and +650.9 ps). That
+difference was not traced.
 
 Slice ports against their budgets
 ---------------------------------
@@ -177,61 +176,61 @@ slacks themselves). At SS:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +227.8 / +79.6
-     - +275.7 / +93.8
-     - +168.5 / +34.0
-     - +199.1 / +78.2
-     - +4560.1 / +607.3
-     - +217.2 / +146.4
+     - +311.9 / +30.6
+     - +313.4 / +43.4
+     - +128.6 / +81.4
+     - +114.1 / +53.4
+     - +4,505.6 / +568.1
+     - +253.6 / +101.0
    * - ``u_slice1``
-     - +262.1 / +80.6
-     - +267.2 / +101.8
-     - +175.8 / +33.2
-     - +269.7 / +88.0
-     - +4693.5 / +447.6
-     - +271.1 / +96.9
+     - +307.6 / +25.4
+     - +304.4 / +53.4
+     - +133.5 / +77.1
+     - +288.0 / +51.8
+     - +4,632.8 / +392.4
+     - +263.7 / +92.2
    * - ``u_slice2``
-     - +231.7 / +75.1
-     - +292.8 / +77.9
-     - +148.2 / +56.9
-     - +271.1 / +36.6
-     - +4935.3 / +248.7
-     - +241.6 / +124.9
+     - +298.9 / +43.2
+     - +303.1 / +57.2
+     - +146.9 / +68.5
+     - +269.3 / +48.9
+     - +4,871.1 / +210.7
+     - +237.8 / +118.7
    * - ``u_slice3``
-     - +226.3 / +77.5
-     - +288.4 / +81.5
-     - +143.4 / +54.9
-     - +155.7 / +36.1
-     - +5152.9 / +87.3
-     - +243.8 / +122.8
+     - +299.1 / +41.9
+     - +300.6 / +59.0
+     - +144.7 / +66.4
+     - +82.1 / +48.7
+     - +5,135.7 / +39.1
+     - +285.2 / +76.6
    * - ``u_slice4``
-     - +257.4 / +88.3
-     - +270.5 / +98.3
-     - +173.0 / +35.0
-     - +216.4 / +47.8
-     - +4629.8 / +521.6
-     - +224.3 / +140.1
+     - +299.2 / +34.6
+     - +305.8 / +51.9
+     - +134.9 / +73.3
+     - +176.0 / +52.4
+     - +4,567.1 / +506.3
+     - +230.7 / +117.4
    * - ``u_slice5``
-     - +259.2 / +84.2
-     - +285.3 / +85.5
-     - +158.1 / +50.6
-     - +276.6 / +82.4
-     - +4791.1 / +424.1
-     - +216.0 / +146.7
+     - +304.7 / +32.3
+     - +304.4 / +53.7
+     - +136.1 / +74.9
+     - +264.4 / +50.8
+     - +4,771.4 / +375.1
+     - +254.6 / +101.8
    * - ``u_slice6``
-     - +228.5 / +80.6
-     - +287.7 / +82.6
-     - +156.0 / +53.8
-     - +274.1 / +35.1
-     - +4950.3 / +225.1
-     - +256.1 / +108.4
+     - +296.3 / +43.1
+     - +292.1 / +68.2
+     - +145.6 / +66.9
+     - +286.2 / +49.0
+     - +4,936.9 / +227.7
+     - +240.3 / +116.3
    * - ``u_slice7``
-     - +246.0 / +86.4
-     - +291.3 / +78.4
-     - +153.4 / +55.6
-     - +154.0 / +37.7
-     - +5110.1 / +102.4
-     - +273.6 / +95.2
+     - +296.2 / +42.6
+     - +300.5 / +60.2
+     - +142.9 / +68.5
+     - +111.5 / +64.2
+     - +5,112.6 / +59.4
+     - +288.4 / +73.8
 
 At FF:
 
@@ -247,74 +246,77 @@ At FF:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +304.3 / +50.2
-     - +324.3 / +59.9
-     - +171.2 / +60.6
-     - +295.1 / +48.8
-     - +4932.3 / +308.5
-     - +296.9 / +82.6
+     - +349.0 / +13.4
+     - +350.0 / +21.3
+     - +144.6 / +90.4
+     - +249.7 / +25.7
+     - +4,900.7 / +278.2
+     - +319.4 / +47.3
    * - ``u_slice1``
-     - +319.3 / +51.4
-     - +320.2 / +63.6
-     - +174.4 / +59.5
-     - +322.2 / +54.5
-     - +5008.8 / +233.3
-     - +322.1 / +60.0
+     - +343.5 / +11.3
+     - +342.9 / +27.7
+     - +149.2 / +85.4
+     - +335.3 / +25.0
+     - +4,962.6 / +192.3
+     - +323.1 / +44.2
    * - ``u_slice2``
-     - +309.5 / +46.6
-     - +335.9 / +49.3
-     - +158.9 / +74.2
-     - +322.2 / +46.6
-     - +5126.2 / +130.1
-     - +309.2 / +71.7
+     - +338.7 / +20.0
+     - +342.1 / +30.7
+     - +156.1 / +81.2
+     - +334.4 / +31.3
+     - +5,114.6 / +101.5
+     - +309.6 / +57.8
    * - ``u_slice3``
-     - +305.3 / +48.6
-     - +332.9 / +51.7
-     - +157.0 / +72.7
-     - +274.4 / +47.2
-     - +5235.9 / +48.6
-     - +310.9 / +70.2
+     - +340.7 / +19.4
+     - +342.6 / +29.9
+     - +153.5 / +82.2
+     - +237.7 / +31.2
+     - +5,216.2 / +10.9
+     - +334.6 / +35.5
    * - ``u_slice4``
-     - +318.1 / +53.5
-     - +322.8 / +61.1
-     - +171.9 / +61.1
-     - +300.6 / +48.5
-     - +4966.4 / +272.4
-     - +301.4 / +78.7
+     - +339.6 / +15.2
+     - +344.5 / +26.5
+     - +149.4 / +84.1
+     - +278.0 / +24.9
+     - +4,933.9 / +249.3
+     - +308.3 / +56.9
    * - ``u_slice5``
-     - +318.9 / +52.0
-     - +331.1 / +53.8
-     - +163.6 / +70.4
-     - +325.2 / +54.3
-     - +5056.5 / +215.8
-     - +296.8 / +83.5
+     - +341.9 / +14.4
+     - +343.3 / +27.4
+     - +150.0 / +84.2
+     - +324.7 / +24.0
+     - +5,034.4 / +178.4
+     - +319.6 / +47.8
    * - ``u_slice6``
-     - +304.0 / +49.1
-     - +333.4 / +51.3
-     - +161.7 / +72.9
-     - +324.1 / +46.7
-     - +5126.3 / +118.7
-     - +317.2 / +64.5
+     - +337.5 / +20.6
+     - +336.7 / +35.4
+     - +155.8 / +80.3
+     - +336.6 / +30.7
+     - +5,119.1 / +108.7
+     - +310.5 / +57.0
    * - ``u_slice7``
-     - +314.5 / +53.1
-     - +333.7 / +50.8
-     - +161.9 / +72.8
-     - +278.3 / +48.3
-     - +5220.0 / +57.9
-     - +324.7 / +57.9
+     - +338.2 / +19.2
+     - +341.7 / +30.8
+     - +153.3 / +82.5
+     - +246.4 / +30.5
+     - +5,205.9 / +21.2
+     - +336.1 / +34.2
 
 Every port of every slice is within its budget in both modes at both corners.
-The least margins are 33.2 ps of hold at SS on the results of ``u_slice1``,
-46.6 ps of hold at FF on the header inputs of ``u_slice2``, and 143.4 ps of
-setup on the results of ``u_slice3`` in mode ``func``. The flat hold slack of
-the result outputs at SS is at least 350.8 ps.
+The least margins are 25.4 ps of hold at SS on the header inputs of
+``u_slice1``, 10.9 ps of hold at FF on the scan inputs of ``u_slice3`` in mode
+``func`` (11.3 ps on the header inputs of ``u_slice1``), and 82.1 ps of setup
+at SS on ``wr_ack`` of ``u_slice3``. The header inputs' hold margin at FF fell
+from 46.6 ps in release 1.0 because release 1.1 clocks the header stations
+ahead of the slices (Mopti-ECMP plan, Clock tree).
 
 ``make check-flat-timing`` judges the same ports with the layout's own
-constraints and gives the same least margins in mode ``func`` within 0.1 ps.
-On the scan ports in mode ``shift`` its figures differ by up to 7 ps, because
+constraints and gives the same margins on the functional ports within 0.2 ps
+in both modes. On the scan ports its figures differ by up to 31.5 ps, because
 its flat session measures the top's mean clock arrival over every register,
 the slices' included, where the stand-alone constraints take sign-off's
-reference register.
+reference register, and the scan ports' budgets at the top count from that
+mean.
 
 In mode ``shift`` the functional ports keep the margins of mode ``func``. The
 scan ports differ. Each figure below is the worst over the ports and
@@ -327,11 +329,11 @@ instances, so the three need not come from one port.
      - ``scan`` setup, flat / budget / flat less budget
      - ``scan`` hold, flat / budget / flat less budget
    * - SS
-     - +4,408.2 / +4,267.9 / +29.8 ps (``u_slice0``)
-     - +289.6 / +127.2 / +120.0 ps
+     - +4,483.4 / +4,293.4 / +185.6 ps (``u_slice0``)
+     - +227.9 / +100.1 / +114.1 ps
    * - FF
-     - +5,061.5 / +4,548.6 / +402.9 ps
-     - +134.5 / +16.6 / +107.0 ps
+     - +5,090.4 / +4,506.3 / +580.7 ps
+     - +92.6 / +1.8 / +85.9 ps
 
 Timing views against flat
 -------------------------
@@ -349,39 +351,46 @@ differ by up to 2.4 ps). A negative figure means the views are optimistic.
      - FF setup
      - FF hold
    * - ``hdr``
-     - -9.6 ps
-     - -9.0 ps
-     - -3.0 ps
-     - -5.1 ps
+     - -0.5 ps
+     - -8.6 ps
+     - +0.0 ps
+     - -5.0 ps
    * - ``slot``
-     - +3.5 ps
+     - +4.9 ps
+     - -4.2 ps
+     - +2.8 ps
      - -2.8 ps
-     - +2.2 ps
-     - -2.2 ps
    * - ``res``
-     - +1.1 ps
-     - -8.3 ps
-     - -0.6 ps
-     - -2.5 ps
+     - -0.9 ps
+     - -5.7 ps
+     - -1.6 ps
+     - -1.7 ps
    * - ``wr``
-     - -1.4 ps
-     - -4.6 ps
-     - -0.2 ps
-     - -1.8 ps
-   * - ``scan``
-     - +1.1 ps
-     - -13.1 ps
+     - +0.3 ps
+     - -3.9 ps
      - +0.4 ps
-     - -6.3 ps
+     - -1.5 ps
+   * - ``scan``
+     - +1.4 ps
+     - -13.0 ps
+     - +0.5 ps
+     - -5.5 ps
    * - ``rst_n``
-     - +5.1 ps
-     - -4.6 ps
-     - +2.9 ps
-     - -2.7 ps
+     - +1.1 ps
+     - -1.4 ps
+     - +1.0 ps
+     - -1.0 ps
 
 The modes give the same differences. The views are optimistic for hold on
-every interface, by up to 13.1 ps on the scan ports and 9.0 ps on the header
-inputs at SS, and 6.3 ps at FF. A chip flow that times ``mopti_ecmp`` with its
+every interface but ``rst_n`` at both corners, by up to 13.0 ps on the scan
+ports and 8.6 ps on the header inputs at SS, and 5.5 ps at FF. Against release
+1.0, whose slice views were written with the kit's own register libraries
+rather than sign-off's, the setup figures came within 1.6 ps, but the hold gap
+stayed. On the header inputs it is close
+to 5% of the slice's mean insertion (9.5 ps at SS, 5.6 ps at FF), the derate
+that the flat session puts on the slice's own clock path, which suggests that
+the views' hold arcs do not carry it. That was not confirmed, and the scan
+ports' 13.0 ps is larger. A chip flow that times ``mopti_ecmp`` with its
 slices as views should keep that much hold margin on the boundary paths.
 
 Limits of the run

@@ -8,9 +8,9 @@ ring node at 100 MHz on ``ring_clk``. The chip feeds its supplies from bumps
 above it and drives its ports from registers beside its edges. ``make
 handoff`` collects what the chip needs into ``build/handoff``.
 
-The figures in these notes are read from the release run of commit dd41ce9,
+The figures in these notes are read from the release run of commit 23ab1f8,
 in which both levels passed sign-off with the release bars (run record
-``release_1_0``). Each figure
+``release_1_1``). Each figure
 is given once, in the table or sentence that names the run record or make
 target that produced it, and is to be read again from there when the layouts
 are rebuilt.
@@ -68,8 +68,10 @@ held at 0 in mode ``func`` and therefore has no arcs in the views, so timing
 the shift mode in the chip needs the netlist, the parasitics and the ``shift``
 constraints. ``write_timing_model`` leaves out the path exceptions inside the
 top, which are all on the ring crossings and its reset synchronizers. Against
-flat timing the slice's views are a few ps optimistic for hold on the result
-outputs (Flat timing results), which the top's margins cover.
+flat timing the slice's views are optimistic for hold by up to 13.0 ps at SS
+and 5.5 ps at FF (Flat timing results). The top is signed off with the views
+and held to flat timing as well, so a chip flow that times the top with the
+slice's views should keep that much hold margin on the slices' boundaries.
 
 The SDC files source the sign-off command's ``sdc.tcl`` for the procedure
 ``at_mean_arrival``, which references each port delay to the mean clock
@@ -324,31 +326,31 @@ together with the chip registers that talk to them.
      - Source
    * - ``clk``, mean over the top's 5,897 rising-edge registers, from an ideal
        edge at the pin
-     - 475.3 ps
-     - 360.0 ps
-     - 294.3 ps
+     - 418.3 ps
+     - 317.3 ps
+     - 259.5 ps
      - ``make views-top``, logs ``views_ss`` to ``views_ff``
    * - ``clk``, spread of the same registers
-     - 466.2 to 483.8 ps
-     - 353.3 to 366.4 ps
-     - 288.9 to 300.5 ps
+     - 409.9 to 439.9 ps
+     - 311.5 to 332.1 ps
+     - 255.1 to 270.6 ps
      - the same
    * - ``clk``, earliest to latest clock tree path in the timing view, rising
        edge of 0 ps slew
-     - 446.5 to 498.7 ps
-     - 336.1 to 379.9 ps
-     - 272.8 to 312.6 ps
+     - 402.6 to 479.0 ps
+     - 306.3 to 364.8 ps
+     - 251.2 to 300.0 ps
      - ``make views-top``, ``mopti_ecmp_<corner>.lib``
    * - ``ring_clk``, the same
-     - 91.9 to 99.2 ps
-     - 68.3 to 74.0 ps
-     - 55.1 to 60.1 ps
+     - 88.4 to 95.4 ps
+     - 66.2 to 71.1 ps
+     - 53.6 to 57.8 ps
      - the same
    * - mean clock arrival in sign-off, ``clk`` and ``ring_clk``
-     - 507.6 ps, 105.5 ps
-     - 386.5 ps, 78.1 ps
-     - 317.0 ps, 62.6 ps
-     - sign-off run of the top, run record ``release_1_0``
+     - 467.9 ps, 102.1 ps
+     - 356.3 ps, 75.8 ps
+     - 292.0 ps, 61.0 ps
+     - sign-off run of the top, run record ``release_1_1``
 
 The first two rows take each register midway between its early and late
 arrival. The timing views give the clock tree paths against the slew at the
@@ -482,18 +484,18 @@ and counts the drop down to its cells and the slices' M6 pins.
      - Run
    * - slice, from its M6 supply pins
      - 0.5% (3.5 mV)
-     - 0.182% (1.28 mV)
-     - 0.200% (1.40 mV)
-     - sign-off of the slice, run record ``release_1_0``
+     - 0.182% (1.27 mV)
+     - 0.199% (1.40 mV)
+     - sign-off of the slice, run record ``release_1_1``
    * - top, from the bump feed points
      - 1.5% (10.5 mV)
-     - 1.342% (9.39 mV)
-     - 1.124% (7.87 mV)
+     - 1.183% (8.28 mV)
+     - 1.123% (7.86 mV)
      - sign-off of the top, the same record
    * - both levels
      - 2% (14 mV)
-     - 1.524% (10.67 mV)
-     - 1.324% (9.27 mV)
+     - 1.365% (9.55 mV)
+     - 1.322% (9.26 mV)
      - ``make check-ir``, the same record
 
 The drop rests on the SRAMs' Liberty power (see SRAM views).
@@ -519,7 +521,7 @@ Layers
 
 Both layer limits are held by sign-off's routing check, which found no net
 above M6 in the slice and none above M7 at the top (run record
-``release_1_0``). M8 and M9 carry power only. Over a slice the top routes
+``release_1_1``). M8 and M9 carry power only. Over a slice the top routes
 signals on M7 alone, and its wires from the spine to the strips run in the
 gaps and end channels. ASAP7 has no routing layer above M9. The chip therefore
 routes nothing over the macro, reaches its signal pins at the edges and joins
@@ -575,7 +577,7 @@ check traces every chain through the top's netlist and, for chains 0 to 31,
 through the slice's, then shifts a marker and a repeated pattern through all
 chains at once at 10 ns with ``scan_en`` high. Each ``scan_out`` must repeat
 its ``scan_in`` after the traced number of cycles and with the traced polarity.
-It passed in the release run (run record ``release_1_0``). At 10 ns a
+It passed in the release run (run record ``release_1_1``). At 10 ns a
 load of the longest chain, chain 40, takes 751 cycles, or 7.51 us.
 
 Mode ``shift`` (``constraints/mopti_ecmp.shift.sdc``) holds ``scan_en`` at 1 by
@@ -583,8 +585,13 @@ case analysis and times both clocks at 10 ns, with 300 ps of setup and 10 ps of
 hold uncertainty. It reads the same port budgets as mode ``func``, so the scan
 ports have 4,000 ps in and out, and the functional ports keep their budgets
 and their hold checks. Sign-off timed both modes on the layout (run record
-``release_1_0``). In mode ``shift`` it found +330.4 ps of setup slack at SS
-and +13.0 ps of hold slack at FF.
+``release_1_1``). In mode ``shift`` it found +274.2 ps of setup slack at SS
+and +0.6 ps of hold slack at FF.
+
+The slice's own ``shift`` constraints give its scan ports 5,000 ps in and out
+(Slice port budgets). They apply only to the slice's stitched netlist: before
+its chains are stitched, each of its scan outputs follows its scan input, and
+that path misses by 300 ps and its own delay.
 
 SRAM views
 ----------
@@ -619,8 +626,8 @@ sign-off configuration. The following rest on these views and are estimates:
    * - ``ecmp_slice``
      - 18.5 mW
      - 16.9 mW in the six SRAMs
-     - sign-off of the slice, run record ``release_1_0``
+     - sign-off of the slice, run record ``release_1_1``
    * - ``mopti_ecmp``
-     - 153.0 mW
-     - 147.9 mW in the eight slices
+     - 152.7 mW
+     - 147.8 mW in the eight slices
      - sign-off of the top, the same record

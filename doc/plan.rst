@@ -685,7 +685,8 @@ it as a trunk. The trunk feeds each slice's clock pin on its inner edge and,
 through the gaps and end channels, a vertical trunk in each station strip. The
 top's branches are balanced against the insertion delay given by each slice's
 timing views, so that a station register and the slice register it talks to are
-clocked within 13 ps of each other. The views are written one corner per session
+clocked within 13 ps of each other, except that the header stations are
+clocked ahead on purpose (below). The views are written one corner per session
 and from an SDC without a driving cell on the clock port. A driving cell there
 adds 25 ps to every arc, and a session with several corners gives the fast view
 the slow clock-to-output. Either would hide hold misses at the top. Inside the
@@ -697,28 +698,38 @@ has a small tree at the south end of the spine.
 The top's own registers fall into groups by the root of their tree: the free
 and the gated branch of each strip row, and each spine row. The target is the
 latest of the groups and of each half's slices, the slices' registers counted
-at the clock pin's arrival and the mean insertion that the slice's views session
-measures (SS 189.5 ps, FF 112.6 ps). Each group is delayed to the target,
-except the gated groups, which hold every header register and are clocked
-10 ps ahead of it at FF (16 ps at SS, in proportion to the target). A header
-input's hold runs from the reference register, near the mean of all
-registers, to its station, so an earlier station needs less padding on the
-4,752 header and grant inputs; the station's outputs to the slices lose the
-same hold, of which flat timing at FF had about 22 ps beyond the slices' own
-slack, and the inputs lose the same setup, of 260 ps at SS. A chain of BUFx12
-with up to two buffers of other sizes does most of the delay, aiming 15% short
-in the first round, since a chain that overshoots cannot be undone, and later
-rounds mend the rest. The error counts three times as much at FF as at SS,
-because the header inputs' hold at FF is what the balance buys. The smallest
-chain step is 8 ps at FF, so each group is then trimmed by the size of the
-buffer at its root. On the layout's estimates at the tree stage of release
-1.1, with a target of 294.0 ps at FF and 478.8 ps at SS, the gated groups lie
-from 282.0 to 284.3 ps at FF and 454.2 to 460.8 ps at SS, the spine's from
-291.0 to 293.8 ps at FF, and the free branches, which hold no header register
-and are left out of the target, from 288.6 to 294.7 ps at FF. The trees below
-the taps are built for 20 ps of skew. A 5 ps target gave the same padding but
-98 more clock buffers, which put the top's power at the workload 0.5 mW
-higher.
+at the clock pin's arrival and the mean insertion that the slice's views
+session measures (SS 189.5 ps, FF 112.6 ps). Each group is delayed to the
+target, except the gated groups, which hold the header stations' data registers
+and aim 10 ps ahead of it at FF (16 ps at SS, in proportion to the target). A
+header input's hold runs from the reference register to its station, so an
+earlier station needs less padding. The reference register is the one nearest
+the mean arrival, and 4,736 of the top's 5,897 registers on ``clk`` are these
+data registers, so the reference moves with them and the inputs gain only part
+of the lead. On sign-off's parasitics of release 1.1 the stations came 12.1 ps
+earlier at FF and 20.5 ps at SS, the reference 9.4 ps and 17.0 ps, and the
+header inputs gained 2.7 ps of hold at FF and 3.5 ps at SS. That was enough to
+bring most of them under the delay of one ``HB4xp67`` (Hold padding). The
+header inputs lost 5.0 ps of setup at SS, of 260 ps. The station's outputs to
+the slices lose the lead itself, since the slices' registers stay on the target
+(Slice port budgets, section Flat timing). The ``station_valid`` and
+``station_grant`` registers sit on the free branches and gain nothing. A chain
+of BUFx12 with up to two buffers of other sizes does most of the delay, aiming
+15% short in the first round, since a chain that overshoots cannot be undone,
+and later rounds mend the rest. The error counts three times as much at FF as
+at SS, because the header inputs' hold at FF is what the balance buys, and the
+rounds stop on the spread at FF alone, so the lead at SS is whatever the FF
+goal leaves. The smallest chain step is 8 ps at FF, so each group is then
+trimmed by the size of the buffer at its root. On the layout's estimates at the
+tree stage of release 1.1, with a target of 294.0 ps at FF and 478.8 ps at SS,
+the gated groups lie from 282.0 to 284.3 ps at FF and 454.2 to 460.8 ps at SS
+(9.7 to 12.0 ps and 18.0 to 24.6 ps ahead), the spine's from 291.0 to 293.8 ps
+at FF, and the free branches, which are left out of the target, from 288.6 to
+294.7 ps at FF. The rounds end with 8.8 ps of spread at FF, not 2 ps, because
+the north slices came out 4 ps after the target while it stays that of the
+first round. The trees below the taps are built for 20 ps of skew. A 5 ps
+target gave the same padding but 98 more clock buffers, which put the top's
+power at the workload 0.5 mW higher.
 
 The trunk reaches both halves by equal ways, from the port at the foot of the
 spine to its centre and back to each half's gap. A trunk straight up to each
@@ -919,7 +930,7 @@ the reference register that the specification's budgets name, the register
 nearest the mean clock arrival, and the timer credits no common clock path
 between that register and the capturing one. Each input therefore pays the
 hold time, the uncertainty and a tenth of the whole insertion (about 29 ps at
-FF), less the lead of its station's clock (Clock tree). The top's hold ECO pads them on sign-off's parasitics. For each input it
+FF), less what the lead of the stations' clocks gains (Clock tree). The top's hold ECO pads them on sign-off's parasitics. For each input it
 takes the one delay cell, or the pair, of least area that covers its need at FF
 in both modes, each choice measured in place on the median input, and a second
 call mends what the first left short. Left to the repair, nearly every input

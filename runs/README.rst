@@ -220,3 +220,25 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - every project check passes; 67.2 and 13.6 minutes
      - release_1_0
+   * - hold padding of release 1.1, five builds from 29fb6d0 to c6f5f5d and
+       the release build
+     - both levels
+     - routed, signed off
+     - slice +51.1 ps, top +200.9 ps (release build)
+     - 0
+     - slice +1.7 ps, top +0.6 ps at FF (release build)
+     - 0
+     - 0
+     - hold cells: slice 2,593 to 1,007, top 16,202 to 5,047
+     - hold_padding
+   * - release 1.1: ``make signoff`` with the release bars and ``make handoff``
+       on a clean checkout of 23ab1f8, after two candidates
+     - both levels
+     - signed off, hand-off written
+     - slice +51.1 ps, top +200.9 ps
+     - 0
+     - slice +1.7 ps, top +0.6 ps at FF
+     - 0
+     - 0
+     - every project check passes; 75.4 and 14.9 minutes
+     - release_1_1

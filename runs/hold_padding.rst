@@ -147,11 +147,76 @@ What limited c6f5f5d was the insertion that the header inputs pay for, from a
 reference register near the mean of all registers to a station clocked at the
 target. Before the balance, the header stations' gated groups already came
 10 to 15 ps ahead of the target at FF, and the balance delayed them to it.
-Release 1.1 leaves them 10 ps ahead at FF, 16 ps at SS (the tree stage's
-estimates put them 9.7 to 12.0 ps ahead at FF). The ECO then gave 4,513 header
-inputs one ``HB4xp67``, 234 a pair and 52 one ``HB1xp67`` more: 5,047 cells and
-500.4 um2 at the top, within both targets. The station outputs paid for it in
-flat timing, whose least hold margin over the slices' own slack at FF fell
-from 22.5 ps to 11.4 ps (``hdr_data[343]`` of ``u_slice1``), and the setup of
-the header inputs in the same way, still above 200 ps at SS. The slice meets
-both of its targets, unchanged since 157935e.
+Release 1.1 leaves them ahead, aiming at 10 ps at FF and 16 ps at SS. On
+sign-off's parasitics they came 12.1 ps and 20.5 ps earlier than in c6f5f5d.
+The reference register is itself one of the stations' data registers, which
+are 4,736 of the top's 5,897 registers on ``clk``, so it moved too, by 9.4 ps
+at FF and 17.0 ps at SS, and the header inputs gained only 2.7 ps and 3.5 ps
+of hold. That was enough to bring most of them under the 38.5 to 42.1 ps that
+one ``HB4xp67`` gives at FF. The ECO gave 4,513 header and grant inputs one
+``HB4xp67``, 5 one ``HB3xp67``, 100 ``HB4xp67`` with ``HB1xp67`` and 134
+``HB3xp67`` with ``HB1xp67``, and its second call 52 ``HB1xp67`` more: 5,022
+cells and 498.1 um2 on the header inputs, 5,047 cells and 500.4 um2 at the top
+in all, within both targets. Since the gain is about 3 ps, the area would move
+back over the target if the reference register came out a few ps later
+against the stations.
+
+By class, from ``make check-hold-cells CHECK_STAGE=final`` on the routed DEFs
+(the slice's figures are the same in both 1.1 builds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Top, 1.0
+     - Top, c6f5f5d
+     - Top, release 1.1
+     - Slice, 1.0
+     - Slice, release 1.1
+   * - header input
+     - 10,510, 890.4 um2
+     - 7,138, 623.1 um2
+     - 5,022, 498.1 um2
+     - 1,389, 103.6 um2
+     - 618, 50.3 um2
+   * - other input
+     - 38, 2.5 um2
+     - 10, 0.7 um2
+     - 9, 0.8 um2
+     - 244, 17.3 um2
+     - 90, 7.5 um2
+   * - output
+     - 441, 25.7 um2
+     - 0
+     - 0
+     - 326, 26.1 um2
+     - 142, 12.9 um2
+   * - scan link
+     - 5,078, 296.5 um2
+     - 1, 0.1 um2
+     - 0
+     - 275, 16.3 um2
+     - 6, 0.4 um2
+   * - into or out of a macro
+     - 32, 1.9 um2
+     - 0
+     - 0
+     - 307, 20.0 um2
+     - 122, 9.4 um2
+   * - other internal
+     - 103, 6.6 um2
+     - 16, 1.5 um2
+     - 16, 1.6 um2
+     - 52, 3.3 um2
+     - 29, 1.8 um2
+   * - total
+     - 16,202, 1,223.4 um2
+     - 7,165, 625.4 um2
+     - 5,047, 500.4 um2
+     - 2,593, 186.5 um2
+     - 1,007, 82.2 um2
+
+The station outputs paid for it in flat timing, whose least hold margin over
+the slices' own slack at FF fell from 22.5 ps to 11.4 ps (``hdr_data[343]`` of
+``u_slice1``), and the header inputs lost 5.0 ps of setup at SS, of 260 ps. The
+slice meets both of its targets, unchanged since 157935e.
