@@ -1,6 +1,11 @@
 include = "signoff/ecmp_slice.limits.toml"
 design = "designs/ecmp_slice.json"
 
+# power on the workload's full-traffic window: the cycles in which all eight pipelines present
+# a header, less the first twelve while the pipeline fills (found by scripts/power_window)
+power.from_ns = 20523.5
+power.to_ns = 22610.5
+
 [files]
 synth = "build/ecmp_slice/synth.v"
 def = "build/ecmp_slice/final.def"

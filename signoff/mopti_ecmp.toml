@@ -1,10 +1,17 @@
 include = ["signoff/mopti_ecmp.limits.toml", "signoff/mopti_ecmp.power.toml"]
 design = "design.json"
 
-# the slice's views; -D slice_views=FOLDER points an early run at other ones. the layout's hold
-# ECO reads the parasitics of the routed layout ahead of it, from -D layout=build/mopti_ecmp/routed
+# power on the workload's full-traffic window: the cycles in which all eight pipelines present
+# a header, less the first twelve while the pipeline fills (found by scripts/power_window)
+power.from_ns = 20523.5
+power.to_ns = 22610.5
+
+# the slice's views; -D slice_views=FOLDER points an early run at other ones, and -D slice_run=FOLDER
+# at another run of the slice for its power. the layout's hold ECO reads the parasitics of the
+# routed layout ahead of it, from -D layout=build/mopti_ecmp/routed
 [vars]
 slice_views = "build/ecmp_slice"
+slice_run = "build/signoff/ecmp_slice"
 layout = "build/mopti_ecmp/final"
 
 [files]
@@ -72,6 +79,7 @@ name = "ecmp_slice"
 lef = "$slice_views/ecmp_slice.lef"
 gds = "$slice_views/final.gds"
 lib = { slow = "$slice_views/ecmp_slice_ss.lib", typical = "$slice_views/ecmp_slice_tt.lib", fast = "$slice_views/ecmp_slice_ff.lib" }
+report = "$slice_run/report.json"
 
 # the slices' SRAMs
 [[macro]]
