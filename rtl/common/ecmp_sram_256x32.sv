@@ -1,5 +1,6 @@
 module ecmp_sram_256x32 (
   input  logic clk,
+  input  logic test_enable,
   input  logic enable,
   input  logic write,
   input  logic [7:0] address,
@@ -7,12 +8,23 @@ module ecmp_sram_256x32 (
   output logic [31:0] read_data
 );
 
+  // the macro draws its clock energy on every edge whatever its enable, so its clock
+  // runs only in the cycles that read or write it
+  logic macro_clk;
+
+  ecmp_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out(read_data),
     .addr_in(address),
     .we_in(write),
     .wd_in(write_data),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(enable)
   );
 

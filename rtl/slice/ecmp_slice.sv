@@ -189,12 +189,14 @@ module ecmp_slice
     .miss_hop(miss_hop)
   );
 
-  // write target
+  // write target. the macros of a table are interleaved on the lowest bit of the word
+  // address, so that lookups spread over both and each macro's clock runs about half the
+  // cycles whatever the tables' contents
   logic [RowWidth-1:0] write_row;
   logic write_bank;
 
-  assign write_row = write_address[RowWidth-1:0];
-  assign write_bank = write_address[RowWidth];
+  assign write_row = write_address[RowWidth:1];
+  assign write_bank = write_address[0];
 
   // stage 2 to 3: label walker, key builder and descriptor read
   logic [GroupWidth-1:0] group;
@@ -224,15 +226,16 @@ module ecmp_slice
   logic [1:0] descriptor_bank_write;
   logic [1:0][DescriptorWordWidth-1:0] descriptor_read;
 
-  assign descriptor_row = valid[DescriptorStage] ? group[RowWidth-1:0] : write_row;
+  assign descriptor_row = valid[DescriptorStage] ? group[RowWidth:1] : write_row;
 
   for (genvar b = 0; b < 2; b++) begin : g_descriptor
     assign descriptor_bank_write[b] = descriptor_write && write_bank == 1'(b);
-    assign descriptor_enable[b] = (valid[DescriptorStage] && group[RowWidth] == 1'(b)) | descriptor_bank_write[b];
+    assign descriptor_enable[b] = (valid[DescriptorStage] && group[0] == 1'(b)) | descriptor_bank_write[b];
   end
 
   ecmp_sram_256x32 u_descriptor_bank0 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(descriptor_enable[0]),
     .write(descriptor_bank_write[0]),
     .address(descriptor_row),
@@ -242,6 +245,7 @@ module ecmp_slice
 
   ecmp_sram_256x32 u_descriptor_bank1 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(descriptor_enable[1]),
     .write(descriptor_bank_write[1]),
     .address(descriptor_row),
@@ -255,7 +259,7 @@ module ecmp_slice
 
   always_ff @(posedge stage_clk[3]) begin
     key_s3 <= key;
-    descriptor_bank_s3 <= group[RowWidth];
+    descriptor_bank_s3 <= group[0];
   end
 
   // stage 3 to 4: hashes and descriptor capture
@@ -325,16 +329,17 @@ module ecmp_slice
   logic [1:0][MemberWordWidth-1:0] member_read;
 
   assign member_index = base1_s5 + scaled1_s5;
-  assign member_row = valid[MemberStage] ? member_index[RowWidth:1] : write_row;
+  assign member_row = valid[MemberStage] ? member_index[RowWidth+1:2] : write_row;
 
   // only a lookup that can still hit reads the member and next-hop tables
   for (genvar b = 0; b < 2; b++) begin : g_member
     assign member_bank_write[b] = member_write && write_bank == 1'(b);
-    assign member_enable[b] = (valid[MemberStage] && hit_s5 && member_index[RowWidth+1] == 1'(b)) | member_bank_write[b];
+    assign member_enable[b] = (valid[MemberStage] && hit_s5 && member_index[1] == 1'(b)) | member_bank_write[b];
   end
 
   ecmp_sram_256x64 u_member_bank0 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(member_enable[0]),
     .write(member_bank_write[0]),
     .address(member_row),
@@ -344,6 +349,7 @@ module ecmp_slice
 
   ecmp_sram_256x64 u_member_bank1 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(member_enable[1]),
     .write(member_bank_write[1]),
     .address(member_row),
@@ -358,7 +364,7 @@ module ecmp_slice
   logic hit_s6;
 
   always_ff @(posedge stage_clk[6]) begin
-    member_bank_s6 <= member_index[RowWidth+1];
+    member_bank_s6 <= member_index[1];
     member_half_s6 <= member_index[0];
     level2_hash_s6 <= level2_hash_s5;
     hit_s6 <= hit_s5;
@@ -406,15 +412,16 @@ module ecmp_slice
   logic [1:0][NextHopWordWidth-1:0] next_hop_read;
 
   assign next_hop_index = base2_s8 + scaled2_s8;
-  assign next_hop_row = valid[NextHopStage] ? next_hop_index[RowWidth-1:0] : write_row;
+  assign next_hop_row = valid[NextHopStage] ? next_hop_index[RowWidth:1] : write_row;
 
   for (genvar b = 0; b < 2; b++) begin : g_next_hop
     assign next_hop_bank_write[b] = next_hop_write && write_bank == 1'(b);
-    assign next_hop_enable[b] = (valid[NextHopStage] && hit_s8 && next_hop_index[RowWidth] == 1'(b)) | next_hop_bank_write[b];
+    assign next_hop_enable[b] = (valid[NextHopStage] && hit_s8 && next_hop_index[0] == 1'(b)) | next_hop_bank_write[b];
   end
 
   ecmp_sram_256x64 u_next_hop_bank0 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(next_hop_enable[0]),
     .write(next_hop_bank_write[0]),
     .address(next_hop_row),
@@ -424,6 +431,7 @@ module ecmp_slice
 
   ecmp_sram_256x64 u_next_hop_bank1 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(next_hop_enable[1]),
     .write(next_hop_bank_write[1]),
     .address(next_hop_row),
@@ -436,7 +444,7 @@ module ecmp_slice
   logic hit_s9;
 
   always_ff @(posedge stage_clk[9]) begin
-    next_hop_bank_s9 <= next_hop_index[RowWidth];
+    next_hop_bank_s9 <= next_hop_index[0];
     hit_s9 <= hit_s8;
   end
 
