@@ -10,14 +10,16 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # clock wires priced as M5 (19 ohm/um): the platform's 51 ohm/um overstates the tree
 set_wire_rc -clock -layer M5
 
-# the tree builder would put the macros on a tree of their own, clocked well ahead of the
-# registers, which costs hold buffers on every macro input. their clock pins are taken off
-# and hung on the register tree once it stands
-set macro_clocks {}
+# each macro is clocked through a clock gate of its own. the tree builder would put the gates
+# on a tree of their own, clocked well ahead of the registers, which costs hold buffers on
+# every macro input. the gates' clock pins are taken off and hung on the register tree once
+# it stands
+set macro_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    dict set macro_clocks [$inst getName] [$pin getNet]
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    set pin [[$gate getInst] findITerm CLK]
+    dict set macro_gates [[$gate getInst] getName] [list [$inst getName] [$pin getNet]]
     $pin disconnect
   }
 }
@@ -25,9 +27,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -max_skew 20 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
-# a macro's clock pin loads 25 fF, as much as a whole leaf of registers, so each macro gets a
-# leaf buffer of its own beside the pin, fed from the level above the register leaves. that
-# keeps it at the registers' depth, and not behind a clock gate
+# a macro's clock pin loads 25 fF, as much as a whole leaf of registers, so each macro's gate
+# is sized up, moved beside the pin and fed from the level above the register leaves. the
+# gate then stands in for a leaf buffer. an ICGx4 there clocked the macros 11 to 20 ps after
+# the registers' mean at FF and 25 to 36 ps at SS, which costs hold cells on the macro
+# inputs, so the gate is the largest and fastest one
 proc tree_leaves {net} {
   set leaves {}
   set registers 0
@@ -60,9 +64,11 @@ proc input_net {inst} {
   }
 }
 
-dict for {name net} $macro_clocks {
-  set pin [[[ord::get_db_block] findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] -> x y
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+dict for {name entry} $macro_gates {
+  lassign $entry macro net
+  set gate [[ord::get_db_block] findInst $name]
+  lassign [[[[ord::get_db_block] findInst $macro] findITerm clk] getAvgXY] -> x y
   set best ""
   foreach leaf [tree_leaves $net] {
     set parent [input_net [[$leaf getFirstOutput] getInst]]
@@ -73,11 +79,11 @@ dict for {name net} $macro_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_macro -net_name clknet_macro]
-  set_dont_touch $buffer
-  puts "clock: $name behind [get_full_name $buffer] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  $gate swapMaster $gate_master
+  $gate setLocation [expr {$x - [$gate_master getWidth]}] [expr {$y - [$gate_master getHeight] / 2}]
+  [$gate findITerm CLK] connect $best
+  $gate setDoNotTouch 1
+  puts "clock: $macro behind $name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 detailed_placement
 
