@@ -13,7 +13,7 @@ CHECK_VT_FILES ?= $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
   check-cases
 
 checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
-  check-fourstate check-fourstate-netlist check-ir check-flat-timing
+  check-fourstate check-fourstate-netlist check-ir check-flat-timing check-hold-cells
 
 check-floorplan-slice:
 	scripts/check_floorplan slice --def $(CHECK_SLICE_DEF)
