@@ -10,7 +10,7 @@ CHECK_VT_FILES ?= $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 
 .PHONY: checks check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-flat-timing-placed check-hold-cells \
-  check-cases
+  check-power check-pulses check-cases
 
 checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-hold-cells
@@ -55,6 +55,16 @@ check-fourstate-netlist:
 
 check-ir:
 	scripts/ir_sum --slice build/signoff/ecmp_slice/report.json --top build/signoff/mopti_ecmp/report.json
+
+# workload power of both sign-off runs by class, and each slice SRAM's clock pulses against
+# its enable over the power window. check-pulses fails on release 1.1's layout, whose SRAM
+# clocks run in every cycle
+check-power:
+	scripts/power_classes build/signoff/ecmp_slice build/signoff/mopti_ecmp \
+	  --slice-config signoff/ecmp_slice.toml --top-config signoff/mopti_ecmp.toml
+
+check-pulses:
+	scripts/macro_pulses build/signoff/ecmp_slice --config signoff/ecmp_slice.toml
 
 # flat timing reads sign-off's final netlists and extracted parasitics; {CORNER} is SS or FF
 FLAT_SLICE_NETLIST ?= build/signoff/ecmp_slice/layout/final.v
