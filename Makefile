@@ -109,7 +109,8 @@ $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
 
 # abstract and timing views for the top, each corner in a session of its own. their SDC has
 # no driving cells, whose delay would go into every arc of the views. they are written from the
-# routed slice, so that the top's tree is balanced against its real clock insertion.
+# routed slice, so that the top's tree is balanced against its real clock insertion, and on
+# sign-off's parasitics of it, as flat timing and the top's sign-off read the slice.
 # SLICE_VIEWS_FROM=place gives early views with ideal clocks
 .PHONY: views-slice
 SLICE_VIEWS_FROM := final
@@ -128,12 +129,33 @@ $(SLICE_VIEW_SDC): $(SLICE_SDC_ALL)
 $(SLICE_BUILD)/stamps/view_%.sha: $(SLICE_BUILD)/$(SLICE_VIEWS_FROM).odb $(SLICE_VIEW_SDC) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/views.tcl FORCE
 	$(call stamp,$(pnr_settings) $(SLICE_VIEWS_FROM))
 
+# sign-off's parasitics of the routed slice, one file a corner. the router's own extraction
+# gives the slice's nets about 7% more capacitance, which made the hold arcs of the views
+# up to 13 ps optimistic against flat timing (Flat timing of Mopti-ECMP, Timing views against flat)
+SLICE_VIEW_PARASITICS := $(SLICE_BUILD)/view_parasitics/parasitics
+SLICE_VIEW_SPEFS := $(foreach corner,SS TT FF,$(SLICE_VIEW_PARASITICS)/$(corner).spef)
+
+$(SLICE_VIEW_PARASITICS)/SS.spef: $(SLICE_BUILD)/final.odb
+	rm -rf $(SLICE_BUILD)/view_parasitics
+	@mkdir -p $(SLICE_BUILD)/logs
+	signoff run signoff/$(SLICE).toml --only parasitics --out $(SLICE_BUILD)/view_parasitics -j $(SIGNOFF_JOBS) \
+	  > $(SLICE_BUILD)/logs/view_parasitics.log 2>&1 || { tail -5 $(SLICE_BUILD)/logs/view_parasitics.log; exit 1; }
+	@for spef in $(SLICE_VIEW_SPEFS); do test -s $$spef || { echo "$$spef: not written"; exit 1; }; done
+
+$(SLICE_VIEW_PARASITICS)/TT.spef $(SLICE_VIEW_PARASITICS)/FF.spef: $(SLICE_VIEW_PARASITICS)/SS.spef
+	@test -s $@ || { echo "$@: not written with $<"; exit 1; }
+
+ifeq ($(SLICE_VIEWS_FROM),final)
+$(SLICE_BUILD)/stamps/view_ss.sha $(SLICE_BUILD)/stamps/view_tt.sha $(SLICE_BUILD)/stamps/view_ff.sha: $(SLICE_VIEW_SPEFS)
+endif
+
 $(SLICE_BUILD)/$(SLICE).lef: $(SLICE_BUILD)/stamps/view_lef.sha
 	$(slice_env) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=lef VIEWS_FROM=$(SLICE_VIEWS_FROM) \
 	  $(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_lef.log)
 
 $(SLICE_BUILD)/$(SLICE)_%.lib: $(SLICE_BUILD)/stamps/view_%.sha
 	$(handoff_env) $(slice_env) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=$* VIEWS_FROM=$(SLICE_VIEWS_FROM) \
+	  VIEW_PARASITICS=$(SLICE_VIEW_PARASITICS) \
 	  $(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_$*.log)
 	@grep -h "^views" $(SLICE_BUILD)/logs/views_$*.log
 

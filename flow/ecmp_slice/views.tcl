@@ -29,9 +29,15 @@ if {$view eq "lef"} {
   exit
 }
 
+# sign-off's parasitics, which flat timing and the top's sign-off read for the slice too. the
+# router's own extraction gave the slice's nets about 7% more capacitance, and the views' hold
+# arcs came out up to 13 ps optimistic
 if {$stage eq "final"} {
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing
+  set spef $::env(VIEW_PARASITICS)/[string toupper $view].spef
+  if {![file exists $spef]} {
+    error "views: no parasitics $spef"
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
