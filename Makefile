@@ -371,6 +371,33 @@ check-handoff: $(HANDOFF_SEQ_LIBS)
 	    --session '$(HANDOFF_CHECK)' --out $(HANDOFF)/reports/timing || status=1; \
 	  done; exit $$status; } | tee $(HANDOFF)/reports/timing.txt
 
+# hold paths through slice ports with their clock paths expanded, in the slice alone, the flat
+# design and the top with the slice's views, from the hand-off's files. TRACE_VIEWS points the
+# third session at other views
+.PHONY: trace-views
+TRACE_PORTS ?= hdr_data[318] hdr_valid slot_grant wr_abort wr_ack res_data[10] res_data[39] scan_in[3] scan_out[1]
+TRACE_INSTANCES ?= u_slice1 u_slice6
+TRACE_MODE ?= shift
+TRACE_CORNER ?= ss
+TRACE_VIEWS ?= $(HANDOFF)/$(SLICE)
+TRACE_OUT ?= $(HANDOFF)/trace
+
+trace-views: $(HANDOFF_SEQ_LIBS)
+	@mkdir -p $(TRACE_OUT)
+	@for level in slice flat views; do \
+	  if [ $$level = slice ]; then sdc=$(HANDOFF)/$(SLICE)/$(SLICE).$(TRACE_MODE).$(TRACE_CORNER).sdc; \
+	  else sdc=$(HANDOFF)/$(TOP)/$(TOP).$(TRACE_MODE).$(TRACE_CORNER).sdc; fi; \
+	  $(handoff_env) TRACE_LEVEL=$$level TRACE_CORNER=$(TRACE_CORNER) TRACE_SDC=$$sdc \
+	    TRACE_PINS='$(TRACE_PORTS)' TRACE_INSTANCES='$(TRACE_INSTANCES)' \
+	    TRACE_OUT=$(TRACE_OUT)/$${level}_$(TRACE_MODE)_$(TRACE_CORNER).rpt \
+	    SLICE_NETLIST=$(HANDOFF)/$(SLICE)/$(SLICE).v SLICE_SPEF=$(HANDOFF)/$(SLICE)/$(SLICE)_$(TRACE_CORNER).spef \
+	    TOP_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP)_$(TRACE_CORNER).spef \
+	    SLICE_LIB=$(TRACE_VIEWS)/$(SLICE)_$(TRACE_CORNER).lib \
+	    $(HANDOFF_CHECK) scripts/views_trace.tcl > $(TRACE_OUT)/$${level}_$(TRACE_MODE)_$(TRACE_CORNER).log 2>&1 \
+	    || { echo "trace-views: $$level session failed"; exit 1; }; \
+	  echo "$(TRACE_OUT)/$${level}_$(TRACE_MODE)_$(TRACE_CORNER).rpt"; \
+	done
+
 # hold at FF of the placed layout, in a session of its own
 $(TOP_BUILD)/stamps/hold.sha: $(TOP_BUILD)/place.odb $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FLOW)/hold.tcl $(TOP_TCL) FORCE
 	$(call stamp,$(pnr_settings))
