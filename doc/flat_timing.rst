@@ -381,17 +381,76 @@ differ by up to 2.4 ps). A negative figure means the views are optimistic.
      - +1.0 ps
      - -1.0 ps
 
-The modes give the same differences. The views are optimistic for hold on
-every interface but ``rst_n`` at both corners, by up to 13.0 ps on the scan
-ports and 8.6 ps on the header inputs at SS, and 5.5 ps at FF. Against release
+The modes give the same differences. The views of the release are optimistic
+for hold on every interface at both corners, by up to 13.0 ps on the scan
+outputs and 8.6 ps on the header inputs at SS, and 5.5 ps at FF. Release
 1.0, whose slice views were written with the kit's own register libraries
-rather than sign-off's, the setup figures came within 1.6 ps, but the hold gap
-stayed. On the header inputs it is close
-to 5% of the slice's mean insertion (9.5 ps at SS, 5.6 ps at FF), the derate
-that the flat session puts on the slice's own clock path, which suggests that
-the views' hold arcs do not carry it. That was not confirmed, and the scan
-ports' 13.0 ps is larger. A chip flow that times ``mopti_ecmp`` with its
-slices as views should keep that much hold margin on the boundary paths.
+rather than sign-off's, had the same hold gap.
+
+The header inputs' gap is close to 5% of the slice's mean insertion, but the
+views do carry the derate. The cause is the parasitics that the views were
+written on (run record ``slice_views``). Path against path, the two sessions
+agree outside the slice: the top's clock reaches the slice's ``clk`` pin
+within 0.6 ps, the clock reconvergence pessimism removal and the uncertainty
+are equal, the 5% derates are applied once in each, and the views' tables are
+looked up at the real slews and loads. The slice's own part of each check
+differs. The views of the release were written on the router's extraction of
+the routed slice, which gives its nets 7.3% more capacitance than sign-off's
+extraction that flat timing reads. The data paths behind the ports, mostly
+delay cells and flops driving long wires, are then slower in the views, which
+lowers an input's hold constraint and lengthens an output's clock-to-output.
+On ``hdr_data[318]`` of ``u_slice6`` at SS the slice's part of the hold check
+is 104.2 ps flat and 95.3 ps in the release view, and on ``scan_out[1]`` the
+clock-to-output is 442.2 ps flat and 455.0 ps in the view.
+
+``make views-slice`` now reads sign-off's parasitics of the routed slice.
+Views written so from the release 1.1 layout, and timed as above on the same
+hand-off files, give these differences (flat less views, the worst over the
+eight instances):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``hdr``
+     - -0.0 ps
+     - +0.0 ps
+     - -0.0 ps
+     - +0.0 ps
+   * - ``slot``
+     - -0.0 ps
+     - +0.0 ps
+     - -0.0 ps
+     - +0.0 ps
+   * - ``res``
+     - -0.0 ps
+     - -0.1 ps
+     - -0.0 ps
+     - -0.0 ps
+   * - ``wr``
+     - -0.0 ps
+     - -0.1 ps
+     - -0.0 ps
+     - +0.0 ps
+   * - ``scan``
+     - -0.0 ps
+     - -0.1 ps
+     - -0.0 ps
+     - +0.0 ps
+   * - ``rst_n``
+     - -0.0 ps
+     - +0.0 ps
+     - -0.0 ps
+     - +0.0 ps
+
+A chip flow that times ``mopti_ecmp`` with the slice's views of release 1.1
+should keep 13.0 ps of hold margin at SS and 5.5 ps at FF on the slices'
+boundaries. With views written by the current flow, 0.1 ps covers the
+difference at both corners.
 
 Limits of the run
 -----------------

@@ -67,11 +67,20 @@ delay to every arc. Either would hide hold misses in the chip. ``scan_en`` is
 held at 0 in mode ``func`` and therefore has no arcs in the views, so timing
 the shift mode in the chip needs the netlist, the parasitics and the ``shift``
 constraints. ``write_timing_model`` leaves out the path exceptions inside the
-top, which are all on the ring crossings and its reset synchronizers. Against
-flat timing the slice's views are optimistic for hold by up to 13.0 ps at SS
-and 5.5 ps at FF (Flat timing results). The top is signed off with the views
-and held to flat timing as well, so a chip flow that times the top with the
-slice's views should keep that much hold margin on the slices' boundaries.
+top, which are all on the ring crossings and its reset synchronizers.
+
+The slice's timing views are written on sign-off's parasitics of the routed
+slice, which flat timing and the top's sign-off read as well. Views written on
+the router's own extraction, as those of release 1.1 were, see 7.3% more
+capacitance on the slice's nets, and the top with them then reads up to
+13.0 ps more hold slack at the slice ports at SS and 5.5 ps at FF than flat
+timing does. Views written on sign-off's parasitics from the same layout are within
+0.1 ps of flat timing for setup and hold on every port class at SS and FF (run
+record ``slice_views``, and Flat timing of Mopti-ECMP, Timing views against
+flat). A chip flow that times the top with the hand-off views of release 1.1
+should keep 13.0 ps of hold margin at SS and 5.5 ps at FF on the slices'
+boundaries. The top's own views are still written on the router's extraction
+of the top, and have not been compared with flat timing.
 
 The SDC files source the sign-off command's ``sdc.tcl`` for the procedure
 ``at_mean_arrival``, which references each port delay to the mean clock

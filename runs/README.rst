@@ -242,3 +242,13 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - every project check passes; 75.4 and 14.9 minutes
      - release_1_1
+   * - slice timing views on sign-off's parasitics, release 1.1 layouts
+     - both levels, flat and with views
+     - routed, extracted
+     - flat less views within 0.1 ps
+     -
+     - flat less views within 0.1 ps (was -13.0 ps SS, -5.5 ps FF)
+     -
+     -
+     - views only; the top's slack check passes with them
+     - slice_views
