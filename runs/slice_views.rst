@@ -14,11 +14,12 @@ Every run below reads the hand-off files of the release 1.1 build (commit
 Cause
 -----
 
-``make trace-views`` reported the same hold paths in the slice alone, flat and
-in the top with the views, in mode ``shift`` at SS and FF, for
-``hdr_data[318]``, ``hdr_valid``, ``slot_grant``, ``wr_abort``, ``wr_ack``,
-``res_data[10]``, ``res_data[39]``, ``scan_in[3]`` and ``scan_out[1]`` of
-``u_slice1`` and ``u_slice6``, the worst port of each class. Clock path
+``scripts/views_trace.tcl`` (``make trace-views``) reported the same hold
+paths in the slice alone, flat and in the top with the views, in mode
+``shift`` at SS and FF, for ``hdr_data[318]``, ``hdr_valid``, ``slot_grant``,
+``wr_abort``, ``wr_ack``, ``res_data[10]``, ``res_data[39]``, ``scan_in[3]``
+and ``scan_out[1]`` of ``u_slice1`` and ``u_slice6``. Besides ``hdr_valid``
+these are the worst port of each class. Clock path
 against clock path, the two top-level sessions agree on everything outside the
 slice:
 
@@ -37,7 +38,8 @@ slice:
 - The hold tables are indexed by the clock and data slews, and the output
   arcs by the clock slew and the load, so the real slews and loads at the top
   are looked up. Between zero slews and the real ones (14.0 ps and 16.4 ps)
-  the constraint of ``hdr_data[318]`` moves by 1.2 ps, in both sessions.
+  the constraint of ``hdr_data[318]`` moves by 1.2 ps, and flat timing sees
+  the same slews.
 
 What differs is the slice's own part of each check: clock insertion plus hold
 time less the data delay from the pin, or for an output, clock-to-output.
@@ -80,6 +82,12 @@ time less the data delay from the pin, or for an output, clock-to-output.
      - 244.1 ps
      - 238.6 ps
      - +323.6 / +328.9 / +323.4 ps
+
+The slice alone, in its stand-alone constraints on sign-off's parasitics,
+gives 105.3 ps for the same part of ``hdr_data[318]`` at SS and 70.3 ps at
+FF, with the 8.3 ps and 4.2 ps input slews of its ``BUFx2`` driver. Its
+budgets therefore rest on the same wires as flat timing, and only the views
+differ.
 
 The router's extraction gives the slice's 13,508 nets 7.3% more capacitance in
 all than sign-off's (10.3% on the median net, 4.2% to 23.1% between the tenth
@@ -154,11 +162,37 @@ before and after. The modes give the same figures.
      - -1.0 / +0.0 ps
 
 The "before" column repeats the release's own flat report figure for figure.
+The sign-off command's slack check of the top, run again with the new views
+(``--only slack``), judges the slice inputs at the views' own checks and gives
+the same picture. Flat less sign-off at the slice inputs, the worst over the
+eight instances, in both modes, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - SS hold
+     - FF hold
+   * - ``hdr``
+     - -8.7 / -0.1 ps
+     - -5.1 / -0.1 ps
+   * - ``slot``
+     - -4.2 / -0.0 ps
+     - -2.8 / -0.0 ps
+   * - ``wr``
+     - -1.8 / -0.0 ps
+     - -1.3 / -0.0 ps
+   * - ``scan_in``
+     - -6.3 / -0.1 ps
+     - -3.6 / -0.1 ps
+   * - ``rst_n``
+     - -1.3 / -0.0 ps
+     - -1.0 / -0.0 ps
+
 With the new views the least hold slack of the top at a slice port is 53.1 ps
 at SS and 16.7 ps at FF (55.7 ps and 18.4 ps before), on the header inputs of
-``u_slice1``. The sign-off command's slack check of the top with the new views
-(``--only slack``) passed all 42 items with the release's figures, +200.9 ps of
-setup and +0.6 ps of hold, since the worst paths lie in the top.
+``u_slice1``. That slack check passed all 42 items with the release's figures,
++200.9 ps of setup and +0.6 ps of hold, since the worst paths lie in the top.
 
 Not checked
 -----------
@@ -167,7 +201,8 @@ Not checked
 - The top's own timing views are still written on the router's extraction of
   the top (``final.spef``) and may carry the same kind of gap for a chip flow.
   They were not measured.
-- The top was not rebuilt on the new views. Its tree balances against the
-  mean insertion, which moved by up to 0.6 ps.
+- The top was not rebuilt on the new views. Its stages read the views and
+  their mean insertion, which moved by up to 0.6 ps, so the next build of the
+  top starts again from synthesis.
 - The whole sign-off of both levels was not run again. Only the top's slack
   check was.
