@@ -76,12 +76,22 @@ $(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/stamps/route.sha
 	$(slice_env) $(call pnr_cmd,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/logs/route.log)
 	@grep -h "^stage" $(SLICE_BUILD)/logs/route.log
 
-$(SLICE_BUILD)/stamps/eco.sha: $(SLICE_BUILD)/routed.odb $(SLICE_SDC_ALL) $(SLICE_SHIFT_SDC) $(SLICE_FLOW)/setup.tcl \
+# sign-off's parasitics of the routed layout, at FF, for the ECO. the router's own extraction
+# gives the slice's nets about 7% more capacitance, and its hold padding then fell up to 3 ps
+# short at sign-off
+SLICE_ECO_SPEF := $(SLICE_BUILD)/eco_parasitics/parasitics/FF.spef
+$(SLICE_ECO_SPEF): $(SLICE_BUILD)/routed.odb
+	rm -rf $(SLICE_BUILD)/eco_parasitics
+	signoff run signoff/$(SLICE).toml -D layout=$(SLICE_BUILD)/routed --only parasitics --out $(SLICE_BUILD)/eco_parasitics \
+	  -j $(SIGNOFF_JOBS) > $(SLICE_BUILD)/logs/eco_parasitics.log 2>&1 || { tail -5 $(SLICE_BUILD)/logs/eco_parasitics.log; exit 1; }
+	@test -s $@ || { echo "$@: not written"; exit 1; }
+
+$(SLICE_BUILD)/stamps/eco.sha: $(SLICE_BUILD)/routed.odb $(SLICE_ECO_SPEF) $(SLICE_SDC_ALL) $(SLICE_SHIFT_SDC) $(SLICE_FLOW)/setup.tcl \
   $(SLICE_FLOW)/eco.tcl flow/common/eco.tcl $(COMMON_TCL) FORCE
 	$(call stamp,$(pnr_settings))
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/stamps/eco.sha
-	$(handoff_env) $(slice_env) $(call pnr_cmd,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/logs/eco.log)
+	$(handoff_env) $(slice_env) ECO_SPEF=$(SLICE_ECO_SPEF) $(call pnr_cmd,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/logs/eco.log)
 	@grep -h "^stage\|^eco" $(SLICE_BUILD)/logs/eco.log
 
 # GDS of the routed layout with the kit's cell layouts; the kit has none for the fakeram

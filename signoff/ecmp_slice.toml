@@ -6,9 +6,14 @@ design = "designs/ecmp_slice.json"
 power.from_ns = 20523.5
 power.to_ns = 22610.5
 
+# the layout's hold ECO reads the parasitics of the routed layout ahead of it, from
+# -D layout=build/ecmp_slice/routed
+[vars]
+layout = "build/ecmp_slice/final"
+
 [files]
 synth = "build/ecmp_slice/synth.v"
-def = "build/ecmp_slice/final.def"
+def = "$layout.def"
 gds = "build/ecmp_slice/final.gds"
 
 [[mode]]

@@ -10,8 +10,8 @@ load_stage routed
 set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal M2-M6 -clock M2-M6
 
-# the routed hold misses
-eco_hold 1.5 {M2 M6}
+# the routed hold misses, on sign-off's parasitics of the routed layout
+eco_hold 1.5 {M2 M6} $::env(ECO_SPEF)
 
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -14,7 +14,7 @@ report_stage groute
 
 # repair on the global routes
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 repair_hold 5
 detailed_placement
 check_placement
