@@ -73,12 +73,18 @@ FLAT_SLICE_SPEF ?= build/signoff/ecmp_slice/parasitics/{CORNER}.spef
 FLAT_TOP_SPEF ?= build/signoff/mopti_ecmp/parasitics/{CORNER}.spef
 flat_env = FLAT_LEFS='$(SLICE_LEFS)' FLAT_SLICE_SDC='constraints/ecmp_slice.{mode}.sdc' FLAT_TOP_SDC='constraints/mopti_ecmp.{mode}.sdc'
 
+# the header stations' lead and the bound on the rest of the station-to-slice skew, by corner
+# (Slice port budgets, section Input hold)
+FLAT_HEADER_LEAD ?= ss=16 ff=10
+FLAT_SKEW_BOUND ?= ss=27 ff=15
+flat_skew_plan = --header-lead '$(FLAT_HEADER_LEAD)' --skew-bound '$(FLAT_SKEW_BOUND)'
+
 # the register libraries are read as sign-off reads them, without the condition on the clock
 # gates' falling arc, since the kit's own copies move the gated registers' clock by up to 25 ps
 check-flat-timing: $(HANDOFF_SEQ_LIBS)
 	$(handoff_env) $(flat_env) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_SLICE_SPEF='$(FLAT_SLICE_SPEF)' FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
-	  scripts/flat_timing --sta "$(FLAT_STA)" --alone-sta "$(FLAT_ALONE_STA)" --build $(CHECKS)/flat_timing
+	  scripts/flat_timing --sta "$(FLAT_STA)" --alone-sta "$(FLAT_ALONE_STA)" --build $(CHECKS)/flat_timing $(flat_skew_plan)
 
 # the same on the placed databases, with estimated parasitics and ideal clocks, which
 # shakes out the script before routing; its slacks are no sign-off figures
@@ -94,7 +100,7 @@ check-flat-timing-placed: $(HANDOFF_SEQ_LIBS)
 	$(handoff_env) $(flat_env) FLAT_PROPAGATED=0 \
 	  FLAT_SLICE_NETLIST=$(CHECKS)/netlists/ecmp_slice_place.v FLAT_TOP_NETLIST=$(CHECKS)/netlists/mopti_ecmp_place.v \
 	  FLAT_SLICE_SPEF=$(CHECKS)/netlists/ecmp_slice_place.spef FLAT_TOP_SPEF=$(CHECKS)/netlists/mopti_ecmp_place.spef \
-	  scripts/flat_timing --sta "$(FLAT_STA)" --alone-sta "$(FLAT_ALONE_STA)" --build $(CHECKS)/flat_timing_placed
+	  scripts/flat_timing --sta "$(FLAT_STA)" --alone-sta "$(FLAT_ALONE_STA)" --build $(CHECKS)/flat_timing_placed $(flat_skew_plan)
 
 # release 1.1 allows half the hold cells of release 1.0 at each level, as cells,um2. release 1.0
 # itself exceeds these, so the target is not part of make checks
@@ -110,4 +116,5 @@ check-hold-cells:
 check-cases: $(HANDOFF_SEQ_LIBS)
 	$(placed_netlists)
 	$(handoff_env) FLAT_LEFS='$(SLICE_LEFS)' FOURSTATE_SIM="$(FOURSTATE_SIM)" FLAT_STA="$(FLAT_STA)" FLAT_ALONE_STA="$(FLAT_ALONE_STA)" \
+	  FLAT_HEADER_LEAD='$(FLAT_HEADER_LEAD)' FLAT_SKEW_BOUND='$(FLAT_SKEW_BOUND)' \
 	  scripts/cases $(CHECKS)/cases

@@ -1,6 +1,7 @@
 # slack of every slice port at one corner, either for the slice alone against its budgets
 # (FLAT_LEVEL slice) or for each of the eight copies in the flat top (FLAT_LEVEL flat).
-# writes FLAT_OUT, a row a port: instance, port, direction, setup slack, hold slack (ps)
+# writes FLAT_OUT, a row a port: instance, port, direction, setup slack, hold slack (ps), and
+# for the flat top FLAT_SKEW_OUT, a row an input: the clock arrivals of the registers across it
 set level $::env(FLAT_LEVEL)
 set corner $::env(FLAT_CORNER)
 
@@ -125,3 +126,67 @@ foreach instance $instances {
   }
 }
 close $out
+
+# clock arrival, early and late, at the clock pin of the register that owns a data pin
+proc register_clock {data_pin} {
+  set cells [get_cells -quiet -of_objects $data_pin]
+  if {[llength $cells] != 1} {
+    return [list [get_full_name $data_pin] none none]
+  }
+  set clock [get_pins -quiet [get_full_name $cells]/CLK]
+  if {[llength $clock] != 1} {
+    return [list [get_full_name $cells] none none]
+  }
+  set early [get_property $clock arrival_min_rise]
+  set late [get_property $clock arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    return [list [get_full_name $cells] none none]
+  }
+  return [list [get_full_name $cells] $early $late]
+}
+
+# clock arrivals across every slice input, for the station-to-slice skew: a row for each slice's
+# registers on average, clock gates and SRAMs left out, and a row for each input with the
+# registers that launch and capture its shortest path, the one that hold is judged on
+if {$level eq "flat" && [info exists ::env(FLAT_SKEW_OUT)]} {
+  set out [open $::env(FLAT_SKEW_OUT) w]
+  foreach instance $instances {
+    set early 0.0
+    set late 0.0
+    set count 0
+    foreach clock [get_pins -quiet $instance/*/CLK] {
+      if {[string match ICG* [get_property [get_cells -of_objects $clock] ref_name]]} {
+        continue
+      }
+      set first [get_property $clock arrival_min_rise]
+      set last [get_property $clock arrival_max_rise]
+      if {$first eq "" || $last eq ""} {
+        continue
+      }
+      set early [expr {$early + $first}]
+      set late [expr {$late + $last}]
+      incr count
+    }
+    if {$count == 0} {
+      puts $out [join [list mean $instance 0 none none] \t]
+    } else {
+      puts $out [join [list mean $instance $count [expr {$early / $count}] [expr {$late / $count}]] \t]
+    }
+
+    foreach pin [get_pins $instance/*] {
+      set port [regsub {^.*/} [get_full_name $pin] ""]
+      if {$port in {clk scan_en} || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set path [lindex [find_timing_paths -through $pin -path_delay min] 0]
+      if {$path eq ""} {
+        puts $out [join [list input $instance $port none none none none none none] \t]
+        continue
+      }
+      set launch [register_clock [$path startpoint]]
+      set capture [register_clock [$path pin]]
+      puts $out [join [concat input $instance $port $launch $capture] \t]
+    }
+  }
+  close $out
+}
