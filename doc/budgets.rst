@@ -40,9 +40,9 @@ and hold are read at 40 ps clock slew and 10 to 40 ps data slew.
    * - clock skew, station to slice register, setup and outputs
      - 30 ps
      - planned, either way
-   * - clock skew, station to slice register, input hold
-     - 13 ps
-     - planned; the routed top of the release build gives 12 ps at most at FF
+   * - clock skew and variation, input hold
+     - by corner
+     - section Input hold
    * - on-chip variation of the clock
      - 15 ps
      - 5% of 150 ps of unshared insertion, on each of the two sides
@@ -63,22 +63,10 @@ Functional ports
 
 A slice input sees the partner launch late by its skew and variation, so its
 maximum delay is 88 + 250 + 30 + 15 = 383 ps, rounded up to 385 ps. Its
-minimum delay is the early launch less the hold skew and the variation,
-28.8 - 13 - 15 = 0.8 ps, rounded down to 0 ps. The hold skew is the one that
-the top's balance now holds (Mopti-ECMP plan, Clock tree). Release 1.0 took
-the 30 ps of the setup side for it as well, which gave -15 ps and cost every
-slice input about 15 ps of padding at FF.
+minimum delay is 0 ps, derived by corner in section Input hold. Release 1.0
+took the 30 ps of the setup side for the hold skew as well, which gave -15 ps
+and cost every slice input about 15 ps of padding at FF.
 
-Release 1.1 clocks the header stations ahead of the balance target (Mopti-ECMP
-plan, Clock tree), and the 13 ps is then exceeded on the header inputs. On
-sign-off's parasitics a slice's mean register arrival lags its header station's
-data registers by 9.4 to 17.9 ps at FF, and by 19.0 ps for the earliest
-register of pipeline 1, which by the derivation above would give -5.2 ps. The
-header inputs hold their 0 ps budget with margin that no term of the
-derivation counts: flat timing leaves each of them at least 11.4 ps more hold
-at FF than the slice's own slack (Flat figures). Their minimum delay of 0 ps
-therefore rests on that measured margin, which ``make check-flat-timing``
-holds on every build.
 A slice output must reach the partner ahead of its setup time with the
 partner's clock early, so its maximum delay is 250 + 25 + 30 + 15 = 320 ps.
 For hold the partner's clock is late, and the FF terms give a minimum delay of
@@ -144,6 +132,135 @@ the same run, against the 250 ps above, so their maximum output delay is
 top's reset fan-out, and has the budget of any other input. In mode ``func``
 the scan ports take the functional budgets because, once the chains are
 stitched, they too start or end at a slice register.
+
+Input hold
+----------
+
+The header stations' data registers are clocked ahead of the balance target on
+purpose (Mopti-ECMP plan, Clock tree). The skew from a partner register to the
+slice's registers therefore has two planned parts: the lead, which the top's
+clock script sets, and a bound on what the balance leaves over, the same for
+all eight placements in R0 and in MY. The station's valid and grant registers
+hang on the free branches of their strip and the update engine on the spine,
+and neither takes the lead.
+
+A minimum input delay counts from the mean clock arrival at the slice's
+registers, and the slice alone times each first-stage register at its own
+arrival in its own tree. Where the first-stage registers lie in that tree is
+therefore the slice's own affair, and the skew is planned to the slice's
+registers on average. The slice's insertion to its first-stage registers
+enters through its variation. The slice alone derates its own tree from its
+reference register to each first-stage register, while the flat design also
+derates both top branches below their common node. What the flat design
+charges beyond the slice's own derates is taken as 5% of the slice's mean
+insertion, the same figure by which the slice's timing views are optimistic
+for hold (Flat timing results).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - FF
+     - SS
+     - Source
+   * - partner clock-to-output, early
+     - 28 ps
+     - 54 ps
+     - ``SDFHx1`` with the 5% early derate. The least of every station and
+       update engine register that drives a slice in release 1.1 is 28.3 ps
+       and 54.7 ps (run record ``header_skew``)
+   * - top wire, early
+     - 5 ps
+     - 10 ps
+     - the inverter behind the partner, since ``SDFHx1`` has only an inverted
+       output, and the wire to the pin (least in release 1.1, 6.4 ps and
+       13.5 ps). The top adds no hold cells on these paths
+   * - lead of the header stations' data registers
+     - 10 ps
+     - 16 ps
+     - the clock script's goal at FF, and at SS in proportion to the balance
+       target (16.3 ps for the targets of release 1.1)
+   * - residual skew, partner register to the slice's registers
+     - 15 ps
+     - 27 ps
+     - planned bound over the eight placements and both orientations
+   * - variation beyond the slice's own
+     - 5.6 ps
+     - 9.5 ps
+     - 5% of the slice's mean insertion, 112.6 ps and 189.5 ps
+   * - clock uncertainty
+     - 10 ps
+     - 10 ps
+     - applied by the constraints of both levels, so not part of the budget
+
+For the header data inputs the minimum delay is the early launch less the lead,
+the residual skew and the variation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Minimum delay, header data
+     - Minimum delay, valid, grant and write inputs
+   * - FF
+     - 28 + 5 - 10 - 15 - 5.6 = 2.4 ps
+     - 28 + 5 - 15 - 5.6 = 12.4 ps
+   * - SS
+     - 54 + 10 - 16 - 27 - 9.5 = 11.5 ps
+     - 54 + 10 - 27 - 9.5 = 27.5 ps
+
+The least of these, 2.4 ps, rounded down gives 0 ps, which the slice's
+constraints and its sign-off configuration carry for every input. ``rst_n``
+comes from a register of the top's reset fan-out, which the balance holds to
+the target like the update engine, and has the same budget.
+
+The lead and the budget are chosen together. With 0 ps and the same bound the
+lead could grow to 12.4 ps at FF and 27.5 ps at SS. The top's header inputs
+gain only about a quarter of the lead, because their reference register moves
+with the stations (Mopti-ECMP plan, Clock tree), while a budget below 0 ps
+would cost the slice padding at FF. The slice alone leaves 233 of its 592
+header data inputs less than 10 ps of hold slack at FF, so a budget of -5 ps
+would need about one more ``HB1xp67`` (0.058 um2) on each of them, some
+13.6 um2 against the 9.8 um2 left below the slice's target of 92 um2. The
+lead therefore stays at 10 ps at FF and 16 ps at SS, and the budget at 0 ps,
+with the hold cells of release 1.1 (1,007 cells and 82.2 um2 in the slice,
+5,047 cells and 500.4 um2 at the top, run record ``release_1_1``).
+
+``make check-flat-timing`` holds every placement to this plan at SS and FF. It
+takes the clock arrival, midway between early and late, of the register that
+launches the shortest path through each slice input, of the slice register
+that captures it, and of the slice's registers on average, and compares the
+skew to that average with the lead and the bound (the bound alone for the
+valid, grant and write inputs). On the layouts of release 1.1 (run record
+``header_skew``) the worst skew over the eight placements was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - FF, measured / plan
+     - SS, measured / plan
+   * - ``hdr_data``
+     - 21.5 / 25 ps (``u_slice1``)
+     - 38.8 / 43 ps (``u_slice1``)
+   * - ``hdr_valid``, ``slot_grant``
+     - 12.9 / 15 ps (``u_slice0``)
+     - 24.5 / 27 ps (``u_slice0``)
+   * - write inputs
+     - 8.7 / 15 ps (``u_slice5``)
+     - 13.6 / 27 ps (``u_slice5``)
+   * - ``rst_n``
+     - 7.4 / 15 ps (``u_slice1``)
+     - 12.5 / 27 ps (``u_slice1``)
+
+The variation term was compared with the same layouts in a timing session
+outside the check (run record ``header_skew``). For each header input, the
+terms above with the measured skew and clock-to-output, less the flat hold
+slack beyond the slice's own, leave at most 3.8 ps at FF and 7.1 ps at SS,
+within the 5.6 ps and 9.5 ps planned. The measured lead at SS is larger than
+planned (20.5 ps on sign-off's parasitics, Mopti-ECMP plan, Clock tree),
+because the balance stops on the spread at FF alone, and the residual bound at
+SS absorbs it.
 
 Split of the cycle
 ------------------

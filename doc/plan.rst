@@ -684,10 +684,12 @@ Clock tree
 it as a trunk. The trunk feeds each slice's clock pin on its inner edge and,
 through the gaps and end channels, a vertical trunk in each station strip. The
 top's branches are balanced against the insertion delay given by each slice's
-timing views, so that a station register and the slice register it talks to are
-clocked within 13 ps of each other, except that the header stations are
-clocked ahead on purpose (below). The views are written one corner per session
-and from an SDC without a driving cell on the clock port. A driving cell there
+timing views, so that a partner register leads the slice's registers on
+average by at most 15 ps at FF and 27 ps at SS, except that the header
+stations' data registers are clocked ahead by a further lead on purpose
+(below, and Slice port budgets, section Input hold). The views are written
+one corner per session and from an SDC without a driving cell on the clock
+port. A driving cell there
 adds 25 ps to every arc, and a session with several corners gives the fast view
 the slow clock-to-output. Either would hide hold misses at the top. Inside the
 slice, the macros' clock pins hang on the register tree rather than on a
@@ -712,7 +714,7 @@ header inputs gained 2.7 ps of hold at FF and 3.5 ps at SS. That was enough to
 bring most of them under the delay of one ``HB4xp67`` (Hold padding). The
 header inputs lost 5.0 ps of setup at SS, of 260 ps. The station's outputs to
 the slices lose the lead itself, since the slices' registers stay on the target
-(Slice port budgets, section Flat timing). The ``station_valid`` and
+(Slice port budgets, section Input hold). The ``station_valid`` and
 ``station_grant`` registers sit on the free branches and gain nothing. A chain
 of BUFx12 with up to two buffers of other sizes does most of the delay, aiming
 15% short in the first round, since a chain that overshoots cannot be undone,

@@ -252,3 +252,15 @@ ideal before the clock tree. Each run has a record beside this file.
      -
      - views only; the top's slack check passes with them
      - slice_views
+   * - station-to-slice skew of every placement, ``make check-flat-timing``
+       on the layouts of release 1.1
+     - both levels, flat
+     - routed, sign-off's parasitics
+     - unchanged
+     -
+     - unchanged
+     -
+     -
+     - worst skew 21.5 ps at FF and 38.8 ps at SS (header data, plan 25 ps and
+       43 ps)
+     - header_skew
