@@ -8,7 +8,7 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] ecmp_slice.shared.sdc]
 
 # scan ports, wired to the top's scan ports
-set_input_delay {*}$core -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 4525 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min -75 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 4675 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min -75 [get_ports {scan_out[*]}]

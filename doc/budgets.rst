@@ -381,45 +381,89 @@ budget is 4.0 ns from the top's mean clock arrival. A slice register may lie
 mean), and the variation adds 15 ps.
 
 The top's scan wires run from the ports in the south band of the spine to
-every slice, and are longest to the northern slices. A first budget of 500 ps
-for them was exceeded at SS by up to 152.7 ps on ``scan_out[2]`` of
-``u_slice0`` (run record ``result_budgets``). The scan outputs also end at the
-top's scan output ports, whose budget counts from the top's mean clock
-arrival, so their flat figure depends on the register that the flat session
-takes as that mean, and it moved by 66 ps between two timers. The top's wire
-then received 725 ps for the scan inputs and 825 ps for the scan outputs.
+every slice, and are longest to the northern slices (435 um from
+``scan_in[0]`` to ``u_slice0``). The top's placement lays each wire out
+before any repair. It gives the wire ``BUFx4f_ASAP7_75t_R`` repeaters at even
+steps of at most 90 um from its driving end, and a scan output one more at its
+port, whose 10 fF load would otherwise slow the last edge. The steps between
+repeaters are routed at twice the usual width, while the short ends at the
+pins keep the usual width. The later repairs leave these wires alone, so a
+wire to a northern slice has five repeaters in and six out, and a wire to a
+southern slice one in and two out.
 
-In the layout of release 1.1 the wire from ``scan_in[1]`` to ``u_slice0``, the
-northernmost slice of the west column, runs about 390 um up the spine through
-17 buffers and takes 795 ps at SS without derates (a timing session of the top
-with the slice's views on sign-off's parasitics). With the 5% derate the flat
-run found ``scan_in[0]`` and ``scan_in[1]`` of ``u_slice0`` 29.9 ps and
-39.5 ps worse than the slice's own slack, and ``scan_out[1]`` 2.8 ps worse
-(``make check-flat-timing`` on the layouts of commit c6f5f5d). The top's wire
-therefore receives 925 ps both ways. The slice keeps more than 4 ns of setup
-slack on its scan ports in mode ``shift``, so the larger share costs nothing.
+Release 1.1 left these wires to the repairs, which put 13 to 20 buffers on
+each wire to a northern slice, most of them to sharpen the edges into the
+slices. No slew or capacitance limit asked for them. The wires then took up to
+760 ps in and 879 ps out at SS, and the top's wire received 925 ps both ways
+(run record ``scan_wires``).
+
+The planned wires take these delays from port to pin, on sign-off's
+parasitics without derates (run record ``scan_wires``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires
+     - Longest, SS (late)
+     - Longest, FF (late)
+     - Shortest, FF (early)
+   * - ``scan_in``
+     - 371.9 ps (``u_slice0``)
+     - 218.7 ps (``u_slice0``)
+     - 19.7 ps (``u_slice7``)
+   * - ``scan_out``
+     - 448.2 ps (``u_slice4``)
+     - 251.4 ps (``u_slice0``)
+     - 56.6 ps (``u_slice7``)
+
+The top's share of the maximum budget is the longest wire at SS with the 5%
+derate, plus 4.7 ps for the header stations (below), plus at least 50 ps for
+the router, which chooses each step's layer within M2 to M7. The scan outputs
+also end at the top's scan output ports, whose budget counts from the top's
+mean clock arrival, so their flat figure depends on the register that the flat
+session takes as that mean, and it moved by 66 ps between two timers. The
+outputs carry that too. Each share is rounded up to 50 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Top's share
      - Maximum
      - Minimum
    * - ``scan_in``
-     - input 4,000 + 925 + 75 = 5,000 ps
+     - 371.9 x 1.05 + 4.7 + 50 = 445.2, so 450 ps
+     - input 4,000 + 450 + 75 = 4,525 ps
      - input -75 ps
    * - ``scan_out``
-     - output 4,000 + 925 + 75 = 5,000 ps
+     - 448.2 x 1.05 + 4.7 + 66 + 50 = 591.3, so 600 ps
+     - output 4,000 + 600 + 75 = 4,675 ps
      - output -75 ps
 
+The minimum budgets count no wire. The shortest wires, to the southern slices
+beside the ports, add 19.7 ps in and 56.6 ps out at FF, so the -75 ps of the
+register offsets and variation hold for all eight slices. The slice pads its
+own side for these budgets, and the top's wires only add delay, so the top
+needs no hold padding on its scan wires, neither at the port nor at the slice
+pin.
+
 The header stations, clocked ahead of the target, lie up to 34.7 ps from the
-slice's registers at SS (pipeline 1), 4.7 ps over the 30 ps above. The 130 ps
-between the measured wire and its 925 ps share covers it.
+slice's registers at SS (pipeline 1), 4.7 ps over the 30 ps above, which the
+shares include.
+
+With these budgets ``make check-flat-timing`` passes on the top with the
+planned wires and the release 1.1 slice. The least margins on the scan ports in
+mode ``shift`` are +111.8 ps of setup at SS (``scan_in[2]`` of ``u_slice0``)
+and +79.4 ps of hold at FF (``scan_in[0]`` of ``u_slice7``). The slice keeps
+4,618.5 ps of setup slack in mode ``shift`` at SS, so the smaller budgets cost
+it nothing, and its layout does not change with them (run record
+``scan_wires``).
 
 Until the chains are stitched, each scan output follows its scan input
-through the slice, and that path would then miss by 300 ps and its own delay
-(10,000 - 5,000 - 5,000 - 300). Mode ``shift`` therefore applies only to the
-stitched netlist. The chains are stitched right after the first global
-placement, before the first timing of mode ``shift``, and no step times the
-slice's netlist in mode ``shift`` before that: synthesis reads mode ``func``
-alone, and the early sign-off run reads the placed layout.
+through the slice, and that path would then have 500 ps less its own delay
+(10,000 - 4,525 - 4,675 - 300), which a path across the slice can exceed. Mode
+``shift`` therefore applies only to the stitched netlist. The chains are
+stitched right after the first global placement, before the first timing of
+mode ``shift``, and no step times the slice's netlist in mode ``shift`` before
+that: synthesis reads mode ``func`` alone, and the early sign-off run reads the
+placed layout.

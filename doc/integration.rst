@@ -597,10 +597,19 @@ and their hold checks. Sign-off timed both modes on the layout (run record
 ``release_1_1``). In mode ``shift`` it found +274.2 ps of setup slack at SS
 and +0.6 ps of hold slack at FF.
 
-The slice's own ``shift`` constraints give its scan ports 5,000 ps in and out
-(Slice port budgets). They apply only to the slice's stitched netlist: before
+The wires of chains 0 to 31 between the top's scan ports and the slices are
+laid out by the top's placement, not by its repairs. Each has
+``BUFx4f_ASAP7_75t_R`` repeaters at even steps of at most 90 um, and a scan
+output one more at its port, on wires of twice the usual width between the
+repeaters. These are buffers, so the chains keep the polarities above. Their
+delays, and the budgets derived from them, are given in Slice port budgets,
+section Shift mode. The top needs no hold padding on them.
+
+The slice's own ``shift`` constraints give its scan ports 4,525 ps in and
+4,675 ps out, with -75 ps of minimum delay both ways (Slice port budgets,
+section Shift mode). They apply only to the slice's stitched netlist: before
 its chains are stitched, each of its scan outputs follows its scan input, and
-that path misses by 300 ps and its own delay.
+that path has only 500 ps less its own delay.
 
 SRAM views
 ----------

@@ -264,3 +264,15 @@ ideal before the clock tree. Each run has a record beside this file.
      - worst skew 21.5 ps at FF and 38.8 ps at SS (header data, plan 25 ps and
        43 ps)
      - header_skew
+   * - scan wires to the slices planned at the top's placement, the top
+       rebuilt from the release power grid
+     - top
+     - routed, sign-off's parasitics, slack and electrical checks, flat timing
+     - +216.3 ps
+     - 0
+     - +0.3 ps at FF
+     - 0
+     - 0
+     - cells 3,897.1 um2, with 240 repeaters on the 64 scan wires in place of
+       674 buffers, the longest wire 448.2 ps at SS
+     - scan_wires

@@ -28,12 +28,12 @@ sdc = ["constraints/ecmp_slice.shift.sdc"]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.075, 5.0]
+input_ns = [-0.075, 4.525]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [-0.075, 5.0]
+output_ns = [-0.075, 4.675]
 
 # the outputs' budgets differ by partner, so "*" gives none, since later entries can only
 # tighten it
