@@ -6,6 +6,13 @@ design = "designs/ecmp_slice.json"
 power.from_ns = 20523.5
 power.to_ns = 22610.5
 
+# each SRAM's clock runs only in the cycles that enable it, so its Liberty power falls below
+# the specification's estimate (2.5 mW for a 256x64 and 1.5 mW for a 256x32, reading every
+# cycle). the difference for the least active macro of each type on the window is added to
+# every macro of that type, so that the drop is judged at no less than the estimate
+power.macro_mw.fakeram_256x64 = 1.46
+power.macro_mw.fakeram7_256x32 = 0.03
+
 # the layout's hold ECO reads the parasitics of the routed layout ahead of it, from
 # -D layout=build/ecmp_slice/routed
 [vars]
@@ -73,7 +80,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are stitched after placement, and in the RTL each scan output follows its scan input"
-
-# no power.macro_mw: every SRAM clock pin toggles each cycle, and the Liberty
-# gives 2.82 mW a macro at 1.0 ns (1.345 pJ an edge and 0.13 mW of leakage),
-# above 2.5 mW for a 256x64 and 1.5 mW for a 256x32

@@ -131,6 +131,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains of the stations, the update engine and the ring node are stitched after placement, and in the RTL each scan output follows its scan input"
 
-# no power.macro_mw for the slices' SRAMs, whose clock pins toggle each cycle
-# (2.82 mW a macro by the Liberty at 1.0 ns); the bump feed points are in the
-# included power file
+# the slices' SRAMs enter through the slice's own power run, with its allowance for
+# gated macros; the bump feed points are in the included power file
