@@ -732,5 +732,6 @@ Scan chains
      - ring node
 
 Chains are stitched in the layout. In the RTL each scan output follows its
-scan input. ``scan_en`` also opens every clock gate. Reset synchronizers are not
-on any chain.
+scan input. ``scan_en`` also opens every clock gate, the SRAMs' included, so
+the tables do not keep their contents across a scan load. Reset synchronizers
+are not on any chain.

@@ -259,19 +259,29 @@ Tables in the macros
      - Part of the word read
    * - group descriptor
      - two ``fakeram7_256x32``
-     - group bit 8
-     - group bits 7:0
+     - group bit 0
+     - group bits 8:1
      - all 32 bits
    * - member
      - two ``fakeram_256x64``
-     - member index bit 9
-     - member index bits 8:1
+     - member index bit 1
+     - member index bits 9:2
      - the half chosen by member index bit 0
    * - next hop
      - two ``fakeram_256x64``
-     - next-hop index bit 8
-     - next-hop index bits 7:0
+     - next-hop index bit 0
+     - next-hop index bits 8:1
      - bits 48:0
+
+The two macros of a table are interleaved on the lowest bit of the word
+address, and a table write uses the same split of its 9-bit address (bit 0
+selects the macro, bits 8:1 address it). With the macro chosen by the top bit,
+as in release 1.1, the workload's twelve groups, all below 192, never read the
+second descriptor macro, and the second member macro served 85 of 2,087 cycles
+of the full-traffic window (run record ``power_baseline_1_1``). Interleaved,
+lookups spread over both macros of a table whatever the tables hold, and the
+enables come from the low bits of the adders, early in the cycle. The ports
+cannot see the split.
 
 Only the addressed macro of a table is enabled for a read. The kit's behavioural
 model of both macros ORs a write into the old word, and a word read as X stays X
@@ -744,6 +754,52 @@ around the ASAP7 ``ICGx1`` cell, whose test enable is ``scan_en``. Valid bits,
 the slot grant and its empty slot, the pending write and all registers with a
 reset stay on ungated clocks, because a group gated by valid is not clocked in
 an idle or reset cycle.
+
+SRAM clocks
+~~~~~~~~~~~
+
+A macro's Liberty charges its clock energy on every edge, whether or not the
+macro is enabled, so each SRAM wrapper clocks its macro through a clock gate of
+its own. The gate's enable is the macro's ``ce_in``, which is high in the cycles
+that read or write it, and its test enable is ``scan_en``. The gate's latch is
+open while ``clk`` is low and closes on the rising edge, so the macro sees the
+edge of every cycle whose enable was high at that edge, and ``ce_in`` stays
+connected, which keeps the macro's own enable check as before.
+
+.. list-table:: What a macro sees
+   :header-rows: 1
+
+   * - Condition
+     - Macro clock
+   * - mode ``func``, enable high
+     - the cycle's edge, one gate later than the ungated clock
+   * - mode ``func``, enable low
+     - held low
+   * - mode ``shift`` (``scan_en`` high)
+     - every edge, with ``ce_in``, ``we_in`` and the address taken from the
+       shifting registers, so the tables are not kept across a scan load
+   * - capture cycle (``scan_en`` low)
+     - the edge only if the enable that the loaded state gives is high, as in
+       mode ``func``
+   * - after power-up, before the reset acts
+     - unknown, since the latch and the enable's registers start unknown
+
+After power-up the latch holds no defined value until ``clk`` has been low
+with a known enable. The enables come from the valid pipe and the write
+control, which the slice's synchronous reset clears on its first edge, so the
+latch takes 0 in the following low phase and every macro clock stays low until
+a lookup or a write enables it. Edges before that may reach a macro with an
+unknown enable and change a word, which the interface specification allows,
+since the tables are not reset and are written after reset. No output reads a
+macro word before a lookup that follows the reset has enabled it.
+
+In the tree the gate takes the place of a leaf buffer. Before the tree is
+built each gate's clock pin is taken off, and afterwards the gate, resized to
+``ICGx8DC`` in SLVT and moved beside the macro's clock pin, is fed from the
+level above the register leaves that lies nearest. An ``ICGx4`` there clocked
+the macros 11 to 20 ps after the registers' mean at FF and 25 to 36 ps at SS,
+and every picosecond of that is hold padding on the macro's inputs, which need
+50 ps of hold.
 
 Power and IR drop
 -----------------
