@@ -438,7 +438,9 @@ design meets it.
      - every bench run, whose reference model knows only word addresses. A
        mutant that inverts a bank bit at every access is set aside by
        sign-off as equivalent, and one that inverts it on one side only
-       changes results.
+       changes results. In the slice's sign-off run of this change the bench
+       caught an inverted next-hop bank compare and a member write bank held
+       at 0.
    * - E5
      - In release 1.1 a macro saw every edge, and its model drove X on
        ``rd_out`` after an edge with ``ce_in`` low. A read-data select that
@@ -499,7 +501,8 @@ design meets it.
      - ``make check-fourstate``, run for this review (no unknown control
        output in the cases ``core``, ``ring`` and ``both``), and sign-off's
        gate-level runs from random and all-ones starts, which start the
-       latches at random
+       latches at random and passed in the slice's sign-off run of this
+       change
    * - E9
      - An enable that misses the gate's setup at SS drops a lookup's read, and
        one that misses hold at FF lets an edge through. The gate's clock pin
@@ -548,9 +551,9 @@ design meets it.
    * - E12
      - ``power.macro_mw`` adds, to each macro of a type, the specification's
        estimate less the Liberty power of the least active one on the window.
-       A sign-off power run of the slice with this RTL lists the 256x64 macros at 1.463 mW
-       (member bank 0), 1.042 mW (member bank 1), 1.085 and 1.089 mW (next hop)
-       and the 256x32 at 1.474 and 1.498 mW. With 1.46 mW and 0.03 mW added,
+       The slice's sign-off run of this change lists the 256x64 macros at
+       1.463 mW (member bank 0), 1.042 mW (member bank 1), 1.085 and 1.089 mW
+       (next hop) and the 256x32 at 1.474 and 1.498 mW. With 1.46 mW and 0.03 mW added,
        member bank 1 counts 2.502 mW and descriptor bank 0 1.504 mW, 1.7 and
        4.0 uW above the estimate. No check derives the allowance again, so a
        change of the workload, the tables or the RTL that lowers the least
@@ -600,11 +603,13 @@ design meets it.
      - not covered
    * - E16
      - A mutant that holds an SRAM enable high, or a gate's test enable, only
-       costs power. Sign-off sets such mutants aside (in release 1.1 it set
-       aside five on the SRAM enables), and no bench run can fail on them.
+       costs power. Sign-off sets such mutants aside, and no bench run can
+       fail on them. Its run of this change set aside four, each holding a
+       term of a descriptor or next-hop enable at 1, and caught the 50
+       mutants that it did not set aside.
        Sign-off's equivalence compares the netlists with ``scan_en`` at 0, so
        the six new gates' test-enable pins are in no proof, and a netlist with
-       them tied low passes the bench, equivalence and the scan shift check.
+       them tied low would pass the bench, equivalence and the scan shift check.
      - minor
      - A gate left open is caught on the design, not on mutants, by the SRAM
        clock pulses check, which compares each macro's clock pulses with its
@@ -637,8 +642,9 @@ the SRAM wrappers, the clock gate and the macros' models, the clock tree
 script of the slice, both sign-off configurations, the power window, SRAM
 clock pulses, power by class, four-state and scan shift scripts, the locked
 bench's ``workload`` and ``writes`` runs, sign-off's timing tables of this
-layout in both modes at SS and FF, and the instance table of a sign-off power
-run of the slice on the window. It did not run the bench, the gate-level runs,
-mutants, equivalence, power, IR, the scan shift check, the power scripts or
-flat timing, did not read mutant results for this change, and did not time
-TT.
+layout in both modes at SS and FF, and the instance table of the slice's
+sign-off power run on the window. It also read the results of the slice's
+sign-off run of this change, which passed every check, among them the bench, the gate-level runs, mutants,
+equivalence, slack, power and IR. The review itself ran none of these, nor
+the scan shift check, the power scripts, the top's sign-off or flat timing,
+and it did not time TT.
