@@ -366,13 +366,12 @@ SRAM clock gating of release 1.2
 Release 1.2 clocks each SRAM macro through a clock gate of its own, enabled by
 the macro's ``ce_in`` and opened by ``scan_en``, interleaves the two macros of
 each table on the lowest bit of the word address, hangs each gate, as an
-``ICGx8DC`` beside the macro, on the level above the register leaves, and
-judges power on the workload's full-traffic window with an allowance for the
-gated macros. The change was reviewed apart from its design, against the
-requirements, the Mopti-ECMP plan (sections Tables in the macros, Clock tree
-and Power and IR drop), the interface specification and the RTL. Cases E1 to
-E17 are the result. Cases marked handled state the hazard and what in the
-design meets it.
+``ICGx8DC`` beside the macro, on the level above the register leaves, and judges
+power on the workload's full-traffic window with an allowance for the gated
+macros. The change was reviewed apart from its design, against the requirements,
+the Mopti-ECMP plan (sections Tables in the macros, Clock tree and Power and IR
+drop), the interface specification and the RTL. Cases E1 to E17 are the result.
+Cases marked handled state the hazard and what in the design meets it.
 
 .. list-table::
    :header-rows: 1
@@ -389,58 +388,55 @@ design meets it.
        before the reset would clock its macro in the first cycle after the
        reset, with a write or read that no lookup asked for.
      - handled
-     - Every SRAM enable is a lookup's valid bit, or the write control's
-       pending write, ANDed with an unreset bank or hit bit. The slice's
-       synchronous reset clears both on its first edge, so the latch takes 0 in
-       the next low phase. In a four-state run of this review with the six
-       enables and gated clocks of ``u_slice0`` watched, all were 0 in the
-       first cycle after each slice reset of the three cases, seven in all. The
-       header of the first ``core_ready`` cycle opens the descriptor gate one
-       edge later.
-     - ``+test=core_reset`` (a header in the first cycle of ``core_ready``,
-       read against tables written before the reset). The four-state run
-       judges only the outputs. Not covered as such, and a cheap addition to
-       the four-state bench would judge every slice's six gated SRAM clocks as
-       known and low from the reset's action to the first header.
+     - Every SRAM enable is a lookup's valid bit, or the write control's pending
+       write, ANDed with an unreset bank or hit bit. The slice's synchronous
+       reset clears both on its first edge, so the latch takes 0 in the next low
+       phase. In a four-state run of this review with the six enables and gated
+       clocks of ``u_slice0`` watched, all were 0 in the first cycle after each
+       slice reset of the three cases, seven in all. The header of the first
+       ``core_ready`` cycle opens the descriptor gate one edge later.
+     - ``+test=core_reset`` (a header in the first cycle of ``core_ready``, read
+       against tables written before the reset). The four-state run judges only
+       the outputs. Not covered as such, and a cheap addition to the four-state
+       bench would judge every slice's six gated SRAM clocks as known and low
+       from the reset's action to the first header.
    * - E2
      - A ring reset alone lands while a table write is pending in some slices.
      - handled
-     - ``ring_rst_n`` reaches no slice, so the SRAM gates and their enables
-       run on. The write itself is handled as in R3.
+     - ``ring_rst_n`` reaches no slice, so the SRAM gates and their enables run
+       on. The write itself is handled as in R3.
      - ``+test=ring_reset``, in which B's entry is looked up on all eight
        pipelines after the ring reset
    * - E3
-     - A table write is performed in a granted empty slot while lookups read
-       the same table one cycle before and one cycle after it, on the same or
-       the other macro.
+     - A table write is performed in a granted empty slot while lookups read the
+       same table one cycle before and one cycle after it, on the same or the
+       other macro.
      - handled
-     - A write is performed only in a slot whose stage valid is low, so in
-       that cycle both enables of the table come from the write alone, on
-       address bit 0 (the member table's word address bit 0 being member index
-       bit 1). Each gate latches its own enable in every cycle, so the lookup
-       before the slot reads the old word and the one after reads the new
-       word, as the interface specification states. No macro is read and
-       written on one edge.
+     - A write is performed only in a slot whose stage valid is low, so in that
+       cycle both enables of the table come from the write alone, on address bit
+       0 (the member table's word address bit 0 being member index bit 1). Each
+       gate latches its own enable in every cycle, so the lookup before the slot
+       reads the old word and the one after reads the new word, as the interface
+       specification states. No macro is read and written on one edge.
      - ``+test=writes`` (grants swept around the write, and a hot next hop
        written four times under full traffic with rare grants),
        ``+test=rewrite`` and ``+test=abort``
    * - E4
      - The read-data selects (``descriptor_bank_s3``, ``member_bank_s6``,
        ``member_half_s6``, ``next_hop_bank_s9``) or the write's bank bit take a
-       different address bit than the enables, or the update engine and the
-       ring node still map addresses with the bank on the top bit.
+       different address bit than the enables, or the update engine and the ring
+       node still map addresses with the bank on the top bit.
      - handled
-     - Each select is registered from the same bit as its table's enable
-       (group bit 0, member index bits 1 and 0, next-hop index bit 0), and
-       the rows are bits 8:1 of the word address for lookups and writes
-       alike. The engine and the ring node carry the 9-bit word address as
-       before and never see the split.
+     - Each select is registered from the same bit as its table's enable (group
+       bit 0, member index bits 1 and 0, next-hop index bit 0), and the rows are
+       bits 8:1 of the word address for lookups and writes alike. The engine and
+       the ring node carry the 9-bit word address as before and never see the
+       split.
      - every bench run, whose reference model knows only word addresses. A
-       mutant that inverts a bank bit at every access is set aside by
-       sign-off as equivalent, and one that inverts it on one side only
-       changes results. In the slice's sign-off run of this change the bench
-       caught an inverted next-hop bank compare and a member write bank held
-       at 0.
+       mutant that inverts a bank bit at every access is set aside by sign-off
+       as equivalent, and one that inverts it on one side only changes results.
+       In the slice's sign-off run of this change the bench caught an inverted
+       next-hop bank compare and a member write bank held at 0.
    * - E5
      - In release 1.1 a macro saw every edge, and its model drove X on
        ``rd_out`` after an edge with ``ce_in`` low. A read-data select that
@@ -449,85 +445,79 @@ design meets it.
        word it read, so the same fault returns a stale word that looks valid.
      - minor
      - No design fix. Detection now rests on the bench's comparison of values,
-       which catches a stale word only where it differs from the expected
-       one.
+       which catches a stale word only where it differs from the expected one.
      - not covered. A cheap addition is an assertion module bound to
        ``ecmp_slice`` in the four-state bench that checks, in every cycle in
-       which a stage captures read data, that its select names the macro
-       whose enable was high one edge before.
+       which a stage captures read data, that its select names the macro whose
+       enable was high one edge before.
    * - E6
      - During a scan load ``scan_en`` opens every SRAM gate, and each macro is
-       clocked on every shift edge with ``ce_in``, ``we_in``, address and
-       data taken from the shifting registers, so words are written at
-       random.
+       clocked on every shift edge with ``ce_in``, ``we_in``, address and data
+       taken from the shifting registers, so words are written at random.
      - handled
-     - The interface specification, Scan chains, states that the tables are
-       not kept across a scan load, and the integration notes require software
-       to write every reachable entry after reset. Every register on a chain
-       takes its scan input while ``scan_en`` is high, so no macro output
-       enters a chain during the load.
+     - The interface specification, Scan chains, states that the tables are not
+       kept across a scan load, and the integration notes require software to
+       write every reachable entry after reset. Every register on a chain takes
+       its scan input while ``scan_en`` is high, so no macro output enters a
+       chain during the load.
      - the scan shift check shifts through every chain with ``scan_en`` held
        high. It watches no macro, and it runs two-state.
    * - E7
-     - In the capture cycle after a load, each gate passes the edge only if
-       the loaded state enables its macro, and the stage 4, 7 and 10
-       registers fed from the macros (123 register bits in the RTL) capture
-       the read data of the last shift edge. That word is X in the model
-       whenever ``ce_in`` was low at that edge, and unknown to pattern
-       generation in any case, since the macros are black boxes. The edge on
-       which ``scan_en`` falls before the capture edge is timed in neither
-       mode, since both hold ``scan_en`` by case analysis, for the six new
-       gates as for the 17 older ones.
+     - In the capture cycle after a load, each gate passes the edge only if the
+       loaded state enables its macro, and the stage 4, 7 and 10 registers fed
+       from the macros (123 register bits in the RTL) capture the read data of
+       the last shift edge. That word is X in the model whenever ``ce_in`` was
+       low at that edge, and unknown to pattern generation in any case, since
+       the macros are black boxes. The edge on which ``scan_en`` falls before
+       the capture edge is timed in neither mode, since both hold ``scan_en`` by
+       case analysis, for the six new gates as for the 17 older ones.
      - minor
-     - No design fix, and the same held in release 1.1. Test pattern
-       generation must mask these captures, and the chip's scan controller
-       must settle ``scan_en`` a shift period ahead of the capture edge. The
-       integration notes state neither.
+     - No design fix, and the same held in release 1.1. Test pattern generation
+       must mask these captures, and the chip's scan controller must settle
+       ``scan_en`` a shift period ahead of the capture edge. The integration
+       notes state neither.
      - not covered. No project run has a capture cycle, since the scan shift
        check holds ``scan_en`` high and the four-state bench never raises it.
    * - E8
-     - At power-up the gates' latches and the enables' registers are unknown,
-       so each macro may see unknown edges with an unknown ``ce_in`` and
-       ``we_in`` before the reset acts, and a word may change.
+     - At power-up the gates' latches and the enables' registers are unknown, so
+       each macro may see unknown edges with an unknown ``ce_in`` and ``we_in``
+       before the reset acts, and a word may change.
      - handled
      - The tables are not reset and are written after reset (interface
-       specification). The four-state run shows the enables and gated clocks
-       at 0 once the reset has acted (E1). With tables that were never
-       written, a lookup reads an unknown descriptor, and the member and
-       next-hop enables that follow are unknown. The four-state bench writes
-       no table, and in the run of this review the clock of a member or
-       next-hop macro of ``u_slice0`` was unknown at 1,136 edges in traffic
-       (case ``core``). No control output was unknown.
-     - ``make check-fourstate``, run for this review (no unknown control
-       output in the cases ``core``, ``ring`` and ``both``), and sign-off's
-       gate-level runs from random and all-ones starts, which start the
-       latches at random and passed in the slice's sign-off run of this
-       change
+       specification). The four-state run shows the enables and gated clocks at
+       0 once the reset has acted (E1). With tables that were never written, a
+       lookup reads an unknown descriptor, and the member and next-hop enables
+       that follow are unknown. The four-state bench writes no table, and in the
+       run of this review the clock of a member or next-hop macro of
+       ``u_slice0`` was unknown at 1,136 edges in traffic (case ``core``). No
+       control output was unknown.
+     - ``make check-fourstate``, run for this review (no unknown control output
+       in the cases ``core``, ``ring`` and ``both``), and sign-off's gate-level
+       runs from random and all-ones starts, which start the latches at random
+       and passed in the slice's sign-off run of this change
    * - E9
      - An enable that misses the gate's setup at SS drops a lookup's read, and
-       one that misses hold at FF lets an edge through. The gate's clock pin
-       is fed from the level above the register leaves, so it is not clocked
-       after the registers that launch its enable, and the macro behind the
-       gate is clocked later than a leaf.
+       one that misses hold at FF lets an edge through. The gate's clock pin is
+       fed from the level above the register leaves, so it is not clocked after
+       the registers that launch its enable, and the macro behind the gate is
+       clocked later than a leaf.
      - handled
-     - The enables come from registers with at most a few gates after them
-       (a two-bit carry for the member table, an XOR for the next-hop
-       table), and sign-off times each gate's enable as a clock-gating check.
-       In sign-off's timing of this layout (mode ``func``) the least setup
-       slack is +303.0 ps at SS (``u_descriptor_bank1``, from ``grant``) and
-       the least hold slack +68.2 ps at FF (``u_member_bank1``, from
-       ``hit_s5``).
+     - The enables come from registers with at most a few gates after them (a
+       two-bit carry for the member table, an XOR for the next-hop table), and
+       sign-off times each gate's enable as a clock-gating check. In sign-off's
+       timing of this layout (mode ``func``) the least setup slack is +303.0 ps
+       at SS (``u_descriptor_bank1``, from ``grant``) and the least hold slack
+       +68.2 ps at FF (``u_member_bank1``, from ``hit_s5``).
      - sign-off's slack check, mode ``func``, at SS and FF
    * - E10
-     - The plan gives the macros' clock lateness only for an ``ICGx4`` (11 to
-       20 ps after the registers' mean at FF). With the ``ICGx8DC``, sign-off
-       at FF still clocks ``u_descriptor_bank1`` at 133.8 ps, 19.0 ps of it in
-       the gate, against 112.3 ps at ``header_s2[3]``, which drives its
-       address. The hold ECO pads that gap, and the address input keeps
-       +1.7 ps of hold.
+     - The plan gives the macros' clock lateness only for an ``ICGx4`` (11 to 20
+       ps after the registers' mean at FF). With the ``ICGx8DC``, sign-off at FF
+       still clocks ``u_descriptor_bank1`` at 133.8 ps, 19.0 ps of it in the
+       gate, against 112.3 ps at ``header_s2[3]``, which drives its address. The
+       hold ECO pads that gap, and the address input keeps +1.7 ps of hold.
      - minor
-     - The plan states the lateness that the chosen gate gives, since the
-       macro inputs' padding follows from it.
+     - The plan states the lateness that the chosen gate gives, since the macro
+       inputs' padding follows from it.
      - sign-off's slack check, hold at FF
    * - E11
      - The power window runs from the first edge at which all eight header
@@ -535,116 +525,113 @@ design meets it.
        (20,523.5 to 22,610.5 ns, 2,087 cycles). Every slot carries a header
        there, but a lookup that misses at its descriptor reads neither the
        member nor the next-hop table, so full traffic is not a read of every
-       macro in every cycle. The window is also a fixed pair of numbers, and
-       the script that finds it is in no make target, has no bad input under
+       macro in every cycle. The window is also a fixed pair of numbers, and the
+       script that finds it is in no make target, has no bad input under
        ``tests/cases``, and is not described with the project's scripts. A
        change of the workload that moves the window leaves the configuration
        stale, and the SRAM clock pulses check still passes, since its test on
        the ``clk`` port shows only that the window lies inside the activity.
      - minor
-     - The allowance (E12) covers the reads that the workload does not make.
-       The window script needs a make target, a bad input (a configuration
-       whose window is off by one cycle) and a description beside the other
-       power scripts.
+     - The allowance (E12) covers the reads that the workload does not make. The
+       window script needs a make target, a bad input (a configuration whose
+       window is off by one cycle) and a description beside the other power
+       scripts.
      - the SRAM clock pulses check on the slice's sign-off run. The window
        itself is not covered.
    * - E12
      - ``power.macro_mw`` adds, to each macro of a type, the specification's
        estimate less the Liberty power of the least active one on the window.
-       The slice's sign-off run of this change lists the 256x64 macros at
-       1.463 mW (member bank 0), 1.042 mW (member bank 1), 1.085 and 1.089 mW
-       (next hop) and the 256x32 at 1.474 and 1.498 mW. With 1.46 mW and 0.03 mW added,
-       member bank 1 counts 2.502 mW and descriptor bank 0 1.504 mW, 1.7 and
-       4.0 uW above the estimate. No check derives the allowance again, so a
+       The slice's sign-off run of this change lists the 256x64 macros at 1.463
+       mW (member bank 0), 1.042 mW (member bank 1), 1.085 and 1.089 mW (next
+       hop) and the 256x32 at 1.474 and 1.498 mW. With 1.46 mW and 0.03 mW
+       added, member bank 1 counts 2.502 mW and descriptor bank 0 1.504 mW, 1.7
+       and 4.0 uW above the estimate. No check derives the allowance again, so a
        change of the workload, the tables or the RTL that lowers the least
        active macro by 0.2% puts it below the estimate and nothing fails.
      - minor
      - A project check that every macro's Liberty power in the run's instance
-       table plus its allowance is at least the specification's estimate,
-       with a bad input (the small slice run under ``tests/cases/power`` with
-       one macro's power lowered).
+       table plus its allowance is at least the specification's estimate, with a
+       bad input (the small slice run under ``tests/cases/power`` with one
+       macro's power lowered).
      - the power by class check, which only sums what the allowance adds
    * - E13
-     - The plan and the RTL say that interleaved lookups spread over both
-       macros of a table whatever the tables hold. The spread follows the
-       indices, not the interleave alone. Groups whose numbers are all even
-       read only descriptor bank 0, and a group of one or two members at an
-       even base reads one member word, so a table of such groups leaves
-       member bank 1 idle. That macro then counts 0.129 mW of leakage plus
-       1.46 mW, 1.59 mW against the 2.5 mW estimate.
+     - The plan and the RTL say that interleaved lookups spread over both macros
+       of a table whatever the tables hold. The spread follows the indices, not
+       the interleave alone. Groups whose numbers are all even read only
+       descriptor bank 0, and a group of one or two members at an even base
+       reads one member word, so a table of such groups leaves member bank 1
+       idle. That macro then counts 0.129 mW of leakage plus 1.46 mW, 1.59 mW
+       against the 2.5 mW estimate.
      - minor
-     - The plan states that the spread and the allowance hold for the
-       workload's tables and window, on which the IR drop is judged.
+     - The plan states that the spread and the allowance hold for the workload's
+       tables and window, on which the IR drop is judged.
      - not covered
    * - E14
      - The top's power is its own cells plus, for each of the eight slice
-       instances, the power of the slice's sign-off run, whose activity is
-       that of ``u_slice0``. Slices 1 to 7 hash other keys, so their macros
-       are active in other proportions, which no run measures. Each booked
-       macro is at or above the estimate, so the IR drop meets the
-       specification's assumption. The subsystem's power figure, though,
-       holds eight copies of ``u_slice0`` and 5.90 mW of allowance per slice,
-       47.2 mW in all.
+       instances, the power of the slice's sign-off run, whose activity is that
+       of ``u_slice0``. Slices 1 to 7 hash other keys, so their macros are
+       active in other proportions, which no run measures. Each booked macro is
+       at or above the estimate, so the IR drop meets the specification's
+       assumption. The subsystem's power figure, though, holds eight copies of
+       ``u_slice0`` and 5.90 mW of allowance per slice, 47.2 mW in all.
      - minor
      - The documents that quote power state that it holds the allowance and
        rests on the activity of ``u_slice0``.
      - the power by class check (the top's sum with the slices' power)
    * - E15
-     - The plan, Power and IR drop, still counts every macro at 2.82 mW
-       "enabled or not", sums 291 mW with 135.3 mW in the macros, and says the
+     - The plan, Power and IR drop, still counts every macro at 2.82 mW "enabled
+       or not", sums 291 mW with 135.3 mW in the macros, and says the
        configuration adds nothing through ``power.macro_mw``. The integration
        notes, SRAM views, say the same and quote the power and IR drop of
        release 1.1 over the whole workload. The plan, Tables in the macros,
        cites run record ``power_baseline_1_1``, which the runs do not hold.
      - minor
      - Both documents take the figures of the release 1.2 runs on the window,
-       with the allowance, and the run record is added or the citation
-       removed.
+       with the allowance, and the run record is added or the citation removed.
      - not covered
    * - E16
      - A mutant that holds an SRAM enable high, or a gate's test enable, only
-       costs power. Sign-off sets such mutants aside, and no bench run can
-       fail on them. Its run of this change set aside four, each holding a
-       term of a descriptor or next-hop enable at 1, and caught the 50
-       mutants that it did not set aside.
-       Sign-off's equivalence compares the netlists with ``scan_en`` at 0, so
-       the six new gates' test-enable pins are in no proof, and a netlist with
-       them tied low would pass the bench, equivalence and the scan shift check.
+       costs power. Sign-off sets such mutants aside, and no bench run can fail
+       on them. Its run of this change set aside four, each holding a term of a
+       descriptor or next-hop enable at 1, and caught the 50 mutants that it did
+       not set aside. Sign-off's equivalence compares the netlists with
+       ``scan_en`` at 0, so the six new gates' test-enable pins are in no proof,
+       and a netlist with them tied low would pass the bench, equivalence and
+       the scan shift check.
      - minor
      - A gate left open is caught on the design, not on mutants, by the SRAM
        clock pulses check, which compares each macro's clock pulses with its
-       enabled cycles within 1% (a gate open throughout gives 2,087 pulses).
-       For the test enable, the scan shift check can count the pulses at each
+       enabled cycles within 1% (a gate open throughout gives 2,087 pulses). For
+       the test enable, the scan shift check can count the pulses at each
        macro's clock pin while it shifts.
-     - the SRAM clock pulses check, with its bad input (a macro clocked in
-       every cycle), on the design. The test enable is not covered.
+     - the SRAM clock pulses check, with its bad input (a macro clocked in every
+       cycle), on the design. The test enable is not covered.
    * - E17
-     - The chip integrator sees, in the integration notes, macros whose power
-       is their Liberty figure with nothing added, and no mention that each
-       is clocked through a gate opened by ``scan_en``. A chip that loads its
+     - The chip integrator sees, in the integration notes, macros whose power is
+       their Liberty figure with nothing added, and no mention that each is
+       clocked through a gate opened by ``scan_en``. A chip that loads its
        tables, or tests its memories, through scan would lose them.
      - minor
-     - The integration notes, Scan and SRAM views, state the gates, that a
-       scan load overwrites the tables, the X captures of E7, and the
-       allowance.
+     - The integration notes, Scan and SRAM views, state the gates, that a scan
+       load overwrites the tables, the X captures of E7, and the allowance.
      - not covered
 
 The same review found sound the interleave's row and bank bits against the
-tables' sizes (512 groups, 512 member words of two members, 512 next hops),
-the configuration writes, which use no row or bank bit, and the gate's
-placement by the clock tree script, which takes each gate off before the tree
-is built and hangs it, resized, on the parent of the nearest register leaf.
+tables' sizes (512 groups, 512 member words of two members, 512 next hops), the
+configuration writes, which use no row or bank bit, and the gate's placement by
+the clock tree script, which takes each gate off before the tree is built and
+hangs it, resized, on the parent of the nearest register leaf.
 
-The review ran ``make check-fourstate`` on this change (pass in all three
-cases) and a copy of the four-state bench that also watched the enables and
-gated clocks of ``u_slice0``, which is not kept. It read the RTL of the slice,
-the SRAM wrappers, the clock gate and the macros' models, the clock tree
-script of the slice, both sign-off configurations, the power window, SRAM
-clock pulses, power by class, four-state and scan shift scripts, the locked
-bench's ``workload`` and ``writes`` runs, sign-off's timing tables of this
-layout in both modes at SS and FF, and the instance table of the slice's
-sign-off power run on the window. It also read the results of the slice's
-sign-off run of this change, which passed every check, among them the bench, the gate-level runs, mutants,
-equivalence, slack, power and IR. The review itself ran none of these, nor
-the scan shift check, the power scripts, the top's sign-off or flat timing,
+The review ran ``make check-fourstate`` on this change (pass in all three cases)
+and a copy of the four-state bench that also watched the enables and gated
+clocks of ``u_slice0``, which is not kept. It read the RTL of the slice, the
+SRAM wrappers, the clock gate and the macros' models, the clock tree script of
+the slice, both sign-off configurations, the power window, SRAM clock pulses,
+power by class, four-state and scan shift scripts, the locked bench's
+``workload`` and ``writes`` runs, sign-off's timing tables of this layout in
+both modes at SS and FF, and the instance table of the slice's sign-off power
+run on the window. It also read the results of the slice's sign-off run of this
+change, which passed every check, among them the bench, the gate-level runs,
+mutants, equivalence, slack, power and IR. The review itself ran none of these,
+nor the scan shift check, the power scripts, the top's sign-off or flat timing,
 and it did not time TT.
