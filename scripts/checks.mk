@@ -10,10 +10,11 @@ CHECK_VT_FILES ?= $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 
 .PHONY: checks check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-flat-timing-placed check-hold-cells \
-  check-power check-pulses check-cases
+  check-power check-pulses check-power-window check-cases
 
 checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
-  check-fourstate check-fourstate-netlist check-ir check-flat-timing check-hold-cells
+  check-fourstate check-fourstate-netlist check-ir check-flat-timing check-hold-cells \
+  check-power check-pulses check-power-window
 
 check-floorplan-slice:
 	scripts/check_floorplan slice --def $(CHECK_SLICE_DEF)
@@ -59,9 +60,15 @@ check-ir:
 # workload power of both sign-off runs by class, and each slice SRAM's clock pulses against
 # its enable over the power window. check-pulses fails on release 1.1's layout, whose SRAM
 # clocks run in every cycle
+# every SRAM is counted, with its allowance, at no less than the specification's estimate
 check-power:
 	scripts/power_classes build/signoff/ecmp_slice build/signoff/mopti_ecmp \
-	  --slice-config signoff/ecmp_slice.toml --top-config signoff/mopti_ecmp.toml
+	  --slice-config signoff/ecmp_slice.toml --top-config signoff/mopti_ecmp.toml \
+	  --estimate fakeram_256x64=2.5 --estimate fakeram7_256x32=1.5
+
+# the sign-off configurations' power window against the workload run
+check-power-window:
+	scripts/power_window --build $(CHECKS)/power_window --check signoff/ecmp_slice.toml signoff/mopti_ecmp.toml
 
 check-pulses:
 	scripts/macro_pulses build/signoff/ecmp_slice --config signoff/ecmp_slice.toml
