@@ -532,12 +532,13 @@ Cases marked handled state the hazard and what in the design meets it.
        stale, and the SRAM clock pulses check still passes, since its test on
        the ``clk`` port shows only that the window lies inside the activity.
      - minor
-     - The allowance (E12) covers the reads that the workload does not make. The
-       window script needs a make target, a bad input (a configuration whose
-       window is off by one cycle) and a description beside the other power
-       scripts.
-     - the SRAM clock pulses check on the slice's sign-off run. The window
-       itself is not covered.
+     - The allowance (E12) covers the reads that the workload does not make.
+       ``make check-power-window`` runs the window script in ``make checks``
+       and holds both configurations to the window it finds, the scripts'
+       README describes it, and ``make check-cases`` shows it failing on a
+       configuration without a window.
+     - ``make check-power-window`` and ``make check-pulses`` in ``make
+       signoff``
    * - E12
      - ``power.macro_mw`` adds, to each macro of a type, the specification's
        estimate less the Liberty power of the least active one on the window.
@@ -549,11 +550,11 @@ Cases marked handled state the hazard and what in the design meets it.
        change of the workload, the tables or the RTL that lowers the least
        active macro by 0.2% puts it below the estimate and nothing fails.
      - minor
-     - A project check that every macro's Liberty power in the run's instance
-       table plus its allowance is at least the specification's estimate, with a
-       bad input (the small slice run under ``tests/cases/power`` with one
-       macro's power lowered).
-     - the power by class check, which only sums what the allowance adds
+     - ``make check-power`` holds every macro's Liberty power in the run's
+       instance table plus its allowance to the specification's estimate, and
+       ``make check-cases`` shows it failing on the small slice run under
+       ``tests/cases/power`` with an estimate above that run's figure.
+     - ``make check-power`` in ``make signoff``
    * - E13
      - The plan and the RTL say that interleaved lookups spread over both macros
        of a table whatever the tables hold. The spread follows the indices, not
@@ -564,8 +565,10 @@ Cases marked handled state the hazard and what in the design meets it.
        against the 2.5 mW estimate.
      - minor
      - The plan states that the spread and the allowance hold for the workload's
-       tables and window, on which the IR drop is judged.
-     - not covered
+       tables and window, on which the IR drop is judged, and the RTL's comment
+       no longer claims more.
+     - ``make check-power``, which holds each macro with its allowance to its
+       estimate on the workload's window
    * - E14
      - The top's power is its own cells plus, for each of the eight slice
        instances, the power of the slice's sign-off run, whose activity is that

@@ -279,9 +279,12 @@ selects the macro, bits 8:1 address it). With the macro chosen by the top bit,
 as in release 1.1, the workload's twelve groups, all below 192, never read the
 second descriptor macro, and the second member macro served 85 of 2,087 cycles
 of the full-traffic window (run record ``power_baseline_1_1``). Interleaved,
-lookups spread over both macros of a table whatever the tables hold, and the
-enables come from the low bits of the adders, early in the cycle. The ports
-cannot see the split.
+the workload's lookups read each macro in 34% to 51% of the window's cycles,
+and the enables come from the low bits of the adders, early in the cycle. The
+spread still follows the indices that software uses: groups that are all even,
+or tables of one- and two-member groups at even bases, would leave a macro
+idle. The allowance below is therefore sized on the workload's tables and
+window, on which the IR drop is judged. The ports cannot see the split.
 
 Only the addressed macro of a table is enabled for a read. The kit's behavioural
 model of both macros ORs a write into the old word, and a word read as X stays X
@@ -800,6 +803,41 @@ level above the register leaves that lies nearest. An ``ICGx4`` there clocked
 the macros 11 to 20 ps after the registers' mean at FF and 25 to 36 ps at SS,
 and every picosecond of that is hold padding on the macro's inputs, which need
 50 ps of hold.
+
+.. list-table:: Clock insertion by class in the slice, on sign-off's parasitics of release 1.2
+   :header-rows: 1
+
+   * - Class
+     - SS
+     - FF
+   * - all 1,431 registers, mean (range)
+     - 214.2 ps (205.3 to 225.3)
+     - 121.1 ps (116.9 to 129.8)
+   * - registers that drive the macros' address, data and enables
+       (``header_s2``, ``base1_s5``, ``scaled1_s5``, ``base2_s8``,
+       ``scaled2_s8``, write registers), group means
+     - 208.7 to 214.5 ps
+     - 117.8 to 121.5 ps
+   * - registers that capture the read data (``level1_hash``, ``size1_s4``,
+       ``base2_s7``, ``size2_s7``, ``hop_s10``), group means
+     - 211.4 to 218.3 ps
+     - 118.7 to 122.7 ps
+   * - macro clock gates' clock pins
+     - 186.8 to 197.6 ps
+     - 105.9 to 115.9 ps
+   * - macros' clock pins
+     - 215.6 to 227.9 ps
+     - 122.2 to 133.5 ps
+
+A macro is clocked 1 to 16 ps after the registers that drive it, which its
+inputs' padding covers, and at most 16 ps after the registers that capture its
+read data, which costs that much of the read paths' setup. The registers that
+launch the gates' enables are clocked 5 to 15 ps after the gates at FF and 15
+to 25 ps at SS, so the enables lose that much setup and gain as much hold. They come from the valid pipe, the hit flags, the write
+control and the adders' lowest bits, and the least slack of any gate enable is
++303 ps of setup at SS (``grant`` to the descriptor macros' gates) and +68 ps of
+hold at FF (``hit_s5`` to the member macros' gates), from the slice's sign-off
+run on that layout.
 
 Power and IR drop
 -----------------

@@ -190,8 +190,7 @@ module ecmp_slice
   );
 
   // write target. the macros of a table are interleaved on the lowest bit of the word
-  // address, so that lookups spread over both and each macro's clock runs about half the
-  // cycles whatever the tables' contents
+  // address, so that lookups of neighbouring entries spread over both macros
   logic [RowWidth-1:0] write_row;
   logic write_bank;
 
