@@ -493,19 +493,28 @@ and counts the drop down to its cells and the slices' M6 pins.
      - Run
    * - slice, from its M6 supply pins
      - 0.5% (3.5 mV)
-     - 0.182% (1.27 mV)
-     - 0.199% (1.40 mV)
-     - sign-off of the slice, run record ``release_1_1``
+     - 0.16%
+     - 0.19%
+     - sign-off of the slice, run record ``release_1_2``
    * - top, from the bump feed points
      - 1.5% (10.5 mV)
-     - 1.183% (8.28 mV)
-     - 1.123% (7.86 mV)
+     - 1.43%
+     - 1.49%
      - sign-off of the top, the same record
    * - both levels
      - 2% (14 mV)
-     - 1.365% (9.55 mV)
-     - 1.322% (9.26 mV)
+     - 1.59%
+     - 1.68%
      - ``make check-ir``, the same record
+
+These are read at the power of the workload's full-traffic window, 214.7 mW,
+with every SRAM counted at no less than the specification's estimate (SRAM
+views). The top's drop leaves 0.01% on ``VSS``. A chip that feeds the macro
+more sparsely than the bump lattice above, or runs the pipelines at full
+traffic with busier tables, should repeat the analysis. Releases 1.0 and 1.1
+were judged on the whole workload run, about a ninth of the logic's power at
+traffic, and release 1.1 fails the top's limit at full traffic (1.628% and
+1.696%, run record ``power_baseline_1_1``).
 
 The drop rests on the SRAMs' Liberty power (see SRAM views).
 
@@ -541,7 +550,9 @@ Scan
 
 The top has 42 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all
 starting and ending on the south edge. ``scan_en`` high shifts the chains and
-opens all clock gates. The reset synchronizers are on no chain. The chains are
+opens all clock gates, the SRAMs' included, so every SRAM is clocked in every
+shift cycle and the tables do not survive a scan load. The reset synchronizers
+are on no chain. The chains are
 stitched in the layout, and in the RTL each scan output follows its scan
 input. The layout stitches each chain by location after placement and again,
 once the clock tree stands, in the order of its flops' clock tree, so that
@@ -620,8 +631,9 @@ and hold at every corner and read data about 218 ps after the clock edge
 (Mopti-ECMP plan, Slice pipeline). The slice's constraints derate these macros
 by 10% either way, in place of the 5% that the other cells receive, to stand in
 for the missing corners. Their power is the figure that their Liberty gives,
-mainly the energy of the clock pin on each edge, with nothing added in the
-sign-off configuration. The following rest on these views and are estimates:
+mainly the energy of the clock pin on each edge, plus the sign-off
+configuration's allowance (below). The following rest on these views and are
+estimates:
 
 - every path into and out of an SRAM at SS and FF, inside the slice, and so
   the slice's setup and hold slack where such paths set it. In the routed
@@ -634,18 +646,38 @@ sign-off configuration. The following rest on these views and are estimates:
 - the merged GDS, whose SRAM cells are empty, so the chip's DRC and LVS
   cannot be complete until real macro layouts are placed in them.
 
-.. list-table:: Power at the workload, TT (estimate)
+Each SRAM is clocked through a clock gate of its own, in its wrapper, whose
+enable is the macro's ``ce_in`` and whose test enable is ``scan_en``. A macro
+therefore receives a clock edge only in the cycles that read or write it, and
+in every cycle while ``scan_en`` is high, so a scan load overwrites the tables
+(Mopti-ECMP plan, Clock tree). The two macros of a table are interleaved on
+the lowest bit of the word address. Since a gated macro's Liberty power falls
+below the specification's estimate for one read every cycle, the slice's
+sign-off configuration adds 1.46 mW to each ``fakeram_256x64`` and 0.03 mW to
+each ``fakeram7_256x32``, the estimate less the Liberty power of the least
+active macro of each type on the workload's window. A chip that runs other
+tables, on which a macro reads less often, should size that allowance again.
+
+.. list-table:: Power on the workload's full-traffic window, TT (estimate)
    :header-rows: 1
 
    * - Level
-     - Power
+     - Power with the allowance
+     - Without it
      - Of it in the SRAMs or slices
      - Run
    * - ``ecmp_slice``
-     - 18.5 mW
-     - 16.9 mW in the six SRAMs
-     - sign-off of the slice, run record ``release_1_1``
+     - 24.21 mW
+     - 18.31 mW
+     - 7.65 mW in the six SRAMs, 5.90 mW allowance
+     - sign-off of the slice, run record ``release_1_2``
    * - ``mopti_ecmp``
-     - 152.7 mW
-     - 147.8 mW in the eight slices
+     - 214.7 mW
+     - 167.5 mW
+     - 193.7 mW in the eight slices
      - sign-off of the top, the same record
+
+The window is the 2,087 cycles of the workload run in which all eight
+pipelines present a header in every cycle (20,523.5 to 22,610.5 ns). Over the
+whole run, as releases 1.0 and 1.1 were judged, the same figures are far lower,
+since most of the run writes the tables over the ring.

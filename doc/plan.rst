@@ -842,48 +842,59 @@ run on that layout.
 Power and IR drop
 -----------------
 
-.. list-table:: Power at the workload (estimate)
+Power is judged on the workload run's full-traffic window, the 2,087 cycles in
+which all eight pipelines present a header in every cycle, once the pipeline
+has filled (20,523.5 to 22,610.5 ns, found by ``scripts/power_window``). The
+whole run, most of which writes the tables over the ring, gives about a ninth
+of the logic's power at traffic, and releases 1.0 and 1.1 were judged on it.
+
+.. list-table:: Power on the full-traffic window, release 1.2 (run record ``release_1_2``)
    :header-rows: 1
 
    * - Part
-     - Count
-     - Each
-     - Total
-   * - ``fakeram_256x64``
-     - 32
-     - 2.82 mW
-     - 90.2 mW
-   * - ``fakeram7_256x32``
-     - 16
-     - 2.82 mW
-     - 45.1 mW
-   * - slice logic
-     - 8
-     - 17 mW
-     - 136 mW
-   * - stations, engine, ring node
-     -
-     -
-     - 20 mW
+     - Slice
+     - Subsystem
+   * - SRAMs, Liberty
+     - 7.65 mW
+     - 61.2 mW
+   * - SRAMs, allowance
+     - 5.90 mW
+     - 47.2 mW
+   * - clock gates and clock tree
+     - 1.42 mW
+     - 11.4 mW in the slices, 4.9 mW in the top
+   * - registers
+     - 2.85 mW
+     - 22.8 mW in the slices, 11.6 mW in the top
+   * - other logic
+     - 6.39 mW
+     - 51.1 mW in the slices, 4.6 mW in the top
    * - sum
-     -
-     -
-     - 291 mW
+     - 24.21 mW
+     - 214.7 mW
 
 A macro's Liberty power comes from its clock pin, 1.345 pJ on each edge, and
-from 0.129 mW of leakage. With its clock running every cycle it counts 2 x 1.345
-pJ x 1 GHz + 0.13 mW = 2.82 mW, enabled or not. A macro is never counted below
+from 0.129 mW of leakage. With its clock running every cycle, as in releases
+1.0 and 1.1, it counted 2 x 1.345 pJ x 1 GHz + 0.13 mW = 2.82 mW, enabled or
+not. With its clock gated it counts 2.69 pJ for each cycle that enables it,
+1.04 to 1.50 mW on the window. The drop must still be judged at no less than
 the specification's estimate for one read every cycle, 2.5 mW for a
-``fakeram_256x64`` and 1.5 mW for a ``fakeram7_256x32``. The Liberty figure is
-above both, and the project's sign-off configuration therefore adds nothing
-through ``power.macro_mw``. Where clock gating brings a macro's Liberty power
-below its estimate, that setting adds the difference.
+``fakeram_256x64`` and 1.5 mW for a ``fakeram7_256x32``. ``power.macro_mw`` adds
+one figure to every macro of a type, so it is sized on the least active macro
+of each type on the window: 2.5 - 1.042 = 1.46 mW (member macro 1) and 1.5 -
+1.474 = 0.03 mW (descriptor macro 0). Every other macro is then counted above
+its estimate, by up to 0.42 mW, and the sign-off power carries the allowance.
+The workload power without it is the Liberty sum, 18.31 mW a slice and 167.5
+mW in all.
 
-The grid is sized on 400 mW. That is the sum above with the macro estimates
-counted a second time on top (8 x 13 mW = 104 mW, 395 mW in all), which is what
-sign-off would read if ``power.macro_mw`` carried the whole estimate. It also
-lets the logic estimate grow by a third. Over 0.0998 mm2, 400 mW is 4.0 W/mm2
-(the sum alone is 2.9 W/mm2), and at 0.7 V it is 571 mA.
+The grid was sized on 400 mW, the first estimate of the workload's power with
+the macro estimates counted a second time on top, which is 4.0 W/mm2 over
+0.0998 mm2 and 571 mA at 0.7 V. Sign-off reads far more drop than the estimate
+below. At 214.7 mW the top's drop is 1.43% on ``VDD`` and 1.49% on ``VSS``
+(10.4 mV), within its 1.5% with little to spare, and release 1.1 at full
+traffic, 242.1 mW, failed it at 1.696% (run record ``power_baseline_1_1``).
+The drop is worst at the slices' supply pins, where the slices' current leaves
+the M7 straps.
 
 The specification's IR drop limits split the budget into 0.5% within a slice
 (3.5 mV) and 1.5% from the bumps to the slice's M6 pins (10.5 mV). Each level's
