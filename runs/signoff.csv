@@ -17,18 +17,18 @@ ecmp_slice,wire_length_um,178330
 mopti_ecmp,bench_cycles,22698
 mopti_ecmp,bench_latency_cycles,12
 mopti_ecmp,bench_lookups_per_cycle,8
-mopti_ecmp,cell_area_um2,3923.14
+mopti_ecmp,cell_area_um2,3874.74
 mopti_ecmp,core_area_um2,98319.2
 mopti_ecmp,die_area_um2,99843.8
 mopti_ecmp,excepted_endpoints,564
 mopti_ecmp,exceptions,18
 mopti_ecmp,glookups_per_s,8
-mopti_ecmp,hold_slack_ns,0.000566
+mopti_ecmp,hold_slack_ns,0.000544
 mopti_ecmp,max_delays_ns,1
 mopti_ecmp,multicycles,19
 mopti_ecmp,period_ns,1
-mopti_ecmp,power_mw,152.738
-mopti_ecmp,setup_slack_ns,0.200942
-mopti_ecmp,synth_cells,12719
+mopti_ecmp,power_mw,214.746
+mopti_ecmp,setup_slack_ns,0.256177
+mopti_ecmp,synth_cells,12715
 mopti_ecmp,timed_endpoints,36292
-mopti_ecmp,wire_length_um,174271
+mopti_ecmp,wire_length_um,173865
