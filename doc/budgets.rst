@@ -231,27 +231,36 @@ takes the clock arrival, midway between early and late, of the register that
 launches the shortest path through each slice input, of the slice register
 that captures it, and of the slice's registers on average, and compares the
 skew to that average with the lead and the bound (the bound alone for the
-valid, grant and write inputs). On the layouts of release 1.1 (run record
-``header_skew``) the worst skew over the eight placements was:
+valid, grant and write inputs). The worst skew over the eight placements on
+the layouts of release 1.1 (run record ``header_skew``) and of release 1.2
+(run record ``release_1_2``) was:
 
 .. list-table::
    :header-rows: 1
 
    * - Inputs
-     - FF, measured / plan
-     - SS, measured / plan
+     - Plan, FF / SS
+     - 1.1, FF / SS
+     - 1.2, FF / SS
    * - ``hdr_data``
-     - 21.5 / 25 ps (``u_slice1``)
-     - 38.8 / 43 ps (``u_slice1``)
+     - 25 / 43 ps
+     - 21.5 / 38.8 ps (``u_slice1``)
+     - 14.4 / 24.3 ps (``u_slice1``)
    * - ``hdr_valid``, ``slot_grant``
-     - 12.9 / 15 ps (``u_slice0``)
-     - 24.5 / 27 ps (``u_slice0``)
+     - 15 / 27 ps
+     - 12.9 / 24.5 ps (``u_slice0``)
+     - 7.4 / 16.6 ps (``u_slice1``)
    * - write inputs
-     - 8.7 / 15 ps (``u_slice5``)
-     - 13.6 / 27 ps (``u_slice5``)
+     - 15 / 27 ps
+     - 8.7 / 13.6 ps (``u_slice5``)
+     - 1.2 / 0.2 ps (``u_slice3``, ``u_slice1``)
    * - ``rst_n``
-     - 7.4 / 15 ps (``u_slice1``)
-     - 12.5 / 27 ps (``u_slice1``)
+     - 15 / 27 ps
+     - 7.4 / 12.5 ps (``u_slice1``)
+     - 0.8 / 0.1 ps (``u_slice1``)
+
+Every skew is smaller in release 1.2, whose slice and top were both laid out
+again. Which change of the layouts gave that was not traced.
 
 The variation term was compared with the same layouts in a timing session
 outside the check (run record ``header_skew``). For each header input, the
