@@ -475,7 +475,7 @@ Cases marked handled state the hazard and what in the design meets it.
      - No design fix, and the same held in release 1.1. Test pattern generation
        must mask these captures, and the chip's scan controller must settle
        ``scan_en`` a shift period ahead of the capture edge. The integration
-       notes state neither.
+       notes, Scan, state both.
      - not covered. No project run has a capture cycle, since the scan shift
        check holds ``scan_en`` high and the four-state bench never raises it.
    * - E8
@@ -580,7 +580,8 @@ Cases marked handled state the hazard and what in the design meets it.
      - minor
      - The documents that quote power state that it holds the allowance and
        rests on the activity of ``u_slice0``.
-     - the power by class check (the top's sum with the slices' power)
+     - the power by class check (the top's sum with the slices' power), and
+       the integration notes, SRAM views
    * - E15
      - The plan, Power and IR drop, still counts every macro at 2.82 mW "enabled
        or not", sums 291 mW with 135.3 mW in the macros, and says the
@@ -590,8 +591,9 @@ Cases marked handled state the hazard and what in the design meets it.
        cites run record ``power_baseline_1_1``, which the runs do not hold.
      - minor
      - Both documents take the figures of the release 1.2 runs on the window,
-       with the allowance, and the run record is added or the citation removed.
-     - not covered
+       with the allowance, and run record ``power_baseline_1_1`` is in the runs.
+     - the plan, Power and IR drop, and the integration notes, SRAM views, as
+       brought to run record ``release_1_2``
    * - E16
      - A mutant that holds an SRAM enable high, or a gate's test enable, only
        costs power. Sign-off sets such mutants aside, and no bench run can fail
@@ -617,7 +619,7 @@ Cases marked handled state the hazard and what in the design meets it.
      - minor
      - The integration notes, Scan and SRAM views, state the gates, that a scan
        load overwrites the tables, the X captures of E7, and the allowance.
-     - not covered
+     - the integration notes, Scan and SRAM views
 
 The same review found sound the interleave's row and bank bits against the
 tables' sizes (512 groups, 512 member words of two members, 512 next hops), the

@@ -552,7 +552,12 @@ The top has 42 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, all
 starting and ending on the south edge. ``scan_en`` high shifts the chains and
 opens all clock gates, the SRAMs' included, so every SRAM is clocked in every
 shift cycle and the tables do not survive a scan load. The reset synchronizers
-are on no chain. The chains are
+are on no chain. In the capture cycle after a load, the registers fed from the
+SRAMs' read data capture a word that pattern generation cannot know, since the
+SRAMs are black boxes, so these captures must be masked. ``scan_en`` is held by
+case analysis in both modes, so its fall ahead of the capture edge is timed in
+neither, and the scan controller must settle it a shift period before that
+edge. The chains are
 stitched in the layout, and in the RTL each scan output follows its scan
 input. The layout stitches each chain by location after placement and again,
 once the clock tree stands, in the order of its flops' clock tree, so that
@@ -657,6 +662,8 @@ sign-off configuration adds 1.46 mW to each ``fakeram_256x64`` and 0.03 mW to
 each ``fakeram7_256x32``, the estimate less the Liberty power of the least
 active macro of each type on the workload's window. A chip that runs other
 tables, on which a macro reads less often, should size that allowance again.
+The top counts each of its eight slices at the power of the slice's sign-off
+run, whose activity is that of ``u_slice0``, allowance included.
 
 .. list-table:: Power on the workload's full-traffic window, TT (estimate)
    :header-rows: 1
