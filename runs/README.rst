@@ -276,3 +276,35 @@ ideal before the clock tree. Each run has a record beside this file.
      - cells 3,897.1 um2, with 240 repeaters on the 64 scan wires in place of
        674 buffers, the longest wire 448.2 ps at SS
      - scan_wires
+   * - release 1.1 on the full-traffic window of the workload
+     - both levels
+     - routed, power and IR drop only
+     -
+     -
+     -
+     -
+     -
+     - 27.62 mW a slice, 242.1 mW in all; the top's drop fails at 1.628% VDD
+       and 1.696% VSS
+     - power_baseline_1_1
+   * - SRAM clocks gated, four slice layouts
+     - slice
+     - routed, extracted
+     - +54.1 ps (last)
+     - 0
+     - +1.6 ps at FF (last; -1.5 ps on the first)
+     - 0
+     - 0
+     - SRAMs 7.65 mW by Liberty against 16.99 mW, 1,131 hold cells
+     - sram_clock_gating
+   * - release 1.2, clean checkout of the release commit, ``make signoff``
+       with the release bars and ``make handoff``
+     - both levels
+     - GDS, signed off
+     - RELEASE_SETUP
+     - 0
+     - RELEASE_HOLD
+     - 0
+     - 0
+     - RELEASE_NOTE
+     - release_1_2
