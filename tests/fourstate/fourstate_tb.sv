@@ -126,16 +126,19 @@ module fourstate_tb;
   end
 
   // headers on every pipeline in every cycle while traffic is on; the data is
-  // unknown while no header is presented
+  // unknown while no header is presented. only groups 0 to 3 are used, which the
+  // tables hold. empty slots are granted only while the tables load
   bit traffic = 0;
+  bit granting = 0;
 
   always @(posedge clk) begin
     #(PERIOD_NS * 0.1);
     for (int p = 0; p < PIPELINES; p++) begin
       hdr_valid[p] <= traffic;
-      slot_grant[p] <= 1'b0;
+      slot_grant[p] <= granting && !traffic;
       if (traffic) begin
         for (int word = 0; word < HEADER_BITS / 16; word++) hdr_data[p][word * 16 +: 16] <= 16'($urandom);
+        hdr_data[p][8:0] <= 9'($urandom_range(3));
       end else begin
         hdr_data[p] <= 'x;
       end
@@ -176,6 +179,29 @@ module fourstate_tb;
     ring_frame(1'b1, 16'd3, 16'd0);
     ring_frame(1'b1, 16'd4, 16'h3004);
     ring_frame(1'b1, 16'd5, 16'h0001);
+  endtask
+
+  // one table word, then time for the update engine to finish before the next START
+  task automatic table_write(logic [1:0] table_code, logic [8:0] address, logic [63:0] word);
+    ring_frame(1'b1, 16'd0, word[15:0]);
+    ring_frame(1'b1, 16'd1, word[31:16]);
+    ring_frame(1'b1, 16'd2, word[47:32]);
+    ring_frame(1'b1, 16'd3, word[63:48]);
+    ring_frame(1'b1, 16'd4, {2'b0, table_code, 3'b0, address});
+    ring_frame(1'b1, 16'd5, 16'h0001);
+    repeat (40) @(posedge ring_clk);
+  endtask
+
+  // descriptors 0 to 3 span members 0 to 3, and each member next hops 0 and 1, so
+  // lookups read both macros of every table
+  task automatic load_tables();
+    granting = 1;
+    for (int group = 0; group < 4; group++) table_write(2'd0, 9'(group), 64'h2001);
+    table_write(2'd1, 9'd0, {2{32'h801}});
+    table_write(2'd1, 9'd1, {2{32'h801}});
+    table_write(2'd2, 9'd0, 64'h0001_0000_0000_0a00);
+    table_write(2'd2, 9'd1, 64'h0001_0000_0000_0b00);
+    granting = 0;
   endtask
 
   task automatic wait_ready();
@@ -239,6 +265,7 @@ module fourstate_tb;
     #(RING_PERIOD_NS * 0.23);
     ring_rst_n = 1;
     wait_ready();
+    load_tables();
 
     reset_in_traffic(1);
     reset_in_traffic(0);
