@@ -446,10 +446,11 @@ Cases marked handled state the hazard and what in the design meets it.
      - minor
      - No design fix. Detection now rests on the bench's comparison of values,
        which catches a stale word only where it differs from the expected one.
-     - not covered. A cheap addition is an assertion module bound to
-       ``ecmp_slice`` in the four-state bench that checks, in every cycle in
-       which a stage captures read data, that its select names the macro whose
-       enable was high one edge before.
+     - the four-state check on the RTL, whose checker bound to ``ecmp_slice``
+       requires, in every cycle in which a stage captures read data, that its
+       select names the macro read one edge before and that the word is that
+       macro's. Its bad inputs invert the member select register and the
+       next-hop select. The netlist run has no such check.
    * - E6
      - During a scan load ``scan_en`` opens every SRAM gate, and each macro is
        clocked on every shift edge with ``ce_in``, ``we_in``, address and data
@@ -607,10 +608,11 @@ Cases marked handled state the hazard and what in the design meets it.
      - A gate left open is caught on the design, not on mutants, by the SRAM
        clock pulses check, which compares each macro's clock pulses with its
        enabled cycles within 1% (a gate open throughout gives 2,087 pulses). For
-       the test enable, the scan shift check can count the pulses at each
-       macro's clock pin while it shifts.
+       the test enable, the scan shift check counts the pulses at each macro's
+       clock pin while it shifts, one in every shift cycle.
      - the SRAM clock pulses check, with its bad input (a macro clocked in every
-       cycle), on the design. The test enable is not covered.
+       cycle), on the design. The test enable is covered by the scan shift
+       check of both levels, with a bad input that ties one gate's ``SE`` low.
    * - E17
      - The chip integrator sees, in the integration notes, macros whose power is
        their Liberty figure with nothing added, and no mention that each is
