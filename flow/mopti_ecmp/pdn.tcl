@@ -68,6 +68,18 @@ foreach set $strap_sets {
     -offset [format %.3f $offset] -number_of_straps $count
 }
 
+# one more pair, 0.16 um apart, over the middle of each column's M6 pins. the ir solver draws
+# a slice's current from the middle of every pin shape, so without it that current runs up to
+# 2.9 um along the 0.288 um pins to the nearest strap
+set pair_spacing 0.16
+foreach slice {u_slice0 u_slice4} {
+  lassign [supply_span $slice] left right
+  set center [expr {($left + $right) / 2}]
+  set offset [expr {[on_m7_track [expr {$center - ($strap_width + $pair_spacing) / 2}]] - $strap_width / 2 - $core_left}]
+  add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
+    -offset [format %.3f $offset] -number_of_straps 1
+}
+
 # M8 and M9 carry power only: straps of 1.6 um, each supply every 8 um, so that two of each
 # lie under every 16 um pad of the plan's bump lattice
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
