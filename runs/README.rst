@@ -308,3 +308,15 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - RELEASE_NOTE
      - release_1_2
+   * - one more M7 strap pair over the middle of each slice column, the top
+       rebuilt from its power grid on the release 1.2 layouts
+     - top
+     - routed, sign-off's power, IR drop, slack and routing checks
+     - +252.7 ps
+     - 0
+     - +0.6 ps at FF
+     - 0
+     - 0 (router only)
+     - static drop 1.269% VDD and 1.226% VSS (was 1.430% and 1.489%) at
+       214.7 mW, now worst at the top's cells on the die's edges
+     - top_ir_drop
