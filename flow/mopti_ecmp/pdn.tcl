@@ -13,7 +13,8 @@ lassign [lmap v [[$block getCoreArea] ll] {expr {$v / double($dbu)}}] core_left 
 
 # M7 straps of each supply every 10.752 um (168 tracks), 0.544 wide, VDD and VSS half a pitch
 # apart: over each column within the slices' M6 supply pins, and one pair in the middle of each
-# strip and of the spine, where the rails meet them. each strap is centred on an M7 track
+# strip and of the spine, where the rails meet them. pdngen takes -offset as a strap's centre, so
+# each strap lies half its width west of the M7 track that the offset names
 set strap_width 0.544
 set strap_pitch 10.752
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
