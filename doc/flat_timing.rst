@@ -9,8 +9,9 @@ against the slack that the slice predicts alone. The same boundary paths are
 also timed with the top alone, each slice read as a cell of its timing view,
 which is how a chip flow sees the macro.
 
-The figures are from the release run of commit 23ab1f8 (run record
-``release_1_1``), timed by ``make handoff``. Every file named below is written
+The figures are from the release run of commit 04ca25f (run record
+``release_1_2``), timed by ``make handoff``, except where release 1.1 is
+named. Every file named below is written
 by ``make handoff`` under ``build/handoff``.
 
 What was read
@@ -123,39 +124,40 @@ From ``flat_timing/summary.tsv``:
      - Top with views, worst hold
    * - ``func``
      - SS
-     - +43.1 ps
+     - +54.0 ps
      - 0
-     - +25.4 ps
-     - +201.0 ps
-     - +25.4 ps
+     - +24.4 ps
+     - +252.5 ps
+     - +26.6 ps
    * - ``func``
      - FF
-     - +326.7 ps
+     - +390.4 ps
      - 0
-     - +0.6 ps
-     - +326.7 ps
-     - +0.6 ps
+     - +0.5 ps
+     - +390.4 ps
+     - +0.5 ps
    * - ``shift``
      - SS
-     - +267.9 ps
+     - +345.5 ps
      - 0
-     - +25.4 ps
-     - +267.9 ps
-     - +25.4 ps
+     - +24.4 ps
+     - +345.5 ps
+     - +26.6 ps
    * - ``shift``
      - FF
-     - +648.1 ps
+     - +684.0 ps
      - 0
-     - +0.6 ps
-     - +648.1 ps
-     - +0.6 ps
+     - +0.5 ps
+     - +684.0 ps
+     - +0.5 ps
 
 The flat design has no violation in either mode at either corner. The flat
-WNS at SS in mode ``func`` (+43.1 ps) lies inside a slice, since the top with
-views has +201.0 ps. In mode ``func`` the top with views gives the top's
-sign-off figures. In mode ``shift`` the router's timer gives 6.3 ps less setup
-slack at SS and 2.8 ps less at FF than sign-off (+274.2 ps and +650.9 ps). That
-difference was not traced.
+WNS at SS in mode ``func`` (+54.0 ps) lies inside a slice, the slice's own
+worst path, since the top with views has +252.5 ps. The top with views gives
+the top's sign-off figures within 0.2 ps in mode ``func`` (+252.7 ps and +0.6
+ps). In mode ``shift`` the router's timer gives 6.9 ps less setup slack at SS
+and 3.2 ps less at FF than sign-off (+352.4 ps and +687.2 ps), as in release
+1.1. That difference was not traced.
 
 Slice ports against their budgets
 ---------------------------------
@@ -167,7 +169,6 @@ slacks themselves). At SS:
 .. list-table::
    :header-rows: 1
 
-
    * - Instance
      - ``hdr``
      - ``slot``
@@ -176,68 +177,67 @@ slacks themselves). At SS:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +311.9 / +30.6
-     - +313.4 / +43.4
-     - +128.6 / +81.4
-     - +114.1 / +53.4
-     - +4,505.6 / +568.1
-     - +253.6 / +101.0
+     - +302.6 / +42.3
+     - +310.5 / +53.0
+     - +140.7 / +73.5
+     - +128.0 / +33.8
+     - +4,894.3 / +266.2
+     - +204.4 / +149.6
    * - ``u_slice1``
-     - +307.6 / +25.4
-     - +304.4 / +53.4
-     - +133.5 / +77.1
-     - +288.0 / +51.8
-     - +4,632.8 / +392.4
-     - +263.7 / +92.2
+     - +302.4 / +41.5
+     - +302.5 / +60.2
+     - +136.3 / +74.4
+     - +276.5 / +65.2
+     - +4,967.7 / +209.6
+     - +239.9 / +118.9
    * - ``u_slice2``
-     - +298.9 / +43.2
-     - +303.1 / +57.2
-     - +146.9 / +68.5
-     - +269.3 / +48.9
-     - +4,871.1 / +210.7
-     - +237.8 / +118.7
+     - +292.8 / +50.1
+     - +295.0 / +67.7
+     - +151.0 / +59.2
+     - +277.3 / +47.2
+     - +5,071.8 / +127.6
+     - +235.0 / +127.5
    * - ``u_slice3``
-     - +299.1 / +41.9
-     - +300.6 / +59.0
-     - +144.7 / +66.4
-     - +82.1 / +48.7
-     - +5,135.7 / +39.1
-     - +285.2 / +76.6
+     - +290.9 / +49.7
+     - +291.5 / +72.1
+     - +148.6 / +58.1
+     - +60.4 / +42.6
+     - +5,205.1 / +11.4
+     - +249.1 / +111.2
    * - ``u_slice4``
-     - +299.2 / +34.6
-     - +305.8 / +51.9
-     - +134.9 / +73.3
-     - +176.0 / +52.4
-     - +4,567.1 / +506.3
-     - +230.7 / +117.4
+     - +290.9 / +53.4
+     - +294.5 / +66.3
+     - +147.1 / +57.6
+     - +180.7 / +41.3
+     - +4,862.9 / +280.6
+     - +221.7 / +130.7
    * - ``u_slice5``
-     - +304.7 / +32.3
-     - +304.4 / +53.7
-     - +136.1 / +74.9
-     - +264.4 / +50.8
-     - +4,771.4 / +375.1
-     - +254.6 / +101.8
+     - +290.1 / +48.4
+     - +289.9 / +71.2
+     - +149.0 / +57.0
+     - +284.7 / +64.8
+     - +4,996.9 / +217.7
+     - +241.0 / +118.1
    * - ``u_slice6``
-     - +296.3 / +43.1
-     - +292.1 / +68.2
-     - +145.6 / +66.9
-     - +286.2 / +49.0
-     - +4,936.9 / +227.7
-     - +240.3 / +116.3
+     - +294.9 / +51.0
+     - +292.4 / +71.3
+     - +150.4 / +59.3
+     - +281.4 / +41.9
+     - +5,095.4 / +126.6
+     - +207.1 / +148.6
    * - ``u_slice7``
-     - +296.2 / +42.6
-     - +300.5 / +60.2
-     - +142.9 / +68.5
-     - +111.5 / +64.2
-     - +5,112.6 / +59.4
-     - +288.4 / +73.8
+     - +292.4 / +53.7
+     - +304.7 / +60.2
+     - +148.0 / +65.0
+     - +146.7 / +43.0
+     - +5,200.2 / +6.9
+     - +277.1 / +89.6
 
 At FF:
 
 .. list-table::
    :header-rows: 1
 
-
    * - Instance
      - ``hdr``
      - ``slot``
@@ -246,77 +246,80 @@ At FF:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +349.0 / +13.4
-     - +350.0 / +21.3
-     - +144.6 / +90.4
-     - +249.7 / +25.7
-     - +4,900.7 / +278.2
-     - +319.4 / +47.3
+     - +343.9 / +18.8
+     - +346.2 / +26.4
+     - +152.1 / +85.4
+     - +253.8 / +34.0
+     - +5,078.4 / +144.5
+     - +292.4 / +72.3
    * - ``u_slice1``
-     - +343.5 / +11.3
-     - +342.9 / +27.7
-     - +149.2 / +85.4
-     - +335.3 / +25.0
-     - +4,962.6 / +192.3
-     - +323.1 / +44.2
+     - +341.7 / +18.4
+     - +341.7 / +29.7
+     - +150.6 / +85.1
+     - +330.3 / +31.3
+     - +5,115.6 / +109.4
+     - +310.6 / +55.5
    * - ``u_slice2``
-     - +338.7 / +20.0
-     - +342.1 / +30.7
-     - +156.1 / +81.2
-     - +334.4 / +31.3
-     - +5,114.6 / +101.5
-     - +309.6 / +57.8
+     - +333.6 / +24.3
+     - +335.7 / +36.4
+     - +159.9 / +75.2
+     - +329.3 / +35.5
+     - +5,178.6 / +58.0
+     - +309.5 / +58.8
    * - ``u_slice3``
-     - +340.7 / +19.4
-     - +342.6 / +29.9
-     - +153.5 / +82.2
-     - +237.7 / +31.2
-     - +5,216.2 / +10.9
-     - +334.6 / +35.5
+     - +333.4 / +24.4
+     - +335.4 / +36.9
+     - +157.9 / +75.6
+     - +234.4 / +35.4
+     - +5,259.3 / -0.9
+     - +315.8 / +52.8
    * - ``u_slice4``
-     - +339.6 / +15.2
-     - +344.5 / +26.5
-     - +149.4 / +84.1
-     - +278.0 / +24.9
-     - +4,933.9 / +249.3
-     - +308.3 / +56.9
+     - +331.7 / +25.7
+     - +334.5 / +36.3
+     - +159.0 / +73.4
+     - +282.5 / +34.2
+     - +5,052.7 / +146.0
+     - +301.1 / +64.6
    * - ``u_slice5``
-     - +341.9 / +14.4
-     - +343.3 / +27.4
-     - +150.0 / +84.2
-     - +324.7 / +24.0
-     - +5,034.4 / +178.4
-     - +319.6 / +47.8
+     - +330.9 / +23.6
+     - +332.4 / +37.8
+     - +159.4 / +73.4
+     - +332.8 / +30.5
+     - +5,132.5 / +109.2
+     - +311.1 / +55.5
    * - ``u_slice6``
-     - +337.5 / +20.6
-     - +336.7 / +35.4
-     - +155.8 / +80.3
-     - +336.6 / +30.7
-     - +5,119.1 / +108.7
-     - +310.5 / +57.0
+     - +336.0 / +23.8
+     - +335.9 / +36.3
+     - +158.6 / +77.4
+     - +331.2 / +33.5
+     - +5,195.1 / +60.4
+     - +294.2 / +72.0
    * - ``u_slice7``
-     - +338.2 / +19.2
-     - +341.7 / +30.8
-     - +153.3 / +82.5
-     - +246.4 / +30.5
-     - +5,205.9 / +21.2
-     - +336.1 / +34.2
+     - +334.3 / +26.1
+     - +340.8 / +32.3
+     - +158.0 / +78.9
+     - +264.8 / +35.6
+     - +5,253.3 / -1.9
+     - +328.1 / +42.0
 
-Every port of every slice is within its budget in both modes at both corners.
-The least margins are 25.4 ps of hold at SS on the header inputs of
-``u_slice1``, 10.9 ps of hold at FF on the scan inputs of ``u_slice3`` in mode
-``func`` (11.3 ps on the header inputs of ``u_slice1``), and 82.1 ps of setup
-at SS on ``wr_ack`` of ``u_slice3``. The header inputs' hold margin at FF fell
-from 46.6 ps in release 1.0 because release 1.1 clocks the header stations
-ahead of the slices (Mopti-ECMP plan, Clock tree).
+Every functional port of every slice is within its budget in both modes at
+both corners. The least margins are 33.8 ps of hold at SS on the write
+interface of ``u_slice0``, 18.4 ps of hold at FF on the header inputs of
+``u_slice1``, and 60.4 ps of setup at SS on ``wr_ack`` of ``u_slice3``.
 
-``make check-flat-timing`` judges the same ports with the layout's own
-constraints and gives the same margins on the functional ports within 0.2 ps
-in both modes. On the scan ports its figures differ by up to 31.5 ps, because
-its flat session measures the top's mean clock arrival over every register,
-the slices' included, where the stand-alone constraints take sign-off's
-reference register, and the scan ports' budgets at the top count from that
-mean.
+The scan ports of ``u_slice3`` and ``u_slice7`` are not, in mode ``func`` at
+FF: their flat hold slack is 0.9 ps and 1.9 ps less than the slice predicts
+from its budget, although it is at least 78.7 ps. Their wires from the top's
+scan ports are the shortest, and since release 1.2 they carry one planned
+repeater where release 1.1 had two or three buffers (run record
+``scan_wires``), so their data arrives earlier than the 0 ps minimum input
+delay that the slice's budget gives every input in mode ``func``. ``make
+check-flat-timing`` reads the same ports 2.3 ps inside the budget, because its
+flat session measures the top's mean clock arrival over every register, the
+slices' included, where the stand-alone constraints take sign-off's reference
+register, and the scan ports' budgets at the top count from that mean. A
+budget for the scan inputs in mode ``func`` taken from the planned wires, as
+in mode ``shift``, would settle it.
 
 In mode ``shift`` the functional ports keep the margins of mode ``func``. The
 scan ports differ. Each figure below is the worst over the ports and
@@ -329,11 +332,11 @@ instances, so the three need not come from one port.
      - ``scan`` setup, flat / budget / flat less budget
      - ``scan`` hold, flat / budget / flat less budget
    * - SS
-     - +4,483.4 / +4,293.4 / +185.6 ps (``u_slice0``)
-     - +227.9 / +100.1 / +114.1 ps
+     - +4,923.5 / +4,681.5 / +115.5 ps (``u_slice0``)
+     - +192.5 / +108.0 / +81.9 ps
    * - FF
-     - +5,090.4 / +4,506.3 / +580.7 ps
-     - +92.6 / +1.8 / +85.9 ps
+     - +5,274.3 / +4,863.2 / +275.2 ps (``u_slice0``)
+     - +80.9 / +6.4 / +73.1 ps
 
 Timing views against flat
 -------------------------
@@ -449,8 +452,51 @@ eight instances):
 
 A chip flow that times ``mopti_ecmp`` with the slice's views of release 1.1
 should keep 13.0 ps of hold margin at SS and 5.5 ps at FF on the slices'
-boundaries. With views written by the current flow, 0.1 ps covers the
-difference at both corners.
+boundaries.
+
+On the layouts of release 1.2, with views written on sign-off's parasitics,
+the difference is one uniform shift on every port and instance (flat less
+views, the worst over the eight instances, the same in both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``hdr``, ``slot``, ``rst_n`` (inputs)
+     - -2.7 ps
+     - +3.1 ps
+     - -2.0 ps
+     - +2.1 ps
+   * - ``res`` (outputs)
+     - +3.0 ps
+     - -2.7 ps
+     - +2.1 ps
+     - -2.0 ps
+   * - ``wr``, ``scan`` (both)
+     - -2.7 ps
+     - -2.8 ps
+     - -2.0 ps
+     - -2.0 ps
+
+The whole shift lies in the top's last clock buffer ahead of each slice
+(``clk_slices_N``), which is 2.9 ps slower at SS and 2.2 ps at FF with the
+views than flat, on ``u_slice1``. In release 1.2 the slice's first clock
+buffer sits about 77 um of wire from the ``clk`` pin, where in release 1.1 it
+sat beside it, so the slice's ``clk`` net is 10.05 fF behind 1,158 ohm at SS
+against 0.17 fF behind 114 ohm. The views put that capacitance at the pin,
+while flat timing sees the wire's resistance in front of it, so the buffer
+feels 21.1 fF with the views against 15.7 fF flat. From the buffer's output
+on, the slice's part of each check agrees within 0.04 ps, and the clock
+reconvergence credit and uncertainty are equal. A trial with the views' pin
+capacitance lowered by hand to 9.3 fF brought every interface within 0.6 ps,
+but that figure is fitted to one layout and was not adopted. The slice's
+clock root belongs beside its pin in the next layout. Until then a chip flow
+that times ``mopti_ecmp`` with the views of release 1.2 should keep 2.8 ps of
+hold margin at SS and 2.0 ps at FF on the slices' boundaries.
 
 Limits of the run
 -----------------

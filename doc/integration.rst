@@ -462,8 +462,9 @@ Supplies and IR drop
 The macro has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. The timing views
 are characterized at 0.63 V (SS, 100 C), 0.70 V (TT, 25 C) and 0.77 V (FF, 0 C),
 the kit's corners. The top's grid has M1 and M2 rails in the strips and the
-spine, M7 straps 0.544 um wide with each supply every 10.752 um, which join the
-slices' M6 supply pins, and a mesh of M8 and M9 straps 1.6 um wide with each
+spine, M7 straps 0.544 um wide with each supply every 10.752 um and one more
+pair over the middle of each slice column, which join the slices' M6 supply
+pins, and a mesh of M8 and M9 straps 1.6 um wide with each
 supply every 8 um. The supply pins of the abstract are the full-height M9
 straps, 26 of ``VDD`` and 25 of ``VSS``.
 
@@ -493,25 +494,27 @@ and counts the drop down to its cells and the slices' M6 pins.
      - Run
    * - slice, from its M6 supply pins
      - 0.5% (3.5 mV)
-     - 0.16%
-     - 0.19%
+     - 0.162%
+     - 0.188%
      - sign-off of the slice, run record ``release_1_2``
    * - top, from the bump feed points
      - 1.5% (10.5 mV)
-     - 1.43%
-     - 1.49%
+     - 1.269%
+     - 1.226%
      - sign-off of the top, the same record
    * - both levels
      - 2% (14 mV)
-     - 1.59%
-     - 1.68%
+     - 1.430%
+     - 1.413%
      - ``make check-ir``, the same record
 
 These are read at the power of the workload's full-traffic window, 214.7 mW,
 with every SRAM counted at no less than the specification's estimate (SRAM
-views). The top's drop leaves 0.01% on ``VSS``. A chip that feeds the macro
-more sparsely than the bump lattice above, or runs the pipelines at full
-traffic with busier tables, should repeat the analysis. Releases 1.0 and 1.1
+views). The top's grid has a pair of M7 straps over the middle of each slice
+column, where sign-off's solver draws each slice's current from its pins;
+without it the top read 1.430% and 1.489% (run record ``top_ir_drop``). A
+chip that feeds the macro more sparsely than the bump lattice above, or runs
+the pipelines at full traffic with busier tables, should repeat the analysis. Releases 1.0 and 1.1
 were judged on the whole workload run, about a ninth of the logic's power at
 traffic, and release 1.1 fails the top's limit at full traffic (1.628% and
 1.696%, run record ``power_baseline_1_1``).

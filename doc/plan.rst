@@ -862,13 +862,13 @@ of the logic's power at traffic, and releases 1.0 and 1.1 were judged on it.
      - 47.2 mW
    * - clock gates and clock tree
      - 1.42 mW
-     - 11.4 mW in the slices, 4.9 mW in the top
+     - 11.4 mW in the slices, 5.0 mW in the top
    * - registers
      - 2.85 mW
      - 22.8 mW in the slices, 11.6 mW in the top
    * - other logic
      - 6.39 mW
-     - 51.1 mW in the slices, 4.6 mW in the top
+     - 51.1 mW in the slices, 4.4 mW in the top
    * - sum
      - 24.21 mW
      - 214.7 mW
@@ -890,11 +890,12 @@ mW in all.
 The grid was sized on 400 mW, the first estimate of the workload's power with
 the macro estimates counted a second time on top, which is 4.0 W/mm2 over
 0.0998 mm2 and 571 mA at 0.7 V. Sign-off reads far more drop than the estimate
-below. At 214.7 mW the top's drop is 1.43% on ``VDD`` and 1.49% on ``VSS``
-(10.4 mV), within its 1.5% with little to spare, and release 1.1 at full
-traffic, 242.1 mW, failed it at 1.696% (run record ``power_baseline_1_1``).
-The drop is worst at the slices' supply pins, where the slices' current leaves
-the M7 straps.
+below. Release 1.1 at full traffic, 242.1 mW, failed the top's 1.5% at 1.696%
+(run record ``power_baseline_1_1``). At 214.7 mW, with the SRAM clocks gated,
+the first layout of release 1.2 read 1.43% on ``VDD`` and 1.49% on ``VSS``, and
+the centre pair of M7 straps over each slice column (below) brings that to
+1.27% on ``VDD`` and 1.23% on ``VSS`` (8.9 mV and 8.6 mV, run record
+``release_1_2``).
 
 The specification's IR drop limits split the budget into 0.5% within a slice
 (3.5 mV) and 1.5% from the bumps to the slice's M6 pins (10.5 mV). Each level's
@@ -950,6 +951,11 @@ pad, J = 5.3 uA/um2 and Rs the mesh's effective sheet resistance.
      - 0.544 um wide, each supply every 10.8 um
      - 5.7e-5 A/um x 0.74 ohm/um x 8^2 / 8 between M8 straps
      - 0.34 mV
+   * - M7 centre pair
+     - 0.544 um wide, 0.16 um apart, one pair over the middle of each slice
+       column's M6 pins
+     - the IR solver's feed point of each slice pin lies under it
+     - removes the run along the pins, up to 4.6 mV
    * - V6 to V8
      - cut arrays at every crossing
      - about 6 cuts of 8 ohm at each M7 to slice pin crossing, 0.3 mA each
@@ -959,10 +965,20 @@ pad, J = 5.3 uA/um2 and Rs the mesh's effective sheet resistance.
      -
      - about 2.2 mV of 10.5 mV
 
-The estimate leaves most of the top's share for what it omits, namely crowding
-at the pads, via arrays cut short by the spacing rules, and the macros' uneven
-load. M8 and M9 carry no signals, so their strap width costs no routing, while
-the M7 straps take 10% of the only layer that the top has over a slice.
+The estimate left out the run along the slices' pins and the lateral run in M8
+from a slice column to the nearest bump column of each supply, which together
+made most of the 10.4 mV that sign-off read on the first layout of release 1.2
+(run record ``top_ir_drop``). The IR solver draws each slice's current from the
+middle of each of its 21 M6 pin shapes of a net, so 4.6 mV (``VSS``) and 3.5 mV
+(``VDD``) lay along the pins between their middles and the nearest M7 strap,
+and 3.4 to 4.5 mV in M8, because the columns' middles lie half-way between
+bump columns of one supply. The vias took 0.5 mV. The centre pair of M7 straps
+brings the top's drop to 1.269% on ``VDD`` and 1.226% on ``VSS`` at 214.7 mW,
+and the worst points are then the top's own cells at the die's east and west
+edges, fed over up to 7 um of M2 rail. Part of the gain is in the solver's
+model, since inside the slice the M5 straps join each M6 pin every 2.592 um.
+M8 and M9 carry no signals, so their strap width costs no routing, while the
+M7 straps take 11% of the only layer that the top has over a slice.
 
 The slice's grid follows the kit's block grid, with M5 straps of 0.12 um and M6
 straps of 0.288 um for each supply every 2.16 um and 4.32 um. M5 straps cross

@@ -297,17 +297,6 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - SRAMs 7.65 mW by Liberty against 16.99 mW, 1,131 hold cells
      - sram_clock_gating
-   * - release 1.2, clean checkout of the release commit, ``make signoff``
-       with the release bars and ``make handoff``
-     - both levels
-     - GDS, signed off
-     - RELEASE_SETUP
-     - 0
-     - RELEASE_HOLD
-     - 0
-     - 0
-     - RELEASE_NOTE
-     - release_1_2
    * - one more M7 strap pair over the middle of each slice column, the top
        rebuilt from its power grid on the release 1.2 layouts
      - top
@@ -320,3 +309,15 @@ ideal before the clock tree. Each run has a record beside this file.
      - static drop 1.269% VDD and 1.226% VSS (was 1.430% and 1.489%) at
        214.7 mW, now worst at the top's cells on the die's edges
      - top_ir_drop
+   * - release 1.2, clean checkout of the release commit, ``make signoff``
+       with the release bars and ``make handoff``
+     - both levels
+     - GDS, signed off
+     - slice +54.1 ps, top +252.7 ps
+     - 0
+     - slice +1.6 ps, top +0.6 ps at FF
+     - 0
+     - 0
+     - every project check passes; 24.21 and 214.71 mW on the full-traffic
+       window, top's drop 1.269% and 1.226%; 72.9 and 12.3 minutes
+     - release_1_2
