@@ -461,4 +461,23 @@ signoff-slice: route-slice views-slice
 signoff-top: route-top | signoff-slice
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(TOP).status
 
+# ECO 1: the base's RTL and testbench stay as they are, and the ECO's change is a set of
+# patches in eco/, applied here to copies under build/eco1/src
+ECO1_BUILD := build/eco1
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/applied
+
+$(ECO1_BUILD)/stamps/src.sha: $(ECO1_PATCHES) $(wildcard rtl/*/*.sv tb/*.sv tb/*/*) FORCE
+	$(call stamp,$(ECO1_PATCHES))
+
+$(ECO1_SRC)/applied: $(ECO1_BUILD)/stamps/src.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -F 0 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
+	printf '%s\n' $(ECO1_PATCHES) > $@
+
 include ci.mk

@@ -1,0 +1,82 @@
+include = "signoff/ecmp_slice.limits.toml"
+design = "designs/ecmp_slice_eco1.json"
+
+# power on the workload's full-traffic window: the cycles in which all eight pipelines present
+# a header, less the first twelve while the pipeline fills (found by scripts/power_window)
+power.from_ns = 20523.5
+power.to_ns = 22610.5
+
+# each SRAM's clock runs only in the cycles that enable it, so its Liberty power falls below
+# the specification's estimate (2.5 mW for a 256x64 and 1.5 mW for a 256x32, reading every
+# cycle). the difference for the least active macro of each type on the window is added to
+# every macro of that type, so that the drop is judged at no less than the estimate
+power.macro_mw.fakeram_256x64 = 1.46
+power.macro_mw.fakeram7_256x32 = 0.03
+
+# the layout's hold ECO reads the parasitics of the routed layout ahead of it, from
+# -D layout=build/ecmp_slice/routed
+[vars]
+layout = "build/eco1/ecmp_slice/final"
+
+[files]
+synth = "build/eco1/ecmp_slice/synth.v"
+def = "$layout.def"
+gds = "build/eco1/ecmp_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecmp_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecmp_slice.shift.sdc"]
+
+# port budgets, derived in the Slice port budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.075, 4.525]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.075, 4.675]
+
+# the outputs' budgets differ by partner, so "*" gives none, since later entries can only
+# tighten it
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.385]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+output_ns = [-0.13, 0.17]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.11, 0.32]
+
+[[timing.port]]
+name = "wr_ack"
+output_ns = [-0.11, 0.4]
+
+[[timing.port]]
+name = "wr_applied"
+output_ns = [-0.11, 0.4]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four chains are stitched after placement, and in the RTL each scan output follows its scan input"
