@@ -217,6 +217,13 @@ label below it and is ignored. With an entropy label, the key is that 20-bit
 label in key bits 19:0 with all other key bits zero, and the field mask does not
 apply.
 
+Label values 0 to 15 are reserved (MPLS label stack encoding). From ECO 1 on, a
+reserved value below the first indicator means that the packet has no entropy
+label. Its key is built from the fields as for a packet without an indicator,
+and a later indicator is not searched. The base design before ECO 1 takes the
+label below the first indicator whatever its value, so a reserved value there
+gives one of 16 keys. Both designs take label value 16 and above alike.
+
 Key
 ~~~
 

@@ -1059,6 +1059,62 @@ in both modes, each choice measured in place on the median input, and a second
 call mends what the first left short. Left to the repair, nearly every input
 got two cells.
 
+ECO 1: reserved entropy labels
+------------------------------
+
+ECO 1 makes a reserved label value (0 to 15) below the first indicator read as
+no entropy label (interface specification, Entropy label). It is built as a
+metal-only change of the base's routed slice, on spare cells, and the base's RTL
+and scripts stay as they are (see the README for how make builds both).
+
+The form was chosen from the routed 1.2 slice at SS on sign-off's parasitics.
+From the stage-2 count and label registers, key bits 19:0 have 212.8 ps of
+slack, bits 255:20 have 197.5 ps and bits 319:256 have 159.8 ps. The walker's
+decision is one net, an OR of the seven indicator hits, ahead of a buffer tree
+that reaches every key bit. Synthesis built no net for the selected label. Each
+key bit's label part is an AND-OR of the seven position selects (one net each,
+about 21 loads) with the raw entry bits, joined with the field part in the last
+gate before the register, at about 880 ps. A zero detect on the selected label
+would start there, and with the buffer tree behind it would need about 1,280 ps
+against 1,150 ps required, so the select path has no room for it.
+
+The condition is therefore computed for each position in parallel with the
+indicator compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Change
+     - Cells
+   * - zero detect of entry ``k`` (1 to 7), label bits 19:4
+     - new, from the registers and from the indicator compare's own zero
+       terms of entry ``k``, where they leave out bit 3
+     - one to four NAND4 and a NOR4 or an inverter
+   * - select of position ``k - 1`` (seven nets)
+     - an inverted select is ORed with entry ``k``'s zero detect, a true one
+       ANDed with its inverse
+     - one OR2, or an AND2 and an inverter
+   * - found
+     - rebuilt as the NAND of the seven gated inverted selects
+     - two NAND4 and an OR2
+
+The detects arrive about 100 ps after the registers, well ahead of the selects.
+The selects gain one gate and found about three, on paths with at least 160 ps
+of slack at SS. Entries 1 to 6 are compared with the indicator, so most of their
+bits come as zero terms already, and entry 7, which is never compared, takes the
+full detect of four NAND4 and a NOR4.
+
+The nets are found by what they compute, not by name, since repair renames the
+buffers at every layout. ``scripts/eco1_edits.py`` drives the stage-2 registers
+with 4,096 random headers, simulates every net that depends on them alone from
+the cells' Liberty functions, and matches the nets against the walker's found
+decision, each position's first-indicator select and the zero terms of each
+entry. It takes the nearest free spare of each kind and writes the edit list,
+which ``flow/ecmp_slice/eco1.tcl`` applies to the base's routed database and
+routes on M1 to M4. Sign-off's equivalence check then compares the ECO's
+netlist with a synthesis of the changed RTL.
+
 Verification and sign-off
 -------------------------
 
