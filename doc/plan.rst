@@ -1079,7 +1079,7 @@ would start there, and with the buffer tree behind it would need about 1,280 ps
 against 1,150 ps required, so the select path has no room for it.
 
 The condition is therefore computed for each position in parallel with the
-indicator compare:
+indicator compare, and applied where the walker's decisions enter the key:
 
 .. list-table::
    :header-rows: 1
@@ -1089,31 +1089,45 @@ indicator compare:
      - Cells
    * - zero detect of entry ``k`` (1 to 7), label bits 19:4
      - new, from the registers and from the indicator compare's own zero
-       terms of entry ``k``, where they leave out bit 3
+       terms of entry ``k``
      - one to four NAND4 and a NOR4 or an inverter
-   * - select of position ``k - 1`` (seven nets)
+   * - select of position ``k - 1``, for its loads in the key
      - an inverted select is ORed with entry ``k``'s zero detect, a true one
-       ANDed with its inverse
-     - one OR2, or an AND2 and an inverter
-   * - found
+       NANDed with its inverse and inverted again. Loads that build the later
+       positions' selects keep the select as it was, so that a reserved label
+       still ends the search
+     - one OR2, or an inverter, a NAND2 and an inverter
+   * - found, for its loads in the key
      - rebuilt as the NAND of the seven gated inverted selects
      - two NAND4 and an OR2
+   * - a key bit's label part that takes no select net
+     - forced to its value without an entropy label while the old found is
+       high and the new one low
+     - one OR2 or AND2 each, and an inverter and an AND2 once
 
-The detects arrive about 100 ps after the registers, well ahead of the selects.
-The selects gain one gate and found about three, on paths with at least 160 ps
-of slack at SS. Entries 1 to 6 are compared with the indicator, so most of their
-bits come as zero terms already, and entry 7, which is never compared, takes the
-full detect of four NAND4 and a NOR4.
+On the spare layout of the base, synthesis built the label part of key bits 1:0
+from the indicator hits directly, so these two bits take the last row. The
+detects arrive about 100 ps after the registers. The selects gain one gate, or
+three, and found about three, on paths with at least 160 ps of slack at SS.
+Note that the found path runs through the select of position 2, so its gates add
+to the found path and are not in parallel with it. Entries 1 to 6 are compared
+with the indicator, so most of their bits come as zero terms already, and entry
+7, which is never compared, takes the full detect of four NAND4 and a NOR4.
 
 The nets are found by what they compute, not by name, since repair renames the
 buffers at every layout. ``scripts/eco1_edits.py`` drives the stage-2 registers
-with 4,096 random headers, simulates every net that depends on them alone from
-the cells' Liberty functions, and matches the nets against the walker's found
-decision, each position's first-indicator select and the zero terms of each
-entry. It takes the nearest free spare of each kind and writes the edit list,
-which ``flow/ecmp_slice/eco1.tcl`` applies to the base's routed database and
-routes on M1 to M4. Sign-off's equivalence check then compares the ECO's
-netlist with a synthesis of the changed RTL.
+with 8,192 headers (indicators, reserved values, labels with one or two high
+bits among 19:4, and random labels), simulates every net that depends on them
+alone from the cells' Liberty functions, and matches the nets against the
+walker's found decision, each position's first-indicator select, and zero terms
+that depend on nothing but the bits they detect. It takes the nearest free
+spare of each kind (all inputs on a tie cell, output unloaded). It then
+simulates the edited netlist against a synthesis of the changed RTL on every
+key register, with random values in every other register, and stops on any
+difference, before it writes the edit list. ``flow/ecmp_slice/eco1.tcl``
+applies the list to the base's routed database and routes the changed nets on
+M1 to M4. Sign-off's equivalence check then compares the ECO's netlist with the
+synthesis of the changed RTL.
 
 Verification and sign-off
 -------------------------

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """ECO 1's netlist edits on the base's routed slice.
 
-usage: eco1_edits.py BASE.def EDITS.tcl
+usage: eco1_edits.py BASE.def ECO_SYNTH.v EDITS.tcl
 
-The label walker's nets are found by what they compute: the stage-2 header registers
-that feed the walker are driven with random headers, every net that depends on them
-alone is simulated from the cells' Liberty functions, and each net is matched against
-the walker's decisions (entropy label found, the first indicator at each position) and
-against zero detects of label bits. The edits then put each position's select and the
-found decision behind spare gates, so that a reserved label below the first indicator
-reads as no entropy label. Writes the edit list that flow/ecmp_slice/eco1.tcl applies.
+The label walker's nets are found by what they compute. The stage-2 header registers
+that feed the walker are driven with random and aimed headers, every net that depends
+on them alone is simulated from the cells' Liberty functions, and each net is matched
+against the walker's found decision, each position's first-indicator select and the
+zero terms of each entry's label bits. The edits gate the selects' loads in the key
+and rebuild found from the gated selects, on free spare cells. The edited netlist is
+then simulated against the synthesis of the changed RTL on every key bit, and any
+difference stops the script. Writes the edit list that flow/ecmp_slice/eco1.tcl applies.
 """
 
 import functools
@@ -19,11 +20,13 @@ import os
 import random
 import re
 import sys
+import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout import CheckError, kit_lefs, platform_dir, read_def, read_lefs  # noqa: E402
+from netlist import read_verilog  # noqa: E402
 
-VECTORS = 4096
+VECTORS = 8192
 MASK = (1 << VECTORS) - 1
 SEED = 1
 
@@ -35,11 +38,13 @@ ENTRIES = 8
 LABEL_WIDTH = 20
 INDICATOR = 7
 RESERVED_BITS = 4
+KEY_WIDTH = 320
 
 SPARE_PREFIX = "spare_"
+TIE_CELLS = ("TIELO", "TIEHI")
 
 
-# cell functions from the kit's Liberty
+# cell functions from the kit's Liberty, pin directions from the LEF
 def liberty_files():
     names = os.environ.get("SS_LIBS", "").split()
     if not names:
@@ -49,8 +54,7 @@ def liberty_files():
     return names
 
 
-def read_functions(names, masters):
-    # pin directions from the LEF, output functions from Liberty where it has the cell
+def read_cells(names, masters):
     functions = {}
     for path in liberty_files():
         opener = gzip.open if path.endswith(".gz") else open
@@ -70,6 +74,8 @@ def read_functions(names, masters):
                     functions[name][pin.group(1)] = function.group(1)
     cells = {}
     for name in names:
+        if name not in masters:
+            raise CheckError(f"no LEF for {name}")
         cells[name] = {pin: (direction.lower(), functions.get(name, {}).get(pin))
                        for pin, direction in masters[name].pins.items()}
     return cells
@@ -82,53 +88,160 @@ def compile_function(text):
     return compile(expression.strip(), text, "eval")
 
 
-# the walker's inputs and its reference decisions
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+class Graph:
+    def __init__(self, masters_of, connections, cells):
+        # masters_of: instance -> master; connections: (instance, pin) -> net
+        self.masters = masters_of
+        self.cells = cells
+        self.pin_net = dict(connections)
+        self.index()
+
+    def index(self):
+        self.driver = {}
+        self.loads = {}
+        self.pins_of = {}
+        for (instance, pin), net in self.pin_net.items():
+            self.pins_of.setdefault(instance, []).append(pin)
+            direction = self.cells[self.masters[instance]].get(pin, (None, None))[0]
+            if direction == "output":
+                self.driver[net] = (instance, pin)
+            elif direction == "input":
+                self.loads.setdefault(net, []).append((instance, pin))
+
+    def inputs(self, instance):
+        master = self.masters[instance]
+        return [p for p, (d, _) in self.cells[master].items() if d == "input"]
+
+    def outputs(self, instance):
+        master = self.masters[instance]
+        return [p for p, (d, _) in self.cells[master].items() if d == "output"]
+
+    def function(self, instance, pin):
+        return self.cells[self.masters[instance]][pin][1]
+
+    def is_register(self, instance):
+        return any("IQ" in (f or "") for _, f in self.cells[self.masters[instance]].values())
+
+    def registers(self, pattern):
+        return [i for i in self.masters if self.is_register(i) and re.fullmatch(pattern, plain(i))]
+
+
+def def_graph(path, masters):
+    design = read_def(path, masters)
+    used = {design.components[i].master for net in design.nets.values() for i, _ in net if i != "PIN"}
+    cells = read_cells(used, masters)
+    connections = {(i, p): net for net, pins in design.nets.items() for i, p in pins if i != "PIN"}
+    masters_of = {name: c.master for name, c in design.components.items() if c.master in cells}
+    graph = Graph(masters_of, connections, cells)
+    graph.design = design
+    return graph
+
+
+def verilog_graph(path, masters, top):
+    module = read_verilog([path])[top]
+    used = {i.master for i in module.instances}
+    cells = read_cells(used, masters)
+    alias = {}
+    for left, right in module.assigns:
+        alias[left] = right
+    connections = {}
+    for instance in module.instances:
+        for pin, bits in instance.pins.items():
+            if len(bits) == 1:
+                connections[(instance.name, pin)] = alias.get(bits[0], bits[0])
+    graph = Graph({i.name: i.master for i in module.instances}, connections, cells)
+    graph.ports = set(module.direction)
+    return graph
+
+
+def named_value(name, salt=""):
+    # the same random value for a register or port of the same name in both netlists
+    rng = random.Random(zlib.crc32((salt + plain(name)).encode()))
+    return rng.getrandbits(VECTORS)
+
+
+def simulate(graph, sources, targets):
+    # sources: net -> value for register outputs and ports; cells evaluated on demand
+    values = dict(sources)
+
+    def value(net):
+        if net in values:
+            return values[net]
+        if isinstance(net, str) and net.startswith("1'b"):
+            values[net] = MASK if net.endswith("1") else 0
+            return values[net]
+        driver = graph.driver.get(net)
+        if driver is None:
+            values[net] = named_value(net, "port:")
+            return values[net]
+        instance, pin = driver
+        function = graph.function(instance, pin)
+        if graph.is_register(instance) or function is None:
+            raise CheckError(f"net {net} reaches {instance} ({graph.masters[instance]}) without a value")
+        variables = {}
+        for input_pin in graph.inputs(instance):
+            if input_pin in function:
+                variables[input_pin] = value(graph.pin_net[(instance, input_pin)])
+        values[net] = eval(compile_function(function), {}, {"v": variables}) & MASK
+        return values[net]
+
+    sys.setrecursionlimit(100000)
+    return {net: value(net) for net in targets}
+
+
+# the walker's inputs, random and aimed headers, and its decisions
 def header_bit(name):
-    match = re.fullmatch(r"header_s2\\?\[(\d+)\\?\]\$_DFF_P_", name)
+    match = re.fullmatch(r"header_s2\[(\d+)\]\$_DFF_P_", plain(name))
     return int(match.group(1)) if match else None
+
+
+def label_position(entry, bit):
+    return ENTRY_LSB + ENTRY_WIDTH * entry + bit
 
 
 def walker_bits():
     bits = list(range(COUNT_LSB, COUNT_LSB + COUNT_WIDTH))
     for entry in range(ENTRIES):
-        bits += [ENTRY_LSB + ENTRY_WIDTH * entry + bit for bit in range(LABEL_WIDTH)]
+        bits += [label_position(entry, bit) for bit in range(LABEL_WIDTH)]
     return bits
 
 
 def random_headers():
+    # indicators, reserved values, labels with one or two high bits among 19:4, and
+    # random labels, so that a partial zero detect cannot pass for a whole one
     rng = random.Random(SEED)
     values = {bit: 0 for bit in walker_bits()}
     for vector in range(VECTORS):
         count = rng.randrange(16)
-        labels = []
         for entry in range(ENTRIES):
             draw = rng.random()
-            if draw < 0.4:
+            if draw < 0.35:
                 label = INDICATOR
-            elif draw < 0.7:
+            elif draw < 0.55:
                 label = rng.randrange(1 << RESERVED_BITS)
+            elif draw < 0.8:
+                label = 1 << rng.randrange(RESERVED_BITS, LABEL_WIDTH) | rng.randrange(1 << RESERVED_BITS)
+            elif draw < 0.9:
+                label = 1 << rng.randrange(RESERVED_BITS, LABEL_WIDTH) | 1 << rng.randrange(RESERVED_BITS, LABEL_WIDTH)
             else:
                 label = rng.randrange(1 << LABEL_WIDTH)
-            labels.append(label)
+            for bit in range(LABEL_WIDTH):
+                if label >> bit & 1:
+                    values[label_position(entry, bit)] |= 1 << vector
         for bit in range(COUNT_WIDTH):
             if count >> bit & 1:
                 values[COUNT_LSB + bit] |= 1 << vector
-        for entry, label in enumerate(labels):
-            for bit in range(LABEL_WIDTH):
-                if label >> bit & 1:
-                    values[ENTRY_LSB + ENTRY_WIDTH * entry + bit] |= 1 << vector
     return values
-
-
-def label_bit(values, entry, bit):
-    return values[ENTRY_LSB + ENTRY_WIDTH * entry + bit]
 
 
 def decisions(values):
     count = [values[COUNT_LSB + bit] for bit in range(COUNT_WIDTH)]
 
     def count_above(limit):
-        # count > limit, bit-serially over the vectors
         above = 0
         equal = MASK
         for bit in reversed(range(COUNT_WIDTH)):
@@ -143,7 +256,7 @@ def decisions(values):
     for position in range(ENTRIES - 1):
         hit = count_above(position + 1)
         for bit in range(LABEL_WIDTH):
-            value = label_bit(values, position, bit)
+            value = values[label_position(position, bit)]
             hit &= value if INDICATOR >> bit & 1 else ~value & MASK
         hits.append(hit)
     selects = []
@@ -151,112 +264,86 @@ def decisions(values):
     for hit in hits:
         selects.append(hit & ~before & MASK)
         before |= hit
-    zeros = []
-    for position in range(ENTRIES - 1):
-        zero = MASK
-        for bit in range(RESERVED_BITS, LABEL_WIDTH):
-            zero &= ~label_bit(values, position + 1, bit) & MASK
-        zeros.append(zero)
-    return before, selects, zeros
+    return before, selects
 
 
-class Netlist:
-    def __init__(self, design, cells):
-        self.design = design
-        self.cells = cells
-        self.driver = {}
-        self.loads = {}
-        self.pin_net = {}
-        for net, connections in design.nets.items():
-            for instance, pin in connections:
-                if instance == "PIN":
-                    continue
-                master = design.components[instance].master
-                direction = cells[master].get(pin, (None, None))[0]
-                self.pin_net[(instance, pin)] = net
-                if direction == "output":
-                    self.driver[net] = (instance, pin)
-                elif direction == "input":
-                    self.loads.setdefault(net, []).append((instance, pin))
-
-    def master(self, instance):
-        return self.design.components[instance].master
-
-    def centre(self, instance):
-        box = self.design.components[instance].box
-        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-
-
-def simulate(netlist, values):
-    # walker nets: driven through combinational cells from the walker's registers alone
+def walker_signatures(graph, values):
+    # every net that depends on the walker's registers alone, with its support
     signature = {}
-    for (instance, pin), net in netlist.pin_net.items():
+    support = {}
+    for instance in graph.masters:
         bit = header_bit(instance)
-        if bit is not None and pin == "QN" and bit in values:
-            signature[net] = ~values[bit] & MASK
+        if bit is not None and bit in values:
+            for pin in graph.outputs(instance):
+                net = graph.pin_net.get((instance, pin))
+                if net is not None:
+                    inverted = graph.function(instance, pin) == "IQN"
+                    signature[net] = ~values[bit] & MASK if inverted else values[bit]
+                    support[net] = frozenset([bit])
     state = {}
 
     def visit(net):
-        if net in signature or state.get(net) == "done":
-            return net in signature
-        if state.get(net) == "open":
+        if net in signature:
+            return True
+        if net in state:
+            return state[net]
+        state[net] = False
+        driver = graph.driver.get(net)
+        if driver is None:
             return False
-        state[net] = "open"
-        driver = netlist.driver.get(net)
-        result = False
-        if driver is not None:
-            instance, pin = driver
-            master = netlist.master(instance)
-            function = netlist.cells[master][pin][1]
-            if function and not instance.startswith(SPARE_PREFIX) and "IQ" not in function:
-                inputs = [p for p, (direction, _) in netlist.cells[master].items() if direction == "input"]
-                nets = [netlist.pin_net.get((instance, p)) for p in inputs]
-                if all(n is not None for n in nets) and all([visit(n) for n in nets]):
-                    variables = {p: signature[n] for p, n in zip(inputs, nets)}
-                    signature[net] = eval(compile_function(function), {}, {"v": variables}) & MASK
-                    result = True
-        state[net] = "done"
-        return result
+        instance, pin = driver
+        function = graph.function(instance, pin)
+        if function is None or graph.is_register(instance) or instance.startswith(SPARE_PREFIX):
+            return False
+        pins = [p for p in graph.inputs(instance) if p in function]
+        nets = [graph.pin_net.get((instance, p)) for p in pins]
+        if None in nets or not all([visit(n) for n in nets]):
+            return False
+        variables = {p: signature[n] for p, n in zip(pins, nets)}
+        signature[net] = eval(compile_function(function), {}, {"v": variables}) & MASK
+        support[net] = frozenset().union(*(support[n] for n in nets))
+        state[net] = True
+        return True
 
-    for net in list(netlist.driver):
+    for net in list(graph.driver):
         visit(net)
-    return signature
+    return signature, support
 
 
-def roots(netlist, signature, target):
-    # nets that carry the target, or its inverse, whose driver takes it from no other such net
-    matching = {net: polarity for net, value in signature.items()
-                for polarity, wanted in ((True, target), (False, ~target & MASK)) if value == wanted}
+def carriers(signature, target):
+    # nets that carry the target (True) or its inverse (False)
+    matching = {}
+    for net, value in signature.items():
+        if value == target:
+            matching[net] = True
+        elif value == ~target & MASK:
+            matching[net] = False
+    return matching
+
+
+def roots(graph, matching):
+    # carriers whose driver takes the target from no other carrier
     found = []
     for net, polarity in matching.items():
-        instance, pin = netlist.driver[net]
-        master = netlist.master(instance)
-        inputs = [netlist.pin_net.get((instance, p)) for p, (d, _) in netlist.cells[master].items() if d == "input"]
-        if not any(n in matching for n in inputs):
+        instance, _ = graph.driver[net]
+        if not any(graph.pin_net.get((instance, p)) in matching for p in graph.inputs(instance)):
             found.append((net, polarity))
     return sorted(found)
 
 
-def zero_cover(netlist, signature, values, entry):
-    # nets that are 1 exactly when a set of the entry's label bits 4 to 19 is all zero,
-    # largest first, until the bits are covered; a register's QN covers its own bit
-    wanted = set(range(RESERVED_BITS, LABEL_WIDTH))
+def zero_cover(signature, support, values, entry):
+    # nets that are 1 exactly when a set of the entry's label bits 19:4 is all zero, read
+    # from the bits they depend on, largest first; a register's QN covers its own bit
+    wanted = {label_position(entry, bit) for bit in range(RESERVED_BITS, LABEL_WIDTH)}
     candidates = []
-    for net, value in signature.items():
-        if value == 0 or value == MASK:
-            continue
-        covered = set()
-        for bit in wanted:
-            zero = ~label_bit(values, entry, bit) & MASK
-            if value & ~zero & MASK == 0:
-                covered.add(bit)
-        if not covered:
+    for net, bits in support.items():
+        if not bits or not bits <= wanted:
             continue
         expected = MASK
-        for bit in covered:
-            expected &= ~label_bit(values, entry, bit) & MASK
-        if value == expected:
-            candidates.append((len(covered), net, frozenset(covered)))
+        for bit in bits:
+            expected &= ~values[bit] & MASK
+        if signature[net] == expected:
+            candidates.append((len(bits), net, bits))
     cover = []
     left = set(wanted)
     for size, net, bits in sorted(candidates, key=lambda c: (-c[0], c[1])):
@@ -268,154 +355,341 @@ def zero_cover(netlist, signature, values, entry):
     return cover
 
 
+def reaches(graph, net, stops):
+    # whether the combinational fanout of net reaches one of the stop nets
+    seen = set()
+    front = [net]
+    while front:
+        current = front.pop()
+        for instance, _ in graph.loads.get(current, []):
+            if graph.is_register(instance):
+                continue
+            for pin in graph.outputs(instance):
+                out = graph.pin_net.get((instance, pin))
+                if out is None or out in seen:
+                    continue
+                if out in stops:
+                    return True
+                seen.add(out)
+                front.append(out)
+    return False
+
+
 class Spares:
-    def __init__(self, netlist):
-        self.netlist = netlist
+    def __init__(self, graph):
+        self.graph = graph
         self.free = {}
-        for name, component in netlist.design.components.items():
-            if name.startswith(SPARE_PREFIX) and component.box is not None:
-                self.free.setdefault(component.master.split("_ASAP7")[0], []).append(name)
+        design = graph.design
+        for name, component in design.components.items():
+            if not name.startswith(SPARE_PREFIX) or component.box is None or name not in graph.masters:
+                continue
+            tied = all(self.tied(graph.pin_net.get((name, pin))) for pin in graph.inputs(name))
+            unused = all(not graph.loads.get(graph.pin_net.get((name, pin)), [])
+                         for pin in graph.outputs(name))
+            if tied and unused and not graph.is_register(name):
+                kind = component.master.split("_ASAP7")[0]
+                self.free.setdefault(kind, []).append(name)
         self.used = []
+
+    def tied(self, net):
+        driver = self.graph.driver.get(net)
+        return driver is not None and self.graph.masters[driver[0]].startswith(TIE_CELLS)
 
     def take(self, kind, near):
         names = self.free.get(kind, [])
         if not names:
             raise CheckError(f"no free spare {kind}")
-        best = min(names, key=lambda n: abs(self.netlist.centre(n)[0] - near[0]) + abs(self.netlist.centre(n)[1] - near[1]))
+        best = min(names, key=lambda n: distance(centre(self.graph, n), near))
         names.remove(best)
         self.used.append(best)
         return best
 
 
-def main():
-    if len(sys.argv) != 3:
-        print(__doc__.strip().splitlines()[2])
-        return 2
-    base, out = sys.argv[1:]
-    masters = read_lefs(kit_lefs())
-    design = read_def(base, masters)
-    used = {design.components[i].master for connections in design.nets.values() for i, _ in connections if i != "PIN"}
-    cells = read_functions(used, masters)
-    netlist = Netlist(design, cells)
-    values = random_headers()
-    signature = simulate(netlist, values)
-    found, selects, zeros = decisions(values)
-    print(f"eco1: {len(signature)} nets depend on the walker's registers alone")
+def centre(graph, instance):
+    box = graph.design.components[instance].box
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
-    found_roots = roots(netlist, signature, found)
-    if len(found_roots) != 1 or not found_roots[0][1]:
-        raise CheckError(f"the found decision should have one root of true polarity, has {found_roots}")
-    select_roots = []
-    for position, select in enumerate(selects):
-        position_roots = roots(netlist, signature, select)
-        if not position_roots:
-            raise CheckError(f"no net carries the select of position {position}")
-        select_roots.append(position_roots)
-        names = ", ".join(f"{n} ({'true' if p else 'inverted'})" for n, p in position_roots)
-        print(f"eco1: position {position}: select on {names}")
 
-    spares = Spares(netlist)
-    edits = []
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    def load_centre(nets):
-        points = []
-        for net in nets:
-            pins = list(netlist.loads.get(net, []))
-            if net in netlist.driver:
-                pins.append(netlist.driver[net])
-            points += [netlist.centre(i) for i, _ in pins if i in design.components]
-        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    def spare_gate(kind, inputs, near):
-        name = spares.take(kind, near)
-        master = netlist.master(name)
-        pins = [p for p, (d, _) in cells[master].items() if d == "input"]
+class Editor:
+    def __init__(self, graph, spares):
+        self.graph = graph
+        self.spares = spares
+        self.edits = []
+        self.pin_net = dict(graph.pin_net)
+
+    def net(self, name):
+        self.edits.append(("net", name))
+        return name
+
+    def move(self, instance, pin, net):
+        self.edits.append(("disconnect", instance, pin))
+        self.edits.append(("connect", instance, pin, net))
+        self.pin_net[(instance, pin)] = net
+
+    def gate(self, kind, inputs, output, near):
+        name = self.spares.take(kind, near)
+        pins = self.graph.inputs(name)
         if len(inputs) > len(pins):
             raise CheckError(f"{kind} has {len(pins)} inputs, {len(inputs)} asked")
         inputs = inputs + [inputs[-1]] * (len(pins) - len(inputs))
         for pin, net in zip(pins, inputs):
-            edits.append(("disconnect", name, pin))
-            edits.append(("connect", name, pin, net))
-        output = [p for p, (d, _) in cells[master].items() if d == "output"][0]
-        return name, output
-
-    def new_net(name):
-        edits.append(("net", name))
+            self.move(name, pin, net)
+        self.move(name, self.graph.outputs(name)[0], output)
         return name
 
-    def split(net):
-        # the old driver moves to a net of its own, and the spare will drive the loads
-        instance, pin = netlist.driver[net]
-        source = new_net(f"eco1_{re.sub(r'[^A-Za-z0-9_]', '_', net)}_source")
-        edits.append(("disconnect", instance, pin))
-        edits.append(("connect", instance, pin, source))
-        return source
+    def centre_of(self, nets, pins=()):
+        points = [centre(self.graph, i) for i, _ in pins]
+        for net in nets:
+            for instance, _ in self.graph.loads.get(net, []) + [self.graph.driver[net]]:
+                points.append(centre(self.graph, instance))
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    def output_to(name, output, net):
-        edits.append(("disconnect", name, output))
-        edits.append(("connect", name, output, net))
 
-    # zero detect of each label entry's bits 4 to 19, as z (1 when reserved)
+def safe(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", plain(name))
+
+
+def plan_edits(graph, values):
+    signature, support = walker_signatures(graph, values)
+    found, selects = decisions(values)
+    print(f"eco1: {len(signature)} nets depend on the walker's registers alone")
+
+    found_carriers = carriers(signature, found)
+    found_roots = roots(graph, found_carriers)
+    if len(found_roots) != 1 or not found_roots[0][1]:
+        raise CheckError(f"the found decision should have one root of true polarity, has {found_roots}")
+    found_net = found_roots[0][0]
+    select_carriers = []
+    for position, select in enumerate(selects):
+        matching = carriers(signature, select)
+        if not matching:
+            raise CheckError(f"no net carries the select of position {position}")
+        select_carriers.append(matching)
+        names = ", ".join(f"{n} ({'true' if p else 'inverted'})" for n, p in sorted(matching.items()))
+        print(f"eco1: position {position}: select on {names}")
+    decision_nets = set(found_carriers)
+    for matching in select_carriers:
+        decision_nets |= set(matching)
+
+    spares = Spares(graph)
+    print("eco1: free spares " + ", ".join(f"{kind} {len(names)}" for kind, names in sorted(spares.free.items())))
+    editor = Editor(graph, spares)
+
+    def key_loads(net, tree, follow):
+        # the loads that build key bits; the rest feed the walker's own decisions. the
+        # carrier's own buffers and inverters are left out, or, with follow, taken along
+        keep, move = [], []
+        for instance, pin in graph.loads.get(net, []):
+            outputs = [graph.pin_net.get((instance, p)) for p in graph.outputs(instance)]
+            if any(o in tree for o in outputs):
+                if follow:
+                    move.append((instance, pin))
+                continue
+            if any(o in decision_nets or reaches(graph, o, decision_nets) for o in outputs if o is not None):
+                keep.append((instance, pin))
+            else:
+                move.append((instance, pin))
+        return keep, move
+
+    # zero detect of each label entry's bits 19:4, as 1 when reserved
     zero_nets = []
     for position in range(ENTRIES - 1):
         entry = position + 1
-        cover = zero_cover(netlist, signature, values, entry)
-        print(f"eco1: entry {entry}: bits 4-19 zero on {', '.join(cover)}")
-        near = load_centre(cover)
+        cover = zero_cover(signature, support, values, entry)
+        near = editor.centre_of(cover)
         parts = [cover[i:i + 4] for i in range(0, len(cover), 4)]
         if len(parts) > 4:
             raise CheckError(f"entry {entry}: {len(cover)} nets in the zero cover")
         nonzero = []
         for index, part in enumerate(parts):
-            name, output = spare_gate("NAND4xp25", part, near)
-            nonzero.append(new_net(f"eco1_entry{entry}_nonzero{index}"))
-            output_to(name, output, nonzero[-1])
-        if len(nonzero) == 1:
-            name, output = spare_gate("INVx1", nonzero, near)
-        else:
-            name, output = spare_gate("NOR4xp25", nonzero, near)
-        zero_nets.append(new_net(f"eco1_entry{entry}_reserved"))
-        output_to(name, output, zero_nets[-1])
-        print(f"eco1: entry {entry}: zero detect of bits 4-19 from {len(cover)} nets, {len(parts)} NAND4 and a {'INV' if len(nonzero) == 1 else 'NOR4'}")
+            nonzero.append(editor.net(f"eco1_entry{entry}_nonzero{index}"))
+            editor.gate("NAND4xp25", part, nonzero[-1], near)
+        zero_nets.append(editor.net(f"eco1_entry{entry}_reserved"))
+        editor.gate("INVx1" if len(nonzero) == 1 else "NOR4xp25", nonzero, zero_nets[-1], near)
+        print(f"eco1: entry {entry}: bits 19:4 zero from {len(cover)} nets ({', '.join(plain(n) for n in cover)})")
 
-    # each position's select: inverted selects take an OR with z, true ones an AND with not z
-    gated = []
-    for position, position_roots in enumerate(select_roots):
-        for net, polarity in position_roots:
-            near = load_centre([net])
-            source = split(net)
+    # each position's select, gated for the key's loads: an inverted select is ORed with
+    # the entry's reserved term, a true one is NANDed with its inverse and inverted again
+    unreserved_inverse = []
+    for position, matching in enumerate(select_carriers):
+        inverse = None
+        for net, polarity in sorted(matching.items()):
+            keep, move = key_loads(net, matching, False)
+            if not move:
+                continue
+            near = editor.centre_of([], move)
+            gated = editor.net(f"eco1_select{position}_{safe(net)}")
             if polarity:
-                name, output = spare_gate("INVx1", [zero_nets[position]], near)
-                inverse = new_net(f"eco1_entry{position + 1}_unreserved")
-                output_to(name, output, inverse)
-                name, output = spare_gate("AND2x2", [source, inverse], near)
+                unreserved = editor.net(f"eco1_entry{position + 1}_unreserved_{safe(net)}")
+                editor.gate("INVx1", [zero_nets[position]], unreserved, near)
+                inverted = editor.net(f"eco1_select{position}_{safe(net)}_inverted")
+                editor.gate("NAND2xp5", [net, unreserved], inverted, near)
+                editor.gate("INVx1", [inverted], gated, near)
             else:
-                name, output = spare_gate("OR2x2", [source, zero_nets[position]], near)
-            output_to(name, output, net)
-            gated.append((position, net, polarity))
-        print(f"eco1: position {position}: select gated by entry {position + 1}'s zero detect")
+                editor.gate("OR2x2", [net, zero_nets[position]], gated, near)
+                inverted = gated
+            for instance, pin in move:
+                editor.move(instance, pin, gated)
+            inverse = inverse or inverted
+            print(f"eco1: position {position}: {len(move)} key loads of {plain(net)} gated, {len(keep)} decision loads kept")
+        if inverse is None:
+            raise CheckError(f"position {position}: no select load builds the key")
+        unreserved_inverse.append(inverse)
 
     # found: an unreserved label below the first indicator, from the gated selects
-    inverted = [next(net for p, net, polarity in gated if p == position and not polarity) for position in range(ENTRIES - 1)]
-    near = load_centre([found_roots[0][0]])
-    first, first_output = spare_gate("NAND4xp25", inverted[:4], near)
-    low = new_net("eco1_found_low")
-    output_to(first, first_output, low)
-    second, second_output = spare_gate("NAND4xp25", inverted[4:], near)
-    high = new_net("eco1_found_high")
-    output_to(second, second_output, high)
-    source = split(found_roots[0][0])
-    name, output = spare_gate("OR2x2", [low, high], near)
-    output_to(name, output, found_roots[0][0])
-    print(f"eco1: found on {found_roots[0][0]} from the gated selects, {len(spares.used)} spares in all")
+    keep, move = key_loads(found_net, found_carriers, True)
+    near = editor.centre_of([], move)
+    low = editor.net("eco1_found_low")
+    editor.gate("NAND4xp25", unreserved_inverse[:4], low, near)
+    high = editor.net("eco1_found_high")
+    editor.gate("NAND4xp25", unreserved_inverse[4:], high, near)
+    new_found = editor.net("eco1_found")
+    editor.gate("OR2x2", [low, high], new_found, near)
+    for instance, pin in move:
+        editor.move(instance, pin, new_found)
+    print(f"eco1: found: {len(move)} loads of {plain(found_net)} on the new decision, {len(keep)} kept")
+    editor.found = (found_net, new_found, near)
+    editor.signature = signature
+    editor.support = support
+    editor.carriers = decision_nets
+    return editor
+
+
+def gate_labels(editor, bits, key_nets, values):
+    # key bits whose label part takes no gated select: the walker's last net ahead of the
+    # key is forced to its value without a select whenever the first label is reserved
+    graph = editor.graph
+    signature = editor.signature
+    found_net, new_found, near = editor.found
+    if not hasattr(editor, "reserved"):
+        not_found = editor.net("eco1_found_inverted")
+        editor.gate("INVx1", [new_found], not_found, near)
+        editor.reserved = editor.net("eco1_reserved_first")
+        editor.gate("AND2x2", [found_net, not_found], editor.reserved, near)
+    found = signature[found_net]
+    counts = set(range(COUNT_LSB, COUNT_LSB + COUNT_WIDTH))
+    gated = 0
+    for bit in bits:
+        boundary = []
+        for net in cone(graph, key_nets[bit]):
+            # the label's part depends on the label count, through the selects
+            if net not in signature or net in editor.carriers or not editor.support[net] & counts:
+                continue
+            idle = signature[net] & ~found & MASK
+            if idle not in (0, ~found & MASK):
+                continue
+            loads = [(i, p) for i, p in graph.loads.get(net, [])
+                     if not i.startswith(SPARE_PREFIX) and editor.pin_net.get((i, p)) == net
+                     and not any(graph.pin_net.get((i, o)) in signature for o in graph.outputs(i))]
+            if loads:
+                boundary.append((net, loads))
+        if not boundary:
+            raise CheckError(f"key bit {bit}: no label net to gate")
+        for net, loads in boundary:
+            idle = signature[net] & ~found & MASK
+            if idle == ~found & MASK:
+                kind, inputs = "OR2x2", [net, editor.reserved]
+            else:
+                if not hasattr(editor, "unreserved"):
+                    editor.unreserved = editor.net("eco1_reserved_first_inverted")
+                    editor.gate("INVx1", [editor.reserved], editor.unreserved, near)
+                kind, inputs = "AND2x2", [net, editor.unreserved]
+            gated_net = editor.net(f"eco1_label_{safe(net)}")
+            editor.gate(kind, inputs, gated_net, editor.centre_of([], loads))
+            for instance, pin in loads:
+                editor.move(instance, pin, gated_net)
+            gated += 1
+            print(f"eco1: key bit {bit}: label net {plain(net)} forced when the first label is reserved ({kind})")
+    return gated
+
+
+def key_check(base, edited_connections, reference, values):
+    # every key bit of the edited netlist against the changed RTL's synthesis
+    edited = Graph(base.masters, edited_connections, base.cells)
+
+    def sources(graph):
+        result = {}
+        for instance in graph.masters:
+            if not graph.is_register(instance):
+                continue
+            bit = header_bit(instance)
+            value = values[bit] if bit is not None and bit in values else named_value(instance)
+            for pin in graph.outputs(instance):
+                net = graph.pin_net.get((instance, pin))
+                if net is not None:
+                    result[net] = ~value & MASK if graph.function(instance, pin) == "IQN" else value
+        return result
+
+    def key_nets(graph):
+        nets = {}
+        for instance in graph.registers(r"key_s3\[\d+\]\$_DFF_P_"):
+            bit = int(re.search(r"\[(\d+)\]", plain(instance)).group(1))
+            nets[bit] = graph.pin_net[(instance, "D")]
+        return nets
+
+    ours = key_nets(edited)
+    theirs = key_nets(reference)
+    if set(ours) != set(theirs) or len(ours) < KEY_WIDTH - 8:
+        raise CheckError(f"key registers differ: {len(ours)} in the layout, {len(theirs)} in the synthesis")
+    mine = simulate(edited, sources(edited), list(ours.values()))
+    golden = simulate(reference, sources(reference), list(theirs.values()))
+    wrong = {}
+    for bit in sorted(ours):
+        difference = mine[ours[bit]] ^ golden[theirs[bit]]
+        if difference:
+            wrong[bit] = (difference & -difference).bit_length() - 1
+    return len(ours), wrong, ours
+
+
+def cone(graph, net):
+    # combinational fan-in of a net
+    seen = set()
+    front = [net]
+    while front:
+        current = front.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = graph.driver.get(current)
+        if driver is None or graph.is_register(driver[0]):
+            continue
+        front += [graph.pin_net[(driver[0], p)] for p in graph.inputs(driver[0]) if (driver[0], p) in graph.pin_net]
+    return seen
+
+
+def main():
+    if len(sys.argv) != 4:
+        print("usage: eco1_edits.py BASE.def ECO_SYNTH.v EDITS.tcl")
+        return 2
+    base_def, synth, out = sys.argv[1:]
+    masters = read_lefs(kit_lefs())
+    base = def_graph(base_def, masters)
+    values = random_headers()
+    editor = plan_edits(base, values)
+
+    reference = verilog_graph(synth, masters, "ecmp_slice")
+    compared, wrong, key_nets = key_check(base, editor.pin_net, reference, values)
+    if wrong:
+        gate_labels(editor, sorted(wrong), key_nets, values)
+        compared, wrong, key_nets = key_check(base, editor.pin_net, reference, values)
+    if wrong:
+        first = min(wrong)
+        raise CheckError(f"the edited netlist differs from the changed RTL in key bits {sorted(wrong)[:8]}, "
+                         f"first bit {first} in header {wrong[first]}")
+    print(f"eco1: the edited netlist equals the changed RTL's synthesis on {compared} key registers in {VECTORS} headers; "
+          f"{len(editor.spares.used)} spares")
 
     with open(out, "w") as stream:
-        stream.write(f"# generated by scripts/eco1_edits.py from {base}\n")
+        stream.write(f"# generated by scripts/eco1_edits.py from {base_def}\n")
         stream.write("set eco_edits {\n")
-        for edit in edits:
+        for edit in editor.edits:
             stream.write("  {" + " ".join("{" + str(word) + "}" for word in edit) + "}\n")
         stream.write("}\n")
-        stream.write("set eco_spares {" + " ".join("{" + name + "}" for name in spares.used) + "}\n")
+        stream.write("set eco_spares {" + " ".join("{" + name + "}" for name in editor.spares.used) + "}\n")
     return 0
 
 
