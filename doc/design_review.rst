@@ -642,3 +642,215 @@ change, which passed every check, among them the bench, the gate-level runs,
 mutants, equivalence, slack, power and IR. The review itself ran none of these,
 nor the scan shift check, the power scripts, the top's sign-off or flat timing,
 and it did not time TT.
+
+Spare cells and ECO 1 of release 1.3
+------------------------------------
+
+Release 1.3 adds groups of spare cells at both levels and makes ECO 1, the
+reserved-label rule of the interface specification (Entropy label), as a
+metal-only change of the base's routed slice on those spares. Both were
+reviewed apart from their design, against the requirements, the Mopti-ECMP plan
+(section ECO 1: reserved entropy labels, and the spare cell plan in its draft
+form), the interface specification, the RTL patch, the edit generator, the
+ECO's routing script in its draft form and the routed netlist of release 1.2.
+Cases E18 to E30 are the result. The generator was run on the release 1.2 slice
+(``ecmp_slice/final.def`` of that release) and on a trial layout of the slice
+with 28 spare groups, and a copy of its simulation was driven with 6,896
+directed headers. Cases marked handled state the hazard and what in the design
+meets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E18
+     - The generator accepts a net as the zero detect of a set of label bits
+       when it agrees with that detect on its 4,096 headers. Every label there
+       is the indicator, a value from 0 to 15 or a uniform 20-bit draw, so a
+       label with one high bit among bits 19:4 almost never occurs, and a
+       compare term that leaves one bit out passes as the full detect. On the
+       1.2 netlist the covers of entries 2, 3 and 6 leave out bits 5, 15 and 4.
+       The ECO would then read labels 32 to 47 in entry 2, 32,768 to 32,783 in
+       entry 3 and 16 to 31 in entry 6 as reserved. The directed headers
+       showed no such miss for entries 1, 4, 5 and 7.
+     - serious
+     - The generator adds headers with one and with two high bits among bits
+       19:4 of every entry, over any low nibble, and checks each zero detect
+       that it builds against all 16 single-bit labels before writing the edit
+       list. A case under ``tests/cases`` whose cover leaves out one bit must
+       make it fail.
+     - sign-off's equivalence of the ECO's netlist with the synthesis of the
+       changed RTL, once that configuration runs. The bench covers it only with
+       the labels of E21. No project case yet.
+   * - E19
+     - The generator gates each position's select at the net's root, so every
+       load of that net sees the gated value. In the 1.2 netlist the root of
+       position 0 (an AND2, 3 loads) and the inverted root of position 2 (an
+       OR3, 1 load) also feed the priority logic of the later positions and the
+       found decision. An indicator with a reserved label below it then no
+       longer blocks a later indicator. With exact zero detects, the edited
+       netlist's found decision differs from the changed RTL in 397 of the
+       generator's 4,096 headers, for example a count of 7 and labels 7, 14,
+       45067, 3, 7, 621575, where the ECO takes 621575 as the entropy label and
+       the rule gives the field key.
+     - serious
+     - The gate is inserted only in front of the loads that build key bits, and
+       the found decision is rebuilt from the gated selects. Loads inside the
+       walker's own decisions stay on the ungated net. The generator then
+       simulates its edited netlist against the changed RTL's decisions on all
+       its headers and fails on any difference.
+     - sign-off's equivalence on the ECO's netlist, and the bench case of E21
+       with an indicator, a reserved label and a later indicator. Neither has
+       run on an edited netlist yet.
+   * - E20
+     - The generator rebuilds the found decision from the inverted roots only,
+       and positions 0 and 3 have only true roots, both in the 1.2 netlist and
+       in the trial layout with spares. There it stops with an uncaught
+       exception after naming 34 spares, so no edit list can yet be made for the
+       base. Every net with the spare prefix also counts as free, so a second
+       ECO would take and rewire the spares that ECO 1 used, since the edits
+       disconnect each pin before connecting it.
+     - minor
+     - The found decision takes both polarities (a true gated select through an
+       inverter or a NOR), and the generator reports a missing root as an
+       error. A spare is taken only while all its inputs are on its group's
+       tie net and its output is open.
+     - none yet. The generator has no case of its own.
+   * - E21
+     - The base bench draws labels uniformly over 20 bits, so a reserved value
+       below an indicator occurs in about one header in 65,000, and the
+       entropy cases test only the indicator (7) as a reserved value. With the
+       field mask at 0 the field key is 0, which a reserved label of 0 also
+       gives in the base. The base bench on the changed RTL (``make
+       eco1-sources``, then sign-off's lock, design and bench checks) passed
+       every run but ``+test=entropy``, which failed at cycle 9,145.
+     - minor
+     - The ECO's entropy run adds, below an indicator at each position from 0
+       to 6, every value from 0 to 16, each single high bit among bits 19:4
+       over a random low nibble, a reserved entry with TC, S and TTL set, an
+       indicator and a reserved value followed by another indicator, and an
+       indicator in the last counted entry above a reserved entry outside the
+       count. These cases run with the reset mask and with the full mask.
+     - ``+test=entropy`` of the ECO's bench, on the RTL and in sign-off's
+       gate-level runs of the ECO's netlist, and sign-off's mutants on the
+       changed RTL. Not written yet.
+   * - E22
+     - Sign-off's equivalence holds ``scan_en`` at 0, so it proves the ECO in
+       mode ``func`` only. An edit that moved a scan input or a chain link
+       would pass it, as would one that left a used spare's pin on its tie
+       net where the pin is a duplicate of another input.
+     - minor
+     - The scan shift check runs on the ECO's netlist with the chain lengths
+       of the base, and the generator connects unused inputs to a used net of
+       the same gate, as it does now.
+     - none yet. The scan shift check runs on the base layouts only.
+   * - E23
+     - The four select nets with the most loads (21 to 24) have 108 to 115 ps
+       of rise transition at SS from their base gates (sign-off's SS
+       parasitics of release 1.2, read in an STA session of this review). A
+       spare OR2x2 or AND2x2 takes over that net and the wire back from its
+       group, where the plan's pitch was derived for a wire to one load. In the
+       trial layout the generator took spares 7.6 to 24.9 um from the load
+       centres. The found decision, at 664.8 ps with 159.8 ps of slack, keeps
+       its latest input (the inverted select of position 2, at 565.0 ps) and
+       gains an OR2, a NAND4xp25 and an OR2x2 in place of an inverter, an OR4
+       and an OR2.
+     - minor
+     - No design fix. The ECO's layout is judged by sign-off's slack and
+       electrical checks at SS, and a net over the plan's 160 ps of transition
+       takes a nearer spare or a spare buffer.
+     - sign-off's slack and electrical checks on the ECO's layout. Not run
+       yet.
+   * - E24
+     - A hold miss after a metal-only change cannot be padded, since no cell
+       can be added.
+     - handled
+     - Every path that the ECO adds runs from the stage-2 registers to
+       ``key_s3`` through at least two more gates than the fold, which already
+       sets the shortest path between them, and the ECO touches no other
+       register. Wires beside held nets add load, which slows rather than
+       speeds them.
+     - sign-off's slack check, hold at FF, on the ECO's layout. Not run yet.
+   * - E25
+     - The ECO's routing script destroys the whole wire of every touched net
+       and routes it again on M2 to M4. The root of position 6's select has M5
+       wires in 1.2, which the script reports and does not refuse, so the M5
+       and V4 masks change. The frozen check cannot hold M1 to M4, which the
+       ECO changes, so a held net's wire that moved there (a clock net among
+       them) passes it, and its clock tree item counts cells, places and sinks
+       only.
+     - minor
+     - The ECO's configuration freezes placement, base layers, pins, ports and
+       the clock tree against the base's final layout with spares, and holds
+       the layers M5 to M9 and V4 to V8. The routing script fails on a touched
+       net with wires above M4.
+     - sign-off's frozen check on the ECO's layout, once configured
+   * - E26
+     - The top's configuration reads the slice's views, GDS and sign-off report
+       from the base's folders, and the top's design names the base RTL, bench
+       and model. ``make handoff`` copies the base slice's GDS, netlist and
+       parasitics. A top signed off for release 1.3 would therefore carry the
+       slice without ECO 1, and pass. The ECO also changes the slice's
+       parasitics and may move its clock insertion, on which the top's hold
+       (+0.6 ps at FF in release 1.2) rests, and the slice's power.
+     - serious
+     - A top configuration and design for ECO 1 name the ECO's slice views,
+       GDS and sign-off run and the changed RTL, bench and model. The slice's
+       views are written again from the ECO's layout, flat timing runs with its
+       parasitics, and the hand-off and the integration notes state which
+       design they hold and that its RTL is the patched copy, not ``rtl/``.
+     - none yet
+   * - E27
+     - Spares could join a scan chain or be resized by repair, and a spare flop
+       that is never clocked holds X in a four-state run.
+     - handled
+     - Scan replacement and every stitch skip the spare prefix, so the flop
+       stays a ``DFFHQNx1`` and no chain length changes. The tied inputs make
+       the spares' faults untestable, and test pattern generation counts them
+       as tied. The spare flop's output is open, and the four-state check
+       judges only ports and slice outputs. A later ECO that uses the flop must
+       bring a reset into its D input, and that flop is on no chain.
+     - the spare check after each layout stage (no spare resized, removed,
+       buffered or stitched) and the scan shift check's chain lengths
+   * - E28
+     - The distance check (every standard cell within the bound of a spare of
+       each kind) reads the placed layout only. Clock, hold and repair buffers
+       come later, and the top's placement regions are removed at its tree
+       stage, after which legalization may move spares.
+     - minor
+     - The floorplan check also reads each level's final layout.
+     - none yet
+   * - E29
+     - A header in the first cycle of ``core_ready`` after a core reset, or
+       any header after a ring reset, meets the ECO's gates.
+     - handled
+     - The ECO adds no register. The walker is logic between the stage-2
+       header registers and ``key_s3``, neither of which is reset, and
+       ``ring_rst_n`` reaches no slice.
+     - sign-off's equivalence (next state from matching states), and
+       ``+test=core_reset`` and ``+test=ring_reset``
+   * - E30
+     - An indicator in the last counted entry, with a reserved value in the
+       entry below it, outside the count.
+     - handled
+     - Each position's select holds the count compare, so the zero detect of
+       an entry outside the count gates a select that is already 0. Entry 7
+       is never compared, and a reserved value there counts only below an
+       indicator in entry 6 with a count of 8 or more.
+     - the entropy cases for counts 0, 1, 3, 8 and 9 to 15, and the case of
+       E21
+
+The review ran the generator on the release 1.2 slice, where it stops at the
+first NAND4 for want of spares after naming the nets, and on the trial layout,
+where it stops as E20 states. It ran a copy of the generator's simulation with
+directed headers, a simulation of the edits with exact zero detects (E19), an
+STA session on sign-off's SS parasitics of release 1.2 for the slack and
+transition of the walker's nets, and the base bench on the changed RTL. None of
+these copies is kept. It did not run the ECO's routing, equivalence, the
+gate-level runs, mutants, the frozen check or any check of the top, and it did
+not time FF or TT on an edited layout.
