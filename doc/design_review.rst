@@ -656,7 +656,8 @@ ECO's routing script in its draft form and the routed netlist of release 1.2.
 Cases E18 to E30 are the result. The generator was run on the release 1.2 slice
 (``ecmp_slice/final.def`` of that release) and on a trial layout of the slice
 with 28 spare groups, and a copy of its simulation was driven with 6,896
-directed headers. Cases marked handled state the hazard and what in the design
+headers, 2,896 of them directed at single label bits and near misses of the
+indicator. Cases marked handled state the hazard and what in the design
 meets it.
 
 .. list-table::
@@ -711,10 +712,10 @@ meets it.
      - The generator rebuilds the found decision from the inverted roots only,
        and positions 0 and 3 have only true roots, both in the 1.2 netlist and
        in the trial layout with spares. There it stops with an uncaught
-       exception after naming 34 spares, so no edit list can yet be made for the
-       base. Every net with the spare prefix also counts as free, so a second
-       ECO would take and rewire the spares that ECO 1 used, since the edits
-       disconnect each pin before connecting it.
+       exception once every select is gated, so no edit list can yet be made
+       for the base. Every instance with the spare prefix also counts as free,
+       so a second ECO would take and rewire the spares that ECO 1 used, since
+       the edits disconnect each pin before connecting it.
      - minor
      - The found decision takes both polarities (a true gated select through an
        inverter or a NOR), and the generator reports a missing root as an
@@ -742,12 +743,10 @@ meets it.
    * - E22
      - Sign-off's equivalence holds ``scan_en`` at 0, so it proves the ECO in
        mode ``func`` only. An edit that moved a scan input or a chain link
-       would pass it, as would one that left a used spare's pin on its tie
-       net where the pin is a duplicate of another input.
+       would pass it, and the gate-level runs never shift.
      - minor
-     - The scan shift check runs on the ECO's netlist with the chain lengths
-       of the base, and the generator connects unused inputs to a used net of
-       the same gate, as it does now.
+     - The scan shift check runs on the ECO's netlist and requires the chain
+       lengths of the base.
      - none yet. The scan shift check runs on the base layouts only.
    * - E23
      - The four select nets with the most loads (21 to 24) have 108 to 115 ps
@@ -770,11 +769,11 @@ meets it.
      - A hold miss after a metal-only change cannot be padded, since no cell
        can be added.
      - handled
-     - Every path that the ECO adds runs from the stage-2 registers to
-       ``key_s3`` through at least two more gates than the fold, which already
-       sets the shortest path between them, and the ECO touches no other
-       register. Wires beside held nets add load, which slows rather than
-       speeds them.
+     - Every path that the ECO adds runs from the stage-2 registers through a
+       zero detect, a gated select and the label's AND-OR into ``key_s3``,
+       which the fold already reaches from the same registers through fewer
+       gates. The ECO touches no other register, and wires beside held nets
+       add load, which slows rather than speeds them.
      - sign-off's slack check, hold at FF, on the ECO's layout. Not run yet.
    * - E25
      - The ECO's routing script destroys the whole wire of every touched net
@@ -809,12 +808,13 @@ meets it.
      - Spares could join a scan chain or be resized by repair, and a spare flop
        that is never clocked holds X in a four-state run.
      - handled
-     - Scan replacement and every stitch skip the spare prefix, so the flop
-       stays a ``DFFHQNx1`` and no chain length changes. The tied inputs make
-       the spares' faults untestable, and test pattern generation counts them
-       as tied. The spare flop's output is open, and the four-state check
-       judges only ports and slice outputs. A later ECO that uses the flop must
-       bring a reset into its D input, and that flop is on no chain.
+     - The spare plan keeps the spare prefix out of scan replacement and every
+       stitch, so the flop stays a ``DFFHQNx1`` and no chain length changes.
+       The tied inputs make the spares' faults untestable, and test pattern
+       generation must count them as tied. The spare flop's output is open,
+       and the four-state check judges only ports and slice outputs. A later
+       ECO that uses the flop must bring a reset into its D input, and that
+       flop is on no chain.
      - the spare check after each layout stage (no spare resized, removed,
        buffered or stitched) and the scan shift check's chain lengths
    * - E28
