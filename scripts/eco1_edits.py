@@ -460,9 +460,9 @@ def plan_edits(graph, values):
 
     found_carriers = carriers(signature, found)
     found_roots = roots(graph, found_carriers)
-    if len(found_roots) != 1 or not found_roots[0][1]:
-        raise CheckError(f"the found decision should have one root of true polarity, has {found_roots}")
-    found_net = found_roots[0][0]
+    if len(found_roots) != 1:
+        raise CheckError(f"the found decision should have one root, has {found_roots}")
+    found_net, found_true = found_roots[0]
     select_carriers = []
     for position, select in enumerate(selects):
         matching = carriers(signature, select)
@@ -547,12 +547,12 @@ def plan_edits(graph, values):
     editor.gate("NAND4xp25", unreserved_inverse[:4], low, near)
     high = editor.net("eco1_found_high")
     editor.gate("NAND4xp25", unreserved_inverse[4:], high, near)
-    new_found = editor.net("eco1_found")
-    editor.gate("OR2x2", [low, high], new_found, near)
+    new_found = editor.net("eco1_found" if found_true else "eco1_found_inverted")
+    editor.gate("OR2x2" if found_true else "NOR2x1", [low, high], new_found, near)
     for instance, pin in move:
         editor.move(instance, pin, new_found)
     print(f"eco1: found: {len(move)} loads of {plain(found_net)} on the new decision, {len(keep)} kept")
-    editor.found = (found_net, new_found, near)
+    editor.found = (found_net, found_true, new_found, near)
     editor.signature = signature
     editor.support = support
     editor.carriers = decision_nets
@@ -564,13 +564,18 @@ def gate_labels(editor, bits, key_nets, values):
     # key is forced to its value without a select whenever the first label is reserved
     graph = editor.graph
     signature = editor.signature
-    found_net, new_found, near = editor.found
+    found_net, found_true, new_found, near = editor.found
     if not hasattr(editor, "reserved"):
-        not_found = editor.net("eco1_found_inverted")
-        editor.gate("INVx1", [new_found], not_found, near)
+        # the old decision high and the new one low
         editor.reserved = editor.net("eco1_reserved_first")
-        editor.gate("AND2x2", [found_net, not_found], editor.reserved, near)
-    found = signature[found_net]
+        inverse = editor.net("eco1_found_inverse")
+        if found_true:
+            editor.gate("INVx1", [new_found], inverse, near)
+            editor.gate("AND2x2", [found_net, inverse], editor.reserved, near)
+        else:
+            editor.gate("INVx1", [new_found], inverse, near)
+            editor.gate("NOR2x1", [found_net, inverse], editor.reserved, near)
+    found = signature[found_net] if found_true else ~signature[found_net] & MASK
     counts = set(range(COUNT_LSB, COUNT_LSB + COUNT_WIDTH))
     gated = 0
     for bit in bits:
