@@ -26,8 +26,9 @@ define stamp
 endef
 
 # environment of the layout scripts
-slice_env = DESIGN=$(SLICE) BUILD_DIR=$(SLICE_BUILD) FLOW_DIR=$(SLICE_FLOW) SDC_FILE=$(SLICE_SDC) \
+slice_env_in = DESIGN=$(SLICE) BUILD_DIR=$(1) FLOW_DIR=$(SLICE_FLOW) SDC_FILE=$(SLICE_SDC) \
   SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC)
+slice_env = $(call slice_env_in,$(SLICE_BUILD))
 
 .PHONY: synth-slice floorplan-slice pdn-slice place-slice ci-slice cts-slice route-slice top FORCE
 FORCE:
@@ -101,21 +102,26 @@ SLICE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
   fakeram7_256x32.lef fakeram_256x64.lef)
 SLICE_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(SLICE_BUILD)/final.def -rd out_file=$@ -rd top=$(SLICE) \
+# $(1) the slice's build folder
+slice_gds = klayout -zz -r flow/common/gds.py -rd def_file=$(1)/final.def -rd out_file=$@ -rd top=$(SLICE) \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(SLICE_LEFS)' \
-	  -rd cell_gds='$(SLICE_CELL_GDS)' -rd allow_empty='fakeram.*' > $(SLICE_BUILD)/logs/gds.log 2>&1 \
-	  || { cat $(SLICE_BUILD)/logs/gds.log; exit 1; }
-	@grep -h "^gds" $(SLICE_BUILD)/logs/gds.log
+	  -rd cell_gds='$(SLICE_CELL_GDS)' -rd allow_empty='fakeram.*' > $(1)/logs/gds.log 2>&1 \
+	  || { cat $(1)/logs/gds.log; exit 1; }; grep -h "^gds" $(1)/logs/gds.log
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/common/gds.py
+	$(call slice_gds,$(SLICE_BUILD))
 
 # pictures of the placed and the routed layout, from their DEF
 $(SLICE_BUILD)/place.png: $(SLICE_BUILD)/place.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE_BUILD)/place.def IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
 
+# $(1) the slice's build folder
+slice_picture = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1)/final.def IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(1)/logs/picture_final.log 2>&1
+
 $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE_BUILD)/final.def IMAGE_FILE=$@ \
-	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(SLICE_BUILD)/logs/picture_final.log 2>&1
+	$(call slice_picture,$(SLICE_BUILD))
 
 # abstract and timing views for the top, each corner in a session of its own. their SDC has
 # no driving cells, whose delay would go into every arc of the views. they are written from the
@@ -128,7 +134,6 @@ SLICE_VIEW_SDC := $(SLICE_BUILD)/views/$(notdir $(SLICE_SDC))
 SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE).lef $(foreach corner,ss tt ff,$(SLICE_BUILD)/$(SLICE)_$(corner).lib)
 
 views-slice: $(SLICE_VIEWS)
-.SECONDARY: $(foreach view,lef ss tt ff,$(SLICE_BUILD)/stamps/view_$(view).sha)
 
 $(SLICE_VIEW_SDC): $(SLICE_SDC_ALL)
 	@mkdir -p $(@D)
@@ -136,42 +141,52 @@ $(SLICE_VIEW_SDC): $(SLICE_SDC_ALL)
 	sed '/set_driving_cell/d' $(SLICE_SDC) > $@
 	@! grep -H set_driving_cell $(@D)/*.sdc
 
-$(SLICE_BUILD)/stamps/view_%.sha: $(SLICE_BUILD)/$(SLICE_VIEWS_FROM).odb $(SLICE_VIEW_SDC) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/views.tcl FORCE
-	$(call stamp,$(pnr_settings) $(SLICE_VIEWS_FROM))
-
 # sign-off's parasitics of the routed slice, one file a corner. the router's own extraction
 # gives the slice's nets about 7% more capacitance, which made the hold arcs of the views
 # up to 13 ps optimistic against flat timing (Flat timing of Mopti-ECMP, Timing views against flat)
 SLICE_VIEW_PARASITICS := $(SLICE_BUILD)/view_parasitics/parasitics
 SLICE_VIEW_SPEFS := $(foreach corner,SS TT FF,$(SLICE_VIEW_PARASITICS)/$(corner).spef)
 
-$(SLICE_VIEW_PARASITICS)/SS.spef: $(SLICE_BUILD)/final.odb
-	rm -rf $(SLICE_BUILD)/view_parasitics
-	@mkdir -p $(SLICE_BUILD)/logs
-	signoff run signoff/$(SLICE).toml --only parasitics --out $(SLICE_BUILD)/view_parasitics -j $(SIGNOFF_JOBS) \
-	  > $(SLICE_BUILD)/logs/view_parasitics.log 2>&1 || { tail -5 $(SLICE_BUILD)/logs/view_parasitics.log; exit 1; }
-	@for spef in $(SLICE_VIEW_SPEFS); do test -s $$spef || { echo "$$spef: not written"; exit 1; }; done
+# the views of a slice layout: $(1) its build folder, $(2) its sign-off configuration, $(3) the
+# stage they are written from
+slice_view_spefs = $(foreach corner,SS TT FF,$(1)/view_parasitics/parasitics/$(corner).spef)
 
-$(SLICE_VIEW_PARASITICS)/TT.spef $(SLICE_VIEW_PARASITICS)/FF.spef: $(SLICE_VIEW_PARASITICS)/SS.spef
-	@test -s $@ || { echo "$@: not written with $<"; exit 1; }
+define slice_view_rules
+.SECONDARY: $(foreach view,lef ss tt ff,$(1)/stamps/view_$(view).sha)
 
-ifeq ($(SLICE_VIEWS_FROM),final)
-$(SLICE_BUILD)/stamps/view_ss.sha $(SLICE_BUILD)/stamps/view_tt.sha $(SLICE_BUILD)/stamps/view_ff.sha: $(SLICE_VIEW_SPEFS)
+$(1)/stamps/view_%.sha: $(1)/$(3).odb $(SLICE_VIEW_SDC) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/views.tcl FORCE
+	$$(call stamp,$$(pnr_settings) $(3))
+
+$(1)/view_parasitics/parasitics/SS.spef: $(1)/final.odb
+	rm -rf $(1)/view_parasitics
+	@mkdir -p $(1)/logs
+	signoff run signoff/$(2).toml --only parasitics --out $(1)/view_parasitics -j $$(SIGNOFF_JOBS) \
+	  > $(1)/logs/view_parasitics.log 2>&1 || { tail -5 $(1)/logs/view_parasitics.log; exit 1; }
+	@for spef in $(call slice_view_spefs,$(1)); do test -s $$$$spef || { echo "$$$$spef: not written"; exit 1; }; done
+
+$(1)/view_parasitics/parasitics/TT.spef $(1)/view_parasitics/parasitics/FF.spef: $(1)/view_parasitics/parasitics/SS.spef
+	@test -s $$@ || { echo "$$@: not written with $$<"; exit 1; }
+
+ifeq ($(3),final)
+$(1)/stamps/view_ss.sha $(1)/stamps/view_tt.sha $(1)/stamps/view_ff.sha: $(call slice_view_spefs,$(1))
 endif
 
-$(SLICE_BUILD)/$(SLICE).lef: $(SLICE_BUILD)/stamps/view_lef.sha
-	$(slice_env) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=lef VIEWS_FROM=$(SLICE_VIEWS_FROM) \
-	  $(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_lef.log)
+$(1)/$(SLICE).lef: $(1)/stamps/view_lef.sha
+	$(call slice_env_in,$(1)) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=lef VIEWS_FROM=$(3) \
+	  $$(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(1)/logs/views_lef.log)
 
-$(SLICE_BUILD)/$(SLICE)_%.lib: $(SLICE_BUILD)/stamps/view_%.sha
-	$(handoff_env) $(slice_env) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=$* VIEWS_FROM=$(SLICE_VIEWS_FROM) \
-	  VIEW_PARASITICS=$(SLICE_VIEW_PARASITICS) \
-	  $(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(SLICE_BUILD)/logs/views_$*.log)
-	@grep -h "^views" $(SLICE_BUILD)/logs/views_$*.log
+$(1)/$(SLICE)_%.lib: $(1)/stamps/view_%.sha
+	$$(handoff_env) $(call slice_env_in,$(1)) SDC_FILE=$(SLICE_VIEW_SDC) VIEW=$$* VIEWS_FROM=$(3) \
+	  VIEW_PARASITICS=$(1)/view_parasitics/parasitics \
+	  $$(call pnr_cmd,$(SLICE_FLOW)/views.tcl,$(1)/logs/views_$$*.log)
+	@grep -h "^views" $(1)/logs/views_$$*.log
 
 # the mean insertion of the slice's registers, written with each timing view
-$(SLICE_BUILD)/$(SLICE)_%.insertion: $(SLICE_BUILD)/$(SLICE)_%.lib
-	@test -s $@ || { echo "$@: not written with $<"; exit 1; }
+$(1)/$(SLICE)_%.insertion: $(1)/$(SLICE)_%.lib
+	@test -s $$@ || { echo "$$@: not written with $$<"; exit 1; }
+endef
+
+$(eval $(call slice_view_rules,$(SLICE_BUILD),$(SLICE),$(SLICE_VIEWS_FROM)))
 
 # synthesis through global placement, with the checks that stop a landing
 ci-slice: $(SLICE_BUILD)/place.odb flow/common/ci.tcl
@@ -271,12 +286,15 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco.sha
 # its full path, since the reader takes a relative one from the DEF's folder
 TOP_LEFS := $(filter-out %fakeram7_256x32.lef %fakeram_256x64.lef,$(SLICE_LEFS)) $(abspath $(TOP_SLICE_LEF))
 
+# $(1) the slice's build folder, whose LEF and GDS are taken, $(2) the folder of the log
+top_gds = klayout -zz -r flow/common/gds.py -rd def_file=$(TOP_BUILD)/final.def -rd out_file=$@ -rd top=$(TOP) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files='$(filter-out $(abspath $(TOP_SLICE_LEF)),$(TOP_LEFS)) $(abspath $(1)/$(SLICE).lef)' \
+	  -rd cell_gds='$(SLICE_CELL_GDS)' -rd block_gds=$(1)/final.gds -rd allow_empty='fakeram.*' \
+	  > $(2)/logs/gds.log 2>&1 || { cat $(2)/logs/gds.log; exit 1; }; grep -h "^gds" $(2)/logs/gds.log
+
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(TOP_BUILD)/final.def -rd out_file=$@ -rd top=$(TOP) \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(TOP_LEFS)' \
-	  -rd cell_gds='$(SLICE_CELL_GDS)' -rd block_gds=$(SLICE_BUILD)/final.gds -rd allow_empty='fakeram.*' \
-	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { cat $(TOP_BUILD)/logs/gds.log; exit 1; }
-	@grep -h "^gds" $(TOP_BUILD)/logs/gds.log
+	$(call top_gds,$(SLICE_BUILD),$(TOP_BUILD))
 
 # the bumps' feed points on the routed grid, for sign-off's drop analysis
 $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/final.odb $(TOP_FLOW)/bumps.tcl
@@ -439,13 +457,14 @@ doc/mopti_ecmp.png: $(TOP_BUILD)/final.odb flow/common/picture.tcl
 	  HIDE_SUPPLY=1 RESOLUTION=0.6 \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1
 
-# every level from RTL to GDS, then sign-off of each level and the project's own checks
-# on the routed layouts. each sign-off run's exit status is kept, so that a failing slice
-# still lets the top and the checks run; the target fails at the end if any of them did
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
+# every level from RTL to GDS, then sign-off of each level, base and ECO 1, and the project's
+# own checks on the base's routed layouts. each sign-off run's exit status is kept, so that a
+# failing slice still lets the top and the checks run; the target fails at the end if any of
+# them did
+.PHONY: signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1
+signoff: signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1
 	@status=0; $(MAKE) --no-print-directory -k CHECK_STAGE=final checks || status=1; \
-	  for level in $(SLICE) $(TOP); do \
+	  for level in $(SLICE) $(TOP) $(SLICE)_eco1 $(TOP)_eco1; do \
 	    echo "$$level: sign-off exit $$(cat build/signoff/$$level.status)"; \
 	    test "$$(cat build/signoff/$$level.status)" = 0 || status=1; done; \
 	  exit $$status
@@ -479,5 +498,110 @@ $(ECO1_SRC)/applied: $(ECO1_BUILD)/stamps/src.sha
 	cp -r rtl tb $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -F 0 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
 	printf '%s\n' $(ECO1_PATCHES) > $@
+
+# the ECO's synthesis, from the patched copies of the slice's RTL
+ECO1_SLICE := $(ECO1_BUILD)/$(SLICE)
+ECO1_SLICE_RTL := $(addprefix $(ECO1_SRC)/,$(SLICE_RTL))
+
+.PHONY: synth-slice-eco1 edits-slice-eco1 route-slice-eco1 views-slice-eco1 gds-top-eco1
+
+synth-slice-eco1: $(ECO1_SLICE)/synth.v
+
+$(ECO1_SRC)/%.sv: $(ECO1_SRC)/applied
+	@test -f $@ || { echo "$@: not among the ECO's sources"; exit 1; }
+
+$(ECO1_SLICE)/stamps/synth.sha: $(ECO1_SLICE_RTL) $(SLICE_SDC_ALL) tools/synth.tcl FORCE
+	$(call stamp,$(call synth_cmd,$(SLICE),SOURCES,SDC,NETLIST,REPORTS))
+
+$(ECO1_SLICE)/synth.v: $(ECO1_SLICE)/stamps/synth.sha
+	@mkdir -p $(ECO1_SLICE)/reports
+	$(call synth_cmd,$(SLICE),$(ECO1_SLICE_RTL),$(SLICE_SDC),$@,$(ECO1_SLICE)/reports)
+	@grep -h "FLOW-040" $(ECO1_SLICE)/reports/synth.log
+
+# the edit list on the base's routed slice, from the ECO's generator. ECO1_EDITS=FILE lays out
+# another list
+ECO1_GENERATOR := scripts/eco1_edits.py
+ECO1_EDITS ?= $(ECO1_SLICE)/edits.tcl
+
+edits-slice-eco1: $(ECO1_SLICE)/edits.tcl
+
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/final.odb
+	@test -s $@ || { echo "$@: not written with $<"; exit 1; }
+
+$(ECO1_SLICE)/stamps/edits.sha: $(SLICE_BUILD)/final.def $(wildcard $(ECO1_GENERATOR)) FORCE
+	$(call stamp,python3 $(ECO1_GENERATOR))
+
+$(ECO1_SLICE)/edits.tcl: $(ECO1_SLICE)/stamps/edits.sha
+	@test -f $(ECO1_GENERATOR) || { echo "$@: the edit generator $(ECO1_GENERATOR) is not there"; exit 1; }
+	python3 $(ECO1_GENERATOR) $(SLICE_BUILD)/final.def $@
+	@test -s $@ || { echo "$@: not written by $(ECO1_GENERATOR)"; exit 1; }
+
+# the ECO's layout: the edits on the base's routed slice, their nets routed on M2 to M4 and
+# spliced into the base's DEF, then the database, extraction and reports of the result
+eco1_env = $(call slice_env_in,$(ECO1_SLICE)) ECO_BASE=$(SLICE_BUILD)/final ECO_EDITS=$(ECO1_EDITS)
+
+route-slice-eco1: $(ECO1_SLICE)/final.odb $(ECO1_SLICE)/final.gds $(ECO1_SLICE)/final.png
+
+$(ECO1_SLICE)/stamps/eco1.sha: $(SLICE_BUILD)/final.def $(ECO1_EDITS) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/eco1.tcl \
+  flow/common/metal_eco.tcl FORCE
+	$(call stamp,$(pnr_settings))
+
+$(ECO1_SLICE)/final.def: $(ECO1_SLICE)/stamps/eco1.sha
+	@mkdir -p $(ECO1_SLICE)/reports $(ECO1_SLICE)/logs
+	$(eco1_env) $(call pnr_cmd,$(SLICE_FLOW)/eco1.tcl,$(ECO1_SLICE)/logs/eco1.log)
+	@grep -h "^eco1" $(ECO1_SLICE)/logs/eco1.log
+
+$(ECO1_SLICE)/stamps/final.sha: $(ECO1_SLICE)/final.def $(SLICE_SDC_ALL) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/eco1_final.tcl \
+  flow/common/eco.tcl $(COMMON_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(ECO1_SLICE)/final.odb: $(ECO1_SLICE)/stamps/final.sha
+	$(eco1_env) $(call pnr_cmd,$(SLICE_FLOW)/eco1_final.tcl,$(ECO1_SLICE)/logs/eco1_final.log)
+	@grep -h "^stage\|^clock" $(ECO1_SLICE)/logs/eco1_final.log
+
+$(ECO1_SLICE)/final.gds: $(ECO1_SLICE)/final.odb flow/common/gds.py
+	$(call slice_gds,$(ECO1_SLICE))
+
+$(ECO1_SLICE)/final.png: $(ECO1_SLICE)/final.odb flow/common/picture.tcl
+	$(call slice_picture,$(ECO1_SLICE))
+
+# the ECO script stops on a bad edit list, here a pin connected while it is still on a net
+.PHONY: check-eco1-cases
+ECO1_CASES := build/checks/cases/eco1
+
+check-eco1-cases: $(SLICE_BUILD)/final.def
+	@mkdir -p $(ECO1_CASES)/reports
+	@if $(call slice_env_in,$(ECO1_CASES)) ECO_BASE=$(SLICE_BUILD)/final ECO_EDITS=tests/cases/eco1_pin_on_net.tcl \
+	  $(call pnr_cmd,$(SLICE_FLOW)/eco1.tcl,$(ECO1_CASES)/pin_on_net.log); then \
+	  echo "eco1_pin_on_net: the ECO script passed a bad edit list FAIL"; exit 1; fi
+	@grep -m1 "finds the pin still on" $(ECO1_CASES)/pin_on_net.log \
+	  || { echo "eco1_pin_on_net: the ECO script failed, but not on the pin (see $(ECO1_CASES)/pin_on_net.log) FAIL"; exit 1; }
+
+# the ECO slice's views for the top, as the base's, on sign-off's parasitics of the ECO layout
+ECO1_SLICE_VIEWS := $(ECO1_SLICE)/$(SLICE).lef $(foreach corner,ss tt ff,$(ECO1_SLICE)/$(SLICE)_$(corner).lib)
+
+views-slice-eco1: $(ECO1_SLICE_VIEWS)
+
+$(eval $(call slice_view_rules,$(ECO1_SLICE),$(SLICE)_eco1,final))
+
+$(foreach view,ss tt ff,$(ECO1_SLICE)/stamps/view_$(view).sha): $(HANDOFF_SEQ_LIBS)
+
+# the base top's layout with the ECO slice's abstract and GDS in each slice
+ECO1_TOP := $(ECO1_BUILD)/$(TOP)
+
+gds-top-eco1: $(ECO1_TOP)/final.gds
+
+$(ECO1_TOP)/final.gds: $(TOP_BUILD)/final.odb $(ECO1_SLICE)/final.gds $(ECO1_SLICE)/$(SLICE).lef flow/common/gds.py
+	@mkdir -p $(ECO1_TOP)/logs
+	$(call top_gds,$(ECO1_SLICE),$(ECO1_TOP))
+
+# sign-off of ECO 1: the slice's run judges the ECO layout against the base's, and the top's the base's top
+# around the ECO slice's views and GDS
+signoff-slice-eco1: route-slice-eco1 $(ECO1_SLICE)/synth.v
+	@mkdir -p build/signoff
+	signoff run signoff/$(SLICE)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(SLICE)_eco1.status
+
+signoff-top-eco1: route-top views-slice-eco1 gds-top-eco1 | signoff-slice-eco1
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(TOP)_eco1.status
 
 include ci.mk
