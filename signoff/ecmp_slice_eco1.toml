@@ -13,8 +13,6 @@ power.to_ns = 22610.5
 power.macro_mw.fakeram_256x64 = 1.46
 power.macro_mw.fakeram7_256x32 = 0.03
 
-# the layout's hold ECO reads the parasitics of the routed layout ahead of it, from
-# -D layout=build/ecmp_slice/routed
 [vars]
 layout = "build/eco1/ecmp_slice/final"
 
@@ -22,6 +20,13 @@ layout = "build/eco1/ecmp_slice/final"
 synth = "build/eco1/ecmp_slice/synth.v"
 def = "$layout.def"
 gds = "build/eco1/ecmp_slice/final.gds"
+
+# a metal-only change of the base's routed slice: spare cells rewired on M1 to M4, every
+# cell, the clock tree and the wires and vias from M4 up as the base has them
+[frozen]
+start = "build/ecmp_slice/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6"]
 
 [[mode]]
 name = "func"
