@@ -595,13 +595,22 @@ $(ECO1_TOP)/final.gds: $(TOP_BUILD)/final.odb $(ECO1_SLICE)/final.gds $(ECO1_SLI
 	@mkdir -p $(ECO1_TOP)/logs
 	$(call top_gds,$(ECO1_SLICE),$(ECO1_TOP))
 
+# the start of the top's frozen check: the base top's final DEF read into an OpenROAD database,
+# the same layout in a file other than the final one, as the check requires. the layout tool's
+# own database can't be read by the check's OpenROAD
+$(ECO1_TOP)/start.odb: $(TOP_BUILD)/final.odb $(TOP_SLICE_LEF) flow/common/def_database.tcl
+	@mkdir -p $(ECO1_TOP)/logs
+	EXTRA_LEFS=$(TOP_SLICE_LEF) DEF_FILE=$(TOP_BUILD)/final.def OUT_FILE=$@ \
+	  openroad -threads $(THREADS_PNR) -no_init -no_splash -exit flow/common/def_database.tcl > $(ECO1_TOP)/logs/start.log 2>&1 \
+	  || { tail -5 $(ECO1_TOP)/logs/start.log; exit 1; }
+
 # sign-off of ECO 1: the slice's run judges the ECO layout against the base's, and the top's the base's top
 # around the ECO slice's views and GDS
 signoff-slice-eco1: route-slice-eco1 $(ECO1_SLICE)/synth.v
 	@mkdir -p build/signoff
 	signoff run signoff/$(SLICE)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(SLICE)_eco1.status
 
-signoff-top-eco1: route-top views-slice-eco1 gds-top-eco1 | signoff-slice-eco1
+signoff-top-eco1: route-top views-slice-eco1 gds-top-eco1 $(ECO1_TOP)/start.odb | signoff-slice-eco1
 	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(TOP)_eco1.status
 
 include ci.mk

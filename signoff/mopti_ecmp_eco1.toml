@@ -18,11 +18,11 @@ synth = "build/mopti_ecmp/synth.v"
 def = "$layout.def"
 gds = "build/eco1/mopti_ecmp/final.gds"
 
-# the top is the base's, unchanged. start and final are the same database of the top's final
-# stage, the one as the router's database and the other as the DEF written beside it, since the
-# check refuses a start that is byte for byte the final file
+# the top is the base's, unchanged. start is the same layout as the final DEF, read into an
+# OpenROAD database by make build/eco1/mopti_ecmp/start.odb, since the check refuses a start that
+# is byte for byte the final file and can't read the layout tool's own database
 [frozen]
-start = "build/mopti_ecmp/final.odb"
+start = "build/eco1/mopti_ecmp/start.odb"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
