@@ -565,17 +565,20 @@ $(ECO1_SLICE)/final.gds: $(ECO1_SLICE)/final.odb flow/common/gds.py
 $(ECO1_SLICE)/final.png: $(ECO1_SLICE)/final.odb flow/common/picture.tcl
 	$(call slice_picture,$(ECO1_SLICE))
 
-# the ECO script stops on a bad edit list, here a pin connected while it is still on a net
-.PHONY: check-eco1-cases
+# the ECO script stops on bad edit lists: a pin connected while it is still on a net, and a
+# change to a net whose port lies above M4. $(1) case, $(2) the line that must fail
 ECO1_CASES := build/checks/cases/eco1
+eco1_case = if $(call slice_env_in,$(ECO1_CASES)) ECO_BASE=$(SLICE_BUILD)/final ECO_EDITS=tests/cases/eco1_$(1).tcl \
+	  $(call pnr_cmd,$(SLICE_FLOW)/eco1.tcl,$(ECO1_CASES)/$(1).log); then \
+	  echo "eco1_$(1): the ECO script passed a bad edit list FAIL"; exit 1; fi; \
+	  grep -m1 "$(2)" $(ECO1_CASES)/$(1).log \
+	  || { echo "eco1_$(1): the ECO script failed, but not on /$(2)/ (see $(ECO1_CASES)/$(1).log) FAIL"; exit 1; }
 
+.PHONY: check-eco1-cases
 check-eco1-cases: $(SLICE_BUILD)/final.def
 	@mkdir -p $(ECO1_CASES)/reports
-	@if $(call slice_env_in,$(ECO1_CASES)) ECO_BASE=$(SLICE_BUILD)/final ECO_EDITS=tests/cases/eco1_pin_on_net.tcl \
-	  $(call pnr_cmd,$(SLICE_FLOW)/eco1.tcl,$(ECO1_CASES)/pin_on_net.log); then \
-	  echo "eco1_pin_on_net: the ECO script passed a bad edit list FAIL"; exit 1; fi
-	@grep -m1 "finds the pin still on" $(ECO1_CASES)/pin_on_net.log \
-	  || { echo "eco1_pin_on_net: the ECO script failed, but not on the pin (see $(ECO1_CASES)/pin_on_net.log) FAIL"; exit 1; }
+	@$(call eco1_case,pin_on_net,finds the pin still on)
+	@$(call eco1_case,port_above_m4,reaches the port .* above M4)
 
 # the ECO slice's views for the top, as the base's, on sign-off's parasitics of the ECO layout
 ECO1_SLICE_VIEWS := $(ECO1_SLICE)/$(SLICE).lef $(foreach corner,ss tt ff,$(ECO1_SLICE)/$(SLICE)_$(corner).lib)

@@ -1,8 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source [file dirname [info script]]/../common/metal_eco.tcl
 
-# the session starts from the base's DEF: from its database the special nets below crash
-# the router
+# the base's DEF, into which the routed nets are spliced at the end
 set base $::env(ECO_BASE)
 read_def $base.def
 
@@ -18,6 +17,15 @@ foreach name $changed {
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > 4} {
+          error "eco1: net $name reaches the port [$bterm getName] on [[$box getTechLayer] getName], above M4"
+        }
+      }
+    }
   }
 }
 
