@@ -321,3 +321,15 @@ ideal before the clock tree. Each run has a record beside this file.
      - every project check passes; 24.21 and 214.71 mW on the full-traffic
        window, top's drop 1.269% and 1.226%; 72.9 and 12.3 minutes
      - release_1_2
+   * - ECO 1 recipe on hand-made edit lists, the release 1.2 slice and a
+       slice with spare cells
+     - slice
+     - routed, sign-off's frozen, routing and timing checks
+     - +54.1 ps; +58.6 ps with spares
+     - 0
+     - +1.6 ps at FF; +1.7 ps with spares
+     - 0
+     - 0 (router only)
+     - 0 cells added, removed or moved, 4 and 5 nets rerouted, M5 and M6
+       unchanged
+     - eco1_attempts

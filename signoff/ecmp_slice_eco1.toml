@@ -13,8 +13,10 @@ power.to_ns = 22610.5
 power.macro_mw.fakeram_256x64 = 1.46
 power.macro_mw.fakeram7_256x32 = 0.03
 
+# -D layout=FOLDER/final and -D base=FOLDER/final judge a trial ECO on another base
 [vars]
 layout = "build/eco1/ecmp_slice/final"
+base = "build/ecmp_slice/final"
 
 [files]
 synth = "build/eco1/ecmp_slice/synth.v"
@@ -24,7 +26,7 @@ gds = "build/eco1/ecmp_slice/final.gds"
 # a metal-only change of the base's routed slice: spare cells rewired on M1 to M4, every
 # cell, the clock tree and the wires and vias from M4 up as the base has them
 [frozen]
-start = "build/ecmp_slice/final.def"
+start = "$base.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6"]
 

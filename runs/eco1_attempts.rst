@@ -1,0 +1,140 @@
+ECO 1 layout attempts
+=====================
+
+ECO 1 changes only metal in the slice. The edit list names nets to create and
+instance pins to take off a net or put on one, and ``make route-slice-eco1``
+applies it to the base's routed slice (``build/ecmp_slice/final.def``). Every
+other routed net is made special, with its wire drawn again as special wires,
+so that the router sees it as fixed metal. The changed nets are then routed on
+M2 to M4, with M1 for pin access, and their wiring replaces their entries in the
+base's DEF, whose other lines stay as they are. A second session reads the
+spliced DEF into the database that the views, the GDS and sign-off's runs take.
+
+The spare cells were not yet in the release 1.2 layout, so the recipe was
+proved first on a hand-made list (``tests/eco1/hand_edits.tcl``) that keeps the
+logic as it was. A sum input ``_14440_/B`` moves from a rebuffered net
+(``net2457``) to the net ahead of the buffer (``_05029_``), 34 um away, and a
+buffer's output and both its loads move from ``net1683`` to a new net
+``eco1_test_net``. That changes four nets.
+
+Recipes on the hand-made list
+-----------------------------
+
+Each row is the same list on the release 1.2 slice of this build. The nets
+changed count every NETS entry of the DEF that differs from the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recipe
+     - Time
+     - Nets changed
+     - M5 and M6
+     - Router markers
+   * - database of the final stage, ``global_route -start_incremental``, wires
+       of the four nets destroyed, ``-end_incremental``, detailed route on M2
+       to M6 as in the base
+     - 3.3 s
+     - 6: two nets that the edits do not touch (``_05922_``, ``net1817``) were
+       routed anew
+     - changed: ``net1817`` went from 15 to 21 lines on M5, M6 or their vias,
+       and ``_05029_`` and ``eco1_test_net`` took M5 and M6 wires
+     - 0
+   * - the same with the routing layers and the detailed route held to M2 to M4
+     - 31 s of detailed route
+     - 3,447: ``DRT-9675``, 3,084 nets with wire above the top layer routed anew
+     - 3,075 nets lost all their M5 and M6 wires
+     - 55,983 left
+   * - every other routed net held as special wires (13,337 nets), the four
+       nets routed on M2 to M4 and spliced into the base's DEF
+     - 4.4 s, 36.9 s with the database, extraction, GDS and picture
+     - 4, the changed ones
+     - unchanged
+     - 1 after the first pass, 0 after the second
+
+Started from the base's database (``read_db``) in place of its DEF, the held
+recipe rerouted the same four nets with no marker left, in slightly other
+shapes. The script starts from the DEF, into which the routed nets are
+spliced. A second run on the same inputs wrote the same DEF byte for byte.
+
+Sign-off of the hand-made ECO
+-----------------------------
+
+``signoff run signoff/ecmp_slice_eco1.toml --only frozen,routing,timing --out
+build/eco1_so -j 4`` took 5 minutes 2 seconds and passed every check it ran::
+
+    PASS  frozen       12 of 12 items passed, 82 s
+    PASS  routing      6 of 6 items passed, 146 s
+    PASS  slack        36 of 36 items passed, 160 s
+    SIGNOFF PARTIAL ecmp_slice_eco1 (not signed off): 10 passed; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``build/signoff/ecmp_slice``)
+     - Hand-made ECO (``build/eco1_so``)
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted
+     -
+     - 4
+   * - frozen layers V4, M5, V5, M6, V6
+     -
+     - 0 changes each
+   * - wire on M2, M3, M4
+     - 29,467.28, 47,859.45, 34,509.90 um
+     - 29,460.71, 47,860.53, 34,536.36 um
+   * - wire on M5, M6
+     - 39,247.264, 27,245.832 um
+     - 39,247.264, 27,245.832 um
+   * - vias, router violations
+     - 145,315, 0
+     - 145,338, 0
+   * - setup at SS, hold at FF
+     - +54.063 ps, +1.62 ps
+     - +54.063 ps, +1.62 ps
+
+The ECO's views were written from it as the base's are (2 minutes 32 seconds
+with sign-off's parasitics). Their abstract holds the base's statements in
+another order of pins. In the timing views 34 pins at SS and 36 at FF differ,
+the largest by 0.35 ps (``hdr_data[316]`` setup). ``make gds-top-eco1`` merged
+the ECO slice's GDS into the base top's in 18 s, and ``signoff run
+signoff/mopti_ecmp_eco1.toml --only frozen`` passed 28 of 28 items in 105 s
+(all figures 0).
+
+The top's frozen check needs a start other than the final DEF. The layout
+tool's own database failed (``incompatible database schema revision 0.139 >
+0.129``), and a DEF written again by OpenROAD was the same file byte for byte.
+One written as DEF 5.7 differed in its VERSION line alone, but kept RECT
+statements, which the check's reader refused under 5.7 (``DEFPARS-6536``). The
+start is now the final DEF read into an OpenROAD database.
+
+Spare cells
+-----------
+
+A routed slice of the change that adds them (420 ``spare_*`` instances in 28
+groups, inputs on a ``TIELOx1`` a group) was copied from that change's build
+folder and given a hand-made list on group ``b2c0r1``: its ``BUFx2`` goes between
+``rebuffer2264`` and ``_14494_/B2``, and its ``AND2x2``, both inputs on
+``net538``, before ``_13585_/B2``. Five nets changed: two new ones, two
+functional nets and the group's tie net. The ECO script held 13,533 nets and
+routed the five in 6.2 s with no marker left. ``signoff run
+signoff/ecmp_slice_eco1.toml -D layout=build/eco1/spare/final -D
+base=build/eco1/spare_base/final --only frozen,routing,timing`` took 7 minutes
+13 seconds and passed every check it ran: frozen (12 of 12, cells added,
+removed, resized and moved 0, nets rerouted 5, layers V4 to V6 unchanged),
+routing (6 of 6, no router violation) and slack (36 of 36, setup +58.627 ps at
+SS, hold +1.673 ps at FF).
+
+Not run
+-------
+
+The ECO's own edit list waits for its generator (``make edits-slice-eco1``
+stops with ``the edit generator scripts/eco1_edits.py is not there``), so the
+ECO's equivalence with its synthesis (9,343 cells, 21 s) was not run. Neither
+were full sign-off runs of either ECO configuration, the decks, or any check of
+the merged top GDS beyond its writing. A net that had M5 or M6 wires in the
+base loses them once it is routed again, which frozen fails: the script prints
+such nets, and none was among those of either list.
