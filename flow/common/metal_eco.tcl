@@ -4,19 +4,24 @@ proc apply_edits {edits} {
   set block [ord::get_db_block]
   set touched {}
   foreach edit $edits {
-    lassign $edit operation instance pin net_name
+    set operation [lindex $edit 0]
+    if {![dict exists {net 2 disconnect 3 connect 4} $operation]
+        || [llength $edit] != [dict get {net 2 disconnect 3 connect 4} $operation]} {
+      error "eco: unknown edit '$edit'"
+    }
     switch -- $operation {
       net {
-        if {[llength $edit] != 2 || [$block findNet $instance] ne "NULL"} {
-          error "eco: can't create net in '$edit'"
+        set name [lindex $edit 1]
+        if {[$block findNet $name] ne "NULL"} {
+          error "eco: '$edit' names a net that exists"
         }
-        odb::dbNet_create $block $instance
-        lappend touched $instance
+        odb::dbNet_create $block $name
+        lappend touched $name
       }
       disconnect {
         set iterm [eco_pin $block $edit]
         set net [$iterm getNet]
-        if {[llength $edit] != 3 || $net eq "NULL"} {
+        if {$net eq "NULL"} {
           error "eco: '$edit' names a pin on no net"
         }
         lappend touched [$net getName]
@@ -24,18 +29,16 @@ proc apply_edits {edits} {
       }
       connect {
         set iterm [eco_pin $block $edit]
-        set net [$block findNet $net_name]
-        if {[llength $edit] != 4 || $net eq "NULL"} {
+        set name [lindex $edit 3]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
           error "eco: '$edit' names no net"
         }
         if {[$iterm getNet] ne "NULL"} {
           error "eco: '$edit' finds the pin still on [[$iterm getNet] getName]"
         }
         $iterm connect $net
-        lappend touched $net_name
-      }
-      default {
-        error "eco: unknown edit '$edit'"
+        lappend touched $name
       }
     }
   }
@@ -95,8 +98,8 @@ proc via_cut {shape} {
 }
 
 # every routed net but the changed ones is made special, its wire redrawn as special wires,
-# so that the router sees it as fixed metal: wires of ordinary nets, even FIXED or dont_touch,
-# are ripped up and moved by the router's repair of a change nearby
+# so that the router sees it as fixed metal. the router's repair of a change moves ordinary
+# nets nearby, M5 and M6 wires among them
 proc hold_nets {changed} {
   set held 0
   set shape [odb::dbShape]
