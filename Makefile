@@ -607,8 +607,8 @@ $(ECO1_TOP)/start.odb: $(TOP_BUILD)/final.odb $(TOP_SLICE_LEF) flow/common/def_d
 	  openroad -threads $(THREADS_PNR) -no_init -no_splash -exit flow/common/def_database.tcl > $(ECO1_TOP)/logs/start.log 2>&1 \
 	  || { tail -5 $(ECO1_TOP)/logs/start.log; exit 1; }
 
-# sign-off of ECO 1: the slice's run judges the ECO layout against the base's, and the top's the base's top
-# around the ECO slice's views and GDS
+# sign-off of ECO 1: the slice's run judges the ECO layout against the base's, and the top's
+# run the base's top around the ECO slice's views and GDS
 signoff-slice-eco1: route-slice-eco1 $(ECO1_SLICE)/synth.v
 	@mkdir -p build/signoff
 	signoff run signoff/$(SLICE)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(SLICE)_eco1.status
