@@ -528,13 +528,17 @@ edits-slice-eco1: $(ECO1_SLICE)/edits.tcl
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/final.odb
 	@test -s $@ || { echo "$@: not written with $<"; exit 1; }
 
-$(ECO1_SLICE)/stamps/edits.sha: $(SLICE_BUILD)/final.def $(wildcard $(ECO1_GENERATOR)) FORCE
-	$(call stamp,python3 $(ECO1_GENERATOR))
+# the generator checks its edited netlist against the ECO's synthesis before it writes the list
+$(ECO1_SLICE)/stamps/edits.sha: $(SLICE_BUILD)/final.def $(ECO1_SLICE)/synth.v $(wildcard $(ECO1_GENERATOR)) FORCE
+	$(call stamp,python3 $(ECO1_GENERATOR) $(SS_LIBS))
 
 $(ECO1_SLICE)/edits.tcl: $(ECO1_SLICE)/stamps/edits.sha
 	@test -f $(ECO1_GENERATOR) || { echo "$@: the edit generator $(ECO1_GENERATOR) is not there"; exit 1; }
-	python3 $(ECO1_GENERATOR) $(SLICE_BUILD)/final.def $@
+	@mkdir -p $(ECO1_SLICE)/logs
+	python3 $(ECO1_GENERATOR) $(SLICE_BUILD)/final.def $(ECO1_SLICE)/synth.v $@ > $(ECO1_SLICE)/logs/edits.log 2>&1 \
+	  || { tail -5 $(ECO1_SLICE)/logs/edits.log; exit 1; }
 	@test -s $@ || { echo "$@: not written by $(ECO1_GENERATOR)"; exit 1; }
+	@grep -h "^eco1" $(ECO1_SLICE)/logs/edits.log | tail -3
 
 # the ECO's layout: the edits on the base's routed slice, their nets routed on M2 to M4 and
 # spliced into the base's DEF, then the database, extraction and reports of the result
