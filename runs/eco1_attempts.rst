@@ -102,7 +102,10 @@ another order of pins. In the timing views 34 pins at SS and 36 at FF differ,
 the largest by 0.35 ps (``hdr_data[316]`` setup). ``make gds-top-eco1`` merged
 the ECO slice's GDS into the base top's in 18 s, and ``signoff run
 signoff/mopti_ecmp_eco1.toml --only frozen`` passed 28 of 28 items in 105 s
-(all figures 0).
+(all figures 0). ``--only timing`` on the same configuration, with the ECO
+slice's views, passed every check it ran in 48 minutes 37 seconds (most of it
+in clocks, sdc, constrained and exceptions), with the base top's slack: setup
++252.683 ps at SS and hold +0.551 ps at FF.
 
 The top's frozen check needs a start other than the final DEF. The layout
 tool's own database failed (``incompatible database schema revision 0.139 >
@@ -131,9 +134,13 @@ SS, hold +1.673 ps at FF).
 Not run
 -------
 
-The ECO's own edit list waits for its generator (``make edits-slice-eco1``
-stops with ``the edit generator scripts/eco1_edits.py is not there``), so the
-ECO's equivalence with its synthesis (9,343 cells, 21 s) was not run. Neither
+The ECO's own edit list was not laid out. The generator (``scripts/eco1_edits.py``
+of commit 876e8a9, not on this branch) was run by ``make edits-slice-eco1
+ECO1_GENERATOR=...`` from a copy. On the release 1.2 slice it stopped with ``no
+free spare NAND4xp25``, and on the copied spare layout with ``the found
+decision should have one root of true polarity, has [('net1753', False)]``.
+The ECO's equivalence with its synthesis (9,343 cells, 21 s) was therefore not
+run. Neither
 were full sign-off runs of either ECO configuration, the decks, or any check of
 the merged top GDS beyond its writing. A net that had M5 or M6 wires in the
 base loses them once it is routed again, which frozen fails: the script prints
