@@ -135,13 +135,12 @@ Not run
 -------
 
 The ECO's own edit list was not laid out. The generator (``scripts/eco1_edits.py``
-of commit 876e8a9, not on this branch) was run by ``make edits-slice-eco1
-ECO1_GENERATOR=...`` from a copy. On the release 1.2 slice it stopped with ``no
-free spare NAND4xp25``, and on the copied spare layout with ``the found
-decision should have one root of true polarity, has [('net1753', False)]``.
-The ECO's equivalence with its synthesis (9,343 cells, 21 s) was therefore not
-run. Neither
-were full sign-off runs of either ECO configuration, the decks, or any check of
-the merged top GDS beyond its writing. A net that had M5 or M6 wires in the
-base loses them once it is routed again, which frozen fails: the script prints
-such nets, and none was among those of either list.
+of commit 876e8a9) was run from a copy by ``make edits-slice-eco1
+ECO1_GENERATOR=...``. On the release 1.2 slice it stopped with ``no free spare
+NAND4xp25``, and on the copied spare layout with ``the found decision should
+have one root of true polarity, has [('net1753', False)]``. The ECO's
+equivalence with its synthesis (9,343 cells, 21 s) was therefore not run.
+Neither were full sign-off runs of either ECO configuration, the decks, or any
+check of the merged top GDS beyond its writing. A net that had M5 or M6 wires
+in the base loses them once it is routed again, which frozen fails: the script
+prints such nets, and none was among those of either list.
