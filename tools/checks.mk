@@ -12,6 +12,9 @@ check_netlist_cmd = CHECK_ODB=$(1) CHECK_NETLIST=$(2) CHECK_SPEF=$(3) \
 FOURSTATE_SIM := poppy sim --top fourstate_tb --seed 1 --threads 4 --build-threads 4
 FOURSTATE_NETLIST_SIM := $(FOURSTATE_SIM) -nospecify
 
+# the testbench with the plusargs of one run, compiled and run at once
+BENCH_SIM := poppy sim --top mopti_ecmp_tb --seed 1 --threads 4 --build-threads 4
+
 # the timers of the flat run, one corner a session. openroad stands in for laypnr on the slice
 # alone: the sign-off command's at_mean_arrival takes another path under laypnr, which picked
 # another reference register than sign-off and put the slice's output budgets up to 20 ps off
