@@ -10,11 +10,11 @@ CHECK_VT_FILES ?= $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 
 .PHONY: checks check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-flat-timing-placed check-hold-cells \
-  check-power check-pulses check-power-window check-cases
+  check-power check-pulses check-power-window check-eco1-cases check-cases
 
 checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-hold-cells \
-  check-power check-pulses check-power-window
+  check-power check-pulses check-power-window check-eco1-cases
 
 check-floorplan-slice:
 	scripts/check_floorplan slice --def $(CHECK_SLICE_DEF)
@@ -73,6 +73,11 @@ check-power-window:
 check-pulses:
 	scripts/macro_pulses build/signoff/ecmp_slice --config signoff/ecmp_slice.toml
 
+# each ECO 1 case of the patched testbench, alone, fails on the base RTL with lines that name it,
+# unless the ECO leaves its outcome unchanged, and passes on the ECO's RTL
+check-eco1-cases: eco1-sources
+	scripts/eco1_cases --sim "$(BENCH_SIM)" --build $(CHECKS)/eco1_cases
+
 # flat timing reads sign-off's final netlists and extracted parasitics; {CORNER} is SS or FF
 FLAT_SLICE_NETLIST ?= build/signoff/ecmp_slice/layout/final.v
 FLAT_TOP_NETLIST ?= build/signoff/mopti_ecmp/layout/final.v
@@ -120,8 +125,9 @@ check-hold-cells:
 	  --limit ecmp_slice=$(HOLD_LIMIT_SLICE) --limit mopti_ecmp=$(HOLD_LIMIT_TOP) --csv $(CHECKS)/hold_cells_$(CHECK_STAGE).csv
 
 # every check fails on its bad inputs under tests/cases
-check-cases: $(HANDOFF_SEQ_LIBS)
+check-cases: $(HANDOFF_SEQ_LIBS) eco1-sources
 	$(placed_netlists)
 	$(handoff_env) FLAT_LEFS='$(SLICE_LEFS)' FOURSTATE_SIM="$(FOURSTATE_SIM)" FLAT_STA="$(FLAT_STA)" FLAT_ALONE_STA="$(FLAT_ALONE_STA)" \
+	  BENCH_SIM="$(BENCH_SIM)" \
 	  FLAT_HEADER_LEAD='$(FLAT_HEADER_LEAD)' FLAT_SKEW_BOUND='$(FLAT_SKEW_BOUND)' \
 	  scripts/cases $(CHECKS)/cases
