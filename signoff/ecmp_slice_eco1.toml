@@ -80,3 +80,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are stitched after placement, and in the RTL each scan output follows its scan input"
+
+# near misses of ECO 1's rule in the walker, each a change of the ECO's RTL patch
+[[fault]]
+patch = "eco/faults/eco1_bound_14.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/eco1_bound_16.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/eco1_position_left_out.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/eco1_search_continued.patch"
+build = "make eco1-sources"
+fails = "bench"
