@@ -15,7 +15,7 @@ CI := build/ci
 CI_SIGNOFF_CORES := 4
 CI_COMMANDS := python3 signoff openroad verilator klayout $(TOOL_COMMANDS)
 
-.PHONY: ci ci-steps ci-function ci-equivalence ci-early ci-checks equivalence-case-slice
+.PHONY: ci ci-steps ci-function ci-equivalence ci-early ci-checks ci-eco1 equivalence-case-slice
 
 # every step runs at most 4 threads, and two steps run at a time. the slice's views come
 # from its placed layout, because CI stops at global placement
@@ -26,9 +26,10 @@ ci:
 	@echo "ci: every step passed"
 
 ci-steps: ci-slice $(CI)/signoff/$(SLICE).function.txt ci-equivalence ci-early ci-checks \
-  $(CI)/signoff/$(TOP).function.txt
+  $(CI)/signoff/$(TOP).function.txt ci-eco1
 
 ci-function: $(CI)/signoff/$(SLICE).function.txt $(CI)/signoff/$(TOP).function.txt
+ci-eco1: $(CI)/signoff/$(SLICE)_eco1.function.txt $(CI)/checks/eco1_cases.txt
 ci-equivalence: $(CI)/equivalence/$(SLICE).txt
 ci-early: $(CI)/signoff/$(SLICE).early.txt $(CI)/signoff/$(TOP).early.txt
 ci-checks: $(CI)/checks/$(SLICE).txt
@@ -59,6 +60,20 @@ $(CI)/signoff/$(SLICE).function.txt: $(CI_FUNCTION_INPUTS)
 
 $(CI)/signoff/$(TOP).function.txt: $(CI_FUNCTION_INPUTS) | $(CI)/signoff/$(SLICE).function.txt
 	$(call ci_signoff,signoff/$(TOP).toml,--only $(CI_FUNCTION_CHECKS))
+
+# the patched testbench on ECO 1's RTL, then each of its cases alone on the base RTL and the
+# ECO's. listed last, so that they take a job only once the layout steps have left it
+$(CI)/signoff/$(SLICE)_eco1.function.txt: $(CI_FUNCTION_INPUTS) $(ECO1_SRC)/applied
+	$(call ci_signoff,signoff/$(SLICE)_eco1.toml,--only $(CI_FUNCTION_CHECKS))
+
+$(CI)/checks/eco1_cases.txt: $(ECO1_SRC)/applied design.json $(wildcard designs/*.json scripts/eco1_cases) \
+  | $(CI)/signoff/$(SLICE)_eco1.function.txt
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory check-eco1-cases CHECKS=$(CI)/checks > $(basename $@).log 2>&1; \
+	  status=$$?; tail -n 1 $(basename $@).log; \
+	  if [ $$status -ne 0 ]; then grep -h 'FAIL\|error' $(basename $@).log | tail -n 20; \
+	    echo "ci fail: ECO 1 cases, see $(basename $@).log"; exit 1; fi
+	@tail -n 1 $(basename $@).log > $@
 
 # the placed, stitched slice against its RTL, with scan_en at 0
 $(CI)/equivalence/$(SLICE).txt: $(SLICE_BUILD)/place.odb $(SLICE_RTL) tools/equivalence.mk $(EQUIVALENCE_JOB) | ci-slice
