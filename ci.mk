@@ -62,8 +62,9 @@ $(CI)/signoff/$(TOP).function.txt: $(CI_FUNCTION_INPUTS) | $(CI)/signoff/$(SLICE
 	$(call ci_signoff,signoff/$(TOP).toml,--only $(CI_FUNCTION_CHECKS))
 
 # the patched testbench on ECO 1's RTL, then each of its cases alone on the base RTL and the
-# ECO's. listed last, so that they take a job only once the layout steps have left it
-$(CI)/signoff/$(SLICE)_eco1.function.txt: $(CI_FUNCTION_INPUTS) $(ECO1_SRC)/applied
+# ECO's. they wait for the layout steps, whose job they then take, since make would otherwise
+# start them ahead of the slice's floorplan and hold up the top's layout
+$(CI)/signoff/$(SLICE)_eco1.function.txt: $(CI_FUNCTION_INPUTS) $(ECO1_SRC)/applied | ci-equivalence ci-early ci-checks
 	$(call ci_signoff,signoff/$(SLICE)_eco1.toml,--only $(CI_FUNCTION_CHECKS))
 
 $(CI)/checks/eco1_cases.txt: $(ECO1_SRC)/applied design.json $(wildcard designs/*.json scripts/eco1_cases) \
