@@ -46,8 +46,8 @@ label (a search that goes on) and, for 16, the field key.
      - On the base RTL
    * - ``reserved_V_entry_I``, V of 0, 7 and 15, I of 0 to 6
      - ``entropy``
-     - indicator in entry I, V in entry I+1, label counts I+2, I+3 to 8 and 9
-       to 15
+     - indicator in entry I and V in entry I+1, with a label count of I+2,
+       one drawn from I+2 to 8, and one from 9 to 15
      - fails
    * - ``unreserved_16_entry_I``, I of 0 to 6
      - ``entropy``
