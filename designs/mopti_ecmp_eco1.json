@@ -22,36 +22,14 @@
   ],
   "inc": [],
   "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mopti_ecmp_tb",
-    "files": [
-      "build/eco1/src/tb/ecmp_model.sv",
-      "build/eco1/src/tb/ecmp_stimulus_pkg.sv",
-      "build/eco1/src/tb/mopti_ecmp_tb.sv"
-    ],
+    "files": ["build/eco1/src/tb/ecmp_model.sv", "build/eco1/src/tb/ecmp_stimulus_pkg.sv", "build/eco1/src/tb/mopti_ecmp_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 12,
@@ -72,24 +50,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "build/eco1/src/tb/ecmp_model.sv",
-  "macros": [
-    "ecmp_slice",
-    "fakeram7_256x32",
-    "fakeram_256x64"
-  ],
+  "macros": ["ecmp_slice", "fakeram7_256x32", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/mopti_ecmp.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "glookups_per_s",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "flow": {"config": "Makefile", "sdc": ["constraints/mopti_ecmp.func.sdc"]},
+  "goal": {"figure": "glookups_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
 }
