@@ -85,7 +85,39 @@ dict for {name entry} $macro_gates {
   $gate setDoNotTouch 1
   puts "clock: $macro behind $name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
+
+# the tree builder puts its root in the middle of the first level, 77 um of wire from the clk
+# pin. a timing view lumps that wire's capacitance at the pin, where flat timing sees the
+# wire's resistance ahead of it, and the views then read hold up to 2.8 ps optimistic. a root
+# buffer beside the pin now drives the wire, so the pin loads one buffer input, and the tree
+# below is kept as built, with its skew
+set block [ord::get_db_block]
+set pin_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_x [expr {min(max($pin_x - [$root_master getWidth] / 2, [$core xMin]), [$core xMax] - [$root_master getWidth])}]
+set root_y [expr {min(max($pin_y - [$root_master getHeight] / 2, [$core yMin]), [$core yMax] - [$root_master getHeight])}]
+set root [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]] \
+  -buffer_name clkbuf_pin -net_name clknet_pin]
+set root_inst [$block findInst [get_full_name $root]]
+$root_inst setDoNotTouch 1
+
+# insert_buffer numbers the names it is given
+$root_inst rename clkbuf_pin_clk
+[[$root_inst findITerm Y] getNet] rename clknet_pin_clk
+
+# the wire from the pin buffer to the old root keeps the root's spacing rule
+set rule [[$block findNet clk] getNonDefaultRule]
+set root_net [[$root_inst findITerm Y] getNet]
+if {$rule ne "NULL"} {
+  $root_net setNonDefaultRule $rule
+}
 detailed_placement
+set box [$root_inst getBBox]
+set pin_distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+puts "clock: root [$root_inst getName] on [$root_net getName], [format %.1f [expr {$pin_distance / 1000.0}]] um from the clk pin"
 
 # chains in the order of the tree, so that few links cross from one leaf to another
 scan_restitch scan_in scan_out
