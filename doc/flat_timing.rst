@@ -493,10 +493,18 @@ feels 21.1 fF with the views against 15.7 fF flat. From the buffer's output
 on, the slice's part of each check agrees within 0.04 ps, and the clock
 reconvergence credit and uncertainty are equal. A trial with the views' pin
 capacitance lowered by hand to 9.3 fF brought every interface within 0.6 ps,
-but that figure is fitted to one layout and was not adopted. The slice's
-clock root belongs beside its pin in the next layout. Until then a chip flow
-that times ``mopti_ecmp`` with the views of release 1.2 should keep 2.8 ps of
-hold margin at SS and 2.0 ps at FF on the slices' boundaries.
+but that figure is fitted to one layout and was not adopted. A chip flow that
+times ``mopti_ecmp`` with the views of release 1.2 should keep 2.8 ps of hold
+margin at SS and 2.0 ps at FF on the slices' boundaries.
+
+The slice's clock tree now starts at a root buffer beside the ``clk`` pin,
+which drives the wire to the tree builder's root (Mopti-ECMP integration
+notes, Hand-off files). The pin then loads one buffer input, 0.18 fF of wire
+behind 114 ohm at SS, and the views' pin capacitance falls from 11.21 fF to
+1.34 fF. On the slice and top rebuilt so, the views agree with flat timing
+within 0.1 ps for setup and hold on every interface, at SS and FF and in both
+modes (run record ``slice_clock_root``). Views written from such a layout need
+no hold margin for this effect.
 
 Limits of the run
 -----------------

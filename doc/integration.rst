@@ -79,7 +79,17 @@ timing does. Views written on sign-off's parasitics from the same layout are wit
 record ``slice_views``, and Flat timing of Mopti-ECMP, Timing views against
 flat). A chip flow that times the top with the hand-off views of release 1.1
 should keep 13.0 ps of hold margin at SS and 5.5 ps at FF on the slices'
-boundaries. The top's own views are still written on the router's extraction
+boundaries.
+
+A timing view also puts the whole capacitance of the clock net behind the
+``clk`` pin at the pin, where flat timing sees that net's resistance ahead of
+it. On the slice layouts of release 1.2 the first clock buffer lay 77 um of
+wire from the pin, and the views were optimistic for hold by 2.8 ps at SS and
+2.0 ps at FF on every slice port. The slice's clock tree now starts at a
+``BUFx12`` beside the pin, so the pin's net is 0.18 fF and the view's pin
+capacitance 1.34 fF. On the slice and top rebuilt so, the views were within
+0.1 ps of flat timing for setup and hold on every port class at SS and FF
+(run record ``slice_clock_root``). The top's own views are still written on the router's extraction
 of the top, and have not been compared with flat timing.
 
 The SDC files source the sign-off command's ``sdc.tcl`` for the procedure

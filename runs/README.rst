@@ -321,3 +321,16 @@ ideal before the clock tree. Each run has a record beside this file.
      - every project check passes; 24.21 and 214.71 mW on the full-traffic
        window, top's drop 1.269% and 1.226%; 72.9 and 12.3 minutes
      - release_1_2
+   * - slice clock root beside the ``clk`` pin, slice from its clock tree
+       and top from synthesis rebuilt on the release 1.2 build, ``make
+       handoff``
+     - both levels
+     - GDS; sign-off's timing, clocks and electrical checks
+     - slice +80.6 ps, top +183.5 ps
+     - 0
+     - slice +2.1 ps, top +0.5 ps at FF
+     -
+     -
+     - views against flat timing within 0.1 ps on every port class at SS
+       and FF (up to 2.8 ps and 2.0 ps in release 1.2)
+     - slice_clock_root
