@@ -119,7 +119,14 @@ and after. A negative hold figure means the views are optimistic. Modes
      - -2.0 / +0.0 ps
 
 Every class is within 0.1 ps at both corners, so the views need no hold margin
-for this effect. The hand-off's fresh sessions gave sign-off's setup and hold
+for this effect. ``make trace-views`` on ``hdr_data[318]`` of ``u_slice1`` in
+mode ``func`` at SS shows the top's last buffer ahead of the slice with the
+same load, slew and delay in both sessions (each line led by its session's
+name), where in release 1.2 it was 2.9 ps slower with the views::
+
+    flat    3.97   13.80   32.13  322.39 ^ clk_slices_1/Y (BUFx12_ASAP7_75t_L)
+    views   3.97   13.78   32.15  322.40 ^ clk_slices_1/Y (BUFx12_ASAP7_75t_L)
+ The hand-off's fresh sessions gave sign-off's setup and hold
 slack of both levels in both modes at SS, TT and FF within 0.001 ps.
 
 The sign-off command's ``--only timing,clocks,electrical`` passed every item
