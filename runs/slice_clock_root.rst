@@ -126,8 +126,9 @@ name), where in release 1.2 it was 2.9 ps slower with the views::
 
     flat    3.97   13.80   32.13  322.39 ^ clk_slices_1/Y (BUFx12_ASAP7_75t_L)
     views   3.97   13.78   32.15  322.40 ^ clk_slices_1/Y (BUFx12_ASAP7_75t_L)
- The hand-off's fresh sessions gave sign-off's setup and hold
-slack of both levels in both modes at SS, TT and FF within 0.001 ps.
+
+The hand-off's fresh sessions gave sign-off's setup and hold slack of both
+levels in both modes at SS, TT and FF within 0.001 ps.
 
 The sign-off command's ``--only timing,clocks,electrical`` passed every item
 at both levels::
