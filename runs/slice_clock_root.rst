@@ -2,9 +2,9 @@ Slice clock root beside its pin
 ===============================
 
 In release 1.2 the top timed with the slice's timing views differed from flat
-timing by one uniform shift on every slice port: the views were optimistic for
-hold by up to 2.8 ps at SS and 2.0 ps at FF, and pessimistic by as much on the
-inputs (Flat timing of Mopti-ECMP, Timing views against flat). This run moves
+timing by one uniform shift on every slice port. The views were optimistic
+for hold by up to 2.8 ps at SS and 2.0 ps at FF, and pessimistic by as much on
+the inputs (Flat timing of Mopti-ECMP, Timing views against flat). This run moves
 the slice's clock root beside its ``clk`` pin and measures the gap again on
 layouts rebuilt with it.
 
@@ -35,13 +35,13 @@ root, which stays where it was built. The pin's net is now 0.18 fF behind 114
 ohm, and the views' pin capacitance 1.34 fF.
 
 The other way, moving ``clkbuf_0_clk`` to the pin and legalising it, was tried
-on the same placement in a scratch session. Its five loads, three buffers and
-two clock gates, lie 21 to 116 um from the pin, against 19 to 56 um from the
-root's own place, and the skew
-after the tree grew from 20.6 ps to 52.2 ps at SS and from 14.2 ps to 43.5 ps
-at FF, with the port registers within 26.7 ps of the mean against the 30 ps
-that sign-off allows. It saved 29 ps of insertion. The inserted buffer keeps
-the tree as built.
+on the same placement in a scratch session. The root's five loads, three
+buffers and two clock gates, lie 21 to 116 um from the pin, against 19 to 56 um
+from the root's own place. The skew after the tree then grew from 20.6 ps to
+52.2 ps at SS and from 14.2 ps to 43.5 ps at FF, well past the tree's bound of
+20 ps, and the port registers lay up to 26.7 ps from the mean, against 13.4 ps.
+That way would have saved 29 ps of insertion at SS. The inserted buffer keeps
+the tree as built, and was chosen for that.
 
 .. list-table:: Slice clock, the tree stage and sign-off
    :header-rows: 1
@@ -65,9 +65,12 @@ the tree as built.
      - 171.80 / 129.42 / 104.99 ps
      - 199.74 / 148.91 / 120.00 ps
 
-The views' insertion grows by one buffer, since an ideal edge at the pin used
-to reach the root through the bare wire. The top's tree is balanced against
-it. In the rebuilt top the slice's ``clk`` pin is reached 10 ps earlier at SS
+The tree stage and sign-off drive ``clk`` through the constraints' ``BUFx2``,
+which drove the whole wire in release 1.2 and now drives one buffer input, so
+their SS insertion falls. The views' insertion grows by one buffer, since an
+ideal edge at the pin used to reach the root through the bare wire. The top's
+tree is balanced against it. By the boundary lines of the top's clock stage
+log, the rebuilt top reaches the slice's ``clk`` pin 10 ps earlier at SS
 (296.4 ps on ``u_slice1``, against 306.7 ps), at a 13.9 ps slew against
 36.1 ps, and the slice's registers 12 ps later (502.3 ps, against 490.4 ps).
 
