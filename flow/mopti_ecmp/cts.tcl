@@ -256,11 +256,12 @@ set delay_cells [lmap size {2 3 4 6f 8 10 12 16f 24} {format BUFx%s_ASAP7_75t_L 
 proc cell_delay {cell} {
   set pin clk_tap_spine_0/Y
   set before [lmap corner $::corners {pin_arrival $pin $corner}]
-  begin_trial
-  insert_buffer -buffer_cell $cell -load_pins [get_pins clk_tap_spine_0/A] -buffer_name clk_trial
+  set load [get_pins clk_tap_spine_0/A]
+  set net [pin_net $load]
+  insert_buffer -buffer_cell $cell -load_pins $load -buffer_name clk_trial -net_name clk_trial_net
   estimate_parasitics -placement
   set after [lmap corner $::corners {pin_arrival $pin $corner}]
-  end_trial -undo
+  remove_inserted_buffers $load $net
   estimate_parasitics -placement
   lmap a $after b $before {expr {$a - $b}}
 }

@@ -25,11 +25,12 @@ proc buffer_delay {port cell} {
   set path [lindex [find_timing_paths -from $port -path_delay min] 0]
   set endpoint [get_property $path endpoint]
   set before [get_property $path arrival]
-  begin_trial
-  insert_buffer -buffer_cell $cell -load_pins [list $endpoint]
+  set net [pin_net $endpoint]
+  insert_buffer -buffer_cell $cell -load_pins [list $endpoint] -buffer_name hold_trial -net_name hold_trial_net
   estimate_parasitics -placement
   set after [get_property [lindex [find_timing_paths -from $port -path_delay min] 0] arrival]
-  end_trial -undo
+  remove_inserted_buffers $endpoint $net
+  estimate_parasitics -placement
   return [expr {$after - $before}]
 }
 

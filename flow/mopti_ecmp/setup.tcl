@@ -78,6 +78,24 @@ proc hold_round {margin} {
   set_dont_use $::env(PNR_DONT_USE)
 }
 
+# a trial's buffers taken out again: the load pin goes back to the net it had, and each buffer
+# that insert_buffer put ahead of it is removed with the net it drove
+proc pin_net {pin} {
+  [sta::sta_to_db_pin $pin] getNet
+}
+
+proc remove_inserted_buffers {pin net} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {[set inserted [$iterm getNet]] ne $net} {
+    set buffer [[$inserted getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inserted
+    $iterm connect $input
+  }
+}
+
 # the header and grant inputs each get the one delay cell, or the pair, of least area that
 # covers their hold miss at both corners. left to itself the repair put two cells on nearly
 # every input (HB3xp67 and HB2xp67 mostly, 0.18 um2 a bit), where one HB4xp67 suffices
@@ -117,7 +135,7 @@ proc pad_header_inputs {margin {estimate 1}} {
       set path [lindex [find_timing_paths -from $worst -path_delay min -scene $corner] 0]
       set pin [get_property $path endpoint]
       set before [get_property $path slack]
-      begin_trial
+      set net [pin_net $pin]
       foreach cell $choice {
         insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_trial -net_name hold_trial_net
       }
@@ -125,7 +143,10 @@ proc pad_header_inputs {margin {estimate 1}} {
         estimate_parasitics -global_routing
       }
       set after [get_property [lindex [find_timing_paths -from $worst -path_delay min -scene $corner] 0] slack]
-      end_trial -undo
+      remove_inserted_buffers $pin $net
+      if {$estimate} {
+        estimate_parasitics -global_routing
+      }
       dict set delays $choice $corner [expr {$after - $before}]
     }
     puts "hold: [join $choice +] adds [dict map {corner delay} [dict get $delays $choice] {format %.1f $delay}] ps on [get_full_name $worst]"
