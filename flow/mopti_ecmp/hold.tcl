@@ -21,14 +21,18 @@ set slacks [lsort -real -index 1 $slacks]
 lassign [lindex $slacks 0] worst_port worst_slack
 
 # what one hold buffer adds at FF, measured on the worst input and taken back
+proc path_arrival {path} {
+  get_property [lindex [get_property $path points] end] arrival
+}
+
 proc buffer_delay {port cell} {
   set path [lindex [find_timing_paths -from $port -path_delay min] 0]
   set endpoint [get_property $path endpoint]
-  set before [get_property $path arrival]
+  set before [path_arrival $path]
   set net [pin_net $endpoint]
   insert_buffer -buffer_cell $cell -load_pins [list $endpoint] -buffer_name hold_trial -net_name hold_trial_net
   estimate_parasitics -placement
-  set after [get_property [lindex [find_timing_paths -from $port -path_delay min] 0] arrival]
+  set after [path_arrival [lindex [find_timing_paths -from $port -path_delay min] 0]]
   remove_inserted_buffers $endpoint $net
   estimate_parasitics -placement
   return [expr {$after - $before}]
