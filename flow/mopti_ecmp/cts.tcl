@@ -6,7 +6,11 @@ source [file dirname [info script]]/../common/blocks.tcl
 load_stage place
 
 set_dont_use $::env(PNR_DONT_USE)
-set_routing_layers -signal M2-M7 -clock M2-M7
+
+# clock nets that reach no register or block, the trunk and the upper levels of the trees, on
+# M6 and M7 alone, so that their routes, and the balance, do not change with what is routed
+# around them. route and eco hold the same range
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # estimates follow the extraction rules. by the platform's layer values the tree came out up to
 # 47 ps slower than extracted, and the stations' branches twice as much as the slices'
@@ -135,11 +139,6 @@ foreach {half rows} {south {3 2} north {1 0}} {
     }
   }
 }
-
-# the trunk on M6 and M7 alone, so that its routes, and the balance, do not change with what
-# is routed around them. the taps' nets are the roots of trees, whose nets would take it over
-set_net_routing -layers M6-M7 [get_nets {clk_root_net clk_trunk_* clk_center_* clk_node_* clk_slices_* clk_line_*
-  clk_drive_* clk_feed_*}]
 
 # each station's clock gate moves to its tap, and the tap feeds the gate and, through a buffer
 # of its own, the station's free-running registers, so that these can be delayed to the gated

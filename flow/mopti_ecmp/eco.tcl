@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 load_stage routed
 
 set_dont_use $::env(PNR_DONT_USE)
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # the header and grant inputs' padding and the routed hold misses, on sign-off's own parasitics
 # of the routed layout. padded on the route stage's estimates, which gave the clock 6% less

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 load_stage cts
 
 set_dont_use $::env(PNR_DONT_USE)
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # estimates by the extraction rules, as in the tree's stage
 set_extraction_rules_file $platform/rcx_patterns.rules
