@@ -284,7 +284,8 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/final.odb $(TOP_FLOW)/bumps.tcl
 	@grep -h "^bumps" $(TOP_BUILD)/logs/bumps.log
 
 # the top's own abstract and timing views for the chip, each corner in a session of its own,
-# from its constraints without the driving cells
+# from its constraints without the driving cells, on sign-off's parasitics of the routed top
+# and with the register libraries as sign-off reads them
 .PHONY: views-top
 TOP_VIEW_SDC := $(TOP_BUILD)/views/$(notdir $(TOP_SDC))
 TOP_VIEWS := $(TOP_BUILD)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_BUILD)/$(TOP)_$(corner).lib)
@@ -301,11 +302,28 @@ $(TOP_VIEW_SDC): $(TOP_SDC_ALL)
 $(TOP_BUILD)/stamps/view_%.sha: $(TOP_BUILD)/final.odb $(TOP_VIEW_SDC) $(TOP_SLICE_VIEWS) $(TOP_FLOW)/views.tcl $(TOP_TCL) FORCE
 	$(call stamp,$(pnr_settings))
 
+# sign-off's parasitics of the routed top, one file a corner, as for the slice's views
+TOP_VIEW_PARASITICS := $(TOP_BUILD)/view_parasitics/parasitics
+TOP_VIEW_SPEFS := $(foreach corner,SS TT FF,$(TOP_VIEW_PARASITICS)/$(corner).spef)
+
+$(TOP_VIEW_PARASITICS)/SS.spef: $(TOP_BUILD)/final.odb $(TOP_SLICE_VIEWS)
+	rm -rf $(TOP_BUILD)/view_parasitics
+	@mkdir -p $(TOP_BUILD)/logs
+	signoff run signoff/$(TOP).toml --only parasitics --out $(TOP_BUILD)/view_parasitics -j $(SIGNOFF_JOBS) \
+	  > $(TOP_BUILD)/logs/view_parasitics.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/view_parasitics.log; exit 1; }
+	@for spef in $(TOP_VIEW_SPEFS); do test -s $$spef || { echo "$$spef: not written"; exit 1; }; done
+
+$(TOP_VIEW_PARASITICS)/TT.spef $(TOP_VIEW_PARASITICS)/FF.spef: $(TOP_VIEW_PARASITICS)/SS.spef
+	@test -s $@ || { echo "$@: not written with $<"; exit 1; }
+
+$(TOP_BUILD)/stamps/view_ss.sha $(TOP_BUILD)/stamps/view_tt.sha $(TOP_BUILD)/stamps/view_ff.sha: $(TOP_VIEW_SPEFS)
+
 $(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/stamps/view_lef.sha
 	$(top_env) SDC_FILE=$(TOP_VIEW_SDC) VIEW=lef $(call pnr_cmd,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/views_lef.log)
 
 $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/stamps/view_%.sha
-	$(top_env) SDC_FILE=$(TOP_VIEW_SDC) VIEW=$* $(call pnr_cmd,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/views_$*.log)
+	$(handoff_env) $(top_env) SDC_FILE=$(TOP_VIEW_SDC) VIEW=$* VIEW_PARASITICS=$(TOP_VIEW_PARASITICS) \
+	  $(call pnr_cmd,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/views_$*.log)
 	@grep -h "^views" $(TOP_BUILD)/logs/views_$*.log
 
 # what the chip receives: the top's GDS with the slices inside, the abstracts and timing views of
@@ -333,9 +351,11 @@ $(HANDOFF_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	  fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { fall = 0; next } { fall = 0; print }' $< > $@
 	@test $$(wc -l < $@) -lt $$(wc -l < $<) || { echo "$@: no condition removed"; rm -f $@; exit 1; }
 
-# the hold ECOs and the slice's timing views read the register libraries as sign-off reads them
+# the hold ECOs and the timing views of both levels read the register libraries as sign-off
+# reads them
 $(SLICE_BUILD)/stamps/eco.sha $(TOP_BUILD)/stamps/eco.sha: $(HANDOFF_SEQ_LIBS)
 $(SLICE_BUILD)/stamps/view_ss.sha $(SLICE_BUILD)/stamps/view_tt.sha $(SLICE_BUILD)/stamps/view_ff.sha: $(HANDOFF_SEQ_LIBS)
+$(TOP_BUILD)/stamps/view_ss.sha $(TOP_BUILD)/stamps/view_tt.sha $(TOP_BUILD)/stamps/view_ff.sha: $(HANDOFF_SEQ_LIBS)
 
 handoff_spefs = for corner in $(HANDOFF_CORNERS); do \
   cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$${corner,,}.spef || exit 1; done

@@ -27,8 +27,14 @@ if {$view eq "lef"} {
   exit
 }
 
-# the parasitics that the routed stage extracted
-read_spef $build/final.spef
+# sign-off's parasitics of the routed top, which the chip's own sign-off will read too. the
+# router's extraction, made without the extraction rules, put the views' port arcs 28 to 57 ps
+# away from the routed top at SS
+set spef $::env(VIEW_PARASITICS)/[string toupper $view].spef
+if {![file exists $spef]} {
+  error "views: no parasitics $spef"
+}
+read_spef $spef
 puts "views $view: wns [format %.1f [sta::worst_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
 report_clock_tree views_$view
 write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $build/$::env(DESIGN)_$view.lib
