@@ -428,6 +428,19 @@ trace-views: $(HANDOFF_SEQ_LIBS)
 	  echo "$(TRACE_OUT)/$${level}_$(TRACE_MODE)_$(TRACE_CORNER).rpt"; \
 	done
 
+# the top's own timing views against its routed netlist on sign-off's parasitics, port by port
+# in mode func, from the hand-off's files. VIEWS_TIMING_VIEWS points at other views
+.PHONY: views-timing-top
+VIEWS_TIMING_VIEWS ?= $(HANDOFF)/$(TOP)
+VIEWS_TIMING_OUT ?= $(HANDOFF)/views_timing
+
+views-timing-top: $(HANDOFF_SEQ_LIBS)
+	@mkdir -p $(dir $(VIEWS_TIMING_OUT))
+	$(handoff_env) scripts/views_timing --top $(TOP) --netlist $(HANDOFF)/$(TOP)/$(TOP).v \
+	  --spef '$(HANDOFF)/$(TOP)/$(TOP)_{corner}.spef' --sdc '$(HANDOFF)/$(TOP)/$(TOP).{mode}.{corner}.sdc' \
+	  --block-libs '$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.lib' --views '$(VIEWS_TIMING_VIEWS)/$(TOP)_{corner}.lib' \
+	  --corners $(HANDOFF_CORNERS) --session '$(HANDOFF_CHECK)' --out $(VIEWS_TIMING_OUT) | tee $(VIEWS_TIMING_OUT).txt
+
 # hold at FF of the placed layout, in a session of its own
 $(TOP_BUILD)/stamps/hold.sha: $(TOP_BUILD)/place.odb $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FLOW)/hold.tcl $(TOP_TCL) FORCE
 	$(call stamp,$(pnr_settings))
