@@ -79,8 +79,19 @@ timing does. Views written on sign-off's parasitics from the same layout are wit
 record ``slice_views``, and Flat timing of Mopti-ECMP, Timing views against
 flat). A chip flow that times the top with the hand-off views of release 1.1
 should keep 13.0 ps of hold margin at SS and 5.5 ps at FF on the slices'
-boundaries. The top's own views are still written on the router's extraction
-of the top, and have not been compared with flat timing.
+boundaries.
+
+The top's own views are written on sign-off's parasitics of the routed top in
+the same way. Timed against the routed top, port by port in mode ``func``
+(``make views-timing-top``), they agree within 0.8 ps on the header, grant,
+result and ready ports and 1.4 ps on the scan ports, and the ring inputs are
+up to 8.3 ps pessimistic for hold. The views of release 1.2, written on the
+router's extraction, read 30 to 57 ps more hold on the header and grant
+inputs and 26 to 49 ps less on the result outputs. A chip flow that times the
+top with the hand-off views of release 1.2 should keep 57 ps of hold margin
+at SS and 40 ps at FF on the header and grant inputs. The raw resets are
+bounded by ``set_max_delay`` alone, which the views can't carry, and the chip
+should constrain them at its own level (run record ``top_scripts_and_views``).
 
 The SDC files source the sign-off command's ``sdc.tcl`` for the procedure
 ``at_mean_arrival``, which references each port delay to the mean clock

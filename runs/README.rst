@@ -321,3 +321,16 @@ ideal before the clock tree. Each run has a record beside this file.
      - every project check passes; 24.21 and 214.71 mW on the full-traffic
        window, top's drop 1.269% and 1.226%; 72.9 and 12.3 minutes
      - release_1_2
+   * - the top's trials and clock layers on OpenROAD's commands, rebuilt from
+       its floorplan on the release 1.2 slice, and its own views on
+       sign-off's parasitics
+     - top
+     - routed, sign-off's timing, clocks and electrical checks, hand-off
+     - +232.6 ps
+     - 0
+     - +0.47 ps at FF
+     - 0
+     - 0 (router only)
+     - 5,575 hold cells (was 5,112); the top's views within 0.8 ps of the
+       routed top on its data ports, where the release's were 23 to 57 ps off
+     - top_scripts_and_views
