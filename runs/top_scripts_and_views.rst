@@ -131,15 +131,13 @@ Other commands of the router
 ----------------------------
 
 The flow scripts and constraints were compared with OpenROAD 26Q2's command
-list and the options in its help. Still in them are
-``set_extraction_rules_file`` (the top's tree and route stages and both hold
-ECOs), ``check_routability`` (the top's placement),
-``clock_tree_synthesis -max_skew -max_slew`` (both tree stages),
-``repair_timing -hold_missed_only`` (both levels' hold rounds) and the scene
-objects that the router's ``sta::scenes`` answers, where OpenROAD answers
-names (the common report and ECO scripts). They are listed in the tools'
-notes. ``-scene`` on ``report_checks`` and ``find_timing_paths`` is taken by
-both.
+list and the options in its help. Five of the router's own commands, options
+or answers remain: in the top's tree, route and placement stages, in both hold
+ECOs, tree stages and hold rounds, and in the common report and ECO scripts.
+They are listed with their nearest OpenROAD counterparts in Tools of the
+implementation flow, section The router's own commands in the flow scripts.
+``-scene`` on ``report_checks`` and ``find_timing_paths`` is taken by both
+tools.
 
 The top's own views
 -------------------
