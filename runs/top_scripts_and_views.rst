@@ -223,10 +223,14 @@ What was not run
 
 Of the top's sign-off only timing, clocks, electrical and the parasitics they
 read were run; the slice was neither rebuilt nor signed off again, and the top
-read its release views and sign-off run. Of the project's checks only
-``check-hold-cells`` and ``check-flat-timing`` were run, besides ``make
-handoff``, whose stand-alone constraints were within 0.001 ps of sign-off's
-slack. The layout without a layer hold was taken only to its ECO. No flow
+read its release views and sign-off run. Of the project's checks
+``check-hold-cells``, ``check-flat-timing``, ``check-floorplan-top``,
+``check-scan-top`` (839 clock pulses at each of the 48 macros in 839 shift
+cycles, with the chains stitched again along the new trees),
+``check-fourstate-netlist`` and ``check-vt`` were run on this layout and
+passed, besides ``make handoff``, whose stand-alone constraints were within
+0.001 ps of sign-off's slack. Power, IR drop, routing, DRC and LVS were not
+judged again. The layout without a layer hold was taken only to its ECO. No flow
 stage was run under OpenROAD itself: its command list and help were read, and
 the trial's take-back was tried in it on the routed release DEF.
 ``make views-timing-top`` is a report and has no bad-input case.
