@@ -89,8 +89,19 @@ wire from the pin, and the views were optimistic for hold by 2.8 ps at SS and
 ``BUFx12`` beside the pin, so the pin's net is 0.18 fF and the view's pin
 capacitance 1.34 fF. On the slice and top rebuilt so, the views were within
 0.1 ps of flat timing for setup and hold on every port class at SS and FF
-(run record ``slice_clock_root``). The top's own views are still written on the router's extraction
-of the top, and have not been compared with flat timing.
+(run record ``slice_clock_root``).
+
+The top's own views are written on sign-off's parasitics of the routed top in
+the same way. Timed against the routed top, port by port in mode ``func``
+(``make views-timing-top``), they agree within 0.8 ps on the header, grant,
+result and ready ports and 1.4 ps on the scan ports, and the ring inputs are
+up to 8.3 ps pessimistic for hold. The views of release 1.2, written on the
+router's extraction, read 30 to 57 ps more hold on the header and grant
+inputs and 26 to 49 ps less on the result outputs. A chip flow that times the
+top with the hand-off views of release 1.2 should keep 57 ps of hold margin
+at SS and 40 ps at FF on the header and grant inputs. The raw resets are
+bounded by ``set_max_delay`` alone, which the views can't carry, and the chip
+should constrain them at its own level (run record ``top_scripts_and_views``).
 
 The SDC files source the sign-off command's ``sdc.tcl`` for the procedure
 ``at_mean_arrival``, which references each port delay to the mean clock

@@ -346,3 +346,16 @@ ideal before the clock tree. Each run has a record beside this file.
      - views against flat timing within 0.1 ps on every port class at SS
        and FF (up to 2.8 ps and 2.0 ps in release 1.2)
      - slice_clock_root
+   * - the top's trials and clock layers on OpenROAD's commands, rebuilt from
+       its floorplan on the release 1.2 slice, and its own views on
+       sign-off's parasitics
+     - top
+     - routed, sign-off's timing, clocks and electrical checks, hand-off
+     - +232.6 ps
+     - 0
+     - +0.47 ps at FF
+     - 0
+     - 0 (router only)
+     - 5,575 hold cells (was 5,112); the top's views within 0.8 ps of the
+       routed top on its data ports, where the release's were 23 to 57 ps off
+     - top_scripts_and_views

@@ -6,7 +6,11 @@ source [file dirname [info script]]/../common/blocks.tcl
 load_stage place
 
 set_dont_use $::env(PNR_DONT_USE)
-set_routing_layers -signal M2-M7 -clock M2-M7
+
+# clock nets that reach no register or block, the trunk and the upper levels of the trees, on
+# M6 and M7 alone, so that their routes, and the balance, do not change with what is routed
+# around them. route and eco hold the same range
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # estimates follow the extraction rules. by the platform's layer values the tree came out up to
 # 47 ps slower than extracted, and the stations' branches twice as much as the slices'
@@ -136,11 +140,6 @@ foreach {half rows} {south {3 2} north {1 0}} {
   }
 }
 
-# the trunk on M6 and M7 alone, so that its routes, and the balance, do not change with what
-# is routed around them. the taps' nets are the roots of trees, whose nets would take it over
-set_net_routing -layers M6-M7 [get_nets {clk_root_net clk_trunk_* clk_center_* clk_node_* clk_slices_* clk_line_*
-  clk_drive_* clk_feed_*}]
-
 # each station's clock gate moves to its tap, and the tap feeds the gate and, through a buffer
 # of its own, the station's free-running registers, so that these can be delayed to the gated
 # ones without touching the gate
@@ -256,11 +255,12 @@ set delay_cells [lmap size {2 3 4 6f 8 10 12 16f 24} {format BUFx%s_ASAP7_75t_L 
 proc cell_delay {cell} {
   set pin clk_tap_spine_0/Y
   set before [lmap corner $::corners {pin_arrival $pin $corner}]
-  begin_trial
-  insert_buffer -buffer_cell $cell -load_pins [get_pins clk_tap_spine_0/A] -buffer_name clk_trial
+  set load [get_pins clk_tap_spine_0/A]
+  set net [pin_net $load]
+  insert_buffer -buffer_cell $cell -load_pins $load -buffer_name clk_trial -net_name clk_trial_net
   estimate_parasitics -placement
   set after [lmap corner $::corners {pin_arrival $pin $corner}]
-  end_trial -undo
+  remove_inserted_buffers $load $net
   estimate_parasitics -placement
   lmap a $after b $before {expr {$a - $b}}
 }
