@@ -15,7 +15,7 @@ SLICE_SDC := constraints/$(SLICE).func.sdc
 SLICE_SHIFT_SDC := constraints/$(SLICE).shift.sdc
 SLICE_SDC_ALL := $(SLICE_SDC) $(wildcard constraints/$(SLICE).shared.sdc) /opt/signoff/sdc.tcl
 
-COMMON_TCL := flow/common/scan.tcl flow/common/reports.tcl
+COMMON_TCL := flow/common/scan.tcl flow/common/spares.tcl flow/common/reports.tcl
 
 # content stamp: holds the sha256 of the prerequisites and of the settings in $(1),
 # and is rewritten only when these change, so dates alone redo no stage
@@ -195,7 +195,7 @@ TOP_SDC_ALL := $(TOP_SDC) $(wildcard constraints/$(TOP).shared.sdc) /opt/signoff
 TOP_SLICE_LEF := $(SLICE_BUILD)/$(SLICE).lef
 TOP_SLICE_SS := $(SLICE_BUILD)/$(SLICE)_ss.lib
 TOP_SLICE_FF := $(SLICE_BUILD)/$(SLICE)_ff.lib
-TOP_TCL := $(TOP_FLOW)/setup.tcl flow/common/scan.tcl flow/common/reports.tcl
+TOP_TCL := $(TOP_FLOW)/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/reports.tcl
 TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(SLICE_BUILD)/$(SLICE)_$(corner).lib) \
   $(foreach corner,ss ff,$(SLICE_BUILD)/$(SLICE)_$(corner).insertion)
 

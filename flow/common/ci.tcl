@@ -1,5 +1,6 @@
 # checks that stop a landing
 source $::env(FLOW_DIR)/setup.tcl
+source [file dirname [info script]]/spares.tcl
 read_db $build/place.odb
 read_sdc $::env(SDC_FILE)
 
@@ -15,6 +16,12 @@ check_setup -verbose > $reports/ci_setup.rpt
 set report [open $reports/ci_setup.rpt]
 set text [string trim [read $report]]
 close $report
+
+# the spare flops' clocks are tied low and are the only unclocked register pins allowed
+if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.((?:\n  \S+)+)\n?} $text whole pins]
+    && [llength [lsearch -all -inline -not -glob $pins ${::spare_prefix}*_flop_*/CLK]] == 0} {
+  set text [string trim [string range $text [string length $whole] end]]
+}
 if {[info exists ::env(CI_BOUNDED_INPUTS)]
     && [regexp {^Warning: There are \d+ input ports missing set_input_delay\.((?:\n  \S+)+)$} $text -> ports]
     && [lsort $ports] eq [lsort $::env(CI_BOUNDED_INPUTS)]} {

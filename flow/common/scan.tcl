@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spares.tcl]
+
 # scan by odb: twins are found by name, DFFHQNxN -> SDFHxN and DFFLQNxN -> SDFLxN
 proc scan_twin {master_name} {
   if {[regexp {^DFF([HL])QNx(\d+)_(ASAP7_75t_\w+)$} $master_name -> edge drive suffix]} {
@@ -92,7 +94,7 @@ proc scan_swap {enable_port {keep {}}} {
   set missing {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [lsearch -exact $skip [$inst getName]] >= 0} {
+    if {![$master isSequential] || [$master isBlock] || [is_spare $inst] || [lsearch -exact $skip [$inst getName]] >= 0} {
       continue
     }
     set twin_name [scan_twin [$master getName]]
@@ -189,7 +191,7 @@ proc scan_stitch {chains in_port out_port} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst]} {
       lappend flops [list $inst [lindex [scan_location $inst] 1]]
     }
   }
@@ -335,7 +337,7 @@ proc scan_stitch_named {chains in_port out_port} {
   set block [ord::get_db_block]
   set members {}
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     set found {}
@@ -416,7 +418,7 @@ proc scan_chains {in_port out_port} {
   set block [ord::get_db_block]
   set next {}
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     lassign [link_source [[$inst findITerm SI] getNet]] kind source

@@ -107,5 +107,6 @@ check_placement
 estimate_parasitics -placement
 report_stage cts
 report_clock_tree cts
+check_spares cts
 save_stage cts
 puts "stage cts: [format %.1f [sta::worst_slack -max]] ps"

@@ -4,6 +4,7 @@ set corners {fast}
 source $::env(FLOW_DIR)/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/../common/eco.tcl
+source [file dirname [info script]]/../common/spares.tcl
 set ::clock_tree_built 1
 load_stage routed
 
@@ -12,11 +13,13 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 
 # the routed hold misses, on sign-off's parasitics of the routed layout
 eco_hold 1.5 {M2 M6} $::env(ECO_SPEF)
+check_spares eco
 
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
+check_spares final
 
 # saved ahead of extraction, which drops the router's patches
 save_stage final

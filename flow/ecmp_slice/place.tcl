@@ -10,6 +10,9 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 global_placement -timing_driven -density 0.4
 scan_stitch 4 scan_in scan_out
 
+# spare groups at most 20 um apart, each within 19 um of every place of its rows
+place_spares 20 19
+
 # port buffers and electrical repair, which also gives scan_en its buffer tree
 estimate_parasitics -placement
 buffer_ports
@@ -25,5 +28,6 @@ report_fanout_tree scan_en
 # congestion from a global route
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
+check_spares place
 save_stage place
 puts "stage place: [format %.1f [sta::worst_slack -max]] ps"

@@ -1,6 +1,7 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
+source [file dirname [info script]]/../common/spares.tcl
 set ::clock_tree_built 1
 load_stage cts
 
@@ -22,6 +23,7 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion.
 
 estimate_parasitics -global_routing
 report_stage repaired
+check_spares groute
 save_stage groute
 
 # detailed route, M2 to M6 as the specification's top layer allows, M1 for pin access only
@@ -36,5 +38,6 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
+check_spares route
 
 save_stage routed

@@ -543,5 +543,6 @@ estimate_parasitics -global_routing
 report_stage cts
 report_clock_tree cts
 report_block_boundaries cts ecmp_slice $views clk
+check_spares cts
 save_stage cts
 puts "stage cts: [format %.1f [sta::worst_slack -max]] ps"

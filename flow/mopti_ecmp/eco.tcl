@@ -21,12 +21,14 @@ eco_hold 1 {M2 M7} $::env(ECO_SPEF) {
   pad_header_inputs 1 0
   pad_header_inputs 1 0
 }
+check_spares eco
 
 # filler and decap in the strips and the spine, the only rows, supplies joined
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
+check_spares final
 
 # saved ahead of extraction, which drops the router's patches
 save_stage final

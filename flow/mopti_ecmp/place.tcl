@@ -17,6 +17,9 @@ dict set chains 40 {u_update_engine.* u_core_reset.*}
 dict set chains 41 {u_ring_node.*}
 scan_stitch_named $chains scan_in scan_out
 
+# spare groups at most 24 um apart, each within 19 um of every place of its rows
+place_spares 24 19
+
 # port buffers and electrical repair, which also gives scan_en its buffer tree. the 5,200 or
 # so port buffers are RVT: the port paths have time to spare, and the default (SLVT) would put
 # near a third of the cells on SLVT
@@ -178,5 +181,6 @@ close $out
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 check_routability -allow_congestion -report_file $reports/place_crowding.rpt
 
+check_spares place
 save_stage place
 puts "stage place: [format %.1f [sta::worst_slack -max]] ps"

@@ -30,6 +30,7 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion.
 
 estimate_parasitics -global_routing
 report_stage repaired
+check_spares groute
 save_stage groute
 
 # detailed route only from a timing close to met. a global route with overflow has stopped
@@ -47,5 +48,6 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # the kit has no antenna rules and no diode cell, so this only counts
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "stage route: $antennas antenna violations"
+check_spares route
 
 save_stage routed
