@@ -97,10 +97,106 @@ proc region_at {x y} {
   return ""
 }
 
-# one group at a point: its cells in three lines on the rows at and beside the point, for the
-# legalizer to settle. combinational cells, the tie cell and its net are dont_touch. the flop is
-# left free, since a dont_touch flop stops the tree builder
-proc spare_group {name x y} {
+# the rows, each with its stretches taken by placed instances
+proc row_occupancy {} {
+  set block [ord::get_db_block]
+  set rows {}
+  set bands {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set height [[$row getSite] getHeight]
+    dict set rows [$row getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [[$row getSite] getWidth] [$row getOrient] {}]
+    dict lappend bands [$box yMin] [$row getName]
+  }
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+      if {![dict exists $bands $y]} {
+        continue
+      }
+      foreach name [dict get $bands $y] {
+        lassign [dict get $rows $name] left - right
+        if {[$box xMin] < $right && $left < [$box xMax]} {
+          dict lappend taken $name [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  dict for {name stretches} $taken {
+    dict set rows $name [lreplace [dict get $rows $name] 6 6 [lsort -integer -index 0 $stretches]]
+  }
+  return $rows
+}
+
+# the free place of a width nearest x in a row, within left and right, or empty
+proc free_place {row width x left right} {
+  lassign $row row_left - row_right - step - taken
+  set left [expr {max($left, $row_left)}]
+  set right [expr {min($right, $row_right)}]
+  set best ""
+  set from $left
+  foreach stretch [concat $taken [list [list $right $right]]] {
+    lassign $stretch start end
+    set gap_left [expr {$row_left + int(ceil(($from - $row_left) / double($step))) * $step}]
+    set gap_right [expr {min($start, $right)}]
+    if {$gap_right - $gap_left >= $width} {
+      set want [expr {$row_left + round(($x - $width / 2 - $row_left) / double($step)) * $step}]
+      set at [expr {min(max($want, $gap_left), $gap_right - $width)}]
+      set at [expr {$row_left + (($at - $row_left) / $step) * $step}]
+      if {$at >= $gap_left && ($best eq "" || abs($at - $want) < abs($best - $want))} {
+        set best $at
+      }
+    }
+    set from [expr {max($from, $end)}]
+    if {$from >= $right} {
+      break
+    }
+  }
+  return $best
+}
+
+# the stretches of a row between left and right that a group may use: inside its own region,
+# or outside every region
+proc usable_spans {bottom top region boxes left right} {
+  set spans [list [list $left $right]]
+  set inside [expr {$region eq ""}]
+  foreach box $boxes {
+    lassign $box owner box_left low box_right high
+    if {$low > $bottom || $high < $top} {
+      continue
+    }
+    if {$owner eq $region} {
+      set inside 1
+      set spans [lmap span $spans {list [expr {max([lindex $span 0], $box_left)}] [expr {min([lindex $span 1], $box_right)}]}]
+      continue
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span a b
+      if {$box_left > $a} {
+        lappend cut [list $a [expr {min($b, $box_left)}]]
+      }
+      if {$box_right < $b} {
+        lappend cut [list [expr {max($a, $box_right)}] $b]
+      }
+    }
+    set spans $cut
+  }
+  return [expr {$inside ? $spans : {}}]
+}
+
+# one group at a point, each cell in the free place of the rows nearest the point, so that
+# nothing already placed moves. a group whose point lies in a placement region stays inside it
+# and joins the region's group; any other stays out of every region. combinational cells, the
+# tie cell and its net are dont_touch. the flop is left free, since a dont_touch flop stops
+# the tree builder
+proc spare_group {name x y rows_name} {
+  upvar $rows_name rows
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -129,32 +225,57 @@ proc spare_group {name x y} {
   $tie setDoNotTouch 1
   $net setDoNotTouch 1
 
-  set width 0
-  foreach inst $cells {
-    incr width [[$inst getMaster] getWidth]
-  }
-  set line_width [expr {$width / 3}]
-  set site [[lindex [$block getRows] 0] getSite]
-  set step [$site getWidth]
-  set row_height [$site getHeight]
-  set cx [expr {round($x * $dbu)}]
-  set cy [expr {round($y * $dbu)}]
-  set line 0
-  set filled 0
-  foreach inst $cells {
-    set left [expr {$cx - $line_width / 2 + $filled}]
-    set left [expr {$left - $left % $step}]
-    set bottom [expr {$cy - $cy % $row_height + ($line - 1) * $row_height}]
-    $inst setLocation $left $bottom
-    $inst setPlacementStatus PLACED
-    incr filled [[$inst getMaster] getWidth]
-    if {$filled >= $line_width && $line < 2} {
-      incr line
-      set filled 0
+  set region [region_at $x $y]
+  set boxes {}
+  foreach other [$block getRegions] {
+    foreach box [$other getBoundaries] {
+      lappend boxes [list $other [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set reach [expr {8 * $dbu}]
+  set near {}
+  dict for {row_name row} $rows {
+    if {abs(([lindex $row 1] + [lindex $row 3]) / 2 - $py) <= $reach} {
+      lappend near $row_name
+    }
+  }
+  set widest [lsort -decreasing -command {apply {{a b} {expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}}}} $cells]
+  foreach inst $widest {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row_name $near {
+      set row [dict get $rows $row_name]
+      lassign $row - bottom - top
+      set dy [expr {abs(($bottom + $top) / 2 - $py)}]
+      set spans [usable_spans $bottom $top $region $boxes [expr {$px - $reach}] [expr {$px + $reach}]]
+      foreach span $spans {
+        lassign $span a b
+        if {$b - $a < $width} {
+          continue
+        }
+        set at [free_place $row $width $px $a $b]
+        if {$at ne ""} {
+          set cost [expr {abs($at + $width / 2 - $px) + $dy}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row_name $at]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "spares: no free place for [$inst getName] within 8 um of $x $y"
+    }
+    lassign $best - row_name at
+    set row [dict get $rows $row_name]
+    $inst setOrient [lindex $row 5]
+    $inst setLocation $at [lindex $row 1]
+    $inst setPlacementStatus PLACED
+    set taken [lsort -integer -index 0 [concat [lindex $row 6] [list [list $at [expr {$at + $width}]]]]]
+    dict set rows $row_name [lreplace $row 6 6 $taken]
+  }
 
-  set region [region_at $x $y]
   if {$region ne ""} {
     set group [$block findGroup [$region getName]]
     if {$group eq "NULL"} {
@@ -177,10 +298,11 @@ proc place_spares {pitch reach} {
     }
   }
   set points [spare_points $pitch $reach]
+  set rows [row_occupancy]
   set in_regions {}
   foreach point $points {
     lassign $point name x y
-    set region [spare_group $name $x $y]
+    set region [spare_group $name $x $y rows]
     if {$region ne ""} {
       dict incr in_regions $region
     }

@@ -10,15 +10,17 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 global_placement -timing_driven -density 0.4
 scan_stitch 4 scan_in scan_out
 
-# spare groups at most 20 um apart, each within 19 um of every place of its rows
-place_spares 20 19
-
 # port buffers and electrical repair, which also gives scan_en its buffer tree
 estimate_parasitics -placement
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 repair_design
 detailed_placement
+check_placement
+
+# spare groups at most 20 um apart, each within 19 um of every place of its rows, in the
+# free places that the legalized cells leave
+place_spares 20 19
 check_placement
 
 estimate_parasitics -placement

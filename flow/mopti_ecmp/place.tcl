@@ -17,9 +17,6 @@ dict set chains 40 {u_update_engine.* u_core_reset.*}
 dict set chains 41 {u_ring_node.*}
 scan_stitch_named $chains scan_in scan_out
 
-# spare groups at most 24 um apart, each within 19 um of every place of its rows
-place_spares 24 19
-
 # port buffers and electrical repair, which also gives scan_en its buffer tree. the 5,200 or
 # so port buffers are RVT: the port paths have time to spare, and the default (SLVT) would put
 # near a third of the cells on SLVT
@@ -140,6 +137,11 @@ puts "scan: [dict size $wires] wires to the slices, [tcl::mathop::+ {*}[lmap pla
 
 repair_design
 detailed_placement
+check_placement
+
+# spare groups at most 24 um apart, each within 19 um of every place of its rows, in the
+# free places that the legalized cells leave
+place_spares 24 19
 check_placement
 
 estimate_parasitics -placement
