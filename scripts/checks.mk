@@ -123,5 +123,6 @@ check-hold-cells:
 check-cases: $(HANDOFF_SEQ_LIBS)
 	$(placed_netlists)
 	$(handoff_env) FLAT_LEFS='$(SLICE_LEFS)' FOURSTATE_SIM="$(FOURSTATE_SIM)" FLAT_STA="$(FLAT_STA)" FLAT_ALONE_STA="$(FLAT_ALONE_STA)" \
+	  SPARES_PNR="$(CHECKS_PNR)" \
 	  FLAT_HEADER_LEAD='$(FLAT_HEADER_LEAD)' FLAT_SKEW_BOUND='$(FLAT_SKEW_BOUND)' \
 	  scripts/cases $(CHECKS)/cases
