@@ -18,9 +18,9 @@ set text [string trim [read $report]]
 close $report
 
 # the spare flops' clocks are tied low and are the only unclocked register pins allowed
-if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.((?:\n  \S+)+)\n?} $text whole pins]
+if {[regexp {Warning: There are \d+ unclocked register/latch pins\.((?:\n  \S+)+)} $text whole pins]
     && [llength [lsearch -all -inline -not -glob $pins ${::spare_prefix}*_flop_*/CLK]] == 0} {
-  set text [string trim [string range $text [string length $whole] end]]
+  set text [string trim [string map [list $whole ""] $text]]
 }
 if {[info exists ::env(CI_BOUNDED_INPUTS)]
     && [regexp {^Warning: There are \d+ input ports missing set_input_delay\.((?:\n  \S+)+)$} $text -> ports]
