@@ -139,9 +139,9 @@ repair_design
 detailed_placement
 check_placement
 
-# spare groups at most 24 um apart, each within 19 um of every place of its rows, in the
+# spare groups at most 23 um apart, each within 19 um of every place of its rows, in the
 # free places that the legalized cells leave
-place_spares 24 19
+place_spares 23 19
 check_placement
 
 estimate_parasitics -placement
