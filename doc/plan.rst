@@ -1059,6 +1059,156 @@ in both modes, each choice measured in place on the median input, and a second
 call mends what the first left short. Left to the repair, nearly every input
 got two cells.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made by rewiring metal
+alone. They stand in groups of 14 cells and 1.298 um2, one group to a grid
+point, and every group holds the same mix. All are RVT but the flop, since the
+design's flops are LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``NAND4xp25``
+     - 4
+     - with the ``NOR4xp25``, a zero detect over 16 register outputs. Every
+       register is a scan flop with only ``QN``, so a NAND4 of four ``QN``
+       outputs is "nibble not zero"
+   * - ``NOR4xp25``
+     - 1
+     - joins the four NAND4 outputs
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - a gate on a select, enable or valid, in either polarity
+   * - ``NAND2xp5``, ``NOR2x1``
+     - 1 each
+     - an inverted condition
+   * - ``AOI22xp5``
+     - 1
+     - a swapped condition or a two-way select
+   * - ``INVx1``, ``BUFx2``
+     - 1 each
+     - polarity and drive
+   * - ``DFFHQNx1`` (LVT)
+     - 1
+     - one flop of state
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group, the flop's ``D`` and ``CLK`` too
+
+A fix's net runs from the cell to be mended to the nearest spare and on to a
+load near that cell, so the wire that a spare drives out of its group is about
+as long as the distance from the cell to the spare. An output transition of at
+most 160 ps, half of the library's 320 ps limit, sets that wire. The kit's
+Liberty at SS, RVT and an input transition of 80 ps gives the following, worst
+of rise and fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Output transition per fF (5.76 to 11.52 fF)
+     - Load at 160 ps
+   * - ``AND2x2``, ``OR2x2``, ``BUFx2``
+     - 7.0 ps
+     - 21.7 to 21.9 fF
+   * - ``NOR2x1``, ``INVx1``
+     - 12.9 and 13.1 ps
+     - 10.7 fF
+   * - ``NAND2xp5``
+     - 19.3 ps
+     - 6.9 fF
+   * - ``AOI22xp5``
+     - 25.8 ps
+     - 5.1 fF
+   * - ``NAND4xp25``
+     - 33.5 ps
+     - 3.9 fF
+   * - ``NOR4xp25``
+     - 53.0 ps
+     - 2.3 fF
+
+The NAND4 and NOR4 drive only inside their group, and a zero detect leaves it
+through the ``BUFx2``, or through the ``INVx1`` for the other polarity. The
+weakest gate that drives out of a group is then the ``AOI22xp5``. Less two input
+pins of about 0.5 fF each, it can drive 4.1 fF of wire, which is 22 um of M2 at
+the platform's 0.185 fF/um (26 um of M3 at 0.154 fF/um, and 21.5 um of M4 at
+0.189 fF/um). Every standard cell must therefore lie within 22 um of a spare of
+each combinational type, centre to centre and Manhattan.
+
+The rows of each level are cut into blocks of equal extent, and each block gets
+a grid of pitch at most g, centred in it, with one column or one row where the
+block is narrower or lower than g. The farthest place of a grid cell lies half
+its width and half its height from the cell's point. A group's cells lie within
+about 2 um of its point, and 3 um are kept for that, so a block gets more
+points until its farthest place is within 19 um. g is chosen so that the spares'
+cell area is about 2% of the level's other cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - g
+     - Blocks of rows and points
+     - Groups, cells, area
+     - Share of the other cell area
+   * - slice
+     - 20 um
+     - outer logic south and north, 2 x 3 each; the band between the macro
+       rows, 5 x 2; the member to next-hop channel south and north, 1 x 3
+       each. Farthest place 15.0 um
+     - 28, 392, 36.33 um2
+     - 1.99% of 1,828.2 um2
+   * - top
+     - 23 um
+     - west strip, spine and east strip, 1 x 21 each. Farthest place 15.9 um
+       in the strips and 15.2 um in the spine
+     - 63, 882, 81.75 um2
+     - 2.11% of 3,870.4 um2
+
+At the top the strips and the spine are 7.6 to 9.1 um wide, so each takes one
+column, and g follows from the area alone. A g of 24 um gives 60 groups (2.0%)
+and one of 20 um 72 groups (2.4%). The layout with 24 um came out with 2.8% more
+other cells than release 1.2 and the one with 23 um with 0.7% more, which is
+within the spread of the top's hold padding, so 23 um is kept. The shares are
+those of the routed layouts of run record ``spare_cells``, where the farthest
+cell lies 15.6 um (slice) and 16.9 um (top) from a spare of one of the types.
+
+The spares are set down in the placement stage, after global placement, the
+chains and the first legalization, by one procedure for both levels
+(``flow/common/spares.tcl``). Each cell goes in the free place nearest its
+group's point, widest cells first, so no placed cell moves. Legalized with the
+rest instead, the slice's spares moved enough cells to change its clock tree,
+whose insertion in the slice's views rose by 9 ps at FF, and the top then needed
+813 more delay cells on its header inputs (run record ``spare_cells``). A point
+inside one of the top's placement regions keeps its group inside that region
+and puts the group into the region's group, since the placer keeps every other
+cell out of a region. Every other group stays out of all regions.
+Instances are named ``spare_<group>_<kind>_<n>``, for example
+``spare_b0c1r2_nand4_3`` in column 1 and row 2 of the first block of rows, and
+the tie net ``spare_<group>_tie_net``. No other instance name starts with
+``spare_``.
+
+The combinational spares, the tie cells and the tie nets are dont_touch, so
+repair and resizing pass them by and no repair buffer can join a tie net. The
+flops are left free, because a dont_touch flop stops the tree builder. Their
+clock pins are tied low, so no timing path and no repair reaches them, and the
+scan swap, stitching and restitching skip every ``spare_`` instance. After
+place, cts, groute, route, eco and final, the stage's log counts the spares,
+for example
+
+.. code-block:: text
+
+   spares final: 28 groups, 392 cells, 36.33 um2; resized 0, removed 0, buffered 0, stitched 0, inputs off the tie 0
+
+and the stage stops if any count is not 0. The landing checks accept the spare
+flops' clock pins as the only unclocked register pins, and the floorplan check
+holds the reach, the complete groups and the share of 1% to 3% at each level.
+
 Verification and sign-off
 -------------------------
 

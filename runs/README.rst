@@ -321,3 +321,16 @@ ideal before the clock tree. Each run has a record beside this file.
      - every project check passes; 24.21 and 214.71 mW on the full-traffic
        window, top's drop 1.269% and 1.226%; 72.9 and 12.3 minutes
      - release_1_2
+   * - spare cells, 28 groups in the slice and 63 at the top, each cell in a
+       free place after legalization
+     - both levels
+     - routed, sign-off's placement, routing, timing and structure checks
+       (equivalence in the slice)
+     - slice +58.6 ps, top +257.0 ps
+     - 0
+     - slice +1.7 ps, top +0.4 ps at FF
+     - 0
+     - 0
+     - spares 1.99% and 2.11% of the other cell area; other cells +1.36% and
+       +0.67%, their area +0.45% and +0.17% against release 1.2
+     - spare_cells
