@@ -27,6 +27,7 @@ check-floorplan-slice``, ``make check-floorplan-top`` (placed and routed DEFs),
    spares: 63 groups, 882 cells, 81.75 um2, 2.11% of the other cells' area (1% to 3%) pass
    spares or2: 63 placed, farthest cell 16.9 um (_16948_), 0 cells beyond 22 um pass
    SIGNOFF PARTIAL ecmp_slice (not signed off): 12 passed
+   SIGNOFF PARTIAL mopti_ecmp (not signed off): 11 passed
 
 Placing the groups
 ------------------
@@ -100,9 +101,7 @@ Results
 
 Cells and area are those of the routed DEFs, spares counted apart, as sign-off
 counts placed cells (tap, fill and decap cells and macros left out). Slack is
-sign-off's, the worst of both modes. The top's was read from the run's timing
-tables, since its constraint audit at SS had not ended when this record was
-written.
+sign-off's, the worst of both modes.
 
 .. list-table::
    :header-rows: 1
