@@ -18,6 +18,11 @@ repair_design
 detailed_placement
 check_placement
 
+# spare groups at most 20 um apart, each within 19 um of every place of its rows, in the
+# free places that the legalized cells leave
+place_spares 20 19
+check_placement
+
 estimate_parasitics -placement
 report_stage place
 report_fanout_tree scan_en
@@ -25,5 +30,6 @@ report_fanout_tree scan_en
 # congestion from a global route
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
+check_spares place
 save_stage place
 puts "stage place: [format %.1f [sta::worst_slack -max]] ps"

@@ -139,6 +139,11 @@ repair_design
 detailed_placement
 check_placement
 
+# spare groups at most 23 um apart, each within 19 um of every place of its rows, in the
+# free places that the legalized cells leave
+place_spares 23 19
+check_placement
+
 estimate_parasitics -placement
 report_stage place
 report_fanout_tree scan_en
@@ -178,5 +183,6 @@ close $out
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 check_routability -allow_congestion -report_file $reports/place_crowding.rpt
 
+check_spares place
 save_stage place
 puts "stage place: [format %.1f [sta::worst_slack -max]] ps"
