@@ -43,11 +43,17 @@ synth_cmd = SYNTH_TOP=$(1) SYNTH_RESET=rst_n SYNTH_SOURCES='$(2)' SYNTH_SDC=$(3)
   SYNTH_LIBS='$(SS_LIBS) $(MACRO_LIBS)' \
   $(GATESYN) --run-record $(5)/synth.run.json tools/synth.tcl > $(5)/synth.log 2>&1
 
-# $(1) stage script, $(2) log
-pnr_cmd = $(LAYPNR) -threads $(THREADS_PNR) -no_init -no_splash -exit -log $(2) $(1) > /dev/null
+# laypnr's own options and commands, which the layout scripts source in place of their
+# OpenROAD defaults
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
-# what a layout stage reads besides its files, for its content stamp
-pnr_settings = $(call pnr_cmd,SCRIPT,LOG) $(PLATFORM_DIR) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(PNR_DONT_USE) $(PNR_HOLD_CELLS)
+# $(1) stage script, $(2) log
+pnr_cmd = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -threads $(THREADS_PNR) -no_init -no_splash -exit -log $(2) $(1) > /dev/null
+
+# what a layout stage reads besides its files, for its content stamp. the hooks go in by their
+# content, since every stage sources them
+pnr_settings = $(call pnr_cmd,SCRIPT,LOG) $(shell sha256sum $(LAYOUT_HOOKS)) $(PLATFORM_DIR) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) \
+  $(MACRO_LIBS) $(PNR_DONT_USE) $(PNR_HOLD_CELLS)
 
 # messages of the layout tool's timer on a constraint that matches nothing
 PNR_SDC_MISS := STA-[0-9]+\] .*(not found|does nothing)
