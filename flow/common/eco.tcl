@@ -5,8 +5,8 @@
 proc eco_hold {margin layers {spef ""} {first ""}} {
   set block [ord::get_db_block]
   if {$spef eq ""} {
-    set_extraction_rules_file $::platform/rcx_patterns.rules
-    extract_parasitics
+    follow_extraction_rules $::platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     set spef $::build/eco.spef
     write_spef $spef
   }
@@ -49,7 +49,7 @@ proc eco_hold {margin layers {spef ""} {first ""}} {
 
 # the same parasitics at every corner of the session
 proc read_spefs {file} {
-  set defined [lmap scene [sta::scenes] {$scene name}]
+  set defined [scene_names]
   foreach corner $::corners {
     if {$corner ni $defined} {
       read_spef $file

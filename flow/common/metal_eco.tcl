@@ -70,10 +70,7 @@ proc wire_layers {net} {
   if {$wire eq "NULL"} {
     return $found
   }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
+  foreach_wire_shape shape $wire {
     if {[$shape isVia]} {
       dict incr found [via_cut $shape]
     } else {
@@ -102,16 +99,13 @@ proc via_cut {shape} {
 # nets nearby, M5 and M6 wires among them
 proc hold_nets {changed} {
   set held 0
-  set shape [odb::dbShape]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net getName] in $changed || [$net isSpecial]} {
       continue
     }
     set special [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
+    foreach_wire_shape shape $wire {
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {

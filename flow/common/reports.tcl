@@ -15,8 +15,7 @@ proc report_stage {name} {
   puts $summary "tns [format %.1f $tns] ps"
   puts $summary "hold wns [format %.1f [sta::worst_slack -min]] ps"
   puts $summary "hold tns [format %.1f [sta::total_negative_slack -min]] ps"
-  foreach scene [sta::scenes] {
-    set corner [$scene name]
+  foreach corner [scene_names] {
     set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -scene $corner] {get_property $path slack}]]
     set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -scene $corner] {get_property $path slack}]]
     set line "$corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
@@ -208,8 +207,7 @@ proc registers_before {net} {
 proc report_clock_tree {name} {
   set ports [port_registers]
   set out [open $::reports/${name}_clock.txt w]
-  foreach scene [sta::scenes] {
-    set corner [$scene name]
+  foreach corner [scene_names] {
     set arrivals [register_arrivals $corner]
     set times [dict values $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

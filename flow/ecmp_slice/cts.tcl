@@ -25,7 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -max_skew 20 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 {*}$tree_options
 
 # a macro's clock pin loads 25 fF, as much as a whole leaf of registers, so each macro's gate
 # is sized up, moved beside the pin and fed from the level above the register leaves. the

@@ -22,8 +22,7 @@ check_placement
 save_stage final
 
 # extracted timing, the same parasitics read for each corner
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spefs $build/final.spef
 report_stage final

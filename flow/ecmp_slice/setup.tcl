@@ -64,7 +64,7 @@ proc repair_hold {margin} {
 proc hold_round {margin} {
   set_dont_use BUF*
   unset_dont_use $::env(PNR_HOLD_CELLS)
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+  repair_timing -hold -hold_margin $margin {*}$::hold_options
   unset_dont_use BUF*
   set_dont_use $::env(PNR_DONT_USE)
 }
@@ -73,3 +73,5 @@ proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
 }
+
+source [file dirname [info script]]/../common/hooks.tcl

@@ -12,9 +12,10 @@ set_dont_use $::env(PNR_DONT_USE)
 # around them. route and eco hold the same range
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# estimates follow the extraction rules. by the platform's layer values the tree came out up to
-# 47 ps slower than extracted, and the stations' branches twice as much as the slices'
-set_extraction_rules_file $platform/rcx_patterns.rules
+# estimates follow the extraction rules where the router allows it. by the platform's layer
+# values the tree came out up to 47 ps slower than extracted, and the stations' branches twice
+# as much as the slices'
+follow_extraction_rules $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -203,7 +204,7 @@ dict for {name net} $gated {
 }
 lappend tree_nets ring_clk
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_cell -root_buf $clock_cell \
-  -max_skew 20 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 {*}$tree_options
 detailed_placement
 estimate_parasitics -placement
 

@@ -176,7 +176,7 @@ close $out
 
 # congestion from a global route, and the crowded places of a second one on a copy
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
-check_routability -allow_congestion -report_file $reports/place_crowding.rpt
+report_crowding $reports/place_crowding.rpt
 
 save_stage place
 puts "stage place: [format %.1f [sta::worst_slack -max]] ps"

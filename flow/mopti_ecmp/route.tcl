@@ -10,7 +10,7 @@ set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # estimates by the extraction rules, as in the tree's stage
-set_extraction_rules_file $platform/rcx_patterns.rules
+follow_extraction_rules $platform/rcx_patterns.rules
 
 # global route
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt

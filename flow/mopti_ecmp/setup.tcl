@@ -68,12 +68,11 @@ proc repair_hold {margin} {
 }
 
 # padding only from the delay cells, which give the most delay for their area, and only where
-# hold is missed. the repair would pad ends that meet the margin further for crosstalk, which
-# no check here reads, and that took 6,900 more cells
+# hold is missed
 proc hold_round {margin} {
   set_dont_use BUF*
   unset_dont_use $::env(PNR_HOLD_CELLS)
-  repair_timing -hold -hold_margin $margin -hold_missed_only -max_buffer_percent 50
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 50 {*}$::hold_options
   unset_dont_use BUF*
   set_dont_use $::env(PNR_DONT_USE)
 }
@@ -235,3 +234,5 @@ proc reference_offsets {} {
   }
   return $offsets
 }
+
+source [file dirname [info script]]/../common/hooks.tcl
