@@ -181,7 +181,7 @@ close $out
 
 # congestion from a global route, and the crowded places of a second one on a copy
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
-check_routability -allow_congestion -report_file $reports/place_crowding.rpt
+report_crowding $reports/place_crowding.rpt
 
 check_spares place
 save_stage place
