@@ -460,9 +460,9 @@ def plan_edits(graph, values):
 
     found_carriers = carriers(signature, found)
     found_roots = roots(graph, found_carriers)
-    if len(found_roots) != 1:
-        raise CheckError(f"the found decision should have one root, has {found_roots}")
-    found_net, found_true = found_roots[0]
+    if not found_roots:
+        raise CheckError("no net carries the found decision")
+    print("eco1: found on " + ", ".join(f"{n} ({'true' if p else 'inverted'})" for n, p in found_roots))
     select_carriers = []
     for position, select in enumerate(selects):
         matching = carriers(signature, select)
@@ -540,19 +540,25 @@ def plan_edits(graph, values):
             raise CheckError(f"position {position}: no select load builds the key")
         unreserved_inverse.append(inverse)
 
-    # found: an unreserved label below the first indicator, from the gated selects
-    keep, move = key_loads(found_net, found_carriers, True)
-    near = editor.centre_of([], move)
+    # found: an unreserved label below the first indicator, from the gated selects. repair
+    # may have copied the decision's last gate, so each copy's loads in the key move
+    moves = {root: key_loads(root, found_carriers, True) for root, _ in found_roots}
+    near = editor.centre_of([], [pin for keep, move in moves.values() for pin in move])
     low = editor.net("eco1_found_low")
     editor.gate("NAND4xp25", unreserved_inverse[:4], low, near)
     high = editor.net("eco1_found_high")
     editor.gate("NAND4xp25", unreserved_inverse[4:], high, near)
-    new_found = editor.net("eco1_found" if found_true else "eco1_found_inverted")
-    editor.gate("OR2x2" if found_true else "NOR2x1", [low, high], new_found, near)
-    for instance, pin in move:
-        editor.move(instance, pin, new_found)
-    print(f"eco1: found: {len(move)} loads of {plain(found_net)} on the new decision, {len(keep)} kept")
-    editor.found = (found_net, found_true, new_found, near)
+    new_found = {}
+    for root, polarity in found_roots:
+        keep, move = moves[root]
+        if polarity not in new_found:
+            new_found[polarity] = editor.net("eco1_found" if polarity else "eco1_found_inverted")
+            editor.gate("OR2x2" if polarity else "NOR2x1", [low, high], new_found[polarity], near)
+        for instance, pin in move:
+            editor.move(instance, pin, new_found[polarity])
+        print(f"eco1: found: {len(move)} loads of {plain(root)} on the new decision, {len(keep)} kept")
+    found_net, found_true = found_roots[0]
+    editor.found = (found_net, found_true, new_found[found_true], near)
     editor.signature = signature
     editor.support = support
     editor.carriers = decision_nets
