@@ -426,7 +426,8 @@ class Editor:
         return name
 
     def move(self, instance, pin, net):
-        self.edits.append(("disconnect", instance, pin))
+        if self.pin_net.get((instance, pin)) is not None:
+            self.edits.append(("disconnect", instance, pin))
         self.edits.append(("connect", instance, pin, net))
         self.pin_net[(instance, pin)] = net
 
