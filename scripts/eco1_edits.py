@@ -395,14 +395,30 @@ class Spares:
         driver = self.graph.driver.get(net)
         return driver is not None and self.graph.masters[driver[0]].startswith(TIE_CELLS)
 
-    def take(self, kind, near):
-        names = self.free.get(kind, [])
+    def take(self, kind, near, group=None):
+        names = [n for n in self.free.get(kind, []) if group is None or group_of(n) == group]
         if not names:
-            raise CheckError(f"no free spare {kind}")
+            raise CheckError(f"no free spare {kind}" + (f" in group {group}" if group else ""))
         best = min(names, key=lambda n: distance(centre(self.graph, n), near))
-        names.remove(best)
+        self.free[kind].remove(best)
         self.used.append(best)
         return best
+
+    def group_near(self, needs, near):
+        # the nearest group that still has the cells that a detect needs
+        groups = {}
+        for kind, names in self.free.items():
+            for name in names:
+                groups.setdefault(group_of(name), {}).setdefault(kind, []).append(name)
+        fits = [g for g, kinds in groups.items() if all(len(kinds.get(k, [])) >= n for k, n in needs.items())]
+        if not fits:
+            raise CheckError(f"no spare group has {needs}")
+        return min(fits, key=lambda g: distance(centre(self.graph, groups[g][next(iter(needs))][0]), near))
+
+
+def group_of(name):
+    # spare_<group>_<kind>_<n>
+    return plain(name).split("_")[1]
 
 
 def centre(graph, instance):
@@ -431,8 +447,8 @@ class Editor:
         self.edits.append(("connect", instance, pin, net))
         self.pin_net[(instance, pin)] = net
 
-    def gate(self, kind, inputs, output, near):
-        name = self.spares.take(kind, near)
+    def gate(self, kind, inputs, output, near, group=None):
+        name = self.spares.take(kind, near, group)
         pins = self.graph.inputs(name)
         if len(inputs) > len(pins):
             raise CheckError(f"{kind} has {len(pins)} inputs, {len(inputs)} asked")
@@ -442,10 +458,11 @@ class Editor:
         self.move(name, self.graph.outputs(name)[0], output)
         return name
 
-    def centre_of(self, nets, pins=()):
+    def centre_of(self, nets, pins=(), drivers=False):
         points = [centre(self.graph, i) for i, _ in pins]
         for net in nets:
-            for instance, _ in self.graph.loads.get(net, []) + [self.graph.driver[net]]:
+            ends = [self.graph.driver[net]] if drivers else self.graph.loads.get(net, []) + [self.graph.driver[net]]
+            for instance, _ in ends:
                 points.append(centre(self.graph, instance))
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
@@ -496,28 +513,40 @@ def plan_edits(graph, values):
                 move.append((instance, pin))
         return keep, move
 
-    # zero detect of each label entry's bits 19:4, as 1 when reserved
+    # zero detect of each label entry's bits 19:4, as 1 when reserved, in one group beside
+    # the registers: the NAND4 and NOR4 drive only inside it, and a buffer or an inverter
+    # drives the wire out
     zero_nets = []
     for position in range(ENTRIES - 1):
         entry = position + 1
         cover = zero_cover(signature, support, values, entry)
-        near = editor.centre_of(cover)
+        near = editor.centre_of(cover, drivers=True)
         parts = [cover[i:i + 4] for i in range(0, len(cover), 4)]
         if len(parts) > 4:
             raise CheckError(f"entry {entry}: {len(cover)} nets in the zero cover")
+        needs = {"NAND4xp25": len(parts)}
+        needs.update({"INVx1": 1} if len(parts) == 1 else {"NOR4xp25": 1, "BUFx2": 1})
+        group = spares.group_near(needs, near)
         nonzero = []
         for index, part in enumerate(parts):
             nonzero.append(editor.net(f"eco1_entry{entry}_nonzero{index}"))
-            editor.gate("NAND4xp25", part, nonzero[-1], near)
+            editor.gate("NAND4xp25", part, nonzero[-1], near, group)
         zero_nets.append(editor.net(f"eco1_entry{entry}_reserved"))
-        editor.gate("INVx1" if len(nonzero) == 1 else "NOR4xp25", nonzero, zero_nets[-1], near)
-        print(f"eco1: entry {entry}: bits 19:4 zero from {len(cover)} nets ({', '.join(plain(n) for n in cover)})")
+        if len(nonzero) == 1:
+            editor.gate("INVx1", nonzero, zero_nets[-1], near, group)
+        else:
+            joined = editor.net(f"eco1_entry{entry}_zero")
+            editor.gate("NOR4xp25", nonzero, joined, near, group)
+            editor.gate("BUFx2", [joined], zero_nets[-1], near, group)
+        print(f"eco1: entry {entry}: bits 19:4 zero from {len(cover)} nets in group {group} "
+              f"({', '.join(plain(n) for n in cover)})")
 
     # each position's select, gated for the key's loads: an inverted select is ORed with
-    # the entry's reserved term, a true one is NANDed with its inverse and inverted again
+    # the entry's reserved term, a true one is NANDed with its inverse and inverted again.
+    # found takes each position's gated select from a gate of its own, off the heavy nets
     unreserved_inverse = []
     for position, matching in enumerate(select_carriers):
-        inverse = None
+        gated_any = False
         for net, polarity in sorted(matching.items()):
             keep, move = key_loads(net, matching, False)
             if not move:
@@ -532,14 +561,22 @@ def plan_edits(graph, values):
                 editor.gate("INVx1", [inverted], gated, near)
             else:
                 editor.gate("OR2x2", [net, zero_nets[position]], gated, near)
-                inverted = gated
             for instance, pin in move:
                 editor.move(instance, pin, gated)
-            inverse = inverse or inverted
+            gated_any = True
             print(f"eco1: position {position}: {len(move)} key loads of {plain(net)} gated, {len(keep)} decision loads kept")
-        if inverse is None:
+        if not gated_any:
             raise CheckError(f"position {position}: no select load builds the key")
-        unreserved_inverse.append(inverse)
+        root, polarity = roots(graph, matching)[0]
+        near = editor.centre_of([root], drivers=True)
+        light = editor.net(f"eco1_found_term{position}")
+        if polarity:
+            unreserved = editor.net(f"eco1_entry{position + 1}_unreserved")
+            editor.gate("INVx1", [zero_nets[position]], unreserved, near)
+            editor.gate("NAND2xp5", [root, unreserved], light, near)
+        else:
+            editor.gate("OR2x2", [root, zero_nets[position]], light, near)
+        unreserved_inverse.append(light)
 
     # found: an unreserved label below the first indicator, from the gated selects. repair
     # may have copied the decision's last gate, so each copy's loads in the key move

@@ -8,12 +8,13 @@ read_def $base.def
 source $::env(ECO_EDITS)
 set changed [apply_edits $eco_edits]
 set block [ord::get_db_block]
+set upper {}
 foreach name $changed {
   set net [$block findNet $name]
   set layers [wire_layers $net]
   puts "eco1: net $name, [llength [$net getITerms]] pins, base wire [expr {[dict size $layers] ? $layers : {none}}]"
   if {[llength [dict filter $layers key {M[56]} V4 V5]]} {
-    puts "eco1: net $name had M5 or M6 wires in the base"
+    lappend upper $name
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -29,12 +30,22 @@ foreach name $changed {
   }
 }
 
-# the ECO's wires stay on M2 to M4, M1 for pin access, and every other net is held as it is
+# the ECO's wires stay on M2 to M4, M1 for pin access, and every other net is held as it is.
+# a register output that the detects read ran on M5 and M6 in the base, to loads across the
+# slice; on M2 to M4 alone it would be slower by its length, so such a net is routed again up
+# to M6, through the router's layer range for clock nets, and listed where the frozen check
+# allows it
 set held [hold_nets $changed]
-puts "eco1: [llength $changed] nets to route, $held held"
-set_routing_layers -signal M2-M4 -clock M2-M4
+puts "eco1: [llength $changed] nets to route, $held held, [llength $upper] up to M6: [join $upper]"
+foreach name $upper {
+  [$block findNet $name] setSigType CLOCK
+}
+set_routing_layers -signal M2-M4 -clock M2-M6
 global_route -verbose -congestion_report_file $reports/eco1_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -output_drc $reports/eco1_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/eco1_drc.rpt
+foreach name $upper {
+  [$block findNet $name] setSigType SIGNAL
+}
 
 set routed 0
 foreach name $changed {
@@ -45,8 +56,9 @@ foreach name $changed {
   incr routed
   set layers [wire_layers $net]
   puts "eco1: net $name routed on $layers"
+  set allowed [expr {$name in $upper ? {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6} : {M1 V1 M2 V2 M3 V3 M4}}]
   foreach layer [dict keys $layers] {
-    if {$layer ni {M1 V1 M2 V2 M3 V3 M4}} {
+    if {$layer ni $allowed} {
       error "eco1: net $name routed on $layer"
     }
   }
