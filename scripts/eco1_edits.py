@@ -567,7 +567,8 @@ def plan_edits(graph, values):
             print(f"eco1: position {position}: {len(move)} key loads of {plain(net)} gated, {len(keep)} decision loads kept")
         if not gated_any:
             raise CheckError(f"position {position}: no select load builds the key")
-        root, polarity = roots(graph, matching)[0]
+        inverted = sorted(net for net, polarity in matching.items() if not polarity)
+        root, polarity = (inverted[0], False) if inverted else roots(graph, matching)[0]
         near = editor.centre_of([root], drivers=True)
         light = editor.net(f"eco1_found_term{position}")
         if polarity:
@@ -577,26 +578,36 @@ def plan_edits(graph, values):
         else:
             editor.gate("OR2x2", [root, zero_nets[position]], light, near)
         unreserved_inverse.append(light)
+        last_select = near
 
     # found: an unreserved label below the first indicator, from the gated selects. repair
     # may have copied the decision's last gate, so each copy's loads in the key move
+    # the select of the last position comes latest, so the decision is built beside it, and
+    # each copy of the old decision's tree gets a buffer of its own beside its loads
     moves = {root: key_loads(root, found_carriers, True) for root, _ in found_roots}
-    near = editor.centre_of([], [pin for keep, move in moves.values() for pin in move])
+    near = last_select
+    group = spares.group_near({"NAND4xp25": 2, "OR2x2": 1, "NOR2x1": 1}, near)
     low = editor.net("eco1_found_low")
-    editor.gate("NAND4xp25", unreserved_inverse[:4], low, near)
+    editor.gate("NAND4xp25", unreserved_inverse[:4], low, near, group)
     high = editor.net("eco1_found_high")
-    editor.gate("NAND4xp25", unreserved_inverse[4:], high, near)
-    new_found = {}
+    editor.gate("NAND4xp25", unreserved_inverse[4:], high, near, group)
+    new_found = {
+        True: editor.net("eco1_found"),
+        False: editor.net("eco1_found_inverted"),
+    }
+    editor.gate("OR2x2", [low, high], new_found[True], near, group)
+    editor.gate("NOR2x1", [low, high], new_found[False], near, group)
     for root, polarity in found_roots:
         keep, move = moves[root]
-        if polarity not in new_found:
-            new_found[polarity] = editor.net("eco1_found" if polarity else "eco1_found_inverted")
-            editor.gate("OR2x2" if polarity else "NOR2x1", [low, high], new_found[polarity], near)
+        if not move:
+            continue
+        copy = editor.net(f"eco1_found_{safe(root)}")
+        editor.gate("BUFx2", [new_found[True]], copy, editor.centre_of([], move)) if polarity else \
+            editor.gate("INVx1", [new_found[True]], copy, editor.centre_of([], move))
         for instance, pin in move:
-            editor.move(instance, pin, new_found[polarity])
-        print(f"eco1: found: {len(move)} loads of {plain(root)} on the new decision, {len(keep)} kept")
-    found_net, found_true = found_roots[0]
-    editor.found = (found_net, found_true, new_found[found_true], near)
+            editor.move(instance, pin, copy)
+        print(f"eco1: found: {len(move)} loads of {plain(root)} on a new decision of their own, {len(keep)} kept")
+    editor.found = (found_roots[0][0], found_roots[0][1], new_found, near)
     editor.signature = signature
     editor.support = support
     editor.carriers = decision_nets
@@ -605,20 +616,10 @@ def plan_edits(graph, values):
 
 def gate_labels(editor, bits, key_nets, values):
     # key bits whose label part takes no gated select: the walker's last net ahead of the
-    # key is forced to its value without a select whenever the first label is reserved
+    # key is forced to its value without a select whenever the new decision is low
     graph = editor.graph
     signature = editor.signature
     found_net, found_true, new_found, near = editor.found
-    if not hasattr(editor, "reserved"):
-        # the old decision high and the new one low
-        editor.reserved = editor.net("eco1_reserved_first")
-        inverse = editor.net("eco1_found_inverse")
-        if found_true:
-            editor.gate("INVx1", [new_found], inverse, near)
-            editor.gate("AND2x2", [found_net, inverse], editor.reserved, near)
-        else:
-            editor.gate("INVx1", [new_found], inverse, near)
-            editor.gate("NOR2x1", [found_net, inverse], editor.reserved, near)
     found = signature[found_net] if found_true else ~signature[found_net] & MASK
     counts = set(range(COUNT_LSB, COUNT_LSB + COUNT_WIDTH))
     gated = 0
@@ -639,20 +640,19 @@ def gate_labels(editor, bits, key_nets, values):
         if not boundary:
             raise CheckError(f"key bit {bit}: no label net to gate")
         for net, loads in boundary:
+            # without an entropy label the net already holds its idle value, so the new
+            # decision alone can force it
             idle = signature[net] & ~found & MASK
             if idle == ~found & MASK:
-                kind, inputs = "OR2x2", [net, editor.reserved]
+                kind, inputs = "OR2x2", [net, new_found[False]]
             else:
-                if not hasattr(editor, "unreserved"):
-                    editor.unreserved = editor.net("eco1_reserved_first_inverted")
-                    editor.gate("INVx1", [editor.reserved], editor.unreserved, near)
-                kind, inputs = "AND2x2", [net, editor.unreserved]
+                kind, inputs = "AND2x2", [net, new_found[True]]
             gated_net = editor.net(f"eco1_label_{safe(net)}")
             editor.gate(kind, inputs, gated_net, editor.centre_of([], loads))
             for instance, pin in loads:
                 editor.move(instance, pin, gated_net)
             gated += 1
-            print(f"eco1: key bit {bit}: label net {plain(net)} forced when the first label is reserved ({kind})")
+            print(f"eco1: key bit {bit}: label net {plain(net)} forced without an entropy label ({kind})")
     return gated
 
 

@@ -214,3 +214,25 @@ proc splice_nets {base routed changed out} {
   close $stream
   return [llength $replaced]
 }
+
+# every net of the list routed, on the layers given alone
+proc check_routed {names layers} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      puts "eco: net $name has one pin left, and no wire"
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      error "eco: net $name is not routed"
+    }
+    set used [wire_layers $net]
+    puts "eco: net $name routed on $used"
+    foreach layer [dict keys $used] {
+      if {$layer ni $layers} {
+        error "eco: net $name routed on $layer"
+      }
+    }
+  }
+}

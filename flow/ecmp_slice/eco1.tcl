@@ -30,42 +30,32 @@ foreach name $changed {
   }
 }
 
-# the ECO's wires stay on M2 to M4, M1 for pin access, and every other net is held as it is.
-# a register output that the detects read ran on M5 and M6 in the base, to loads across the
-# slice; on M2 to M4 alone it would be slower by its length, so such a net is routed again up
-# to M6, through the router's layer range for clock nets, and listed where the frozen check
-# allows it
+# the ECO's wires stay on M2 to M4, M1 for pin access, and every other net is held as it is
 set held [hold_nets $changed]
-puts "eco1: [llength $changed] nets to route, $held held, [llength $upper] up to M6: [join $upper]"
-foreach name $upper {
-  [$block findNet $name] setSigType CLOCK
-}
-set_routing_layers -signal M2-M4 -clock M2-M6
+set lower [lmap name $changed {expr {$name in $upper ? [continue] : $name}}]
+puts "eco1: [llength $changed] nets to route, $held held"
+set_routing_layers -signal M2-M4 -clock M2-M4
 global_route -verbose -congestion_report_file $reports/eco1_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/eco1_drc.rpt
-foreach name $upper {
-  [$block findNet $name] setSigType SIGNAL
-}
-
-set routed 0
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
-    continue
-  }
-  incr routed
-  set layers [wire_layers $net]
-  puts "eco1: net $name routed on $layers"
-  set allowed [expr {$name in $upper ? {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6} : {M1 V1 M2 V2 M3 V3 M4}}]
-  foreach layer [dict keys $layers] {
-    if {$layer ni $allowed} {
-      error "eco1: net $name routed on $layer"
-    }
-  }
-}
-puts "eco1: $routed nets routed"
-
-# the routed nets' wiring goes into the base's DEF, whose other nets keep their wires as they are
+detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -output_drc $reports/eco1_drc.rpt
+check_routed $lower {M1 V1 M2 V2 M3 V3 M4}
 write_def $build/eco1_scratch.def
-set spliced [splice_nets $base.def $build/eco1_scratch.def $changed $build/final.def]
-puts "eco1: $spliced base nets rewired, [expr {[llength $changed] - $spliced}] added"
+set spliced [splice_nets $base.def $build/eco1_scratch.def $lower $build/eco1_lower.def]
+
+# a register output that the detects read ran on M5 and M6 in the base, to loads across the
+# slice, and on M2 to M4 alone it would be slower by its length. such nets are routed again up
+# to M6, with the rest held, and listed where the frozen check allows it
+puts "eco1: [llength $upper] nets up to M6: [join $upper]"
+foreach name $upper {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+hold_nets $upper
+set_routing_layers -signal M2-M6 -clock M2-M6
+global_route -verbose -congestion_report_file $reports/eco1_congestion_upper.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/eco1_drc_upper.rpt
+check_routed $upper {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6}
+write_def $build/eco1_scratch_upper.def
+incr spliced [splice_nets $build/eco1_lower.def $build/eco1_scratch_upper.def $upper $build/final.def]
+puts "eco1: [llength $changed] nets routed, $spliced base nets rewired, [expr {[llength $changed] - $spliced}] added"
