@@ -23,3 +23,9 @@ FLAT_ALONE_STA := openroad -threads $(THREADS_PNR) -no_init -no_splash -exit
 
 # the timer of the hand-off's flat report, at three threads
 HANDOFF_STA := $(LAYPNR) -threads 3 -no_init -no_splash -exit
+
+# command listings for the layout command check, OpenROAD's against laypnr's, and a script that
+# uses laypnr's own command and option, on which the check has to fail
+LAYOUT_COMMANDS_OPENROAD := openroad -no_init -no_splash -exit
+LAYOUT_COMMANDS_ROUTER := $(LAYPNR) -threads 1 -no_init -no_splash -exit
+LAYOUT_COMMANDS_CASE := tools/layout_commands_case.tcl
