@@ -10,11 +10,11 @@ CHECK_VT_FILES ?= $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 
 .PHONY: checks check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-flat-timing-placed check-hold-cells \
-  check-power check-pulses check-power-window check-eco1-cases check-cases
+  check-power check-pulses check-power-window check-eco1-cases check-cases check-layout-commands
 
 checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-hold-cells \
-  check-power check-pulses check-power-window check-eco1-cases
+  check-power check-pulses check-power-window check-eco1-cases check-layout-commands
 
 check-floorplan-slice:
 	scripts/check_floorplan slice --def $(CHECK_SLICE_DEF)
@@ -24,6 +24,24 @@ check-floorplan-top:
 
 check-vt:
 	scripts/vt_mix $(CHECK_VT_FILES)
+
+# commands and options of the layout scripts and constraints that the router takes and OpenROAD
+# does not, from both tools' command lists and OpenROAD's help. answers that differ are not
+# seen here
+LAYOUT_COMMANDS := $(CHECKS)/layout_commands
+LAYOUT_LISTINGS := $(LAYOUT_COMMANDS)/openroad.txt $(LAYOUT_COMMANDS)/router.txt
+
+$(LAYOUT_COMMANDS)/openroad.txt: scripts/layout_commands.tcl FORCE
+	@mkdir -p $(@D)
+	$(LAYOUT_COMMANDS_OPENROAD) $< > $@ 2>&1
+
+$(LAYOUT_COMMANDS)/router.txt: scripts/layout_commands.tcl FORCE
+	@mkdir -p $(@D)
+	$(LAYOUT_COMMANDS_ROUTER) $< > $@ 2>&1
+
+check-layout-commands: $(LAYOUT_LISTINGS)
+	scripts/layout_commands --openroad $(LAYOUT_COMMANDS)/openroad.txt --router $(LAYOUT_COMMANDS)/router.txt \
+	  $(wildcard flow/*/*.tcl constraints/*.sdc)
 
 # netlist of a design's stage: $(1) design
 define stage_netlist
@@ -125,7 +143,7 @@ check-hold-cells:
 	  --limit ecmp_slice=$(HOLD_LIMIT_SLICE) --limit mopti_ecmp=$(HOLD_LIMIT_TOP) --csv $(CHECKS)/hold_cells_$(CHECK_STAGE).csv
 
 # every check fails on its bad inputs under tests/cases
-check-cases: $(HANDOFF_SEQ_LIBS) eco1-sources
+check-cases: $(HANDOFF_SEQ_LIBS) eco1-sources $(LAYOUT_LISTINGS)
 	$(placed_netlists)
 	$(handoff_env) FLAT_LEFS='$(SLICE_LEFS)' FOURSTATE_SIM="$(FOURSTATE_SIM)" FLAT_STA="$(FLAT_STA)" FLAT_ALONE_STA="$(FLAT_ALONE_STA)" \
 	  BENCH_SIM="$(BENCH_SIM)" \
