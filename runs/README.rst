@@ -359,3 +359,16 @@ ideal before the clock tree. Each run has a record beside this file.
      - 5,575 hold cells (was 5,112); the top's views within 0.8 ps of the
        routed top on its data ports, where the release's were 23 to 57 ps off
      - top_scripts_and_views
+   * - the router's own options, commands and answers moved from the layout
+       scripts to hooks, both levels rebuilt against a build of the same
+       scripts without hooks
+     - both levels
+     - routed, ECO, views; no sign-off run
+     - top +73.3 ps after the route stage's repair (router)
+     - 0
+     - top -3.6 ps at FF after the ECO (router, its own session)
+     - 0
+     - 0 (router only)
+     - every DEF of both levels identical byte for byte to the build without
+       hooks; 6,988 ECO delay cells at the top
+     - layout_hooks
