@@ -52,7 +52,7 @@ pnr_cmd = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -threads $(THREADS_PNR) -no_ini
 
 # what a layout stage reads besides its files, for its content stamp. the hooks go in by their
 # content, since every stage sources them
-pnr_settings = $(call pnr_cmd,SCRIPT,LOG) $(shell sha256sum $(LAYOUT_HOOKS)) $(PLATFORM_DIR) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) \
+pnr_settings = $(call pnr_cmd,SCRIPT,LOG) $(if $(LAYOUT_HOOKS),$(shell sha256sum $(LAYOUT_HOOKS))) $(PLATFORM_DIR) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) \
   $(MACRO_LIBS) $(PNR_DONT_USE) $(PNR_HOLD_CELLS)
 
 # messages of the layout tool's timer on a constraint that matches nothing
