@@ -32,7 +32,7 @@ ci-function: $(CI)/signoff/$(SLICE).function.txt $(CI)/signoff/$(TOP).function.t
 ci-eco1: $(CI)/signoff/$(SLICE)_eco1.function.txt $(CI)/checks/eco1_cases.txt
 ci-equivalence: $(CI)/equivalence/$(SLICE).txt
 ci-early: $(CI)/signoff/$(SLICE).early.txt $(CI)/signoff/$(TOP).early.txt
-ci-checks: $(CI)/checks/$(SLICE).txt
+ci-checks: $(CI)/checks/$(SLICE).txt $(CI)/checks/layout_commands.txt
 
 # sign-off passes on PASS, on OPEN (whatever fails is pending) and on PARTIAL (checks left
 # out), each with exit 0. $(1) configuration, $(2) options; the run's folder and log are
@@ -106,4 +106,12 @@ $(CI)/checks/$(SLICE).txt: $(SLICE_BUILD)/place.odb $(wildcard scripts/* scripts
 	@$(MAKE) --no-print-directory CHECK_STAGE=place check-floorplan-slice check-scan-slice > $(basename $@).log 2>&1; \
 	  status=$$?; grep -h -E 'FAIL|PASS|error' $(basename $@).log | tail -n 20; \
 	  if [ $$status -ne 0 ]; then echo "ci fail: floorplan or scan check of the placed slice, see $(basename $@).log"; exit 1; fi
+	@grep -h -E 'PASS|FAIL' $(basename $@).log > $@
+
+# the layout scripts and constraints on OpenROAD's commands and options alone
+$(CI)/checks/layout_commands.txt: $(wildcard flow/*/*.tcl constraints/*.sdc scripts/layout_commands*)
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory check-layout-commands > $(basename $@).log 2>&1; \
+	  status=$$?; grep -h -E 'FAIL|PASS|OpenROAD' $(basename $@).log | tail -n 20; \
+	  if [ $$status -ne 0 ]; then echo "ci fail: layout command check, see $(basename $@).log"; exit 1; fi
 	@grep -h -E 'PASS|FAIL' $(basename $@).log > $@
