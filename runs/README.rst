@@ -363,10 +363,10 @@ ideal before the clock tree. Each run has a record beside this file.
        scripts to hooks, both levels rebuilt against a build of the same
        scripts without hooks
      - both levels
-     - routed, ECO, views; no sign-off run
-     - top +73.3 ps after the route stage's repair (router)
+     - routed, ECO, views; sign-off's timing checks at the top
+     - top +112.4 ps
      - 0
-     - top -3.6 ps at FF after the ECO (router, its own session)
+     - top +0.52 ps at FF (-3.6 ps in the ECO's own session)
      - 0
      - 0 (router only)
      - every DEF of both levels identical byte for byte to the build without

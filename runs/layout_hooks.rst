@@ -56,30 +56,23 @@ The DEFs were identical byte for byte. So were the slice's views, the top's
 netlist from synthesis, ``final.spef`` and ``final.v``, every layout report of
 both levels, and the stage lines of every log. The GDS files differed only in
 their date records, and sign-off's parasitics only in their ``*DATE`` line.
-The top did not move, so no sign-off run compared these layouts.
 
-Not run
--------
-
-The scripts were not run under OpenROAD's defaults, because the stage
-databases are the router's own. The layout that the defaults would give is
-therefore unknown. The ECO 1 stages were not run on this build. The shape
-iteration was checked alone on the release 1.2 slice's final DEF. The old and
-new procedures made 13,340 nets special with identical DEFs, and gave the same
-layer counts for 401 nets. Under OpenROAD the default stops the metal ECO with
-an error.
-
-The top's ECO stage extracts without a rules file (``LPN-0082``) in both
-builds. Its ``final.spef`` feeds only the stage's own reports.
+The top with the slice's clock root
+-----------------------------------
 
 The reference build is the first one made with both the slice's clock root
 and the top's clock range. Its top reads worse than the top of the copied
-build, whose slice had no clock root.
+build, whose slice had no clock root. The top of this branch, which is the
+same layout, was timed with ``signoff run signoff/mopti_ecmp.toml --only
+timing -j 4``. Its parasitics, electrical, corners, slack, exceptions, clocks,
+constrained and sdc checks passed. The worst setup path at SS now runs from
+``u_core_reset.core_ready`` to the ``core_ready`` port, and the worst header
+input path follows at +253.0 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (the router's own sessions)
+   * - Figure (the router's own sessions, then sign-off's)
      - Copied build
      - Reference and this branch
    * - setup at SS after the route stage's repair
@@ -94,3 +87,25 @@ build, whose slice had no clock root.
    * - hold after the ECO, FF
      - +2.3 ps
      - -3.6 ps
+   * - sign-off setup at SS and TT
+     - +232.6 and +347.6 ps
+     - +112.4 and +215.3 ps
+   * - sign-off hold at FF and SS
+     - +0.47 and +25.8 ps
+     - +0.52 and +20.1 ps
+
+Not run
+-------
+
+The scripts were not run under OpenROAD's defaults, because the stage
+databases are the router's own. The layout that the defaults would give is
+therefore unknown. The ECO 1 stages were not run on this build. The shape
+iteration was checked alone on the release 1.2 slice's final DEF. The old and
+new procedures made 13,340 nets special with identical DEFs, and gave the same
+layer counts for 401 nets. Under OpenROAD the default stops the metal ECO with
+an error.
+
+The top's ECO stage extracts without a rules file in both builds, so its
+capacitance comes from the LEF's layers. Its ``final.spef`` feeds only the
+stage's own reports, and was left as it is. The top's own views, flat timing
+and the hand-off were not made again on this build.
