@@ -372,3 +372,16 @@ ideal before the clock tree. Each run has a record beside this file.
      - spares 1.99% and 2.11% of the other cell area; other cells +1.36% and
        +0.67%, their area +0.45% and +0.17% against release 1.2
      - spare_cells
+   * - the router's own options, commands and answers moved from the layout
+       scripts to hooks, both levels rebuilt against a build of the same
+       scripts without hooks
+     - both levels
+     - routed, ECO, views; sign-off's timing checks at the top
+     - top +112.4 ps
+     - 0
+     - top +0.52 ps at FF (-3.6 ps in the ECO's own session)
+     - 0
+     - 0 (router only)
+     - every DEF of both levels identical byte for byte to the build without
+       hooks; 6,988 ECO delay cells at the top
+     - layout_hooks
