@@ -1248,21 +1248,29 @@ indicator compare, and applied where the walker's decisions enter the key:
        still ends the search
      - one OR2, or an inverter, a NAND2 and an inverter
    * - found, for its loads in the key
-     - rebuilt as the NAND of the seven gated inverted selects
-     - two NAND4 and an OR2
+     - rebuilt beside the latest select as the NAND of seven light terms, one
+       for each position (the select ORed with the entry's reserved term),
+       with a buffer beside each copy of the old decision's tree
+     - seven OR2 or NAND2, two NAND4, an OR2 and a NOR2, and a buffer a copy
    * - a key bit's label part that takes no select net
-     - forced to its value without an entropy label while the old found is
-       high and the new one low
-     - one OR2 or AND2 each, and an inverter and an AND2 once
+     - forced to its value without an entropy label by the new decision
+     - one OR2 or AND2 each
 
 On the spare layout of the base, synthesis built the label part of key bits 1:0
-from the indicator hits directly, so these two bits take the last row. The
-detects arrive about 100 ps after the registers. The selects gain one gate, or
-three, and found about three, on paths with at least 160 ps of slack at SS.
-Note that the found path runs through the select of position 2, so its gates add
-to the found path and are not in parallel with it. Entries 1 to 6 are compared
-with the indicator, so most of their bits come as zero terms already, and entry
-7, which is never compared, takes the full detect of four NAND4 and a NOR4.
+from the indicator hits directly, so these two bits take the last row. Entries
+1 to 6 are compared with the indicator, so most of their bits come as zero terms
+already, and entry 7, which is never compared, takes the full detect of four
+NAND4 and a NOR4. Each detect stands in one spare group beside its registers,
+where the NAND4 and NOR4 drive only inside the group and its buffer or inverter
+drives the wire out.
+
+The detects arrive about 100 ps after the registers, ahead of the selects. The
+new decision, however, has to follow the latest select by three gates, and on
+the 1.3 base that select comes at 714 to 741 ps at SS, where the old decision
+came at 665 ps with 160 ps of slack. With the wires between spare groups the
+ECO misses setup at SS by 296.8 ps at best (run record ``eco1_attempts``). The
+select path has no room for the rule as a metal-only change of this base, and
+it stays open.
 
 The nets are found by what they compute, not by name, since repair renames the
 buffers at every layout. ``scripts/eco1_edits.py`` drives the stage-2 registers
@@ -1276,8 +1284,12 @@ simulates the edited netlist against a synthesis of the changed RTL on every
 key register, with random values in every other register, and stops on any
 difference, before it writes the edit list. ``flow/ecmp_slice/eco1.tcl``
 applies the list to the base's routed database and routes the changed nets on
-M1 to M4. Sign-off's equivalence check then compares the ECO's netlist with the
-synthesis of the changed RTL.
+M1 to M4, with every other net held. A changed net that ran on M5 and M6 in the
+base (21 on the 1.3 base, most of them register outputs that the detects read)
+is routed again up to M6, since on M2 to M4 alone it would be slower by its
+length, and the ECO's frozen check lists these nets with that reason.
+Sign-off's equivalence check then compares the ECO's netlist with the synthesis
+of the changed RTL.
 
 Verification and sign-off
 -------------------------
