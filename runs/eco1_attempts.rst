@@ -131,16 +131,92 @@ removed, resized and moved 0, nets rerouted 5, layers V4 to V6 unchanged),
 routing (6 of 6, no router violation) and slack (36 of 36, setup +58.627 ps at
 SS, hold +1.673 ps at FF).
 
-Not run
--------
+ECO 1's own edit list
+---------------------
 
-The ECO's own edit list was not laid out. The generator (``scripts/eco1_edits.py``
-of commit 876e8a9) was run from a copy by ``make edits-slice-eco1
-ECO1_GENERATOR=...``. On the release 1.2 slice it stopped with ``no free spare
-NAND4xp25``, and on the copied spare layout with ``the found decision should
-have one root of true polarity, has [('net1753', False)]``. The ECO's
-equivalence with its synthesis (9,343 cells, 21 s) was therefore not run.
-Neither were full sign-off runs of either ECO configuration, the decks, or any
-check of the merged top GDS beyond its writing. A net that had M5 or M6 wires
-in the base loses them once it is routed again, which frozen fails: the script
-prints such nets, and none was among those of either list.
+From here the base is the 1.3 dev build of main (spare cells at both levels, the
+slice's clock root beside its pin, the layout hooks): ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` in build folder ``v13``, whose base slice signed off
+(SIGNOFF PASS, 28 checks, setup +59.1 ps at SS, hold +2.2 ps at FF). The edit
+list comes from ``scripts/eco1_edits.py`` on that base's routed DEF and the ECO
+RTL's synthesis, and every list below equalled the changed RTL's synthesis on
+all 316 key registers in the generator's 8,192 headers before it was written.
+Each row is one list laid out by ``make route-slice-eco1`` and judged by
+sign-off's slice ECO configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Spares
+     - Setup at SS
+     - Other failures
+   * - 1: each select gated at its key loads, found rebuilt from the gated
+       selects, each cell from the nearest group
+     - 34
+     - -416.6 ps (``header_s2[241]`` to ``key_s3[26]``, 320 of 3,259
+       endpoints)
+     - frozen: 21 nets lost M5 and M6 wires; slew 632 ps at a spare OR2
+       input behind a NOR4xp25 driving 10.4 fF
+   * - 2: each detect in one group beside its registers, buffered out; found
+       from light terms of its own; the 21 nets routed again up to M6 and
+       listed under the frozen exceptions
+     - 47
+     - -430.8 ps (``header_s2[155]`` to ``key_s3[0]``)
+     - slew 326 ps at one pin; frozen, routing and equivalence passed
+   * - 3: found built in one group; the label parts of key bits 1:0 forced
+       by the new decision itself
+     - 43
+     - -406.0 ps (``header_s2[64]`` to ``key_s3[26]``)
+     - slew up to 416 ps at 12 pins of the old tree behind the new found
+   * - 4: found built beside the latest select, a gate of its own beside each
+       copy of the old decision's tree
+     - 46
+     - -966.6 ps
+     - the NAND4xp25 ahead of the copies drove 27 fF, over Liberty's 23 fF
+   * - 5: as 4, with one found beside the latest select and a buffer beside
+       each copy (commit 6fc5239)
+     - 46
+     - -296.8 ps (``header_s2[64]`` to ``key_s3[312]``)
+     - slew up to 399 ps at 5 pins, the reserved terms' wires to far gates
+
+Attempt 5 ran through the whole configuration (``signoff run
+signoff/ecmp_slice_eco1.toml -j 8 --out build/eco1_full``, 21 minutes)::
+
+    PASS  frozen       13 of 13 items passed, 155 s
+    PASS  gatesim      24 of 24 items passed, 973 s
+    PASS  faults       4 of 4 items passed, 167 s
+    FAIL  slack        35 of 36 items passed, 140 s
+            fail setup/func/SS: -0.29682 ns (at least 0), header_s2[64]$_DFF_P_/QN to key_s3[312]$_DFF_P_/D
+    FAIL  electrical   11 of 13 items passed, 138 s
+    ERROR equiv        5 of 6 items passed, 868 s
+            error registers: 1 of 1437 registers' next states are undecided: level1_hash[1]
+    SIGNOFF FAIL ecmp_slice_eco1 (not signed off): 27 passed; failed: equiv, slack, electrical, record
+
+Equivalence passed 6 of 6 on attempt 2 in 398 s. On attempt 5 it ran beside the
+top's sign-off at eight threads each, and one CRC register, which the ECO does
+not touch but whose cone starts at the key, was left undecided; it was not run
+again alone. Hold at FF is +1.0 ps, and TT meets setup. cells_added,
+cells_removed, cells_moved and cells_resized are 0; 114 nets changed, 71 of them
+base nets, 21 of those routed again up to M6.
+
+Attempt 5's worst path shows where the time goes::
+
+    0.6176 ^ remap3656/Y (INVx2_ASAP7_75t_R)          priority of the later selects
+    0.7140 ^ _16959_/Y (OR2x2_ASAP7_75t_R)            inverted select of position 4
+    0.8325 ^ spare_b2c1r0_or2_0/Y (OR2x2_ASAP7_75t_R) its light term, 14 fF of wire
+    0.9326 v spare_b4c0r0_nand4_2/Y (NAND4xp25_ASAP7_75t_R)
+    1.0386 v spare_b4c0r0_or2_0/Y (OR2x2_ASAP7_75t_R) the new found, 25 fF
+    1.1746 v spare_b2c1r1_buf_0/Y (BUFx2_ASAP7_75t_R) beside one copy of the tree
+    1.4402 ^ key_s3[312]$_DFF_P_/D
+
+The old decision, an OR of the seven indicator hits, came at 665 ps with 160 ps
+of slack. The new one must follow the priority selects, the latest of which
+comes at 714 to 741 ps, by three gates and the wires between spare groups, and
+the tree behind it takes 265 to 320 ps more. Even with no wire between the
+spares, three gates of this mix after 741 ps put the new decision at about
+890 ps and the key at about 1,150 ps, against about 1,140 ps required, so the
+path cannot be closed on this base by placing the spares better. The rule needs
+slack held for it on the walker's paths in the base, or cells with more drive
+than the spare mix holds, and stays open.
+
