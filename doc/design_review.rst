@@ -685,9 +685,12 @@ meets it.
        that it builds against all 16 single-bit labels before writing the edit
        list. A case under ``tests/cases`` whose cover leaves out one bit must
        make it fail.
-     - sign-off's equivalence of the ECO's netlist with the synthesis of the
-       changed RTL, once that configuration runs. The bench covers it only with
-       the labels of E21. No project case yet.
+     - the generator reads a zero term from the bits that it depends on, checks
+       it on headers with one or two high bits among 19:4, and simulates the
+       edited netlist against the changed RTL's synthesis on every key
+       register; its run against the base RTL's synthesis stops on key bit 20.
+       Sign-off's equivalence passed on the ECO's second attempt (run record
+       ``eco1_attempts``)
    * - E19
      - The generator gates each position's select at the net's root, so every
        load of that net sees the gated value. In the 1.2 netlist the root of
@@ -705,9 +708,10 @@ meets it.
        walker's own decisions stay on the ungated net. The generator then
        simulates its edited netlist against the changed RTL's decisions on all
        its headers and fails on any difference.
-     - sign-off's equivalence on the ECO's netlist, and the bench case of E21
-       with an indicator, a reserved label and a later indicator. Neither has
-       run on an edited netlist yet.
+     - the generator's simulation of its edited netlist (every key register,
+       8,192 headers), sign-off's equivalence and gate-level runs of the ECO's
+       netlist, and the near miss that goes on searching after a reserved
+       label (run record ``eco1_attempts``)
    * - E20
      - The generator rebuilds the found decision from the inverted roots only,
        and positions 0 and 3 have only true roots, both in the 1.2 netlist and
@@ -721,7 +725,10 @@ meets it.
        inverter or a NOR), and the generator reports a missing root as an
        error. A spare is taken only while all its inputs are on its group's
        tie net and its output is open.
-     - none yet. The generator has no case of its own.
+     - the generator takes both polarities of each select and of found, and
+       copies of found, and takes a spare only while its inputs are on a tie
+       net and its output is open; the floorplan check counts a taken spare as
+       logic (case ``floorplan_spares_in_use``)
    * - E21
      - The base bench draws labels uniformly over 20 bits, so a reserved value
        below an indicator occurs in about one header in 65,000, and the
@@ -737,9 +744,10 @@ meets it.
        indicator and a reserved value followed by another indicator, and an
        indicator in the last counted entry above a reserved entry outside the
        count. These cases run with the reset mask and with the full mask.
-     - ``+test=entropy`` of the ECO's bench, on the RTL and in sign-off's
-       gate-level runs of the ECO's netlist, and sign-off's mutants on the
-       changed RTL. Not written yet.
+     - the ECO's bench (eco/README.rst), ``make check-eco1-cases`` (each of its
+       37 cases alone on the base RTL and the ECO's), and sign-off's bench,
+       gate-level runs, mutants and the four near misses of the slice's ECO
+       configuration
    * - E22
      - Sign-off's equivalence holds ``scan_en`` at 0, so it proves the ECO in
        mode ``func`` only. An edit that moved a scan input or a chain link
@@ -747,7 +755,8 @@ meets it.
      - minor
      - The scan shift check runs on the ECO's netlist and requires the chain
        lengths of the base.
-     - none yet. The scan shift check runs on the base layouts only.
+     - ``make checks-eco1``, which runs the scan shift check on the ECO's
+       slice netlist and on the top with it
    * - E23
      - The four select nets with the most loads (21 to 24) have 108 to 115 ps
        of rise transition at SS from their base gates (sign-off's SS
@@ -763,8 +772,9 @@ meets it.
      - No design fix. The ECO's layout is judged by sign-off's slack and
        electrical checks at SS, and a net over the plan's 160 ps of transition
        takes a nearer spare or a spare buffer.
-     - sign-off's slack and electrical checks on the ECO's layout. Not run
-       yet.
+     - sign-off's slack and electrical checks on the ECO's layout: they fail,
+       setup at SS by 296.8 ps at best and slew at up to 5 pins (run record
+       ``eco1_attempts``)
    * - E24
      - A hold miss after a metal-only change cannot be padded, since no cell
        can be added.
@@ -774,7 +784,7 @@ meets it.
        which the fold already reaches from the same registers through fewer
        gates. The ECO touches no other register, and wires beside held nets
        add load, which slows rather than speeds them.
-     - sign-off's slack check, hold at FF, on the ECO's layout. Not run yet.
+     - sign-off's slack check on the ECO's layout: hold at FF +1.0 ps
    * - E25
      - The ECO's routing script destroys the whole wire of every touched net
        and routes it again on M2 to M4. The root of position 6's select has M5
@@ -788,7 +798,8 @@ meets it.
        the clock tree against the base's final layout with spares, and holds
        the layers M5 to M9 and V4 to V8. The routing script fails on a touched
        net with wires above M4.
-     - sign-off's frozen check on the ECO's layout, once configured
+     - sign-off's frozen check on the ECO's layout (13 of 13), with the 21
+       nets that the ECO routes again up to M6 listed and their reason
    * - E26
      - The top's configuration reads the slice's views, GDS and sign-off report
        from the base's folders, and the top's design names the base RTL, bench
@@ -803,7 +814,8 @@ meets it.
        views are written again from the ECO's layout, flat timing runs with its
        parasitics, and the hand-off and the integration notes state which
        design they hold and that its RTL is the patched copy, not ``rtl/``.
-     - none yet
+     - ``signoff/mopti_ecmp_eco1.toml`` and ``make handoff-eco1``; no top ECO
+       run has passed yet, since the slice's ECO fails its timing
    * - E27
      - Spares could join a scan chain or be resized by repair, and a spare flop
        that is never clocked holds X in a four-state run.
@@ -824,7 +836,8 @@ meets it.
        stage, after which legalization may move spares.
      - minor
      - The floorplan check also reads each level's final layout.
-     - none yet
+     - ``make checks`` runs the floorplan check on the final layouts of both
+       levels (``CHECK_STAGE=final``)
    * - E29
      - A header in the first cycle of ``core_ready`` after a core reset, or
        any header after a ring reset, meets the ECO's gates.
