@@ -611,8 +611,8 @@ eco1_case = if $(call slice_env_in,$(ECO1_CASES)) ECO_BASE=$(SLICE_BUILD)/final 
 	  grep -m1 "$(2)" $(ECO1_CASES)/$(1).log \
 	  || { echo "eco1_$(1): the ECO script failed, but not on /$(2)/ (see $(ECO1_CASES)/$(1).log) FAIL"; exit 1; }
 
-.PHONY: check-eco1-cases
-check-eco1-cases: $(SLICE_BUILD)/final.def
+.PHONY: check-eco1-script-cases
+check-eco1-script-cases: $(SLICE_BUILD)/final.def
 	@mkdir -p $(ECO1_CASES)/reports
 	@$(call eco1_case,pin_on_net,finds the pin still on)
 	@$(call eco1_case,port_above_m4,reaches the port .* above M4)

@@ -14,7 +14,7 @@ CHECK_VT_FILES ?= $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 
 checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-hold-cells \
-  check-power check-pulses check-power-window check-eco1-cases check-layout-commands
+  check-power check-pulses check-power-window check-eco1-cases check-eco1-script-cases check-layout-commands
 
 check-floorplan-slice:
 	scripts/check_floorplan slice --def $(CHECK_SLICE_DEF)
