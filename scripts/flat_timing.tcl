@@ -127,6 +127,10 @@ foreach instance $instances {
 }
 close $out
 
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e9}]
+}
+
 # clock arrival, early and late, at the clock pin of the register that owns a data pin
 proc register_clock {data_pin} {
   set cells [get_cells -quiet -of_objects $data_pin]
@@ -160,7 +164,8 @@ if {$level eq "flat" && [info exists ::env(FLAT_SKEW_OUT)]} {
       }
       set first [get_property $clock arrival_min_rise]
       set last [get_property $clock arrival_max_rise]
-      if {$first eq "" || $last eq ""} {
+      # a spare flop's clock pin is tied and has no arrival, which the timer gives as infinite
+      if {![finite $first] || ![finite $last]} {
         continue
       }
       set early [expr {$early + $first}]
