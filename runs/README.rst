@@ -385,3 +385,26 @@ ideal before the clock tree. Each run has a record beside this file.
      - every DEF of both levels identical byte for byte to the build without
        hooks; 6,988 ECO delay cells at the top
      - layout_hooks
+   * - base of release 1.3 (spares, slice clock root, layout hooks, top's
+       views), development build of e6b85f9 with ``make signoff`` and ``make
+       checks``
+     - both levels
+     - GDS, SIGNOFF PASS at both levels
+     - slice +59.1 ps, top +240.3 ps
+     - 0
+     - slice +2.2 ps, top +0.5 ps at FF
+     - 0
+     - 0
+     - other cells 12,184 and 27,041, spares 2.00% and 2.10% of the other cell
+       area; drop sums 1.518% VDD and 1.391% VSS
+     - base_1_3_dev
+   * - ECO 1's own edit lists on that base, five attempts
+     - slice
+     - routed, sign-off's slice ECO configuration
+     - -296.8 ps at best
+     - -68.3 ns
+     - +1.0 ps at FF
+     - 0
+     - 0
+     - 46 spares; frozen 13 of 13 with 21 nets routed again up to M6
+     - eco1_attempts

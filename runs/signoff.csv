@@ -2,33 +2,33 @@ name,figure,value
 ecmp_slice,bench_cycles,22698
 ecmp_slice,bench_latency_cycles,12
 ecmp_slice,bench_lookups_per_cycle,8
-ecmp_slice,cell_area_um2,1820.11
+ecmp_slice,cell_area_um2,1856.47
 ecmp_slice,core_area_um2,9446.44
 ecmp_slice,die_area_um2,9874.28
 ecmp_slice,excepted_endpoints,0
 ecmp_slice,exceptions,2
-ecmp_slice,hold_slack_ns,0.00162
+ecmp_slice,hold_slack_ns,0.002159
 ecmp_slice,period_ns,1
-ecmp_slice,power_mw,24.2081
-ecmp_slice,setup_slack_ns,0.054063
+ecmp_slice,power_mw,24.256
+ecmp_slice,setup_slack_ns,0.059068
 ecmp_slice,synth_cells,8894
-ecmp_slice,timed_endpoints,6616
-ecmp_slice,wire_length_um,178330
+ecmp_slice,timed_endpoints,6628
+ecmp_slice,wire_length_um,178069
 mopti_ecmp,bench_cycles,22698
 mopti_ecmp,bench_latency_cycles,12
 mopti_ecmp,bench_lookups_per_cycle,8
-mopti_ecmp,cell_area_um2,3874.74
+mopti_ecmp,cell_area_um2,3970.05
 mopti_ecmp,core_area_um2,98319.2
 mopti_ecmp,die_area_um2,99843.8
 mopti_ecmp,excepted_endpoints,564
 mopti_ecmp,exceptions,18
 mopti_ecmp,glookups_per_s,8
-mopti_ecmp,hold_slack_ns,0.000544
+mopti_ecmp,hold_slack_ns,0.000479
 mopti_ecmp,max_delays_ns,1
 mopti_ecmp,multicycles,19
 mopti_ecmp,period_ns,1
-mopti_ecmp,power_mw,214.746
-mopti_ecmp,setup_slack_ns,0.256177
-mopti_ecmp,synth_cells,12715
+mopti_ecmp,power_mw,215.134
+mopti_ecmp,setup_slack_ns,0.240289
+mopti_ecmp,synth_cells,12720
 mopti_ecmp,timed_endpoints,36292
-mopti_ecmp,wire_length_um,173865
+mopti_ecmp,wire_length_um,175496
