@@ -211,11 +211,15 @@ TOP_SLICE_LEF := $(SLICE_BUILD)/$(SLICE).lef
 TOP_SLICE_SS := $(SLICE_BUILD)/$(SLICE)_ss.lib
 TOP_SLICE_FF := $(SLICE_BUILD)/$(SLICE)_ff.lib
 TOP_TCL := $(TOP_FLOW)/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/reports.tcl
-TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(SLICE_BUILD)/$(SLICE)_$(corner).lib) \
-  $(foreach corner,ss ff,$(SLICE_BUILD)/$(SLICE)_$(corner).insertion)
+# $(1) the slice's folder of views
+top_slice_views = $(1)/$(SLICE).lef $(foreach corner,ss tt ff,$(1)/$(SLICE)_$(corner).lib) \
+  $(foreach corner,ss ff,$(1)/$(SLICE)_$(corner).insertion)
+TOP_SLICE_VIEWS := $(call top_slice_views,$(SLICE_BUILD))
 
-top_env = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=$(TOP_FLOW) SDC_FILE=$(TOP_SDC) \
-  SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_VIEW_DIR=$(SLICE_BUILD)
+# $(1) the top's build folder, $(2) the slice's folder of views
+top_env_in = DESIGN=$(TOP) BUILD_DIR=$(1) FLOW_DIR=$(TOP_FLOW) SDC_FILE=$(TOP_SDC) \
+  SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) SLICE_LEF=$(2)/$(SLICE).lef SLICE_VIEW_DIR=$(2)
+top_env = $(call top_env_in,$(TOP_BUILD),$(SLICE_BUILD))
 
 .PHONY: synth-top floorplan-top pdn-top place-top ci-top cts-top route-top sources-top
 
@@ -284,7 +288,8 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco.sha
 
 # GDS with the slice's own GDS in each slice and the kit's cell layouts. the slice's LEF goes by
 # its full path, since the reader takes a relative one from the DEF's folder
-TOP_LEFS := $(filter-out %fakeram7_256x32.lef %fakeram_256x64.lef,$(SLICE_LEFS)) $(abspath $(TOP_SLICE_LEF))
+top_lefs = $(filter-out %fakeram7_256x32.lef %fakeram_256x64.lef,$(SLICE_LEFS)) $(abspath $(1)/$(SLICE).lef)
+TOP_LEFS := $(call top_lefs,$(SLICE_BUILD))
 
 # $(1) the slice's build folder, whose LEF and GDS are taken, $(2) the folder of the log
 top_gds = klayout -zz -r flow/common/gds.py -rd def_file=$(TOP_BUILD)/final.def -rd out_file=$@ -rd top=$(TOP) \
@@ -306,19 +311,16 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/final.odb $(TOP_FLOW)/bumps.tcl
 # and with the register libraries as sign-off reads them
 .PHONY: views-top
 TOP_VIEW_SDC := $(TOP_BUILD)/views/$(notdir $(TOP_SDC))
-TOP_VIEWS := $(TOP_BUILD)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_BUILD)/$(TOP)_$(corner).lib)
+top_views = $(1)/$(TOP).lef $(foreach corner,ss tt ff,$(1)/$(TOP)_$(corner).lib)
+TOP_VIEWS := $(call top_views,$(TOP_BUILD))
 
 views-top: $(TOP_VIEWS)
-.SECONDARY: $(foreach view,lef ss tt ff,$(TOP_BUILD)/stamps/view_$(view).sha)
 
 $(TOP_VIEW_SDC): $(TOP_SDC_ALL)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' constraints/$(TOP).shared.sdc > $(@D)/$(TOP).shared.sdc
 	sed '/set_driving_cell/d' $(TOP_SDC) > $@
 	@! grep -H set_driving_cell $(@D)/*.sdc
-
-$(TOP_BUILD)/stamps/view_%.sha: $(TOP_BUILD)/final.odb $(TOP_VIEW_SDC) $(TOP_SLICE_VIEWS) $(TOP_FLOW)/views.tcl $(TOP_TCL) FORCE
-	$(call stamp,$(pnr_settings))
 
 # sign-off's parasitics of the routed top, one file a corner, as for the slice's views
 TOP_VIEW_PARASITICS := $(TOP_BUILD)/view_parasitics/parasitics
@@ -334,15 +336,28 @@ $(TOP_VIEW_PARASITICS)/SS.spef: $(TOP_BUILD)/final.odb $(TOP_SLICE_VIEWS)
 $(TOP_VIEW_PARASITICS)/TT.spef $(TOP_VIEW_PARASITICS)/FF.spef: $(TOP_VIEW_PARASITICS)/SS.spef
 	@test -s $@ || { echo "$@: not written with $<"; exit 1; }
 
-$(TOP_BUILD)/stamps/view_ss.sha $(TOP_BUILD)/stamps/view_tt.sha $(TOP_BUILD)/stamps/view_ff.sha: $(TOP_VIEW_SPEFS)
+# the views of the routed top: $(1) their folder, $(2) the slice's folder of views, $(3) more
+# environment. they are always written from the base's routed top and its parasitics
+define top_view_rules
+.SECONDARY: $(foreach view,lef ss tt ff,$(1)/stamps/view_$(view).sha)
 
-$(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/stamps/view_lef.sha
-	$(top_env) SDC_FILE=$(TOP_VIEW_SDC) VIEW=lef $(call pnr_cmd,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/views_lef.log)
+$(1)/stamps/view_%.sha: $(TOP_BUILD)/final.odb $(TOP_VIEW_SDC) $(call top_slice_views,$(2)) $(TOP_FLOW)/views.tcl $(TOP_TCL) FORCE
+	$$(call stamp,$$(pnr_settings))
 
-$(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/stamps/view_%.sha
-	$(handoff_env) $(top_env) SDC_FILE=$(TOP_VIEW_SDC) VIEW=$* VIEW_PARASITICS=$(TOP_VIEW_PARASITICS) \
-	  $(call pnr_cmd,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/views_$*.log)
-	@grep -h "^views" $(TOP_BUILD)/logs/views_$*.log
+$(1)/stamps/view_ss.sha $(1)/stamps/view_tt.sha $(1)/stamps/view_ff.sha: $(TOP_VIEW_SPEFS)
+
+$(1)/$(TOP).lef: $(1)/stamps/view_lef.sha
+	@mkdir -p $(1)/logs $(1)/reports
+	$(call top_env_in,$(1),$(2)) $(3) SDC_FILE=$(TOP_VIEW_SDC) VIEW=lef $$(call pnr_cmd,$(TOP_FLOW)/views.tcl,$(1)/logs/views_lef.log)
+
+$(1)/$(TOP)_%.lib: $(1)/stamps/view_%.sha
+	@mkdir -p $(1)/logs $(1)/reports
+	$$(handoff_env) $(call top_env_in,$(1),$(2)) $(3) SDC_FILE=$(TOP_VIEW_SDC) VIEW=$$* VIEW_PARASITICS=$(TOP_VIEW_PARASITICS) \
+	  $$(call pnr_cmd,$(TOP_FLOW)/views.tcl,$(1)/logs/views_$$*.log)
+	@grep -h "^views" $(1)/logs/views_$$*.log
+endef
+
+$(eval $(call top_view_rules,$(TOP_BUILD),$(SLICE_BUILD),))
 
 # what the chip receives: the top's GDS with the slices inside, the abstracts and timing views of
 # both levels, the routed netlists, sign-off's parasitics of each corner, the constraints by mode
@@ -375,49 +390,68 @@ $(SLICE_BUILD)/stamps/eco.sha $(TOP_BUILD)/stamps/eco.sha: $(HANDOFF_SEQ_LIBS)
 $(SLICE_BUILD)/stamps/view_ss.sha $(SLICE_BUILD)/stamps/view_tt.sha $(SLICE_BUILD)/stamps/view_ff.sha: $(HANDOFF_SEQ_LIBS)
 $(TOP_BUILD)/stamps/view_ss.sha $(TOP_BUILD)/stamps/view_tt.sha $(TOP_BUILD)/stamps/view_ff.sha: $(HANDOFF_SEQ_LIBS)
 
+# $(1) sign-off run, $(2) level, $(3) hand-off folder
 handoff_spefs = for corner in $(HANDOFF_CORNERS); do \
-  cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$${corner,,}.spef || exit 1; done
+  cp build/signoff/$(1)/parasitics/$$corner.spef $(3)/$(2)/$(2)_$${corner,,}.spef || exit 1; done
+
+slice_views = $(1)/$(SLICE).lef $(foreach corner,ss tt ff,$(1)/$(SLICE)_$(corner).lib)
+
+# the hand-off of one design: $(1) its folder, $(2) the slice's build folder, $(3) the folder of
+# the top's GDS and views, $(4) the slice's sign-off run. the top's netlist and parasitics are
+# always the base's, since no ECO changes the top's layout
+define handoff_files
+rm -rf $(1)
+@mkdir -p $(1)/$(TOP) $(1)/$(SLICE) $(1)/reports
+cp $(3)/final.gds $(1)/$(TOP)/$(TOP).gds
+cp $(TOP_BUILD)/final.v $(1)/$(TOP)/$(TOP).v
+$(call handoff_spefs,$(TOP),$(TOP),$(1))
+cp $(call top_views,$(3)) constraints/$(TOP).*.sdc $(1)/$(TOP)/
+cp $(2)/final.gds $(1)/$(SLICE)/$(SLICE).gds
+$(call check_netlist_cmd,$(2)/final.odb,$(1)/$(SLICE)/$(SLICE).v,,$(2)/logs/handoff_netlist.log)
+$(call handoff_spefs,$(4),$(SLICE),$(1))
+cp $(call slice_views,$(2)) constraints/$(SLICE).*.sdc $(1)/$(SLICE)/
+$(handoff_env) scripts/handoff_sdc --top $(SLICE) --netlist $(1)/$(SLICE)/$(SLICE).v \
+  --spef '$(1)/$(SLICE)/$(SLICE)_{corner}.spef' --lefs '$(SLICE_LEFS)' --corners $(HANDOFF_CORNERS) \
+  --sdc $(SLICE_SDC) $(SLICE_SHIFT_SDC) --session '$(HANDOFF_SESSION)' --out $(1)/$(SLICE) \
+  --logs $(1)/reports/sdc --budgets $(1)/$(SLICE)/$(SLICE).budgets.csv
+$(handoff_env) scripts/handoff_sdc --top $(TOP) --netlist $(1)/$(TOP)/$(TOP).v \
+  --spef '$(1)/$(TOP)/$(TOP)_{corner}.spef' --lefs '$(call top_lefs,$(2))' --corners $(HANDOFF_CORNERS) \
+  --block-libs '$(1)/$(SLICE)/$(SLICE)_{corner}.lib' \
+  --sdc $(TOP_SDC) $(TOP_SHIFT_SDC) --session '$(HANDOFF_SESSION)' --out $(1)/$(TOP) \
+  --logs $(1)/reports/sdc --budgets $(1)/$(TOP)/$(TOP).budgets.csv
+endef
+
+# the flat timing report of a hand-off: $(1) its folder
+define handoff_flat_report
+$(handoff_env) FLAT_SLICE_NETLIST=$(1)/$(SLICE)/$(SLICE).v FLAT_TOP_NETLIST=$(1)/$(TOP)/$(TOP).v \
+  FLAT_SLICE_SPEF=$(1)/$(SLICE)/$(SLICE)_{corner}.spef FLAT_TOP_SPEF=$(1)/$(TOP)/$(TOP)_{corner}.spef \
+  FLAT_SLICE_LIB=$(1)/$(SLICE)/$(SLICE)_{corner}.lib \
+  scripts/handoff_flat --sta "$(HANDOFF_STA)" --out $(1)/flat_timing \
+  --slice-sdc '$(1)/$(SLICE)/$(SLICE).{mode}.{corner}.sdc' --top-sdc '$(1)/$(TOP)/$(TOP).{mode}.{corner}.sdc' \
+  | tee $(1)/flat_timing.txt
+@cd $(1) && ls -1 */*.*
+endef
 
 handoff: route-top views-top views-slice $(HANDOFF_SEQ_LIBS)
-	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/$(SLICE) $(HANDOFF)/reports
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
-	$(call handoff_spefs,$(TOP))
-	cp $(TOP_VIEWS) constraints/$(TOP).*.sdc $(HANDOFF)/$(TOP)/
-	cp $(SLICE_BUILD)/final.gds $(HANDOFF)/$(SLICE)/$(SLICE).gds
-	$(call check_netlist_cmd,$(SLICE_BUILD)/final.odb,$(HANDOFF)/$(SLICE)/$(SLICE).v,,$(SLICE_BUILD)/logs/handoff_netlist.log)
-	$(call handoff_spefs,$(SLICE))
-	cp $(SLICE_VIEWS) constraints/$(SLICE).*.sdc $(HANDOFF)/$(SLICE)/
-	$(handoff_env) scripts/handoff_sdc --top $(SLICE) --netlist $(HANDOFF)/$(SLICE)/$(SLICE).v \
-	  --spef '$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.spef' --lefs '$(SLICE_LEFS)' --corners $(HANDOFF_CORNERS) \
-	  --sdc $(SLICE_SDC) $(SLICE_SHIFT_SDC) --session '$(HANDOFF_SESSION)' --out $(HANDOFF)/$(SLICE) \
-	  --logs $(HANDOFF)/reports/sdc --budgets $(HANDOFF)/$(SLICE)/$(SLICE).budgets.csv
-	$(handoff_env) scripts/handoff_sdc --top $(TOP) --netlist $(HANDOFF)/$(TOP)/$(TOP).v \
-	  --spef '$(HANDOFF)/$(TOP)/$(TOP)_{corner}.spef' --lefs '$(TOP_LEFS)' --corners $(HANDOFF_CORNERS) \
-	  --block-libs '$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.lib' \
-	  --sdc $(TOP_SDC) $(TOP_SHIFT_SDC) --session '$(HANDOFF_SESSION)' --out $(HANDOFF)/$(TOP) \
-	  --logs $(HANDOFF)/reports/sdc --budgets $(HANDOFF)/$(TOP)/$(TOP).budgets.csv
+	$(call handoff_files,$(HANDOFF),$(SLICE_BUILD),$(TOP_BUILD),$(SLICE))
 	$(MAKE) --no-print-directory check-handoff
-	$(handoff_env) FLAT_SLICE_NETLIST=$(HANDOFF)/$(SLICE)/$(SLICE).v FLAT_TOP_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v \
-	  FLAT_SLICE_SPEF=$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.spef FLAT_TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP)_{corner}.spef \
-	  FLAT_SLICE_LIB=$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.lib \
-	  scripts/handoff_flat --sta "$(HANDOFF_STA)" --out $(HANDOFF)/flat_timing \
-	  --slice-sdc '$(HANDOFF)/$(SLICE)/$(SLICE).{mode}.{corner}.sdc' --top-sdc '$(HANDOFF)/$(TOP)/$(TOP).{mode}.{corner}.sdc' \
-	  | tee $(HANDOFF)/flat_timing.txt
-	@cd $(HANDOFF) && ls -1 */*.*
+	$(call handoff_flat_report,$(HANDOFF))
 
 # a fresh session on each level's hand-off netlist, SPEF and stand-alone SDC gives sign-off's
-# setup and hold slack of every mode and corner within 1 ps
+# setup and hold slack of every mode and corner within 1 ps. $(1) hand-off folder, $(2) the
+# slice's build folder, $(3) the suffix of the sign-off runs
+check_handoff = { status=0; for level in $(SLICE) $(TOP); do \
+	  layout=$$(test $$level = $(SLICE) && echo $(2) || echo $(TOP_BUILD)); \
+	  $(handoff_env) scripts/handoff_timing --top $$level --netlist $(1)/$$level/$$level.v \
+	    --spef "$(1)/$$level/$${level}_{corner}.spef" --sdc "$(1)/$$level/$$level.{mode}.{corner}.sdc" \
+	    $$(test $$level = $(TOP) && echo --block-libs '$(1)/$(SLICE)/$(SLICE)_{corner}.lib') \
+	    --report build/signoff/$$level$(3)/report.json --layout $$layout/final.def --corners $(HANDOFF_CORNERS) \
+	    --session '$(HANDOFF_CHECK)' --out $(1)/reports/timing || status=1; \
+	  done; exit $$status; } | tee $(1)/reports/timing.txt
+
 .PHONY: check-handoff
 check-handoff: $(HANDOFF_SEQ_LIBS)
-	@{ status=0; for level in $(SLICE) $(TOP); do \
-	  $(handoff_env) scripts/handoff_timing --top $$level --netlist $(HANDOFF)/$$level/$$level.v \
-	    --spef "$(HANDOFF)/$$level/$${level}_{corner}.spef" --sdc "$(HANDOFF)/$$level/$$level.{mode}.{corner}.sdc" \
-	    $$(test $$level = $(TOP) && echo --block-libs '$(HANDOFF)/$(SLICE)/$(SLICE)_{corner}.lib') \
-	    --report build/signoff/$$level/report.json --layout build/$$level/final.def --corners $(HANDOFF_CORNERS) \
-	    --session '$(HANDOFF_CHECK)' --out $(HANDOFF)/reports/timing || status=1; \
-	  done; exit $$status; } | tee $(HANDOFF)/reports/timing.txt
+	@$(call check_handoff,$(HANDOFF),$(SLICE_BUILD),)
 
 # hold paths through slice ports with their clock paths expanded, in the slice alone, the flat
 # design and the top with the slice's views, from the hand-off's files. TRACE_VIEWS points the
@@ -491,12 +525,13 @@ doc/mopti_ecmp.png: $(TOP_BUILD)/final.odb flow/common/picture.tcl
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1
 
 # every level from RTL to GDS, then sign-off of each level, base and ECO 1, and the project's
-# own checks on the base's routed layouts. each sign-off run's exit status is kept, so that a
-# failing slice still lets the top and the checks run; the target fails at the end if any of
-# them did
+# own checks on the routed layouts of the base and of ECO 1. each sign-off run's exit status is
+# kept, so that a failing slice still lets the top and the checks run; the target fails at the
+# end if any of them did
 .PHONY: signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1
 signoff: signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1
 	@status=0; $(MAKE) --no-print-directory -k CHECK_STAGE=final checks || status=1; \
+	  $(MAKE) --no-print-directory -k checks-eco1 || status=1; \
 	  for level in $(SLICE) $(TOP) $(SLICE)_eco1 $(TOP)_eco1; do \
 	    echo "$$level: sign-off exit $$(cat build/signoff/$$level.status)"; \
 	    test "$$(cat build/signoff/$$level.status)" = 0 || status=1; done; \
@@ -652,5 +687,26 @@ signoff-slice-eco1: route-slice-eco1 $(ECO1_SLICE)/synth.v
 
 signoff-top-eco1: route-top views-slice-eco1 gds-top-eco1 $(ECO1_TOP)/start.odb | signoff-slice-eco1
 	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(TOP)_eco1.status
+
+# the ECO's hand-off, in build/eco1/handoff: the ECO slice, and the base's top around it with the
+# merged GDS. the top's views are written again from the base's routed top, with the ECO slice's
+# views in each slice
+ECO1_HANDOFF := $(ECO1_BUILD)/handoff
+ECO1_TOP_VIEWS := $(call top_views,$(ECO1_TOP))
+
+.PHONY: views-top-eco1 handoff-eco1 check-handoff-eco1
+views-top-eco1: $(ECO1_TOP_VIEWS)
+
+$(eval $(call top_view_rules,$(ECO1_TOP),$(ECO1_SLICE),VIEWS_LAYOUT=$(TOP_BUILD)))
+
+$(foreach view,ss tt ff,$(ECO1_TOP)/stamps/view_$(view).sha): $(HANDOFF_SEQ_LIBS)
+
+handoff-eco1: route-top route-slice-eco1 views-slice-eco1 views-top-eco1 gds-top-eco1 $(HANDOFF_SEQ_LIBS)
+	$(call handoff_files,$(ECO1_HANDOFF),$(ECO1_SLICE),$(ECO1_TOP),$(SLICE)_eco1)
+	$(MAKE) --no-print-directory check-handoff-eco1
+	$(call handoff_flat_report,$(ECO1_HANDOFF))
+
+check-handoff-eco1: $(HANDOFF_SEQ_LIBS)
+	@$(call check_handoff,$(ECO1_HANDOFF),$(ECO1_SLICE),_eco1)
 
 include ci.mk

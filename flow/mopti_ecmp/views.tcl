@@ -7,13 +7,20 @@ if {$view ne "lef"} {
 source $::env(FLOW_DIR)/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
 set ::clock_tree_built 1
+
+# an ECO of the slice leaves the top's layout as it is, so its views come from the base's
+# routed top, named by VIEWS_LAYOUT, and go to the ECO's own folder
+set out $build
+if {[info exists ::env(VIEWS_LAYOUT)]} {
+  set ::build $::env(VIEWS_LAYOUT)
+}
 load_stage final
 
 # the abstract states SYMMETRY Y, so that a placer offers R0 and MY alone: in MX and R180
 # the M4 and M6 pins fall half a track off the kit's grid. write_abstract_lef writes no
 # SYMMETRY, so the line goes in after SIZE
 if {$view eq "lef"} {
-  set lef_file $build/$::env(DESIGN).lef
+  set lef_file $out/$::env(DESIGN).lef
   write_abstract_lef -bloat_occupied_layers $lef_file
   set stream [open $lef_file]
   set abstract [read $stream]
@@ -37,4 +44,4 @@ if {![file exists $spef]} {
 read_spef $spef
 puts "views $view: wns [format %.1f [sta::worst_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
 report_clock_tree views_$view
-write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $build/$::env(DESIGN)_$view.lib
+write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $out/$::env(DESIGN)_$view.lib
