@@ -4,13 +4,14 @@ include tools/checks.mk
 
 CHECKS := build/checks
 CHECK_STAGE ?= place
-CHECK_SLICE_DEF ?= build/ecmp_slice/$(CHECK_STAGE).def
+CHECK_SLICE_BUILD ?= build/ecmp_slice
+CHECK_SLICE_DEF ?= $(CHECK_SLICE_BUILD)/$(CHECK_STAGE).def
 CHECK_TOP_DEF ?= build/mopti_ecmp/$(CHECK_STAGE).def
 CHECK_VT_FILES ?= $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 
 .PHONY: checks check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-flat-timing-placed check-hold-cells \
-  check-power check-pulses check-power-window check-eco1-cases check-cases
+  check-power check-pulses check-power-window check-eco1-cases check-cases checks-eco1
 
 checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice check-scan-top \
   check-fourstate check-fourstate-netlist check-ir check-flat-timing check-hold-cells \
@@ -26,10 +27,12 @@ check-vt:
 	scripts/vt_mix $(CHECK_VT_FILES)
 
 # netlist of a design's stage: $(1) design
+check_build = $(if $(filter ecmp_slice,$(1)),$(CHECK_SLICE_BUILD),build/$(1))
+
 define stage_netlist
 	@mkdir -p $(CHECKS)/netlists
-	@test -f build/$(1)/$(CHECK_STAGE).odb || { echo "missing build/$(1)/$(CHECK_STAGE).odb"; echo "$@: FAIL"; exit 1; }
-	$(call check_netlist_cmd,build/$(1)/$(CHECK_STAGE).odb,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).v,,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).log)
+	@test -f $(call check_build,$(1))/$(CHECK_STAGE).odb || { echo "missing $(call check_build,$(1))/$(CHECK_STAGE).odb"; echo "$@: FAIL"; exit 1; }
+	$(call check_netlist_cmd,$(call check_build,$(1))/$(CHECK_STAGE).odb,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).v,,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).log)
 endef
 
 check-scan-slice:
@@ -44,8 +47,10 @@ check-scan-top:
 	scripts/scan_shift $(CHECKS)/netlists/mopti_ecmp_$(CHECK_STAGE).v $(CHECKS)/netlists/ecmp_slice_$(CHECK_STAGE).v \
 	  --top mopti_ecmp --build $(CHECKS)/scan_shift/mopti_ecmp_$(CHECK_STAGE)
 
+CHECK_DESIGN ?= design.json
+
 check-fourstate:
-	scripts/fourstate --sim "$(FOURSTATE_SIM)" --build $(CHECKS)/fourstate
+	scripts/fourstate --sim "$(FOURSTATE_SIM)" --design $(CHECK_DESIGN) --build $(CHECKS)/fourstate
 
 # the same testbench on the netlists of a stage, the slices' read with the top's
 check-fourstate-netlist:
@@ -54,24 +59,30 @@ check-fourstate-netlist:
 	scripts/fourstate --sim "$(FOURSTATE_NETLIST_SIM)" --build $(CHECKS)/fourstate_$(CHECK_STAGE) \
 	  --netlists $(CHECKS)/netlists/ecmp_slice_$(CHECK_STAGE).v $(CHECKS)/netlists/mopti_ecmp_$(CHECK_STAGE).v
 
+# the sign-off runs and configurations of both levels
+CHECK_SLICE_RUN ?= build/signoff/ecmp_slice
+CHECK_TOP_RUN ?= build/signoff/mopti_ecmp
+CHECK_SLICE_CONFIG ?= signoff/ecmp_slice.toml
+CHECK_TOP_CONFIG ?= signoff/mopti_ecmp.toml
+
 check-ir:
-	scripts/ir_sum --slice build/signoff/ecmp_slice/report.json --top build/signoff/mopti_ecmp/report.json
+	scripts/ir_sum --slice $(CHECK_SLICE_RUN)/report.json --top $(CHECK_TOP_RUN)/report.json
 
 # workload power of both sign-off runs by class, and each slice SRAM's clock pulses against
 # its enable over the power window. check-pulses fails on release 1.1's layout, whose SRAM
 # clocks run in every cycle
 # every SRAM is counted, with its allowance, at no less than the specification's estimate
 check-power:
-	scripts/power_classes build/signoff/ecmp_slice build/signoff/mopti_ecmp \
-	  --slice-config signoff/ecmp_slice.toml --top-config signoff/mopti_ecmp.toml \
+	scripts/power_classes $(CHECK_SLICE_RUN) $(CHECK_TOP_RUN) \
+	  --slice-config $(CHECK_SLICE_CONFIG) --top-config $(CHECK_TOP_CONFIG) \
 	  --estimate fakeram_256x64=2.5 --estimate fakeram7_256x32=1.5
 
 # the sign-off configurations' power window against the workload run
 check-power-window:
-	scripts/power_window --build $(CHECKS)/power_window --check signoff/ecmp_slice.toml signoff/mopti_ecmp.toml
+	scripts/power_window --design $(CHECK_DESIGN) --build $(CHECKS)/power_window --check $(CHECK_SLICE_CONFIG) $(CHECK_TOP_CONFIG)
 
 check-pulses:
-	scripts/macro_pulses build/signoff/ecmp_slice --config signoff/ecmp_slice.toml
+	scripts/macro_pulses $(CHECK_SLICE_RUN) --config $(CHECK_SLICE_CONFIG)
 
 # each ECO 1 case of the patched testbench, alone, fails on the base RTL with lines that name it,
 # unless the ECO leaves its outcome unchanged, and passes on the ECO's RTL
@@ -132,3 +143,18 @@ check-cases: $(HANDOFF_SEQ_LIBS) eco1-sources
 	  SPARES_PNR="$(CHECKS_PNR)" \
 	  FLAT_HEADER_LEAD='$(FLAT_HEADER_LEAD)' FLAT_SKEW_BOUND='$(FLAT_SKEW_BOUND)' \
 	  scripts/cases $(CHECKS)/cases
+
+# the checks that ECO 1's slice can change, on its routed layout, its netlist with the base's top,
+# its sign-off runs and its RTL and testbench, into build/checks/eco1. left out: the Vt mix and
+# the top's floorplan, since sign-off's frozen checks hold every cell, its master and its place
+# in the slice and the whole layout of the top; and the ECO's cases, which make checks runs
+ECO1_CHECK_VARIABLES := CHECKS=$(CHECKS)/eco1 CHECK_STAGE=final CHECK_SLICE_BUILD=build/eco1/ecmp_slice \
+  CHECK_DESIGN=designs/mopti_ecmp_eco1.json CHECK_SLICE_RUN=build/signoff/ecmp_slice_eco1 \
+  CHECK_TOP_RUN=build/signoff/mopti_ecmp_eco1 CHECK_SLICE_CONFIG=signoff/ecmp_slice_eco1.toml \
+  CHECK_TOP_CONFIG=signoff/mopti_ecmp_eco1.toml FLAT_SLICE_NETLIST=build/signoff/ecmp_slice_eco1/layout/final.v \
+  FLAT_SLICE_SPEF='build/signoff/ecmp_slice_eco1/parasitics/{CORNER}.spef'
+ECO1_CHECKS := check-floorplan-slice check-scan-slice check-scan-top check-fourstate check-fourstate-netlist \
+  check-flat-timing check-hold-cells check-ir check-power check-pulses check-power-window
+
+checks-eco1: eco1-sources
+	$(MAKE) --no-print-directory -k $(ECO1_CHECK_VARIABLES) $(ECO1_CHECKS)
