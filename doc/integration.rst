@@ -110,6 +110,50 @@ which they read from ``SIGNOFF_ROLE``. The stand-alone files need neither, and
 are the ones for a chip flow. They and the timing of the top with its slices
 flat are described in Flat timing results.
 
+ECO 1 (reserved entropy labels) is a change of metal in the slice alone, and
+it has a hand-off of its own. ``make handoff-eco1`` writes it into
+``build/eco1/handoff``, with the same files, names and checks as the table
+above. The base's hand-off in ``build/handoff`` holds the slice without ECO 1.
+A chip takes every file from one of the two folders and mixes none, because
+each top's timing views were written with its own slice's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - ``build/handoff``
+     - ``build/eco1/handoff``
+   * - ``ecmp_slice/ecmp_slice.gds``, ``.v``, ``.lef``, ``_*.lib``
+     - the base slice's layout and its views
+     - the ECO slice's layout (``build/eco1/ecmp_slice``) and its views
+   * - ``ecmp_slice/ecmp_slice_*.spef``
+     - sign-off run ``ecmp_slice``
+     - sign-off run ``ecmp_slice_eco1``
+   * - ``mopti_ecmp/mopti_ecmp.v``, ``_*.spef``, ``.lef``
+     - the routed top and sign-off run ``mopti_ecmp``
+     - the same files
+   * - ``mopti_ecmp/mopti_ecmp.gds``
+     - the top's GDS with the base slice merged in
+     - the same top with the ECO slice merged in (``make gds-top-eco1``)
+   * - ``mopti_ecmp/mopti_ecmp_*.lib``
+     - timing views of the routed top with the base slice's views
+     - timing views of the same routed top, on the same parasitics, with the
+       ECO slice's views
+   * - constraints, stand-alone constraints and budgets
+     - from the committed constraints on this hand-off's netlists and
+       parasitics
+     - the same
+   * - ``reports/timing.txt``
+     - held to sign-off runs ``ecmp_slice`` and ``mopti_ecmp``
+     - held to sign-off runs ``ecmp_slice_eco1`` and ``mopti_ecmp_eco1``
+
+The top's own layout is the same in both. ECO 1's sign-off run of the top
+reads the base's routed top with the ECO slice's views and GDS, and its frozen
+check holds the netlist, the placement and every layer of the top to the base
+(ECO 1's sign-off configuration of the top). The slice keeps its outline, pins,
+cells and clock tree, and the layers from V4 up, so the chip's floorplan, pin
+access and supply connections do not change with ECO 1.
+
 Outline and placement
 ---------------------
 
