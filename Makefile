@@ -445,7 +445,7 @@ check_handoff = { status=0; for level in $(SLICE) $(TOP); do \
 	  $(handoff_env) scripts/handoff_timing --top $$level --netlist $(1)/$$level/$$level.v \
 	    --spef "$(1)/$$level/$${level}_{corner}.spef" --sdc "$(1)/$$level/$$level.{mode}.{corner}.sdc" \
 	    $$(test $$level = $(TOP) && echo --block-libs '$(1)/$(SLICE)/$(SLICE)_{corner}.lib') \
-	    --report build/signoff/$$level$(3)/report.json --layout $$layout/final.def --corners $(HANDOFF_CORNERS) \
+	    --report build/signoff/$${level}$(3)/report.json --layout $$layout/final.def --corners $(HANDOFF_CORNERS) \
 	    --session '$(HANDOFF_CHECK)' --out $(1)/reports/timing || status=1; \
 	  done; exit $$status; } | tee $(1)/reports/timing.txt
 
