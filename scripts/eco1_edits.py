@@ -524,20 +524,16 @@ def plan_edits(graph, values):
         parts = [cover[i:i + 4] for i in range(0, len(cover), 4)]
         if len(parts) > 4:
             raise CheckError(f"entry {entry}: {len(cover)} nets in the zero cover")
-        needs = {"NAND4xp25": len(parts)}
-        needs.update({"INVx1": 1} if len(parts) == 1 else {"NOR4xp25": 1, "BUFx2": 1})
+        needs = {"NAND4xp25": len(parts), "NOR4xp25": 1, "BUFx2": 1}
         group = spares.group_near(needs, near)
         nonzero = []
         for index, part in enumerate(parts):
             nonzero.append(editor.net(f"eco1_entry{entry}_nonzero{index}"))
             editor.gate("NAND4xp25", part, nonzero[-1], near, group)
         zero_nets.append(editor.net(f"eco1_entry{entry}_reserved"))
-        if len(nonzero) == 1:
-            editor.gate("INVx1", nonzero, zero_nets[-1], near, group)
-        else:
-            joined = editor.net(f"eco1_entry{entry}_zero")
-            editor.gate("NOR4xp25", nonzero, joined, near, group)
-            editor.gate("BUFx2", [joined], zero_nets[-1], near, group)
+        joined = editor.net(f"eco1_entry{entry}_zero")
+        editor.gate("NOR4xp25", nonzero, joined, near, group)
+        editor.gate("BUFx2", [joined], zero_nets[-1], near, group)
         print(f"eco1: entry {entry}: bits 19:4 zero from {len(cover)} nets in group {group} "
               f"({', '.join(plain(n) for n in cover)})")
 
@@ -545,6 +541,8 @@ def plan_edits(graph, values):
     # the entry's reserved term, a true one is NANDed with its inverse and inverted again.
     # found takes each position's gated select from a gate of its own, off the heavy nets
     unreserved_inverse = []
+    last = sorted(select_carriers[-1].items(), key=lambda item: item[1])[0][0]
+    hub = editor.centre_of([last], drivers=True)
     for position, matching in enumerate(select_carriers):
         gated_any = False
         for net, polarity in sorted(matching.items()):
@@ -569,7 +567,7 @@ def plan_edits(graph, values):
             raise CheckError(f"position {position}: no select load builds the key")
         inverted = sorted(net for net, polarity in matching.items() if not polarity)
         root, polarity = (inverted[0], False) if inverted else roots(graph, matching)[0]
-        near = editor.centre_of([root], drivers=True)
+        near = hub
         light = editor.net(f"eco1_found_term{position}")
         if polarity:
             unreserved = editor.net(f"eco1_entry{position + 1}_unreserved")
@@ -578,14 +576,13 @@ def plan_edits(graph, values):
         else:
             editor.gate("OR2x2", [root, zero_nets[position]], light, near)
         unreserved_inverse.append(light)
-        last_select = near
 
     # found: an unreserved label below the first indicator, from the gated selects. repair
     # may have copied the decision's last gate, so each copy's loads in the key move
     # the select of the last position comes latest, so the decision is built beside it, and
     # each copy of the old decision's tree gets a buffer of its own beside its loads
     moves = {root: key_loads(root, found_carriers, True) for root, _ in found_roots}
-    near = last_select
+    near = hub
     group = spares.group_near({"NAND4xp25": 2, "OR2x2": 1, "NOR2x1": 1}, near)
     low = editor.net("eco1_found_low")
     editor.gate("NAND4xp25", unreserved_inverse[:4], low, near, group)

@@ -129,6 +129,7 @@ report_clock_tree tree
 # port budgets count from the mean arrival of the tree just built
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+walker_reserve
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 10

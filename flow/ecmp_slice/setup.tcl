@@ -32,7 +32,27 @@ if {[llength $corners] > 1} {
 proc load_stage {name} {
   read_db $::build/$name.odb
   read_sdc $::env(SDC_FILE)
+  walker_reserve
   source $::platform/setRC.tcl
+}
+
+# the label walker's paths into the key are repaired against a shorter delay than the
+# period, so that ECO 1's gates fit behind its selects (Mopti-ECMP plan, ECO 1). layout
+# only: sign-off times these paths at the period
+proc walker_reserve {} {
+  set names {}
+  for {set bit 9} {$bit < 13} {incr bit} {
+    lappend names "header_s2\\\[$bit\\\]\$_DFF_P_/CLK"
+  }
+  for {set entry 0} {$entry < 8} {incr entry} {
+    for {set bit 0} {$bit < 20} {incr bit} {
+      lappend names "header_s2\\\[[expr {13 + 32 * $entry + $bit}]\\\]\$_DFF_P_/CLK"
+    }
+  }
+  set starts [get_pins -quiet $names]
+  set ends [get_pins -quiet {key_s3*/D}]
+  puts "walker reserve: [llength $starts] registers to [llength $ends] key bits"
+  set_max_delay 650 -from $starts -to $ends
 }
 
 # hold repair in both modes, since shift gives the scan ports an earlier hold budget (-75 ps
@@ -49,6 +69,7 @@ proc repair_hold {margin} {
   hold_round $margin
   unset_path_exceptions -hold -from $registers -to $registers
   read_sdc $::env(SDC_FILE)
+  walker_reserve
 
   # the case analysis on scan_en hides its tree from the repairs, which left 11 of its
   # loads 11 ps over the slew limit at SS, so slews are mended with scan_en free, and with
@@ -56,6 +77,7 @@ proc repair_hold {margin} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10
   read_sdc $::env(SDC_FILE)
+  walker_reserve
   hold_round $margin
 }
 
