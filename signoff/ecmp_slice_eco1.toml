@@ -29,10 +29,9 @@ gds = "build/eco1/ecmp_slice/final.gds"
 start = "$base.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6"]
-except = ["_00435_", "_00436_", "_00437_", "_00534_", "_00627_", "_00628_", "_00629_", "_00630_",
-  "_00632_", "_00633_", "_00634_", "_00635_", "_00636_", "_00637_", "_00638_", "_00639_",
-  "_00640_", "_00641_", "_00642_", "_09515_", "net1745"]
-reason = """the nets that ECO 1 connects to spares and that ran on M5 and M6 in the base, printed by its layout log: register outputs of the stage-2 label bits that the zero detects read, one select and one copy of the found decision. Each is routed again whole, up to M6, since on M2 to M4 alone it would be slower by its length. The ECO's other nets stay on M1 to M4"""
+except = ["_00438_", "_00531_", "_00534_", "_00545_", "_00546_", "_00630_", "_00631_", "_00634_",
+  "_00636_", "_00640_", "_00641_", "_00642_", "_09521_", "net1747"]
+reason = """the nets that ECO 1 connects to spares and that ran on M5 and M6 in the base, printed by its layout log: register outputs of the stage-2 label bits that the zero detects read, a select and a copy of the found decision. Each is routed again whole, up to M6, since on M2 to M4 alone it would be slower by its length. The ECO's other nets stay on M1 to M4"""
 
 [[mode]]
 name = "func"
