@@ -1268,9 +1268,11 @@ The detects arrive about 100 ps after the registers, ahead of the selects. The
 new decision, however, has to follow the latest select by three gates, and on
 the 1.3 base that select comes at 714 to 741 ps at SS, where the old decision
 came at 665 ps with 160 ps of slack. With the wires between spare groups the
-ECO misses setup at SS by 296.8 ps at best (run record ``eco1_attempts``). The
-select path has no room for the rule as a metal-only change of this base, and
-it stays open.
+ECO missed setup at SS by 296.8 ps at best. The slice's layout therefore
+repairs the walker's paths into the key against 650 ps in place of the period
+(a layout setting only; sign-off times the paths at the period), and on a slice
+built so the ECO misses by 96.3 ps, where the full detect of entry 7 binds (run
+record ``eco1_attempts``). The rule stays open as a metal-only change.
 
 The nets are found by what they compute, not by name, since repair renames the
 buffers at every layout. ``scripts/eco1_edits.py`` drives the stage-2 registers

@@ -180,6 +180,36 @@ sign-off's slice ECO configuration.
      - -296.8 ps (``header_s2[64]`` to ``key_s3[312]``)
      - slew up to 399 ps at 5 pins, the reserved terms' wires to far gates
 
+Two more attempts changed the base, on a slice whose layout repairs the label
+walker's paths into the key against 650 ps in place of the period (commit
+19fc7be, the slice rebuilt from its placement in build folder ``x-margin``; the
+top was not rebuilt for them). That slice has 12,322 other cells (+0.3% against
+release 1.2) and 1,826.5 um2, and its selects come earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Spares
+     - Setup at SS
+     - Other failures
+   * - 6: as 5 on that base, every detect leaving its group through the
+       buffer, the found terms beside the latest select with the new decision
+     - 49
+     - -96.3 ps (``header_s2[245]`` to ``key_s3[290]``, 318 endpoints)
+     - none in the electrical check
+   * - 7: as 6, each detect halfway between its registers and the new
+       decision
+     - 49
+     - -104.3 ps
+     - slew 326 ps at one pin
+
+In attempt 6 the register outputs of entry 7, which only the full detect reads,
+bind: ``header_s2[245]``'s output carries 19 fF once it is routed again to the
+detect, and the detect (NAND4, NOR4, buffer) and the found term bring the
+reserved term to the new decision at 756 ps. Frozen, equivalence and the rest of
+the configuration were not run on attempts 6 and 7.
+
 Attempt 5 ran through the whole configuration (``signoff run
 signoff/ecmp_slice_eco1.toml -j 8 --out build/eco1_full``, 21 minutes)::
 
@@ -216,7 +246,7 @@ comes at 714 to 741 ps, by three gates and the wires between spare groups, and
 the tree behind it takes 265 to 320 ps more. Even with no wire between the
 spares, three gates of this mix after 741 ps put the new decision at about
 890 ps and the key at about 1,150 ps, against about 1,140 ps required, so the
-path cannot be closed on this base by placing the spares better. The rule needs
-slack held for it on the walker's paths in the base, or cells with more drive
-than the spare mix holds, and stays open.
+path cannot be closed on that base by placing the spares better. Holding the
+walker's paths short in the base (attempts 6 and 7) took the miss to 96.3 ps,
+where the full detect of entry 7 binds, and it stays open.
 
