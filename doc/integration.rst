@@ -139,13 +139,22 @@ each top's timing views were written with its own slice's views.
      - timing views of the routed top with the base slice's views
      - timing views of the same routed top, on the same parasitics, with the
        ECO slice's views
-   * - constraints, stand-alone constraints and budgets
-     - from the committed constraints on this hand-off's netlists and
-       parasitics
-     - the same
+   * - constraints by mode and port budgets
+     - the committed constraints
+     - the same files
+   * - stand-alone constraints
+     - resolved on this hand-off's netlists and parasitics
+     - resolved the same way, so the slice's follow the ECO slice's clock
+       arrival
    * - ``reports/timing.txt``
      - held to sign-off runs ``ecmp_slice`` and ``mopti_ecmp``
      - held to sign-off runs ``ecmp_slice_eco1`` and ``mopti_ecmp_eco1``
+
+Like ``make handoff``, ``make handoff-eco1`` writes its files whatever the
+sign-off verdict, and its timing check only holds them to the sign-off runs'
+slack. The verdicts of ECO 1's runs are in ``build/signoff/ecmp_slice_eco1``
+and ``build/signoff/mopti_ecmp_eco1`` and must be read before the hand-off is
+released.
 
 The top's own layout is the same in both. ECO 1's sign-off run of the top
 reads the base's routed top with the ECO slice's views and GDS, and its frozen
