@@ -19,7 +19,7 @@ checks: check-floorplan-slice check-floorplan-top check-vt check-scan-slice chec
   check-power check-pulses check-power-window check-eco1-cases check-eco1-script-cases check-layout-commands
 
 check-floorplan-slice:
-	scripts/check_floorplan slice --def $(CHECK_SLICE_DEF)
+	scripts/check_floorplan slice --def $(CHECK_SLICE_DEF) $(CHECK_FLOORPLAN_FLAGS)
 
 check-floorplan-top:
 	scripts/check_floorplan top --def $(CHECK_TOP_DEF)
@@ -168,6 +168,7 @@ check-cases: $(HANDOFF_SEQ_LIBS) eco1-sources $(LAYOUT_LISTINGS)
 # the top's floorplan, since sign-off's frozen checks hold every cell, its master and its place
 # in the slice and the whole layout of the top; and the ECO's cases, which make checks runs
 ECO1_CHECK_VARIABLES := CHECKS=$(CHECKS)/eco1 CHECK_STAGE=final CHECK_SLICE_BUILD=build/eco1/ecmp_slice \
+  CHECK_FLOORPLAN_FLAGS=--after-eco \
   CHECK_DESIGN=designs/mopti_ecmp_eco1.json CHECK_SLICE_RUN=build/signoff/ecmp_slice_eco1 \
   CHECK_TOP_RUN=build/signoff/mopti_ecmp_eco1 CHECK_SLICE_CONFIG=signoff/ecmp_slice_eco1.toml \
   CHECK_TOP_CONFIG=signoff/mopti_ecmp_eco1.toml FLAT_SLICE_NETLIST=build/signoff/ecmp_slice_eco1/layout/final.v \
