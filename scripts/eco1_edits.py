@@ -7,10 +7,13 @@ The label walker's nets are found by what they compute. The stage-2 header regis
 that feed the walker are driven with random and aimed headers, every net that depends
 on them alone is simulated from the cells' Liberty functions, and each net is matched
 against the walker's found decision, each position's first-indicator select and the
-zero terms of each entry's label bits. The edits gate the selects' loads in the key
-and rebuild found from the gated selects, on free spare cells. The edited netlist is
-then simulated against the synthesis of the changed RTL on every key bit, and any
-difference stops the script. Writes the edit list that flow/ecmp_slice/eco1.tcl applies.
+zero terms of each entry's label bits. The edits build the new decision beside the
+latest select: a NOR of each position's inverted select and its entry's reserved term,
+joined by NOR4s, takes the old decision's place at its roots, and the key's label part
+in bits 3:0 is forced to its idle value without an entropy label (a reserved label is
+zero in bits 19:4). The edited netlist is then simulated against the synthesis of the
+changed RTL on every key bit, and any difference stops the script. Writes the edit list
+that flow/ecmp_slice/eco1.tcl applies.
 """
 
 import functools
@@ -39,6 +42,15 @@ LABEL_WIDTH = 20
 INDICATOR = 7
 RESERVED_BITS = 4
 KEY_WIDTH = 320
+
+# a zero detect whose group lies farther than this from the new decision drives its wire
+# through a buffer; the old decision's root loads within reach of the new one, and no more
+# of them than this, take it without a buffer
+DETECT_REACH_UM = 6.0
+ROOT_REACH_UM = 8.0
+ROOT_DIRECT_LOADS = 4
+# positions whose selects come latest, joined beside the new decision
+LATE_POSITION = 3
 
 SPARE_PREFIX = "spare_"
 TIE_CELLS = ("TIELO", "TIEHI")
@@ -390,6 +402,7 @@ class Spares:
                 kind = component.master.split("_ASAP7")[0]
                 self.free.setdefault(kind, []).append(name)
         self.used = []
+        self.held = {}
 
     def tied(self, net):
         driver = self.graph.driver.get(net)
@@ -403,6 +416,44 @@ class Spares:
         self.free[kind].remove(best)
         self.used.append(best)
         return best
+
+    def groups(self):
+        result = {}
+        for kind, names in self.free.items():
+            for name in names:
+                result.setdefault(group_of(name), {}).setdefault(kind, []).append(name)
+        return result
+
+    def group_centre(self, group):
+        names = [n for kind in self.groups().get(group, {}).values() for n in kind] + \
+            [n for n in self.used if group_of(n) == group]
+        points = [centre(self.graph, n) for n in names]
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def groups_by_distance(self, needs, near):
+        groups = self.groups()
+        fits = [g for g, kinds in groups.items() if all(len(kinds.get(k, [])) >= n for k, n in needs.items())]
+        return sorted(fits, key=lambda g: distance(self.group_centre(g), near))
+
+    def hold(self, group, needs):
+        # keep cells of a group out of reach until release
+        for kind, count in needs.items():
+            names = [n for n in self.free.get(kind, []) if group_of(n) == group][:count]
+            if len(names) < count:
+                raise CheckError(f"group {group} has fewer than {count} free {kind}")
+            for name in names:
+                self.free[kind].remove(name)
+                self.held.setdefault(group, []).append((kind, name))
+
+    def release(self, group):
+        for kind, name in self.held.pop(group, []):
+            self.free[kind].append(name)
+
+    def nearest_kind(self, kinds, near):
+        choices = [(distance(centre(self.graph, n), near), kind) for kind in kinds for n in self.free.get(kind, [])]
+        if not choices:
+            raise CheckError(f"no free spare of {', '.join(kinds)}")
+        return min(choices)[1]
 
     def group_near(self, needs, near):
         # the nearest group that still has the cells that a detect needs
@@ -513,98 +564,109 @@ def plan_edits(graph, values):
                 move.append((instance, pin))
         return keep, move
 
-    # zero detect of each label entry's bits 19:4, as 1 when reserved, in one group beside
-    # the registers: the NAND4 and NOR4 drive only inside it, and a buffer or an inverter
-    # drives the wire out
-    zero_nets = []
-    for position in range(ENTRIES - 1):
+    # the select of the last position comes latest, so the new decision is built beside it:
+    # the groups nearest to it are taken first, for the decision's own gates
+    last = sorted(select_carriers[-1].items(), key=lambda item: item[1])[0][0]
+    hub = editor.centre_of([last], drivers=True)
+    print(f"eco1: the new decision beside {plain(graph.driver[last][0])} at ({hub[0] / graph.design.units:.1f}, {hub[1] / graph.design.units:.1f}) um")
+    near_hub = spares.groups_by_distance({"NOR4xp25": 1}, hub)
+    if len(near_hub) < 2:
+        raise CheckError("fewer than two spare groups with a free NOR4 near the walker")
+    first, second = near_hub[:2]
+    late_none = editor.net("eco1_found_none_late")
+    early_none = editor.net("eco1_found_none_early")
+    spares.hold(first, {"NOR4xp25": 1, "NAND2xp5": 1, "AND2x2": 1, "NOR2x1": 1, "AOI22xp5": 1, "BUFx2": 1})
+    spares.hold(second, {"NOR4xp25": 1, "NOR2x1": 1, "AOI22xp5": 1, "BUFx2": 1})
+
+    # zero detect of each label entry's bits 19:4, as 1 when reserved, in the group nearest
+    # to the nets that it reads, the last entries first: up to four nets in a NAND4 and an
+    # inverter, more in NAND4s joined by the NOR4. a detect far from the decision drives its
+    # wire through the group's buffer
+    zero_nets = [None] * (ENTRIES - 1)
+    for position in reversed(range(ENTRIES - 1)):
         entry = position + 1
         cover = zero_cover(signature, support, values, entry)
         near = editor.centre_of(cover, drivers=True)
         parts = [cover[i:i + 4] for i in range(0, len(cover), 4)]
         if len(parts) > 4:
             raise CheckError(f"entry {entry}: {len(cover)} nets in the zero cover")
-        needs = {"NAND4xp25": len(parts), "NOR4xp25": 1, "BUFx2": 1}
+        needs = {"NAND4xp25": len(parts)}
+        needs.update({"NOR4xp25": 1} if len(parts) > 1 else {"INVx1": 1})
         group = spares.group_near(needs, near)
+        far = distance(spares.group_centre(group), hub) > DETECT_REACH_UM * graph.design.units
+        if far:
+            needs["BUFx2"] = 1
+            group = spares.group_near(needs, near)
         nonzero = []
         for index, part in enumerate(parts):
             nonzero.append(editor.net(f"eco1_entry{entry}_nonzero{index}"))
             editor.gate("NAND4xp25", part, nonzero[-1], near, group)
-        zero_nets.append(editor.net(f"eco1_entry{entry}_reserved"))
         joined = editor.net(f"eco1_entry{entry}_zero")
-        editor.gate("NOR4xp25", nonzero, joined, near, group)
-        editor.gate("BUFx2", [joined], zero_nets[-1], near, group)
-        print(f"eco1: entry {entry}: bits 19:4 zero from {len(cover)} nets in group {group} "
-              f"({', '.join(plain(n) for n in cover)})")
-
-    # each position's select, gated for the key's loads: an inverted select is ORed with
-    # the entry's reserved term, a true one is NANDed with its inverse and inverted again.
-    # found takes each position's gated select from a gate of its own, off the heavy nets
-    unreserved_inverse = []
-    last = sorted(select_carriers[-1].items(), key=lambda item: item[1])[0][0]
-    hub = editor.centre_of([last], drivers=True)
-    for position, matching in enumerate(select_carriers):
-        gated_any = False
-        for net, polarity in sorted(matching.items()):
-            keep, move = key_loads(net, matching, False)
-            if not move:
-                continue
-            near = editor.centre_of([], move)
-            gated = editor.net(f"eco1_select{position}_{safe(net)}")
-            if polarity:
-                unreserved = editor.net(f"eco1_entry{position + 1}_unreserved_{safe(net)}")
-                editor.gate("INVx1", [zero_nets[position]], unreserved, near)
-                inverted = editor.net(f"eco1_select{position}_{safe(net)}_inverted")
-                editor.gate("NAND2xp5", [net, unreserved], inverted, near)
-                editor.gate("INVx1", [inverted], gated, near)
-            else:
-                editor.gate("OR2x2", [net, zero_nets[position]], gated, near)
-            for instance, pin in move:
-                editor.move(instance, pin, gated)
-            gated_any = True
-            print(f"eco1: position {position}: {len(move)} key loads of {plain(net)} gated, {len(keep)} decision loads kept")
-        if not gated_any:
-            raise CheckError(f"position {position}: no select load builds the key")
-        inverted = sorted(net for net, polarity in matching.items() if not polarity)
-        root, polarity = (inverted[0], False) if inverted else roots(graph, matching)[0]
-        near = hub
-        light = editor.net(f"eco1_found_term{position}")
-        if polarity:
-            unreserved = editor.net(f"eco1_entry{position + 1}_unreserved")
-            editor.gate("INVx1", [zero_nets[position]], unreserved, near)
-            editor.gate("NAND2xp5", [root, unreserved], light, near)
+        editor.gate("NOR4xp25" if len(parts) > 1 else "INVx1", nonzero, joined, near, group)
+        if far:
+            zero_nets[position] = editor.net(f"eco1_entry{entry}_reserved")
+            editor.gate("BUFx2", [joined], zero_nets[position], near, group)
         else:
-            editor.gate("OR2x2", [root, zero_nets[position]], light, near)
-        unreserved_inverse.append(light)
+            zero_nets[position] = joined
+        print(f"eco1: entry {entry}: bits 19:4 zero from {len(cover)} nets in group {group}"
+              f"{' through its buffer' if far else ''} ({', '.join(plain(n) for n in cover)})")
 
-    # found: an unreserved label below the first indicator, from the gated selects. repair
-    # may have copied the decision's last gate, so each copy's loads in the key move
-    # the select of the last position comes latest, so the decision is built beside it, and
-    # each copy of the old decision's tree gets a buffer of its own beside its loads
-    moves = {root: key_loads(root, found_carriers, True) for root, _ in found_roots}
-    near = hub
-    group = spares.group_near({"NAND4xp25": 2, "OR2x2": 1, "NOR2x1": 1}, near)
-    low = editor.net("eco1_found_low")
-    editor.gate("NAND4xp25", unreserved_inverse[:4], low, near, group)
-    high = editor.net("eco1_found_high")
-    editor.gate("NAND4xp25", unreserved_inverse[4:], high, near, group)
+    # each position's unreserved select for the decision, a NOR of its inverted select and
+    # the entry's reserved term, from a NOR2 or an AOI22 with its inputs paired, beside the
+    # decision; the NOR4s join them, the latest positions (3 to 6) in the group of the
+    # decision's last gates
+    spares.release(first)
+    spares.release(second)
+    goods = []
+    for position, matching in enumerate(select_carriers):
+        join = first if position >= LATE_POSITION else second
+        beside = spares.group_centre(join)
+        inverted = [net for net, polarity in matching.items() if not polarity]
+        if inverted:
+            source = min(inverted, key=lambda n: distance(editor.centre_of([n], drivers=True), beside))
+        else:
+            source = editor.net(f"eco1_select{position}_inverted")
+            editor.gate("INVx1", [roots(graph, matching)[0][0]], source, beside)
+        good = editor.net(f"eco1_found_good{position}")
+        kind = spares.nearest_kind(("NOR2x1", "AOI22xp5"), beside)
+        editor.gate(kind, [source, source, zero_nets[position], zero_nets[position]] if kind == "AOI22xp5"
+                    else [source, zero_nets[position]], good, beside)
+        goods.append(good)
+    editor.gate("NOR4xp25", goods[LATE_POSITION:], late_none, hub, first)
+    # the early positions' NOR4 drives only inside its group, and the buffer the wire
+    early_joined = editor.net("eco1_found_none_early_joined")
+    editor.gate("NOR4xp25", goods[:LATE_POSITION], early_joined, hub, second)
+    editor.gate("BUFx2", [early_joined], early_none, hub, second)
     new_found = {
         True: editor.net("eco1_found"),
         False: editor.net("eco1_found_inverted"),
     }
-    editor.gate("OR2x2", [low, high], new_found[True], near, group)
-    editor.gate("NOR2x1", [low, high], new_found[False], near, group)
+    editor.gate("NAND2xp5", [late_none, early_none], new_found[True], hub, first)
+    editor.gate("AND2x2", [late_none, early_none], new_found[False], hub, first)
+
+    # a reserved label is zero in bits 19:4, so the key's label part can differ from the
+    # changed RTL's only in bits 3:0: those the key check finds are forced to their idle
+    # value by the new decision beside their loads (gate_labels)
+
+    # the old decision's roots: loads beside the new decision take it directly, others
+    # through a buffer of their own beside them
+    moves = {root: key_loads(root, found_carriers, True) for root, _ in found_roots}
     for root, polarity in found_roots:
         keep, move = moves[root]
         if not move:
             continue
-        copy = editor.net(f"eco1_found_{safe(root)}")
-        editor.gate("BUFx2", [new_found[True]], copy, editor.centre_of([], move)) if polarity else \
-            editor.gate("INVx1", [new_found[True]], copy, editor.centre_of([], move))
+        where = editor.centre_of([], move)
+        if distance(where, hub) <= ROOT_REACH_UM * graph.design.units and len(move) <= ROOT_DIRECT_LOADS:
+            copy = new_found[polarity]
+            how = "directly"
+        else:
+            copy = editor.net(f"eco1_found_{safe(root)}")
+            editor.gate("BUFx2", [new_found[polarity]], copy, where)
+            how = "through a buffer"
         for instance, pin in move:
             editor.move(instance, pin, copy)
-        print(f"eco1: found: {len(move)} loads of {plain(root)} on a new decision of their own, {len(keep)} kept")
-    editor.found = (found_roots[0][0], found_roots[0][1], new_found, near)
+        print(f"eco1: found: {len(move)} loads of {plain(root)} on the new decision {how}, {len(keep)} kept")
+    editor.found = (found_roots[0][0], found_roots[0][1], new_found, hub)
     editor.signature = signature
     editor.support = support
     editor.carriers = decision_nets
@@ -620,6 +682,9 @@ def gate_labels(editor, bits, key_nets, values):
     found = signature[found_net] if found_true else ~signature[found_net] & MASK
     counts = set(range(COUNT_LSB, COUNT_LSB + COUNT_WIDTH))
     gated = 0
+    # the forced label nets stand beside the walker: they take the new decision through a
+    # buffer of their own, off the old decision's roots
+    copies = {}
     for bit in bits:
         boundary = []
         for net in cone(graph, key_nets[bit]):
@@ -645,6 +710,11 @@ def gate_labels(editor, bits, key_nets, values):
             else:
                 kind, inputs = "AND2x2", [net, new_found[True]]
             gated_net = editor.net(f"eco1_label_{safe(net)}")
+            polarity = kind == "AND2x2"
+            if polarity not in copies:
+                copies[polarity] = editor.net(f"eco1_found_labels{'' if polarity else '_inverted'}")
+                editor.gate("BUFx2", [new_found[polarity]], copies[polarity], editor.centre_of([], loads))
+            inputs = [net, copies[polarity]]
             editor.gate(kind, inputs, gated_net, editor.centre_of([], loads))
             for instance, pin in loads:
                 editor.move(instance, pin, gated_net)
