@@ -9,7 +9,11 @@ set stage $::env(VIEWS_FROM)
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
-load_stage $stage
+# the views carry the period alone: the layout's reserve for the label walker's paths
+# (walker_reserve in setup.tcl) is not applied here, as sign-off does not apply it
+read_db $::build/$stage.odb
+read_sdc $::env(SDC_FILE)
+source $::platform/setRC.tcl
 
 # the abstract states SYMMETRY Y, so that a placer offers R0 and MY alone: in MX and R180
 # the M4 and M6 pins fall half a track off the kit's grid. write_abstract_lef writes no
