@@ -1229,7 +1229,10 @@ would start there, and with the buffer tree behind it would need about 1,280 ps
 against 1,150 ps required, so the select path has no room for it.
 
 The condition is therefore computed for each position in parallel with the
-indicator compare, and applied where the walker's decisions enter the key:
+indicator compare, and applied where the walker's decision enters the key. A
+reserved label is zero in bits 19:4, so with a reserved label selected the
+label part of key bits 19:4 is already zero, and only the decision and the
+label part of bits 3:0 change:
 
 .. list-table::
    :header-rows: 1
@@ -1237,42 +1240,50 @@ indicator compare, and applied where the walker's decisions enter the key:
    * - Net
      - Change
      - Cells
-   * - zero detect of entry ``k`` (1 to 7), label bits 19:4
+   * - reserved term of entry ``k`` (1 to 7), label bits 19:4 all zero
      - new, from the registers and from the indicator compare's own zero
-       terms of entry ``k``
-     - one to four NAND4 and a NOR4 or an inverter
-   * - select of position ``k - 1``, for its loads in the key
-     - an inverted select is ORed with entry ``k``'s zero detect, a true one
-       NANDed with its inverse and inverted again. Loads that build the later
-       positions' selects keep the select as it was, so that a reserved label
-       still ends the search
-     - one OR2, or an inverter, a NAND2 and an inverter
-   * - found, for its loads in the key
-     - rebuilt beside the latest select as the NAND of seven light terms, one
-       for each position (the select ORed with the entry's reserved term),
-       with a buffer beside each copy of the old decision's tree
-     - seven OR2 or NAND2, two NAND4, an OR2 and a NOR2, and a buffer a copy
-   * - a key bit's label part that takes no select net
-     - forced to its value without an entropy label by the new decision
-     - one OR2 or AND2 each
+       terms of entry ``k``; a term far from the new decision leaves its
+       group through the group's buffer
+     - up to four nets: a NAND4 and an inverter; more: two to four NAND4 and
+       the NOR4; a buffer
+   * - position ``k - 1`` taken with an unreserved label
+     - new, the NOR of the position's inverted select and entry ``k``'s
+       reserved term, beside the new decision. The selects themselves and
+       their loads stay as they were, so that a reserved label still ends the
+       search
+     - a NOR2, or an AOI22 with its inputs paired
+   * - found
+     - rebuilt beside the latest select: positions 3 to 6 are joined by a NOR4
+       in the group of the decision's last gates, positions 0 to 2 by a NOR4
+       and a buffer in the next group, and a NAND2 and an AND2 give the
+       decision in both polarities. The old decision's roots stand beside it,
+       and their loads take the new nets directly
+     - two NOR4, a buffer, a NAND2 and an AND2
+   * - label part of key bits 3:0
+     - forced to its value without an entropy label by the new decision,
+       through a buffer of its own
+     - one OR2 or AND2 a bit, and a buffer
 
-On the spare layout of the base, synthesis built the label part of key bits 1:0
-from the indicator hits directly, so these two bits take the last row. Entries
-1 to 6 are compared with the indicator, so most of their bits come as zero terms
-already, and entry 7, which is never compared, takes the full detect of four
-NAND4 and a NOR4. Each detect stands in one spare group beside its registers,
-where the NAND4 and NOR4 drive only inside the group and its buffer or inverter
-drives the wire out.
+On the 1.3 base, synthesis built the label part of each of key bits 3:0 as a
+net of its own in the walker (an OA331 gate each), ahead of the key's last
+gates, so these four nets take the last row. Entries 1 to 6 are compared with
+the indicator, so most of their bits come as zero terms already, and entry 7,
+which is never compared, takes the full detect of four NAND4 and a NOR4.
 
-The detects arrive about 100 ps after the registers, ahead of the selects. The
-new decision, however, has to follow the latest select by three gates, and on
-the 1.3 base that select comes at 714 to 741 ps at SS, where the old decision
-came at 665 ps with 160 ps of slack. With the wires between spare groups the
-ECO missed setup at SS by 296.8 ps at best. The slice's layout therefore
-repairs the walker's paths into the key against 650 ps in place of the period
-(a layout setting only; sign-off times the paths at the period), and on a slice
-built so the ECO misses by 96.3 ps, where the full detect of entry 7 binds (run
-record ``eco1_attempts``). The rule stays open as a metal-only change.
+The new decision follows the latest select by three gates, and the reserved
+terms come with the selects. On the 1.3
+base of e6b85f9 that select came at 714 to 741 ps at SS, where the old
+decision came at 665 ps with 160 ps of slack, and the ECO missed setup at SS by
+296.8 ps at best. The slice's layout therefore repairs the walker's paths into
+the key against 650 ps in place of the period (a layout setting only; sign-off
+times the paths at the period), which brings the selects to 450 to 600 ps; the
+reserved terms come at 490 to 670 ps.
+Early forms on that slice still missed by 96.3 ps, since the one OR2 of each
+spare group was spent on gated selects, and the decision's gates then stood up
+to 50 um from the latest select. The form above needs no OR2 on the decision's
+path, takes the groups nearest to the latest select first, for the decision's
+own gates, and keeps every NOR4 output inside its group. It meets setup at SS
+with the ECO's path the slice's worst (run record ``eco1_attempts``).
 
 The nets are found by what they compute, not by name, since repair renames the
 buffers at every layout. ``scripts/eco1_edits.py`` drives the stage-2 registers
@@ -1280,14 +1291,15 @@ with 8,192 headers (indicators, reserved values, labels with one or two high
 bits among 19:4, and random labels), simulates every net that depends on them
 alone from the cells' Liberty functions, and matches the nets against the
 walker's found decision, each position's first-indicator select, and zero terms
-that depend on nothing but the bits they detect. It takes the nearest free
-spare of each kind (all inputs on a tie cell, output unloaded). It then
+that depend on nothing but the bits they detect. It takes free spares (all
+inputs on a tie cell, output unloaded): the decision's groups first, then each
+detect's group nearest to the nets it reads, entry 7 first. It then
 simulates the edited netlist against a synthesis of the changed RTL on every
 key register, with random values in every other register, and stops on any
 difference, before it writes the edit list. ``flow/ecmp_slice/eco1.tcl``
 applies the list to the base's routed database and routes the changed nets on
 M1 to M4, with every other net held. A changed net that ran on M5 and M6 in the
-base (21 on the 1.3 base, most of them register outputs that the detects read)
+base (14 on the 1.3 base, most of them register outputs that the detects read)
 is routed again up to M6, since on M2 to M4 alone it would be slower by its
 length, and the ECO's frozen check lists these nets with that reason.
 Sign-off's equivalence check then compares the ECO's netlist with the synthesis

@@ -2,18 +2,18 @@ name,figure,value
 ecmp_slice,bench_cycles,22698
 ecmp_slice,bench_latency_cycles,12
 ecmp_slice,bench_lookups_per_cycle,8
-ecmp_slice,cell_area_um2,1856.47
+ecmp_slice,cell_area_um2,1862.83
 ecmp_slice,core_area_um2,9446.44
 ecmp_slice,die_area_um2,9874.28
 ecmp_slice,excepted_endpoints,0
 ecmp_slice,exceptions,2
-ecmp_slice,hold_slack_ns,0.002159
+ecmp_slice,hold_slack_ns,0.002521
 ecmp_slice,period_ns,1
-ecmp_slice,power_mw,24.256
-ecmp_slice,setup_slack_ns,0.059068
+ecmp_slice,power_mw,24.0801
+ecmp_slice,setup_slack_ns,0.078885
 ecmp_slice,synth_cells,8894
 ecmp_slice,timed_endpoints,6628
-ecmp_slice,wire_length_um,178069
+ecmp_slice,wire_length_um,176125
 mopti_ecmp,bench_cycles,22698
 mopti_ecmp,bench_latency_cycles,12
 mopti_ecmp,bench_lookups_per_cycle,8

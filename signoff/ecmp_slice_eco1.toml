@@ -9,8 +9,10 @@ power.to_ns = 22610.5
 # each SRAM's clock runs only in the cycles that enable it, so its Liberty power falls below
 # the specification's estimate (2.5 mW for a 256x64 and 1.5 mW for a 256x32, reading every
 # cycle). the difference for the least active macro of each type on the window is added to
-# every macro of that type, so that the drop is judged at no less than the estimate
-power.macro_mw.fakeram_256x64 = 1.46
+# every macro of that type, so that the drop is judged at no less than the estimate. on the
+# ECO's workload the least active 256x64 (u_member_bank1) draws 1.038 mW, against 1.042 mW in
+# the base, so its allowance is 0.01 mW above the base's
+power.macro_mw.fakeram_256x64 = 1.47
 power.macro_mw.fakeram7_256x32 = 0.03
 
 # -D layout=FOLDER/final and -D base=FOLDER/final judge a trial ECO on another base
