@@ -703,11 +703,12 @@ meets it.
        45067, 3, 7, 621575, where the ECO takes 621575 as the entropy label and
        the rule gives the field key.
      - serious
-     - The gate is inserted only in front of the loads that build key bits, and
-       the found decision is rebuilt from the gated selects. Loads inside the
-       walker's own decisions stay on the ungated net. The generator then
-       simulates its edited netlist against the changed RTL's decisions on all
-       its headers and fails on any difference.
+     - No select net is gated: the new decision reads each position's select
+       through a gate of its own, and only the label part of key bits 3:0 is
+       forced (a reserved label is zero in bits 19:4), so every load of a
+       select, the walker's own decisions among them, sees it as before. The
+       generator then simulates its edited netlist against the changed RTL's
+       decisions on all its headers and fails on any difference.
      - the generator's simulation of its edited netlist (every key register,
        8,192 headers), sign-off's equivalence and gate-level runs of the ECO's
        netlist, and the near miss that goes on searching after a reserved
@@ -721,14 +722,16 @@ meets it.
        so a second ECO would take and rewire the spares that ECO 1 used, since
        the edits disconnect each pin before connecting it.
      - minor
-     - The found decision takes both polarities (a true gated select through an
-       inverter or a NOR), and the generator reports a missing root as an
-       error. A spare is taken only while all its inputs are on its group's
-       tie net and its output is open.
+     - The new decision reads each position's inverted select, through an
+       inverter where a position has only a true one, drives the old
+       decision's roots of both polarities, and the generator reports a
+       missing root as an error. A spare is taken only while all its inputs
+       are on its group's tie net and its output is open.
      - the generator takes both polarities of each select and of found, and
        copies of found, and takes a spare only while its inputs are on a tie
        net and its output is open; the floorplan check counts a taken spare as
-       logic (case ``floorplan_spares_in_use``)
+       logic (case ``floorplan_spares_in_use``), and after the ECO holds every
+       group's whole mix (case ``floorplan_spares_group_cut``)
    * - E21
      - The base bench draws labels uniformly over 20 bits, so a reserved value
        below an indicator occurs in about one header in 65,000, and the
@@ -772,18 +775,23 @@ meets it.
      - No design fix. The ECO's layout is judged by sign-off's slack and
        electrical checks at SS, and a net over the plan's 160 ps of transition
        takes a nearer spare or a spare buffer.
-     - sign-off's slack and electrical checks on the ECO's layout: they fail,
-       setup at SS by 296.8 ps at best and slew at up to 5 pins (run record
-       ``eco1_attempts``)
+     - sign-off's slack and electrical checks on the ECO's layout. They failed
+       on attempts 1 to 7 (setup at SS by 296.8 ps on the base of e6b85f9, by
+       96.3 ps on the slice that holds the walker's paths to 650 ps, slew at up
+       to 5 pins), where the spares' OR2 went to gated selects and the
+       decision's gates stood up to 50 um from the latest select. Attempt 8
+       builds the decision in the groups nearest to that select and gates no
+       select: setup at SS +62.3 ps, with the ECO's path the slice's worst, and
+       no slew miss (run record ``eco1_attempts``)
    * - E24
      - A hold miss after a metal-only change cannot be padded, since no cell
        can be added.
      - handled
      - Every path that the ECO adds runs from the stage-2 registers through a
-       zero detect, a gated select and the label's AND-OR into ``key_s3``,
-       which the fold already reaches from the same registers through fewer
-       gates. The ECO touches no other register, and wires beside held nets
-       add load, which slows rather than speeds them.
+       zero detect and the new decision, or a forced label net, into
+       ``key_s3``, which the fold already reaches from the same registers
+       through fewer gates. The ECO touches no other register, and wires
+       beside held nets add load, which slows rather than speeds them.
      - sign-off's slack check on the ECO's layout: hold at FF +1.0 ps
    * - E25
      - The ECO's routing script destroys the whole wire of every touched net
@@ -798,7 +806,7 @@ meets it.
        the clock tree against the base's final layout with spares, and holds
        the layers M5 to M9 and V4 to V8. The routing script fails on a touched
        net with wires above M4.
-     - sign-off's frozen check on the ECO's layout (13 of 13), with the 21
+     - sign-off's frozen check on the ECO's layout (13 of 13), with the 14
        nets that the ECO routes again up to M6 listed and their reason
    * - E26
      - The top's configuration reads the slice's views, GDS and sign-off report

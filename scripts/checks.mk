@@ -108,6 +108,20 @@ check-pulses:
 check-eco1-cases: eco1-sources
 	scripts/eco1_cases --sim "$(BENCH_SIM)" --build $(CHECKS)/eco1_cases
 
+# the worst setup path at SS and hold path at FF through ECO 1's spares, on sign-off's netlist
+# and parasitics of the ECO's slice: reports for the records, not checks
+ECO1_PATHS := $(CHECKS)/eco1/paths
+ECO1_PATHS_STA := sta -no_init -no_splash -exit
+.PHONY: eco1-paths
+eco1-paths: $(HANDOFF_SEQ_LIBS)
+	@mkdir -p $(ECO1_PATHS)
+	@$(foreach corner,ss ff,$(handoff_env) MACRO_LIBS='$(MACRO_LIBS)' PATHS_CORNER=$(corner) \
+	  PATHS_NETLIST=build/signoff/ecmp_slice_eco1/layout/final.v \
+	  PATHS_SPEF=build/signoff/ecmp_slice_eco1/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef \
+	  PATHS_SDC=constraints/ecmp_slice.func.sdc PATHS_EDITS=build/eco1/ecmp_slice/edits.tcl \
+	  PATHS_OUT=$(ECO1_PATHS)/$(corner).rpt $(ECO1_PATHS_STA) scripts/eco1_paths.tcl > $(ECO1_PATHS)/$(corner).log 2>&1 \
+	  && tail -n 1 $(ECO1_PATHS)/$(corner).log &&) true
+
 # flat timing reads sign-off's final netlists and extracted parasitics; {CORNER} is SS or FF
 FLAT_SLICE_NETLIST ?= build/signoff/ecmp_slice/layout/final.v
 FLAT_TOP_NETLIST ?= build/signoff/mopti_ecmp/layout/final.v
