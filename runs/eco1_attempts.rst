@@ -223,10 +223,11 @@ signoff/ecmp_slice_eco1.toml -j 8 --out build/eco1_full``, 21 minutes)::
             error registers: 1 of 1437 registers' next states are undecided: level1_hash[1]
     SIGNOFF FAIL ecmp_slice_eco1 (not signed off): 27 passed; failed: equiv, slack, electrical, record
 
-Equivalence passed 6 of 6 on attempt 2 in 398 s. On attempt 5 it ran beside the
-top's sign-off at eight threads each, and one CRC register, which the ECO does
-not touch but whose cone starts at the key, was left undecided; it was not run
-again alone. Hold at FF is +1.0 ps, and TT meets setup. cells_added,
+Equivalence passed 6 of 6 on attempt 2 in 398 s. On attempt 5 one CRC
+register, which the ECO does not touch but whose cone starts at the key, was
+left undecided. It ran beside the top's sign-off, but the check's command line
+in its folder bounds each proof by a count of solver conflicts, not by time, so
+the load did not decide it (attempt 8 below). Hold at FF is +1.0 ps, and TT meets setup. cells_added,
 cells_removed, cells_moved and cells_resized are 0; 114 nets changed, 71 of them
 base nets, 21 of those routed again up to M6.
 
@@ -250,3 +251,101 @@ path cannot be closed on that base by placing the spares better. Holding the
 walker's paths short in the base (attempts 6 and 7) took the miss to 96.3 ps,
 where the full detect of entry 7 binds, and it stays open.
 
+
+Attempt 8: the decision beside the latest select
+------------------------------------------------
+
+The walker-reserve base again (commit 19fc7be's layout setting), rebuilt from
+RTL in build folder ``v13r`` by ``make -j3 signoff SIGNOFF_JOBS=5
+SIGNOFF_FLAGS=--record`` on commit 4776426, whose base slice signed off
+(SIGNOFF PASS, 28 checks). An STA session on sign-off's SS parasitics of
+attempt 6 showed why the new decision came at 956 ps: the one OR2 of each spare
+group near the walker had gone to the gated selects, so the decision's own
+gates stood in group ``b4c0r0``, 50 um east of the latest select
+(``_16955_``), and the reserved term of entry 7 came from a group 26 um south
+of its registers. The groups within 20 um of that select hold only four of
+each small gate.
+
+Attempt 8 (commit 7a9f4bb) changes the form, not the placement rules alone:
+
+- no select is gated. A reserved label is zero in bits 19:4, so the key's label
+  part can differ from the changed RTL only in bits 3:0; the four label nets of
+  those bits (OA331 gates in the walker) are forced by the new decision through
+  a buffer of their own. That frees seven OR2 and their wires;
+- each position's unreserved select is a NOR2, or an AOI22 with paired inputs,
+  of its inverted select and its entry's reserved term, and two NOR4 join
+  them: positions 3 to 6 in the group of the decision's last gates, positions
+  0 to 2 in the next group, whose NOR4 drives its wire through the group's
+  buffer. A NAND2 and an AND2 give the decision in both polarities, and the
+  old decision's roots, beside it, take it without a buffer;
+- the decision's two groups are taken first, and the detects after them, entry
+  7 first; a detect of up to four nets is a NAND4 and an inverter, and a detect
+  more than 6 um from the decision leaves its group through the buffer.
+
+The generator took 44 spares and found the edited netlist equal to the changed
+RTL's synthesis on all 316 key registers. ``signoff run
+signoff/ecmp_slice_eco1.toml --only slack`` passed (147 s), and the whole
+configuration (``make signoff-slice-eco1`` on commit 7a9f4bb, 19 minutes)
+passed every check but one::
+
+    PASS  frozen       13 of 13 items passed, 123 s
+    PASS  electrical   13 of 13 items passed, 164 s
+    PASS  slack        36 of 36 items passed, 165 s
+    PASS  rtl          7 of 7 items passed, 524 s
+    ERROR equiv        5 of 6 items passed, 612 s
+            error registers: 1 of 1437 registers' next states are undecided: level1_hash[14]
+    PASS  gatesim      24 of 24 items passed, 1021 s
+    PASS  faults       4 of 4 items passed
+    SIGNOFF FAIL ecmp_slice_eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Attempt 8
+   * - setup at SS, hold at FF (slice)
+     - +62.3 ps (the ECO's path, ``header_s2[52]`` to ``key_s3[78]``), +2.2 ps
+       (a path that the ECO does not touch)
+   * - through the ECO's spares (``make eco1-paths``)
+     - setup at SS +62.27 ps, hold at FF +57.52 ps (``header_s2[208]`` to
+       ``key_s3[3]``, through a forced label net)
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets rerouted, of them up to M6
+     - 106, 14 (the frozen exceptions: register outputs that the detects read,
+       two selects)
+   * - spares
+     - 44: 13 NAND4, 5 NOR4, 4 NOR2 and 3 AOI22, 9 buffers, 4 inverters, a
+       NAND2, an AND2, and 4 OR2 for the forced label nets
+   * - wire on M5 and M6
+     - 38,266.1 and 26,985.3 um
+   * - slice power with the allowance, drop
+     - 24.13 mW, 0.209%
+
+The ECO's worst path at SS on sign-off's parasitics (``make eco1-paths``)::
+
+    370.8 ^ header_s2[52]$_DFF_P_/QN     entry 1's label bit, 18.2 fF
+    489.8 v spare_b2c0r0_nand4_3/Y       entry 1's detect
+    573.7 ^ spare_b2c0r0_nor4_0/Y
+    664.6 ^ spare_b2c0r0_buf_0/Y         the reserved term, 13.2 fF to the decision
+    716.8 v spare_b3c1r1_nor2_0/Y        position 0 unreserved
+    762.4 ^ spare_b3c1r1_nor4_0/Y        positions 0 to 2
+    822.4 ^ spare_b3c1r1_buf_0/Y
+    925.5 v spare_b3c0r1_nand2_0/Y       the new decision, beside the old root
+   1066.7 ^ key_s3[78]$_DFF_P_/D         required 1,129.0 ps
+
+The equivalence check left one register undecided where attempts 2 and 5 left
+none and ``level1_hash[1]``: the first-level hash's CRC parity, whose cone
+starts at ``key_s3``, which the ECO does not touch. The ECO's netlist keeps the
+parity trees of the base's synthesis, and the changed RTL's synthesis, run anew
+on the flat slice, builds them in other shapes (748 and 788 cells in the cone
+of ``level1_hash[14]``). In trial syntheses of both RTLs, not kept, the trees
+still differed with the CRC engines kept as modules, built once or in place,
+and with the walker kept as a module; built once, the modules also cost 4 to 5%
+more cells. The check's rtl comparison of the same netlist with the changed RTL
+also rests 51 hash points on random runs. This is recorded as a pending row
+whose reason starts with 'tool:', and ``make check-eco1-equivalence`` (the
+machine's equivalence prover on the ECO's routed netlist against the changed
+RTL, with ``scan_en`` at 0) stands in: equivalent in 15 s, and not equivalent
+against the base RTL (646 points differ, ``make
+check-eco1-equivalence-case``).
