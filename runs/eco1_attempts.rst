@@ -295,7 +295,7 @@ passed every check but one::
     ERROR equiv        5 of 6 items passed, 612 s
             error registers: 1 of 1437 registers' next states are undecided: level1_hash[14]
     PASS  gatesim      24 of 24 items passed, 1021 s
-    PASS  faults       4 of 4 items passed
+    PASS  faults       4 of 4 items passed, 146 s
     SIGNOFF FAIL ecmp_slice_eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, record
 
 .. list-table::

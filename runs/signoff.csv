@@ -14,6 +14,21 @@ ecmp_slice,setup_slack_ns,0.078885
 ecmp_slice,synth_cells,8894
 ecmp_slice,timed_endpoints,6628
 ecmp_slice,wire_length_um,176125
+ecmp_slice_eco1,bench_cycles,22698
+ecmp_slice_eco1,bench_latency_cycles,12
+ecmp_slice_eco1,bench_lookups_per_cycle,8
+ecmp_slice_eco1,cell_area_um2,1862.83
+ecmp_slice_eco1,core_area_um2,9446.44
+ecmp_slice_eco1,die_area_um2,9874.28
+ecmp_slice_eco1,excepted_endpoints,0
+ecmp_slice_eco1,exceptions,2
+ecmp_slice_eco1,hold_slack_ns,0.002183
+ecmp_slice_eco1,period_ns,1
+ecmp_slice_eco1,power_mw,24.132
+ecmp_slice_eco1,setup_slack_ns,0.062274
+ecmp_slice_eco1,synth_cells,9337
+ecmp_slice_eco1,timed_endpoints,6628
+ecmp_slice_eco1,wire_length_um,177486
 mopti_ecmp,bench_cycles,22698
 mopti_ecmp,bench_latency_cycles,12
 mopti_ecmp,bench_lookups_per_cycle,8
