@@ -1,4 +1,4 @@
 set eco_edits {
   {net eco1_test_net}
-  {connect rebuffer1683 Y eco1_test_net}
+  {connect spare_b0c0r0_nand4_0 A eco1_test_net}
 }

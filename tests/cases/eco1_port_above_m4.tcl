@@ -1,4 +1,4 @@
 set eco_edits {
-  {disconnect input2660 A}
-  {connect input2660 A hdr_data[0]}
+  {disconnect spare_b0c0r0_nand4_0 A}
+  {connect spare_b0c0r0_nand4_0 A hdr_data[0]}
 }
