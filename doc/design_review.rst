@@ -792,7 +792,10 @@ meets it.
        ``key_s3``, which the fold already reaches from the same registers
        through fewer gates. The ECO touches no other register, and wires
        beside held nets add load, which slows rather than speeds them.
-     - sign-off's slack check on the ECO's layout: hold at FF +1.0 ps
+     - sign-off's slack check on the ECO's layout: hold at FF +2.2 ps, on a
+       path that the ECO does not touch, and +57.5 ps on the worst path
+       through the ECO's spares (``make eco1-paths``; run record
+       ``eco1_attempts``, attempt 8)
    * - E25
      - The ECO's routing script destroys the whole wire of every touched net
        and routes it again on M2 to M4. The root of position 6's select has M5
@@ -822,8 +825,11 @@ meets it.
        views are written again from the ECO's layout, flat timing runs with its
        parasitics, and the hand-off and the integration notes state which
        design they hold and that its RTL is the patched copy, not ``rtl/``.
-     - ``signoff/mopti_ecmp_eco1.toml`` and ``make handoff-eco1``; no top ECO
-       run has passed yet, since the slice's ECO fails its timing
+     - ``signoff/mopti_ecmp_eco1.toml`` and ``make handoff-eco1``. On the
+       release candidate the top's ECO run passed every check but ``levels``,
+       which takes the slice's open equivalence item, and its record, which
+       the commit did not yet hold; ``make handoff-eco1`` ran on the same
+       build (run record ``candidate_1_3``)
    * - E27
      - Spares could join a scan chain or be resized by repair, and a spare flop
        that is never clocked holds X in a four-state run.

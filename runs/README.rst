@@ -408,3 +408,30 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - 46 spares; frozen 13 of 13 with 21 nets routed again up to M6
      - eco1_attempts
+   * - ECO 1's attempt 8 on the walker-reserve base: the decision beside the
+       latest select, no select gated, ``make signoff-slice-eco1``
+     - slice
+     - routed, sign-off's slice ECO configuration
+     - +62.3 ps (the ECO's path)
+     - 0
+     - +2.2 ps at FF; +57.5 ps on the ECO's paths
+     - 0
+     - 0
+     - 44 spares; frozen 13 of 13 with 14 nets routed again up to M6; every
+       check passes but equivalence, which leaves one CRC register undecided
+     - eco1_attempts
+   * - release run of candidate commit 8a7acba from a clean clone, ``make
+       signoff`` with the release bars, ``make handoff`` and ``make
+       handoff-eco1``
+     - both levels, base and ECO 1
+     - GDS, hand-offs; SIGNOFF PASS for the base slice, FAIL for the others
+     - slice +78.9 ps, top +262.1 ps; ECO slice +62.3 ps
+     - 0
+     - slice +2.5 ps, top +0.29 ps at FF
+     - 0
+     - 0
+     - the top 7.9% over release 1.2 in placed cells (7,023 hold cells), flat
+       timing short by up to 1.9 ps on six scan inputs; views within 0.1 ps
+       of flat; 115 and 18 minutes
+     - candidate_1_3
+
