@@ -157,6 +157,13 @@ and its base slice by +69.6 ps with +1.6 ps of hold at FF (``signoff run
 the targets, now at both levels: the top has 27,772 placed cells without spares
 and 3,933.5 um2 (+3.4% and +1.8% against release 1.2), and the slice, whose
 repairs now carry the whole reserve, 12,493 and 1,831.0 um2 (+1.7% and +0.6%).
+Its 592 header registers stand exactly where the build without the reserve
+has them, and its register arrival for the top's tree is 305.3 ps at FF
+(304.4 ps without the reserve), yet 70 ``hdr_data`` inputs hold more than 2 ps
+longer than without the reserve, up to 25.2 ps on ``hdr_data[302]``: the rise
+comes from the slice's repairs under the reserve, not from the placement alone,
+and which step moves it was not found. None of the builds resized a header
+register (all 592 stay ``SDFHx1``).
 
 Flat timing with ECO 1's slice (``make checks-eco1``) passes setup at SS by
 +0.5 ps, where sign-off reads the slice's ECO path at +62.3 ps. The check and
