@@ -163,7 +163,10 @@ has them, and its register arrival for the top's tree is 305.3 ps at FF
 longer than without the reserve, up to 25.2 ps on ``hdr_data[302]``: the rise
 comes from the slice's repairs under the reserve, not from the placement alone,
 and which step moves it was not found. None of the builds resized a header
-register (all 592 stay ``SDFHx1``).
+register (all 592 stay ``SDFHx1``). A third trial, with the reserve taken off
+for the slice's hold repairs alone, wrote a slice DEF identical byte for byte
+to the candidate's, so the hold repairs do not move it, and so did a fourth,
+with the clock tree built without the reserve.
 
 Flat timing with ECO 1's slice (``make checks-eco1``) passes setup at SS by
 +0.5 ps, where sign-off reads the slice's ECO path at +62.3 ps. The check and
