@@ -168,6 +168,16 @@ for the slice's hold repairs alone, wrote a slice DEF identical byte for byte
 to the candidate's, so the hold repairs do not move it, and so did a fourth,
 with the clock tree built without the reserve.
 
+The slice's netlists of the first two trials show what moves the largest rise.
+Without the reserve, ``hdr_data[302]`` reaches ``header_s2[302]`` through its
+input cell ``input2885`` (``HB1xp67``) and a ``BUFx4`` named ``hold4935`` beside
+the register, 38 um up the west edge. With the reserve from the clock tree on,
+the register, its clock leaf and the input cell stand in the same places, but
+the ``BUFx4`` is not there, and the input cell drives the wire alone: the input
+holds 25.2 ps longer at FF (86.6 ps against 61.4 ps in the slice's FF view).
+Which repair inserts that buffer in one build and not the other was not read.
+
+
 Flat timing with ECO 1's slice (``make checks-eco1``) passes setup at SS by
 +0.5 ps, where sign-off reads the slice's ECO path at +62.3 ps. The check and
 the hand-off's flat report time in the router's timer. On the same netlists,
