@@ -37,9 +37,10 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHLx* DLLx* DFF*
 PNR_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PNR_DONT_USE PNR_HOLD_CELLS
 
-# $(1) top, $(2) sources, $(3) constraints, $(4) netlist, $(5) report folder
+# $(1) top, $(2) sources, $(3) constraints, $(4) netlist, $(5) report folder, $(6) choices of an
+# earlier run to build like, or nothing
 synth_cmd = SYNTH_TOP=$(1) SYNTH_RESET=rst_n SYNTH_SOURCES='$(2)' SYNTH_SDC=$(3) SYNTH_NETLIST=$(4) \
-  SYNTH_REPORTS=$(5) SYNTH_THREADS=$(THREADS_SYNTH) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_REPORTS=$(5) SYNTH_LIKE='$(6)' SYNTH_THREADS=$(THREADS_SYNTH) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
   SYNTH_LIBS='$(SS_LIBS) $(MACRO_LIBS)' \
   $(GATESYN) --run-record $(5)/synth.run.json tools/synth.tcl > $(5)/synth.log 2>&1
 

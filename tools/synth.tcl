@@ -28,7 +28,17 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-synthesize -effort high
+# SYNTH_LIKE names the choices of an earlier run (report_choices), whose operators a changed
+# text is built like, so that its netlist can be proved against the earlier one's layout
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  if {![file exists $::env(SYNTH_LIKE)]} {
+    error "synthesis: no choices file $::env(SYNTH_LIKE)"
+  }
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high {*}$like
+report_choices > $reports/synth_choices.txt
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
