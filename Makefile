@@ -578,12 +578,22 @@ synth-slice-eco1: $(ECO1_SLICE)/synth.v
 $(ECO1_SRC)/%.sv: $(ECO1_SRC)/applied
 	@test -f $@ || { echo "$@: not among the ECO's sources"; exit 1; }
 
-$(ECO1_SLICE)/stamps/synth.sha: $(ECO1_SLICE_RTL) $(SLICE_SDC_ALL) tools/synth.tcl FORCE
-	$(call stamp,$(call synth_cmd,$(SLICE),SOURCES,SDC,NETLIST,REPORTS))
+# built like the base's synthesis: its operators as the base's choices file records them, so
+# that the parts that ECO 1 leaves alone come out as in the base's netlist, against which
+# sign-off's equivalence check proves the ECO's layout. built on its own, the CRC's parity trees
+# came out otherwise, and the check left level1_hash[14] undecided
+ECO1_LIKE := $(SLICE_BUILD)/reports/synth_choices.txt
+
+$(ECO1_LIKE): $(SLICE_BUILD)/synth.v
+	@test -s $@ || { echo "$@: not written by the base's synthesis"; exit 1; }
+
+$(ECO1_SLICE)/stamps/synth.sha: $(ECO1_SLICE_RTL) $(SLICE_SDC_ALL) tools/synth.tcl $(ECO1_LIKE) FORCE
+	$(call stamp,$(call synth_cmd,$(SLICE),SOURCES,SDC,NETLIST,REPORTS,LIKE))
 
 $(ECO1_SLICE)/synth.v: $(ECO1_SLICE)/stamps/synth.sha
 	@mkdir -p $(ECO1_SLICE)/reports
-	$(call synth_cmd,$(SLICE),$(ECO1_SLICE_RTL),$(SLICE_SDC),$@,$(ECO1_SLICE)/reports)
+	$(call synth_cmd,$(SLICE),$(ECO1_SLICE_RTL),$(SLICE_SDC),$@,$(ECO1_SLICE)/reports,$(ECO1_LIKE))
+	@grep -h "FLOW-063" $(ECO1_SLICE)/reports/synth.log
 	@grep -h "FLOW-040" $(ECO1_SLICE)/reports/synth.log
 
 # the edit list on the base's routed slice, from the ECO's generator. ECO1_EDITS=FILE lays out

@@ -80,28 +80,6 @@ $(CI)/checks/eco1_cases.txt: $(ECO1_SRC)/applied design.json $(wildcard designs/
 $(CI)/equivalence/$(SLICE).txt: $(SLICE_BUILD)/place.odb $(SLICE_RTL) tools/equivalence.mk $(EQUIVALENCE_JOB) | ci-slice
 	$(call equivalence,$(SLICE),$(SLICE_RTL),$<,$(basename $@),clk,)
 
-# ECO 1's routed slice against the changed RTL, with scan_en at 0: the own check that stands
-# in for sign-off's equivalence of the ECO's netlist with the changed RTL's synthesis, which
-# leaves a hash register undecided (signoff/pending). its case, the same netlist against the
-# base RTL, must end as not equivalent
-ECO1_EQUIVALENCE := build/checks/eco1/equivalence
-.PHONY: check-eco1-equivalence check-eco1-equivalence-case
-
-check-eco1-equivalence: $(ECO1_EQUIVALENCE)/$(SLICE).txt
-
-$(ECO1_EQUIVALENCE)/$(SLICE).txt: $(ECO1_SLICE)/final.odb $(ECO1_SRC)/applied tools/equivalence.mk $(EQUIVALENCE_JOB)
-	$(call equivalence,$(SLICE),$(ECO1_SLICE_RTL),$<,$(basename $@),clk,)
-
-check-eco1-equivalence-case: $(ECO1_SLICE)/final.odb
-	@if $(MAKE) --no-print-directory $(ECO1_EQUIVALENCE)/$(SLICE)_base_rtl.txt; then \
-	  echo "$@: the ECO's netlist passed against the base RTL FAIL"; exit 1; \
-	elif grep -q '$(EQUIVALENCE_REFUTED)' $(ECO1_EQUIVALENCE)/$(SLICE)_base_rtl/$(EQUIVALENCE_OUT); then \
-	  echo "$@: the ECO's netlist is not equivalent to the base RTL, as it should be"; \
-	else echo "$@: the proof failed for another reason FAIL"; exit 1; fi
-
-$(ECO1_EQUIVALENCE)/$(SLICE)_base_rtl.txt: FORCE
-	$(call equivalence,$(SLICE),$(SLICE_RTL),$(ECO1_SLICE)/final.odb,$(basename $@),clk,)
-
 # the same on a netlist with one gate changed, which must end as not equivalent
 equivalence-case-slice: $(SLICE_BUILD)/place.odb
 	@if $(MAKE) --no-print-directory $(CI)/equivalence/$(SLICE)_case.txt; then \

@@ -154,12 +154,9 @@ Like ``make handoff``, ``make handoff-eco1`` writes its files whatever the
 sign-off verdict, and its timing check only holds them to the sign-off runs'
 slack. The verdicts of ECO 1's runs are in ``build/signoff/ecmp_slice_eco1``
 and ``build/signoff/mopti_ecmp_eco1`` and must be read before the hand-off is
-released. In release 1.3 the slice's ECO run has one item open: sign-off's
-equivalence of the ECO's netlist with the changed RTL's synthesis leaves one
-register of the first-level hash undecided (signoff/pending, reason 'tool:'),
-and the top's ECO run is then open too, since it takes the slice's verdict.
-``make check-eco1-equivalence`` proves the ECO's routed netlist equal to the
-changed RTL with the machine's equivalence prover instead.
+released. Sign-off's equivalence check proves the ECO's slice netlist equal to
+a synthesis of the changed RTL that is built like the base's synthesis, so
+that the logic the ECO leaves alone has the same shape in both.
 
 The top's own layout is the same in both. ECO 1's sign-off run of the top
 reads the base's routed top with the ECO slice's views and GDS, and its frozen

@@ -349,3 +349,27 @@ machine's equivalence prover on the ECO's routed netlist against the changed
 RTL, with ``scan_en`` at 0) stands in: equivalent in 15 s, and not equivalent
 against the base RTL (646 points differ, ``make
 check-eco1-equivalence-case``).
+
+Sign-off's equivalence, built like the base
+-------------------------------------------
+
+The remainder that the check left (``abc.rest.aig`` in its folder: 1,825 AND
+nodes) was proved by a second pass of the same proof command with the same
+budget of 50,000 conflicts, in 16 s, outside sign-off; the check runs one pass.
+So the undecided register came from the shapes of the two netlists, not from a
+difference. The synthesis tool can build a changed text like an earlier run: it
+writes how it built each operator (``report_choices``) and reads that back with
+``-like``, for a netlist that is to be proved against the earlier one's layout.
+The base's synthesis now writes its choices (``reports/synth_choices.txt``), and
+the ECO's synthesis of the changed RTL reads them: all 4 operators are built as
+the base's file says, and the result has 8,928 cells (8,894 in the base; 9,337
+when it was built on its own). The base's netlist is unchanged byte for byte,
+so nothing of the base's layout moves, and the ECO's edit list comes out the
+same, since the generator only simulates against this synthesis.
+
+On the layout of attempt 8, ``signoff run signoff/ecmp_slice_eco1.toml --only
+equiv`` then passed (6 of 6 items, 114 s), and so did the full run of that
+configuration (``equiv`` in 289 s), which noted that nothing failed under the
+pending row any more. The row is removed, and so are the own checks that stood
+in for it (``check-eco1-equivalence`` and its case). The check's rtl comparison
+still rests the hash points on random runs, as its note says.

@@ -188,7 +188,6 @@ ECO1_CHECK_VARIABLES := CHECKS=$(CHECKS)/eco1 CHECK_STAGE=final CHECK_SLICE_BUIL
   CHECK_TOP_CONFIG=signoff/mopti_ecmp_eco1.toml FLAT_SLICE_NETLIST=build/signoff/ecmp_slice_eco1/layout/final.v \
   FLAT_SLICE_SPEF='build/signoff/ecmp_slice_eco1/parasitics/{CORNER}.spef'
 ECO1_CHECKS := check-floorplan-slice check-scan-slice check-scan-top check-fourstate check-fourstate-netlist \
-  check-eco1-equivalence check-eco1-equivalence-case \
   check-flat-timing check-hold-cells check-ir check-power check-pulses check-power-window
 
 checks-eco1: eco1-sources
