@@ -279,7 +279,7 @@ $(TOP_ECO_SPEF): $(TOP_BUILD)/routed.odb $(TOP_SLICE_VIEWS)
 	@test -s $@ || { echo "$@: not written"; exit 1; }
 
 $(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/routed.odb $(TOP_ECO_SPEF) $(TOP_SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_SHIFT_SDC) \
-  $(TOP_FLOW)/eco.tcl flow/common/eco.tcl flow/common/blocks.tcl $(TOP_TCL) FORCE
+  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/pad.tcl flow/common/eco.tcl flow/common/blocks.tcl $(TOP_TCL) FORCE
 	$(call stamp,$(pnr_settings))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco.sha

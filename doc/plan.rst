@@ -1053,11 +1053,22 @@ the reference register that the specification's budgets name, the register
 nearest the mean clock arrival, and the timer credits no common clock path
 between that register and the capturing one. Each input therefore pays the
 hold time, the uncertainty and a tenth of the whole insertion (about 29 ps at
-FF), less what the lead of the stations' clocks gains (Clock tree). The top's hold ECO pads them on sign-off's parasitics. For each input it
-takes the one delay cell, or the pair, of least area that covers its need at FF
-in both modes, each choice measured in place on the median input, and a second
-call mends what the first left short. Left to the repair, nearly every input
-got two cells.
+FF), less what the lead of the stations' clocks gains (Clock tree). The top's
+hold ECO pads them on sign-off's parasitics. Most inputs need close to the 42 ps
+of one ``HB4xp67``, so a fraction of a ps tips hundreds of them from one cell to
+a pair. Each input's port buffer (a ``BUFx2`` from the port repair) drives its
+station register alone and is itself a buffer, so it can become a delay cell
+in place. For each input the ECO takes, of the choices that cover its need at
+FF in both modes, the one of least cell area: its port buffer made one of the
+four delay cells or left as it is, with no cell, one or a pair in front of the
+register. What a port buffer adds as a delay cell rests on the wire that it
+drives, so it is measured in place on each input, and what a cell in front of
+the register adds is measured once on the median input. A second call mends
+what the first left short. Left to the repair, nearly every input got two cells.
+A valid input's buffer also drives the station's clock gate, whose enable has
+the least setup slack of the header paths, so it stays a plain buffer. The
+delay cells then take more area than the padding adds, since a port buffer that
+becomes one counts whole.
 
 Spare cells
 -----------

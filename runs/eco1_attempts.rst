@@ -362,7 +362,7 @@ writes how it built each operator (``report_choices``) and reads that back with
 ``-like``, for a netlist that is to be proved against the earlier one's layout.
 The base's synthesis now writes its choices (``reports/synth_choices.txt``), and
 the ECO's synthesis of the changed RTL reads them: all 4 operators are built as
-the base's file says, and the result has 8,928 cells (8,894 in the base; 9,337
+the base's file says, and the result has 8,922 cells by sign-off's count (8,894 in the base; 9,337
 when it was built on its own). The base's netlist is unchanged byte for byte,
 so nothing of the base's layout moves, and the ECO's edit list comes out the
 same, since the generator only simulates against this synthesis.

@@ -2,7 +2,7 @@
 # get delay cells, which are placed and routed with the nets they touch, the rest of the
 # wiring left as it is. the parasitics are extracted here, or read from spef, and the script
 # first runs ahead of the general repair
-proc eco_hold {margin layers {spef ""} {first ""}} {
+proc eco_hold {margin layers {spef ""} {first ""} {changed_too 0}} {
   set block [ord::get_db_block]
   if {$spef eq ""} {
     follow_extraction_rules $::platform/rcx_patterns.rules
@@ -13,7 +13,7 @@ proc eco_hold {margin layers {spef ""} {first ""}} {
   read_spefs $spef
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [concat [$inst getLocation] [[$inst getMaster] getName]]
   }
   puts "eco: hold before [format %.1f [sta::worst_slack -min]] ps"
 
@@ -27,13 +27,22 @@ proc eco_hold {margin layers {spef ""} {first ""}} {
   detailed_placement
   check_placement
 
-  # wires of every net that a new cell touches are routed again
+  # wires of every net that a new cell touches are routed again, and with changed_too those of
+  # a cell that the ECO resized or the legalizer moved
   set added 0
+  set changed 0
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne [concat [$inst getLocation] [[$inst getMaster] getName]]} {
+      incr changed
+      if {!$changed_too} {
+        continue
+      }
+    } else {
       continue
     }
-    incr added
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -42,7 +51,7 @@ proc eco_hold {margin layers {spef ""} {first ""}} {
     }
   }
   global_route -end_incremental
-  puts "eco: $added delay cells"
+  puts "eco: $added delay cells, $changed cells resized or moved[expr {$changed_too ? ", all routed again" : ""}]"
   lassign $layers bottom top
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::reports/eco_drc.rpt
 }

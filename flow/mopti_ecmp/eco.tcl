@@ -6,6 +6,7 @@ source [file dirname [info script]]/../common/scan.tcl
 source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/../common/blocks.tcl
 source [file dirname [info script]]/../common/eco.tcl
+source [file dirname [info script]]/pad.tcl
 set ::clock_tree_built 1
 load_stage routed
 
@@ -20,7 +21,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 eco_hold 1 {M2 M7} $::env(ECO_SPEF) {
   pad_header_inputs 1 0
   pad_header_inputs 1 0
-}
+} 1
 check_spares eco
 
 # filler and decap in the strips and the spine, the only rows, supplies joined
