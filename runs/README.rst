@@ -435,3 +435,27 @@ ideal before the clock tree. Each run has a record beside this file.
        of flat; 115 and 18 minutes
      - candidate_1_3
 
+   * - the top's hold ECO with port buffers made delay cells, three trials on
+       the candidate's routed top
+     - top
+     - routed, ``signoff run --only`` slack, electrical, routing and power
+     - +266.8 ps (+177.6 ps with the valid inputs' buffers made delay cells)
+     - 0
+     - +0.48 ps at FF
+     - 0
+     - 0
+     - 2,423 cells added in place of 7,014, 4,744 port buffers made delay
+       cells; delay cells 636.9 um2; power 212.51 mW
+     - port_buffer_padding
+   * - ECO 1's synthesis built like the base's, ``signoff run
+       signoff/ecmp_slice_eco1.toml``
+     - slice
+     - routed, sign-off's slice ECO configuration
+     - +62.3 ps (the ECO's path)
+     - 0
+     - +2.2 ps at FF
+     - 0
+     - 0
+     - equivalence 6 of 6 items; every check passes but the record of the
+       changed RTL's synthesis (8,922 cells against 9,337 recorded)
+     - eco1_attempts
