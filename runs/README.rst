@@ -434,7 +434,6 @@ ideal before the clock tree. Each run has a record beside this file.
        timing short by up to 1.9 ps on six scan inputs; views within 0.1 ps
        of flat; 115 and 18 minutes
      - candidate_1_3
-
    * - the top's hold ECO with port buffers made delay cells, three trials on
        the candidate's routed top
      - top
@@ -459,3 +458,16 @@ ideal before the clock tree. Each run has a record beside this file.
      - equivalence 6 of 6 items; every check passes but the record of the
        changed RTL's synthesis (8,922 cells against 9,337 recorded)
      - eco1_attempts
+   * - release 1.3, clean checkout of the release commit, ``make signoff``
+       with the release bars, ``make handoff`` and ``make handoff-eco1``
+     - both levels, base and ECO 1
+     - GDS, hand-offs, SIGNOFF PASS for all four configurations
+     - slice +78.9 ps, top +266.8 ps; ECO slice +62.3 ps (the ECO's path)
+     - 0
+     - slice +2.5 ps, top +0.48 ps at FF; ECO slice +2.2 ps
+     - 0
+     - 0
+     - two project checks fail: the top's delay cells 636.9 um2 against
+       609 um2, and flat timing on six scan inputs in mode ``func`` by up to
+       1.8 ps; 86, 14 and 12 minutes
+     - release_1_3
