@@ -471,3 +471,15 @@ ideal before the clock tree. Each run has a record beside this file.
        609 um2, and flat timing on six scan inputs in mode ``func`` by up to
        1.8 ps; 86, 14 and 12 minutes
      - release_1_3
+   * - the slice's scan inputs at -75 ps of minimum delay in mode ``func``,
+       a trial on 37fdf18
+     - both levels
+     - GDS, ``make signoff-top`` without the release bars
+     - slice +74.1 ps, top +256.1 ps
+     - 0
+     - slice +2.6 ps, top -0.9 ps at FF
+     - 0
+     - 0
+     - flat timing passes; the top's hold cells 9,488 (760.5 um2) and its
+       sign-off fails hold and its cell area record; not kept
+     - scan_budget_func

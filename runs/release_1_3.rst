@@ -147,3 +147,27 @@ A worktree of commit 04ca25f with an empty build folder ran ``make route-top``
 to the end (exit 0), and ``make check-hold-cells CHECK_STAGE=final`` on it gave
 release 1.2's figures: 1,131 cells (89.16 um2) in the slice and 5,112 cells
 (503.17 um2) of 3,864.02 um2 at the top. Its sign-off was not run again.
+
+On a second machine
+-------------------
+
+The same three commands ran again on a clean clone of 37fdf18 on another
+machine of the same kind, with an empty build folder. ``make signoff`` gave
+the same four verdicts and check counts, and exited 2 after 83 minutes on the
+same two project checks, with the same figures: SIGNOFF PASS for
+``ecmp_slice`` (29), ``ecmp_slice_eco1`` (31), ``mopti_ecmp`` (30) and
+``mopti_ecmp_eco1`` (31); the top's delay cells 636.90 um2; flat timing in
+mode ``func`` at FF on ``scan_in[0]`` of ``u_slice3`` (-0.9 ps) and
+``scan_in[1]`` of ``u_slice7`` (-0.7 ps). The slice's sign-off read setup
++78.9 ps at SS, hold +2.5 ps at FF and 24.08 mW; the top's 212.51 mW, and
+ECO 1's top 213.26 mW. Scan shift took 86 s for the slice and 279 s for the
+top. ``make handoff`` took 13 minutes and ``make handoff-eco1``
+13, both exit 0.
+
+``make eco1-paths`` on that build read the worst setup path through ECO 1's
+spares at +62.3 ps at SS (``header_s2[52]`` to ``key_s3[78]``) and the worst
+hold path through them at +57.5 ps at FF (``header_s2[208]`` to
+``key_s3[3]``). ``make picture`` on it drew the README's picture.
+
+CI (``.ci/run`` with an empty HOME and an empty build folder, on a clean clone
+of 37fdf18) passed every step in 603 s.

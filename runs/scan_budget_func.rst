@@ -1,0 +1,84 @@
+Scan inputs' minimum delay in mode func
+=======================================
+
+Why
+---
+
+In the release run of 1.3 (run record ``release_1_3``) ``make
+check-flat-timing`` fails on six scan inputs in mode ``func`` at FF: three of
+``u_slice3`` and three of ``u_slice7`` have 0.7 to 1.8 ps less hold slack
+flat than the slice has alone, at 81.5 ps or more of flat hold slack. In mode
+``func`` the slice's scan inputs keep the 0 ps minimum input delay of every
+input, while in mode ``shift`` they take -75 ps, derived from the top's
+planned scan wires (Slice port budgets, scan ports). The same registers launch
+over the same wires in both modes, and hold does not depend on the period, so
+the budget of mode ``shift`` holds in mode ``func`` too.
+
+What was tried
+--------------
+
+A worktree of 37fdf18 with one line changed in
+``constraints/ecmp_slice.func.sdc``: ``set_input_delay -min -75`` on
+``scan_in[*]`` in place of 0. With an empty build folder, ``make route-top``
+(11 minutes), ``make signoff-top SIGNOFF_JOBS=4`` (both levels' sign-off,
+without the release bars), ``make check-flat-timing`` and ``make
+check-hold-cells CHECK_STAGE=final``. The change was not committed.
+
+What it gave
+------------
+
+The slice's synthesis and placement are the same byte for byte. From the
+clock tree stage on its layout differs: the slice's first hold round, in mode
+``func``, now pads the scan inputs as well, where before only the round in
+mode ``shift`` did, and the rounds after it place other cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Trial
+   * - slice setup at SS, hold at FF (sign-off)
+     - +78.9 ps, +2.5 ps
+     - +74.1 ps, +2.6 ps
+   * - slice: placed cells and cell area without spares
+     - 12,322, 1,826.5 um2
+     - 12,376, 1,826.4 um2
+   * - slice hold cells
+     - 1,156, 90.37 um2
+     - 1,166, 90.95 um2
+   * - slice's mean clock insertion in its views, FF and SS
+     - 114.36 and 189.97 ps
+     - 114.53 and 190.19 ps
+   * - the top's hold ECO on the header and grant inputs
+     - 2,417 delay cells added; reference register
+       ``u_core_reset.station_rst_n[0]``
+     - 4,734 delay cells added; reference register
+       ``u_header_station1.station_data[45]``
+   * - top hold cells
+     - 7,176, 636.90 um2
+     - 9,488, 760.51 um2 (both over their targets)
+   * - top: placed cells and cell area without spares
+     - 24,399, 3,668.7 um2
+     - 26,556, 3,780.7 um2
+   * - top sign-off
+     - SIGNOFF PASS; setup at SS +266.8 ps, 212.51 mW
+     - FAIL on slack (hold at FF -0.9 ps, ``hdr2_data[394]``, 4 endpoints)
+       and on the record of its cell area (3,862.5 against 3,750.4 um2);
+       setup at SS +256.1 ps, 213.10 mW
+   * - ``make check-flat-timing``
+     - FAIL, six scan inputs 0.7 to 1.8 ps under
+     - PASS; the same scan inputs 80 ps or more above their budgets
+
+Reading
+-------
+
+The budget does what it was meant to: flat timing passes in both modes at
+both corners. But the slice's new layout moves its mean clock insertion by
+0.2 ps, which the top's clock tree balances against, and the top's register
+nearest the mean, the reference of its header padding, is then another one.
+The header inputs need close to one ``HB4xp67`` at FF (42 ps), so the top's
+hold ECO added 2,317 more delay cells than in the release, and the top's hold
+cells, cell area and sign-off hold all fail. The trial is not kept.
+The budget change is sound on its own; what stops it is the top's header
+padding, whose result rests on a fraction of a ps in the slice's clock tree.
