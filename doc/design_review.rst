@@ -825,11 +825,12 @@ meets it.
        views are written again from the ECO's layout, flat timing runs with its
        parasitics, and the hand-off and the integration notes state which
        design they hold and that its RTL is the patched copy, not ``rtl/``.
-     - ``signoff/mopti_ecmp_eco1.toml`` and ``make handoff-eco1``. On the
-       release candidate the top's ECO run passed every check but ``levels``,
-       which takes the slice's open equivalence item, and its record, which
-       the commit did not yet hold; ``make handoff-eco1`` ran on the same
-       build (run record ``candidate_1_3``)
+     - ``signoff/mopti_ecmp_eco1.toml`` and ``make handoff-eco1``. In the
+       release run of 1.3 the top's ECO configuration gave SIGNOFF PASS with
+       the release bars (31 checks), and ``make handoff-eco1`` ran on the
+       same build (run record ``release_1_3``). On the release candidate it
+       had passed every check but ``levels``, which took the slice's open
+       equivalence item (run record ``candidate_1_3``)
    * - E27
      - Spares could join a scan chain or be resized by repair, and a spare flop
        that is never clocked holds X in a four-state run.

@@ -9,10 +9,11 @@ against the slack that the slice predicts alone. The same boundary paths are
 also timed with the top alone, each slice read as a cell of its timing view,
 which is how a chip flow sees the macro.
 
-The figures are from the release run of commit 04ca25f (run record
-``release_1_2``), timed by ``make handoff``, except where release 1.1 is
-named. Every file named below is written
-by ``make handoff`` under ``build/handoff``.
+The figures are from the release run of commit 37fdf18 (run record
+``release_1_3``), timed by ``make handoff``, except where an earlier release
+is named. Every file named below is written by ``make handoff`` under
+``build/handoff``, and by ``make handoff-eco1`` under ``build/eco1/handoff``
+for ECO 1's design (section ECO 1).
 
 What was read
 -------------
@@ -124,40 +125,40 @@ From ``flat_timing/summary.tsv``:
      - Top with views, worst hold
    * - ``func``
      - SS
-     - +54.0 ps
+     - +78.6 ps
      - 0
-     - +24.4 ps
-     - +252.5 ps
-     - +26.6 ps
+     - +18.6 ps
+     - +266.9 ps
+     - +18.6 ps
    * - ``func``
      - FF
-     - +390.4 ps
+     - +356.5 ps
      - 0
      - +0.5 ps
-     - +390.4 ps
+     - +356.5 ps
      - +0.5 ps
    * - ``shift``
      - SS
-     - +345.5 ps
+     - +326.8 ps
      - 0
-     - +24.4 ps
-     - +345.5 ps
-     - +26.6 ps
+     - +18.6 ps
+     - +326.8 ps
+     - +18.6 ps
    * - ``shift``
      - FF
-     - +684.0 ps
+     - +670.4 ps
      - 0
      - +0.5 ps
-     - +684.0 ps
+     - +670.4 ps
      - +0.5 ps
 
 The flat design has no violation in either mode at either corner. The flat
-WNS at SS in mode ``func`` (+54.0 ps) lies inside a slice, the slice's own
-worst path, since the top with views has +252.5 ps. The top with views gives
-the top's sign-off figures within 0.2 ps in mode ``func`` (+252.7 ps and +0.6
-ps). In mode ``shift`` the router's timer gives 6.9 ps less setup slack at SS
-and 3.2 ps less at FF than sign-off (+352.4 ps and +687.2 ps), as in release
-1.1. That difference was not traced.
+WNS at SS in mode ``func`` (+78.6 ps) lies inside a slice, the slice's own
+worst path (+78.9 ps at sign-off), since the top with views has +266.9 ps. The
+top with views gives the top's sign-off figures within 0.1 ps in mode ``func``
+(+266.8 ps and +0.48 ps). In mode ``shift`` the router's timer gives 6.3 ps
+less setup slack at SS and 2.7 ps less at FF than sign-off (+333.1 ps and
++673.1 ps), as in releases 1.1 and 1.2. That difference was not traced.
 
 Slice ports against their budgets
 ---------------------------------
@@ -177,61 +178,61 @@ slacks themselves). At SS:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +302.6 / +42.3
-     - +310.5 / +53.0
-     - +140.7 / +73.5
-     - +128.0 / +33.8
-     - +4,894.3 / +266.2
-     - +204.4 / +149.6
+     - +298.2 / +34.9
+     - +299.5 / +57.6
+     - +139.4 / +67.2
+     - +153.9 / +38.3
+     - +4,913.4 / +285.4
+     - +199.7 / +147.4
    * - ``u_slice1``
-     - +302.4 / +41.5
-     - +302.5 / +60.2
-     - +136.3 / +74.4
-     - +276.5 / +65.2
-     - +4,967.7 / +209.6
-     - +239.9 / +118.9
+     - +305.2 / +34.9
+     - +312.0 / +45.2
+     - +130.8 / +77.5
+     - +284.4 / +62.6
+     - +5,001.4 / +232.5
+     - +255.6 / +97.6
    * - ``u_slice2``
-     - +292.8 / +50.1
-     - +295.0 / +67.7
-     - +151.0 / +59.2
-     - +277.3 / +47.2
-     - +5,071.8 / +127.6
-     - +235.0 / +127.5
+     - +287.8 / +44.2
+     - +289.9 / +68.1
+     - +148.8 / +59.1
+     - +281.6 / +37.5
+     - +5,104.7 / +126.5
+     - +272.1 / +91.7
    * - ``u_slice3``
-     - +290.9 / +49.7
-     - +291.5 / +72.1
-     - +148.6 / +58.1
-     - +60.4 / +42.6
-     - +5,205.1 / +11.4
-     - +249.1 / +111.2
+     - +287.5 / +50.6
+     - +299.8 / +59.3
+     - +138.8 / +67.3
+     - +130.7 / +36.4
+     - +5,230.8 / -4.5
+     - +276.8 / +86.3
    * - ``u_slice4``
-     - +290.9 / +53.4
-     - +294.5 / +66.3
-     - +147.1 / +57.6
-     - +180.7 / +41.3
-     - +4,862.9 / +280.6
-     - +221.7 / +130.7
+     - +301.0 / +38.2
+     - +314.1 / +45.2
+     - +126.5 / +78.6
+     - +150.8 / +61.0
+     - +4,948.0 / +299.2
+     - +245.3 / +109.4
    * - ``u_slice5``
-     - +290.1 / +48.4
-     - +289.9 / +71.2
-     - +149.0 / +57.0
-     - +284.7 / +64.8
-     - +4,996.9 / +217.7
-     - +241.0 / +118.1
+     - +297.8 / +34.6
+     - +296.4 / +61.6
+     - +136.8 / +68.7
+     - +284.0 / +61.5
+     - +5,019.4 / +171.6
+     - +241.6 / +113.3
    * - ``u_slice6``
-     - +294.9 / +51.0
-     - +292.4 / +71.3
-     - +150.4 / +59.3
-     - +281.4 / +41.9
-     - +5,095.4 / +126.6
-     - +207.1 / +148.6
+     - +284.3 / +47.6
+     - +289.7 / +68.1
+     - +150.6 / +56.8
+     - +283.7 / +46.3
+     - +5,126.2 / +108.6
+     - +243.2 / +112.3
    * - ``u_slice7``
-     - +292.4 / +53.7
-     - +304.7 / +60.2
-     - +148.0 / +65.0
-     - +146.7 / +43.0
-     - +5,200.2 / +6.9
-     - +277.1 / +89.6
+     - +285.3 / +56.3
+     - +294.6 / +64.8
+     - +144.7 / +63.5
+     - +133.5 / +37.5
+     - +5,243.6 / -4.3
+     - +285.6 / +77.9
 
 At FF:
 
@@ -246,80 +247,83 @@ At FF:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +343.9 / +18.8
-     - +346.2 / +26.4
-     - +152.1 / +85.4
-     - +253.8 / +34.0
-     - +5,078.4 / +144.5
-     - +292.4 / +72.3
+     - +341.7 / +14.9
+     - +344.3 / +28.6
+     - +148.8 / +83.0
+     - +268.0 / +30.5
+     - +5,078.9 / +155.5
+     - +294.9 / +70.4
    * - ``u_slice1``
-     - +341.7 / +18.4
-     - +341.7 / +29.7
-     - +150.6 / +85.1
-     - +330.3 / +31.3
-     - +5,115.6 / +109.4
-     - +310.6 / +55.5
+     - +347.0 / +14.7
+     - +351.1 / +21.9
+     - +144.0 / +89.1
+     - +332.7 / +30.9
+     - +5,130.7 / +121.2
+     - +321.4 / +47.4
    * - ``u_slice2``
-     - +333.6 / +24.3
-     - +335.7 / +36.4
-     - +159.9 / +75.2
-     - +329.3 / +35.5
-     - +5,178.6 / +58.0
-     - +309.5 / +58.8
+     - +332.5 / +22.3
+     - +335.1 / +37.6
+     - +157.5 / +74.2
+     - +334.3 / +33.2
+     - +5,193.9 / +56.7
+     - +328.4 / +42.2
    * - ``u_slice3``
-     - +333.4 / +24.4
-     - +335.4 / +36.9
-     - +157.9 / +75.6
-     - +234.4 / +35.4
-     - +5,259.3 / -0.9
-     - +315.8 / +52.8
+     - +336.9 / +25.6
+     - +342.2 / +31.5
+     - +150.9 / +81.0
+     - +264.3 / +31.9
+     - +5,264.2 / -5.8
+     - +331.9 / +39.9
    * - ``u_slice4``
-     - +331.7 / +25.7
-     - +334.5 / +36.3
-     - +159.0 / +73.4
-     - +282.5 / +34.2
-     - +5,052.7 / +146.0
-     - +301.1 / +64.6
+     - +346.4 / +16.8
+     - +350.8 / +23.0
+     - +143.1 / +87.6
+     - +267.0 / +30.2
+     - +5,092.5 / +156.4
+     - +316.3 / +51.8
    * - ``u_slice5``
-     - +330.9 / +23.6
-     - +332.4 / +37.8
-     - +159.4 / +73.4
-     - +332.8 / +30.5
-     - +5,132.5 / +109.2
-     - +311.1 / +55.5
+     - +339.0 / +15.3
+     - +340.0 / +32.1
+     - +149.8 / +80.9
+     - +335.3 / +30.5
+     - +5,138.4 / +92.3
+     - +314.8 / +53.4
    * - ``u_slice6``
-     - +336.0 / +23.8
-     - +335.9 / +36.3
-     - +158.6 / +77.4
-     - +331.2 / +33.5
-     - +5,195.1 / +60.4
-     - +294.2 / +72.0
+     - +332.0 / +23.1
+     - +336.5 / +36.5
+     - +157.2 / +74.2
+     - +334.7 / +32.2
+     - +5,201.0 / +54.3
+     - +314.1 / +54.8
    * - ``u_slice7``
-     - +334.3 / +26.1
-     - +340.8 / +32.3
-     - +158.0 / +78.9
-     - +264.8 / +35.6
-     - +5,253.3 / -1.9
-     - +328.1 / +42.0
+     - +335.7 / +26.7
+     - +338.1 / +35.1
+     - +154.8 / +77.6
+     - +262.1 / +33.6
+     - +5,267.0 / -5.8
+     - +335.6 / +36.4
 
 Every functional port of every slice is within its budget in both modes at
-both corners. The least margins are 33.8 ps of hold at SS on the write
-interface of ``u_slice0``, 18.4 ps of hold at FF on the header inputs of
-``u_slice1``, and 60.4 ps of setup at SS on ``wr_ack`` of ``u_slice3``.
+both corners. The least margins are 34.6 ps of hold at SS on the header inputs
+of ``u_slice5``, 14.7 ps of hold at FF on the header inputs of ``u_slice1``,
+and 126.5 ps of setup at SS on the result outputs of ``u_slice4``.
 
-The scan ports of ``u_slice3`` and ``u_slice7`` are not, in mode ``func`` at
-FF: their flat hold slack is 0.9 ps and 1.9 ps less than the slice predicts
-from its budget, although it is at least 78.7 ps. Their wires from the top's
-scan ports are the shortest, and since release 1.2 they carry one planned
-repeater where release 1.1 had two or three buffers (run record
-``scan_wires``), so their data arrives earlier than the 0 ps minimum input
-delay that the slice's budget gives every input in mode ``func``. ``make
-check-flat-timing`` reads the same ports 2.3 ps inside the budget, because its
-flat session measures the top's mean clock arrival over every register, the
-slices' included, where the stand-alone constraints take sign-off's reference
-register, and the scan ports' budgets at the top count from that mean. A
-budget for the scan inputs in mode ``func`` taken from the planned wires, as
-in mode ``shift``, would settle it.
+The scan inputs of ``u_slice3`` and ``u_slice7`` are not, in mode ``func``:
+their flat hold slack is 5.8 ps less than the slice predicts from its budget
+at FF and 4.5 ps and 4.3 ps less at SS, although it is at least 77.5 ps at FF
+and 179.9 ps at SS. Their wires from the top's scan ports are the shortest,
+with one planned repeater each (run record ``scan_wires``), so their data
+arrives earlier than the 0 ps minimum input delay that the slice's budget
+gives every input in mode ``func``. ``make check-flat-timing`` reads three
+scan inputs of each of the two slices 0.7 to 1.8 ps under their prediction at
+FF, at 81.5 ps or more of flat hold slack, and fails on them, and passes them
+at SS, because its flat session measures the top's mean clock arrival over
+every register, the slices' included, where the stand-alone constraints take
+sign-off's reference register, and the scan ports' budgets at the top count
+from that mean. A budget for the scan inputs in mode ``func`` taken from the
+planned wires, as in mode ``shift`` (-75 ps), settles the check, but was not
+kept: it changes the slice's layout, and the top's header padding with it
+(run record ``scan_budget_func``).
 
 In mode ``shift`` the functional ports keep the margins of mode ``func``. The
 scan ports differ. Each figure below is the worst over the ports and
@@ -332,11 +336,11 @@ instances, so the three need not come from one port.
      - ``scan`` setup, flat / budget / flat less budget
      - ``scan`` hold, flat / budget / flat less budget
    * - SS
-     - +4,923.5 / +4,681.5 / +115.5 ps (``u_slice0``)
-     - +192.5 / +108.0 / +81.9 ps
+     - +4,882.2 / +4,593.5 / +111.2 ps (``u_slice0``)
+     - +179.9 / +109.2 / +70.5 ps (``u_slice3``)
    * - FF
-     - +5,274.3 / +4,863.2 / +275.2 ps (``u_slice0``)
-     - +80.9 / +6.4 / +73.1 ps
+     - +5,271.2 / +4,835.8 / +278.6 ps (``u_slice4``)
+     - +77.5 / +7.4 / +69.2 ps (``u_slice3``)
 
 Timing views against flat
 -------------------------
@@ -505,6 +509,67 @@ behind 114 ohm at SS, and the views' pin capacitance falls from 11.21 fF to
 within 0.1 ps for setup and hold on every interface, at SS and FF and in both
 modes (run record ``slice_clock_root``). Views written from such a layout need
 no hold margin for this effect.
+
+On the layouts of release 1.3 the views agree with flat timing within 0.1 ps
+for setup and hold on every interface and instance, at SS and FF in both modes
+(``flat_timing/interfaces.tsv``), and so do the views of ECO 1's slice (section
+ECO 1).
+
+ECO 1
+-----
+
+``make handoff-eco1`` times ECO 1's design in the same way, with the ECO
+slice's netlist, parasitics and views in all eight places and the base's top,
+into ``build/eco1/handoff/flat_timing``. From the same release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Flat WNS
+     - Flat worst hold
+     - Top with views, WNS
+     - Top with views, worst hold
+   * - ``func``
+     - SS
+     - +0.5 ps
+     - +18.6 ps
+     - +266.9 ps
+     - +18.6 ps
+   * - ``func``
+     - FF
+     - +356.5 ps
+     - +0.5 ps
+     - +356.5 ps
+     - +0.5 ps
+   * - ``shift``
+     - SS
+     - +326.8 ps
+     - +18.6 ps
+     - +326.8 ps
+     - +18.6 ps
+   * - ``shift``
+     - FF
+     - +670.4 ps
+     - +0.5 ps
+     - +670.4 ps
+     - +0.5 ps
+
+Flat TNS is 0 in every mode and corner. The flat WNS at SS in mode ``func``
+lies inside a slice, on the ECO's path: the router's timer, in which these
+sessions run, reads it at +0.5 ps, where sign-off and OpenSTA read the ECO's
+slice alone at +62.3 ps (``make eco1-paths``). The gap sits in the detect's
+``NAND4xp25`` and ``NOR4xp25`` behind a 235 ps slew, and its cause is not
+found (run record ``candidate_1_3``). Every functional port is within its
+budget; the least margins are 33.1 ps of hold at SS and 14.1 ps at FF on the
+header inputs of ``u_slice5`` and ``u_slice1``, and 124.5 ps of setup at SS on
+the result outputs of ``u_slice4``, within 2 ps of the base. The scan inputs of
+``u_slice3`` and ``u_slice7`` in mode ``func`` read 6.5 ps at most under their
+budgets at FF and 5.9 ps at SS, at 77.4 ps or more of flat hold slack, as in
+the base. In mode ``shift`` the least scan margins are +113.1 ps of setup at SS
+and +68.5 ps of hold at FF. The views agree with flat timing within 0.1 ps on
+every interface, at SS and FF, in both modes.
 
 Limits of the run
 -----------------

@@ -89,7 +89,8 @@ wire from the pin, and the views were optimistic for hold by 2.8 ps at SS and
 ``BUFx12`` beside the pin, so the pin's net is 0.18 fF and the view's pin
 capacitance 1.34 fF. On the slice and top rebuilt so, the views were within
 0.1 ps of flat timing for setup and hold on every port class at SS and FF
-(run record ``slice_clock_root``).
+(run record ``slice_clock_root``), and so are the views of release 1.3, base
+and ECO 1, in both modes (run record ``release_1_3``).
 
 The top's own views are written on sign-off's parasitics of the routed top in
 the same way. Timed against the routed top, port by port in mode ``func``
@@ -114,6 +115,8 @@ ECO 1 (reserved entropy labels) is a change of metal in the slice alone, and
 it has a hand-off of its own. ``make handoff-eco1`` writes it into
 ``build/eco1/handoff``, with the same files, names and checks as the table
 above. The base's hand-off in ``build/handoff`` holds the slice without ECO 1.
+Release 1.3 (commit 37fdf18) gives both: ``make handoff`` and ``make
+handoff-eco1`` of its release run (run record ``release_1_3``).
 A chip takes every file from one of the two folders and mixes none, because
 each top's timing views were written with its own slice's views.
 
@@ -570,21 +573,22 @@ and counts the drop down to its cells and the slices' M6 pins.
      - Run
    * - slice, from its M6 supply pins
      - 0.5% (3.5 mV)
-     - 0.162%
-     - 0.188%
-     - sign-off of the slice, run record ``release_1_2``
+     - 0.204% (ECO 1: 0.203%)
+     - 0.209% (ECO 1: 0.209%)
+     - sign-off of the slice and of ECO 1's slice, run record ``release_1_3``
    * - top, from the bump feed points
      - 1.5% (10.5 mV)
-     - 1.269%
-     - 1.226%
-     - sign-off of the top, the same record
+     - 1.236% (ECO 1: 1.238%)
+     - 1.361% (ECO 1: 1.355%)
+     - sign-off of the top and of ECO 1's top, the same record
    * - both levels
      - 2% (14 mV)
-     - 1.430%
-     - 1.413%
-     - ``make check-ir``, the same record
+     - 1.439% (ECO 1: 1.441%)
+     - 1.570% (ECO 1: 1.565%)
+     - ``make check-ir`` and ``make checks-eco1``, the same record
 
-These are read at the power of the workload's full-traffic window, 214.7 mW,
+These are read at the power of the workload's full-traffic window, 212.5 mW
+(213.3 mW with ECO 1),
 with every SRAM counted at no less than the specification's estimate (SRAM
 views). The top's grid has a pair of M7 straps over the middle of each slice
 column, where sign-off's solver draws each slice's current from its pins;
@@ -753,15 +757,25 @@ run, whose activity is that of ``u_slice0``, allowance included.
      - Of it in the SRAMs or slices
      - Run
    * - ``ecmp_slice``
-     - 24.21 mW
-     - 18.31 mW
+     - 24.08 mW
+     - 18.18 mW
      - 7.65 mW in the six SRAMs, 5.90 mW allowance
-     - sign-off of the slice, run record ``release_1_2``
+     - sign-off of the slice, run record ``release_1_3``
    * - ``mopti_ecmp``
-     - 214.7 mW
-     - 167.5 mW
-     - 193.7 mW in the eight slices
+     - 212.5 mW
+     - 165.3 mW
+     - 192.6 mW in the eight slices
      - sign-off of the top, the same record
+   * - ``ecmp_slice``, ECO 1
+     - 24.17 mW
+     - 18.23 mW
+     - 7.71 mW in the six SRAMs
+     - sign-off of ECO 1's slice, the same record
+   * - ``mopti_ecmp``, ECO 1
+     - 213.3 mW
+     - 165.7 mW
+     - 193.4 mW in the eight slices
+     - sign-off of ECO 1's top, the same record
 
 The window is the 2,087 cycles of the workload run in which all eight
 pipelines present a header in every cycle (20,523.5 to 22,610.5 ns). Over the

@@ -848,7 +848,7 @@ has filled (20,523.5 to 22,610.5 ns, found by ``scripts/power_window``). The
 whole run, most of which writes the tables over the ring, gives about a ninth
 of the logic's power at traffic, and releases 1.0 and 1.1 were judged on it.
 
-.. list-table:: Power on the full-traffic window, release 1.2 (run record ``release_1_2``)
+.. list-table:: Power on the full-traffic window, release 1.3 (run record ``release_1_3``)
    :header-rows: 1
 
    * - Part
@@ -861,17 +861,25 @@ of the logic's power at traffic, and releases 1.0 and 1.1 were judged on it.
      - 5.90 mW
      - 47.2 mW
    * - clock gates and clock tree
-     - 1.42 mW
-     - 11.4 mW in the slices, 5.0 mW in the top
+     - 1.29 mW
+     - 10.3 mW in the slices, 5.0 mW in the top
    * - registers
-     - 2.85 mW
-     - 22.8 mW in the slices, 11.6 mW in the top
+     - 2.80 mW
+     - 22.4 mW in the slices, 11.6 mW in the top
    * - other logic
-     - 6.39 mW
-     - 51.1 mW in the slices, 4.4 mW in the top
+     - 6.44 mW
+     - 51.5 mW in the slices, 3.3 mW in the top
    * - sum
-     - 24.21 mW
-     - 214.7 mW
+     - 24.08 mW
+     - 212.5 mW
+
+Release 1.2 drew 24.21 mW a slice and 214.7 mW in all (run record
+``release_1_2``). In 1.3 the top's other logic draws 1.1 mW less, on
+2,466 fewer placed cells without the spares, since each header input's port
+buffer also serves as one of its hold delay cells (run record
+``port_buffer_padding``). ECO 1 adds 0.09 mW a slice and 0.74 mW in all, 0.06
+mW a slice of it in the SRAMs, as the keys of packets with a reserved label,
+and with them the members read, change.
 
 A macro's Liberty power comes from its clock pin, 1.345 pJ on each edge, and
 from 0.129 mW of leakage. With its clock running every cycle, as in releases
@@ -884,8 +892,8 @@ one figure to every macro of a type, so it is sized on the least active macro
 of each type on the window: 2.5 - 1.042 = 1.46 mW (member macro 1) and 1.5 -
 1.474 = 0.03 mW (descriptor macro 0). Every other macro is then counted above
 its estimate, by up to 0.42 mW, and the sign-off power carries the allowance.
-The workload power without it is the Liberty sum, 18.31 mW a slice and 167.5
-mW in all.
+The workload power without it is the Liberty sum, 18.18 mW a slice and 165.3
+mW in all in release 1.3.
 
 The grid was sized on 400 mW, the first estimate of the workload's power with
 the macro estimates counted a second time on top, which is 4.0 W/mm2 over
@@ -895,7 +903,8 @@ below. Release 1.1 at full traffic, 242.1 mW, failed the top's 1.5% at 1.696%
 the first layout of release 1.2 read 1.43% on ``VDD`` and 1.49% on ``VSS``, and
 the centre pair of M7 straps over each slice column (below) brings that to
 1.27% on ``VDD`` and 1.23% on ``VSS`` (8.9 mV and 8.6 mV, run record
-``release_1_2``).
+``release_1_2``). Release 1.3 reads 1.236% and 1.361% at 212.5 mW (run record
+``release_1_3``).
 
 The specification's IR drop limits split the budget into 0.5% within a slice
 (3.5 mV) and 1.5% from the bumps to the slice's M6 pins (10.5 mV). Each level's
