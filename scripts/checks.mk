@@ -122,6 +122,12 @@ eco1-paths: $(HANDOFF_SEQ_LIBS)
 	  PATHS_OUT=$(ECO1_PATHS)/$(corner).rpt $(ECO1_PATHS_STA) scripts/eco1_paths.tcl > $(ECO1_PATHS)/$(corner).log 2>&1 \
 	  && tail -n 1 $(ECO1_PATHS)/$(corner).log &&) true
 
+# the same paths in the router's timer, in which flat timing and the hand-off's flat report run:
+# it adds a delay on a cell whose inputs switch together, which OpenSTA and sign-off don't
+.PHONY: eco1-paths-router
+eco1-paths-router:
+	@$(MAKE) --no-print-directory eco1-paths ECO1_PATHS_STA="$(HANDOFF_STA)" ECO1_PATHS=$(CHECKS)/eco1/paths_router
+
 # flat timing reads sign-off's final netlists and extracted parasitics; {CORNER} is SS or FF
 FLAT_SLICE_NETLIST ?= build/signoff/ecmp_slice/layout/final.v
 FLAT_TOP_NETLIST ?= build/signoff/mopti_ecmp/layout/final.v

@@ -47,6 +47,23 @@ puts $stream "# [llength $eco_spares] spares of the edit list, $corner, [dict ge
 close $stream
 report_checks -path_delay $delay -through $outputs -group_path_count 3 -fields {fanout cap slew} \
   -digits 4 >> $::env(PATHS_OUT)
+
+# how each delay of the ECO's spares on the worst path is calculated, so that two timers can be
+# compared arc by arc
+set worst_path [lindex [find_timing_paths -path_delay $delay -through $outputs] 0]
+set pins [lmap point [get_property $worst_path points] {get_full_name [get_property $point pin]}]
+set arcs 0
+foreach from [lrange $pins 0 end-1] to [lrange $pins 1 end] {
+  set instance [file dirname $from]
+  if {$instance eq [file dirname $to] && [lsearch -exact $eco_spares $instance] >= 0} {
+    report_dcalc -from $from -to $to -$delay -digits 2 >> $::env(PATHS_OUT)
+    incr arcs
+  }
+}
+if {$arcs == 0} {
+  puts "eco1 paths: no arc of the ECO's spares on the worst path"
+  exit 1
+}
 set worst [sta::worst_slack -$delay]
 puts [format "eco1 paths %s: the worst %s path through the ECO's spares in %s" $corner \
   [dict get {max setup min hold} $delay] $::env(PATHS_OUT)]
