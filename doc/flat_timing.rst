@@ -560,8 +560,9 @@ Flat TNS is 0 in every mode and corner. The flat WNS at SS in mode ``func``
 lies inside a slice, on the ECO's path: the router's timer, in which these
 sessions run, reads it at +0.5 ps, where sign-off and OpenSTA read the ECO's
 slice alone at +62.3 ps (``make eco1-paths``). The gap sits in the detect's
-``NAND4xp25`` and ``NOR4xp25`` behind a 235 ps slew, and its cause is not
-found (run record ``candidate_1_3``). Every functional port is within its
+``NAND4xp25`` and ``NOR4xp25``, to which the router's timer adds 37.8 ps and
+18.6 ps for inputs that switch together, a term that OpenSTA and sign-off do
+not have (``make eco1-paths-router``, run record ``eco1_path_timers``). Every functional port is within its
 budget; the least margins are 33.1 ps of hold at SS and 14.1 ps at FF on the
 header inputs of ``u_slice5`` and ``u_slice1``, and 124.5 ps of setup at SS on
 the result outputs of ``u_slice4``, within 2 ps of the base. The scan inputs of

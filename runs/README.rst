@@ -483,3 +483,15 @@ ideal before the clock tree. Each run has a record beside this file.
      - flat timing passes; the top's hold cells 9,488 (760.5 um2) and its
        sign-off fails hold and its cell area record; not kept
      - scan_budget_func
+   * - ECO 1's worst path in OpenSTA and in the router's timer, on the release
+       build of 37fdf18
+     - slice, ECO 1
+     - routed, sign-off's netlist and parasitics
+     - +62.3 ps (OpenSTA), +0.5 ps (router's timer)
+     - 0
+     - +57.5 ps and +50.7 ps at FF
+     -
+     -
+     - the router's timer adds 37.8 ps and 18.6 ps where the inputs of the
+       detect's NAND4xp25 and NOR4xp25 switch together
+     - eco1_path_timers
