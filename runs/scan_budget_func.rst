@@ -74,11 +74,35 @@ Reading
 -------
 
 The budget does what it was meant to: flat timing passes in both modes at
-both corners. But the slice's new layout moves its mean clock insertion by
-0.2 ps, which the top's clock tree balances against, and the top's register
-nearest the mean, the reference of its header padding, is then another one.
-The header inputs need close to one ``HB4xp67`` at FF (42 ps), so the top's
-hold ECO added 2,317 more delay cells than in the release, and the top's hold
-cells, cell area and sign-off hold all fail. The trial is not kept.
-The budget change is sound on its own; what stops it is the top's header
-padding, whose result rests on a fraction of a ps in the slice's clock tree.
+both corners. But the slice's layout changes, and the top, placed again on the
+slice's new views, is another layout from its placement on (``place.def``
+differs), with a clock tree whose register nearest the mean, the reference of
+its header padding, is another one. The header inputs need close to one
+``HB4xp67`` at FF (42 ps), so the top's hold ECO added 2,317 more delay cells
+than in the release, and the top's hold cells, cell area and sign-off hold all
+fail. The trial is not kept.
+
+Second trial: the scan inputs padded in mode shift alone
+---------------------------------------------------------
+
+The first trial's slice pads its scan inputs in its first hold round, of mode
+``func``, and the release's slice in that round too, for the three whose slack
+was under the round's 5 ps margin at 0 ps of minimum delay, then in the round
+of mode ``shift``. A second worktree, of 12e3f4e, kept the -75 ps budget and
+left the scan inputs out of the slice's hold rounds of mode ``func``
+(``set_false_path -hold`` from them for the round alone), so that the rounds
+of mode ``shift``, with the same budget, pad them once. The aim was a slice
+that differs from the release's only in those few cells.
+
+It does not come out so: the func round then finds 913 endpoints where the
+release's found 916, the shift round inserts 11 cells where it inserted 8, and
+the slice's layout differs from the clock tree stage on (12,369 placed cells,
+1,827.2 um2, 1,158 hold cells of 90.34 um2; mean insertion 114.35 ps at FF).
+The top, placed again on the new views, again takes another reference register
+(``u_header_station3.station_data[131]``), 4,321 delay cells on its header
+inputs, and 9,075 hold cells of 734.07 um2 (26,421 placed cells, 3,777.7 um2).
+It was not signed off. The trial is not kept.
+
+Both trials show that any change of the slice's layout moves the top's header
+padding by thousands of cells, through the top's placement and clock tree,
+while the budget itself costs the slice nothing.
