@@ -453,8 +453,14 @@ The minimum budgets count no wire. The shortest wires, to the southern slices
 beside the ports, add 19.7 ps in and 56.6 ps out at FF, so the -75 ps of the
 register offsets and variation hold for all eight slices. The slice pads its
 own side for these budgets, and the top's wires only add delay, so the top
-needs no hold padding on its scan wires, neither at the port nor at the slice
-pin.
+needs no hold padding on its scan wires in mode ``shift``, neither at the port
+nor at the slice pin. In mode ``func`` the scan inputs keep the 0 ps of every
+input, which the wires to the southern slices, with one repeater each, missed
+by up to 1.8 ps at FF in release 1.3, so the top's hold ECO pads those inputs
+at the slice pin (Mopti-ECMP plan, Hold padding). A budget of -75 ps in mode
+``func`` as well costs the slice nothing, but a slice built with it is another
+layout, and the top built on it took 1,899 and 2,312 more hold cells in two
+trials (run record ``scan_budget_func``).
 
 The header stations, clocked ahead of the target, lie up to 34.7 ps from the
 slice's registers at SS (pipeline 1), 4.7 ps over the 30 ps above, which the

@@ -1079,6 +1079,23 @@ the least setup slack of the header paths, so it stays a plain buffer. The
 delay cells then take more area than the padding adds, since a port buffer that
 becomes one counts whole.
 
+The slices' scan inputs are padded in mode ``func`` too. The slice counts each
+input's minimum delay from the mean clock arrival at its registers, 0 ps in
+mode ``func`` (Slice port budgets), and the planned scan wires to the southern
+slices, the shortest, with one repeater each, reached ``u_slice3`` and
+``u_slice7`` up to 1.8 ps earlier than that at FF in release 1.3 (flat
+timing). The hold ECO compares each scan input's earliest arrival with its
+slice's registers' mean clock arrival, the pin's clock arrival and the
+insertion of the slice's views, as the clock script does, and puts the least
+delay cell that covers the difference and 5 ps of margin in front of the
+slice's pin, measured in place. On the layout of 1.3 that is one ``HB1xp67``
+on each of the eight scan inputs of ``u_slice3`` and ``u_slice7``, which by
+the ECO's measure arrive 6.0 to 8.4 ps early; the flat check read up to 1.8 ps
+and the hand-off's flat report up to 5.8 ps, each against its own reference.
+The planned wire, the cell and the short net to the pin are kept out of the
+later repairs. The other scan inputs, and mode ``shift``, whose budget is
+-75 ps, need none.
+
 Spare cells
 -----------
 

@@ -318,23 +318,6 @@ proc delay_pin {pin plan name} {
   return [llength $cells]
 }
 
-# the slices' registers are clocked, on average, at the pin's arrival and the mean insertion
-# that the slice's views session measured from an ideal edge. the view's own tables, midway
-# between the least and the most, put the mean 13 ps late and the top's registers after it,
-# which flat timing showed as 9 ps less hold on the header inputs at FF. the view's change of
-# insertion with the slew at the pin is added
-proc slice_register_arrival {slice corner} {
-  set pin u_slice$slice/clk
-  set view $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.lib
-  set channel [open $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.insertion]
-  set mean [string trim [read $channel]]
-  close $channel
-  set at_slew [block_insertion $view clk [pin_slew $pin $corner]]
-  set ideal [block_insertion $view clk 0]
-  set slew_delay [expr {([lindex $at_slew 0] + [lindex $at_slew 1] - [lindex $ideal 0] - [lindex $ideal 1]) / 2}]
-  expr {[pin_arrival $pin $corner] + $mean + $slew_delay}
-}
-
 proc group_pin {group} {
   lassign $group column row kind
   if {$kind eq "gated"} {

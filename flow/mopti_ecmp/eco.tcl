@@ -21,6 +21,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 eco_hold 1 {M2 M7} $::env(ECO_SPEF) {
   pad_header_inputs 1 0
   pad_header_inputs 1 0
+  pad_slice_scan_inputs 5
 } 1
 check_spares eco
 

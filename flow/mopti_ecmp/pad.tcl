@@ -52,12 +52,10 @@ proc pad_header_inputs {margin {estimate 1}} {
         insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_trial -net_name hold_trial_net
       }
       if {$estimate} {
-        estimate_parasitics -global_routing
       }
       set after [get_property [lindex [find_timing_paths -from $median -path_delay min -scene $corner] 0] slack]
       remove_inserted_buffers $pin $net
       if {$estimate} {
-        estimate_parasitics -global_routing
       }
       dict set added_delay $addition $corner [expr {$after - $before}]
     }
@@ -250,4 +248,72 @@ proc reference_offsets {} {
     puts "hold: reference [get_full_name $reference], at $corner [format %.1f $offset] ps after $nearest/CLK, the register nearest the mean"
   }
   return $offsets
+}
+
+# the slices' scan inputs in mode func. the slice counts an input's minimum delay from the mean
+# clock arrival at its registers, 0 ps for every input in mode func (Slice port budgets), and
+# the planned scan wires to the southern slices, the shortest, with one repeater, arrived up to
+# 1.8 ps earlier than that at FF (flat timing). each input that arrives earlier than its slice's
+# registers less the margin gets the least delay cell in front of the slice's pin that covers it,
+# measured in place. the wires only add delay, so mode shift, whose budget is -75 ps, needs none
+proc pad_slice_scan_inputs {margin} {
+  set cells [lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
+  unset_dont_use $cells
+  set added 0
+  set short_pins 0
+  foreach slice {0 1 2 3 4 5 6 7} {
+    foreach pin [get_pins u_slice$slice/scan_in*] {
+      set name [get_full_name $pin]
+      set needs {}
+      foreach corner $::corners {
+        dict set needs $corner [expr {$margin + [slice_register_arrival $slice $corner] - [pin_data_arrival $name $corner]}]
+      }
+      set need [tcl::mathfunc::max {*}[dict values $needs]]
+      if {$need <= 0} {
+        continue
+      }
+      incr short_pins
+      set net [pin_net $pin]
+      # the planned scan wire is kept out of the repairs; it is opened for the cell alone, and
+      # the wire, the cell and the new net to the pin are kept so again
+      unset_dont_touch [get_nets [$net getName]]
+      set chosen ""
+      foreach cell $cells {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_scan -net_name hold_scan_net
+        set left 0.0
+        foreach corner $::corners {
+          set left [expr {max($left, $margin + [slice_register_arrival $slice $corner] - [pin_data_arrival $name $corner])}]
+        }
+        if {$left <= 0} {
+          set chosen $cell
+          break
+        }
+        remove_inserted_buffers $pin $net
+      }
+      if {$chosen eq ""} {
+        error "hold: no delay cell covers $name, [format %.1f $need] ps short"
+      }
+      set cell_pin [sta::sta_to_db_pin $pin]
+      set_dont_touch [get_nets [list [$net getName] [[$cell_pin getNet] getName]]]
+      set_dont_touch [get_cells [[[[$cell_pin getNet] getFirstOutput] getInst] getName]]
+      incr added
+      puts "hold: $name [format %.1f $need] ps early, $chosen in front of it"
+    }
+  }
+  set_dont_use $::env(PNR_DONT_USE)
+  puts "hold: [llength [get_pins u_slice*/scan_in*]] slice scan inputs, $short_pins early, $added delay cells added"
+}
+
+# the earliest data arrival at a pin, over its rise and fall, from the least-slack path through it
+proc pin_data_arrival {pin corner} {
+  set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay min -scene $corner] 0]
+  if {$path eq ""} {
+    error "hold: no path through $pin in $corner"
+  }
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq $pin} {
+      return [get_property $point arrival]
+    }
+  }
+  error "hold: $pin is not on its own path in $corner"
 }
