@@ -458,8 +458,9 @@ ideal before the clock tree. Each run has a record beside this file.
      - equivalence 6 of 6 items; every check passes but the record of the
        changed RTL's synthesis (8,922 cells against 9,337 recorded)
      - eco1_attempts
-   * - release 1.3, clean checkout of the release commit, ``make signoff``
-       with the release bars, ``make handoff`` and ``make handoff-eco1``
+   * - release runs of 37fdf18, clean checkouts on two machines, ``make
+       signoff`` with the release bars, ``make handoff`` and ``make
+       handoff-eco1``
      - both levels, base and ECO 1
      - GDS, hand-offs, SIGNOFF PASS for all four configurations
      - slice +78.9 ps, top +266.8 ps; ECO slice +62.3 ps (the ECO's path)
@@ -469,7 +470,7 @@ ideal before the clock tree. Each run has a record beside this file.
      - 0
      - two project checks fail: the top's delay cells 636.9 um2 against
        609 um2, and flat timing on six scan inputs in mode ``func`` by up to
-       1.8 ps; 86, 14 and 12 minutes
+       1.8 ps; 86 and 83 minutes
      - release_1_3
    * - the slice's scan inputs at -75 ps of minimum delay in mode ``func``,
        a trial on 37fdf18
@@ -495,3 +496,15 @@ ideal before the clock tree. Each run has a record beside this file.
      - the router's timer adds 37.8 ps and 18.6 ps where the inputs of the
        detect's NAND4xp25 and NOR4xp25 switch together
      - eco1_path_timers
+   * - release 1.3, clean checkout of 8452896, ``make signoff`` with the
+       release bars, ``make handoff`` and ``make handoff-eco1``
+     - both levels, base and ECO 1
+     - GDS, hand-offs, SIGNOFF PASS for all four configurations
+     - slice +78.9 ps, top +266.8 ps; ECO slice +62.3 ps (the ECO's path)
+     - 0
+     - slice +2.5 ps, top +0.48 ps at FF; ECO slice +2.2 ps
+     - 0
+     - 0
+     - one project check fails: the top's delay cells 637.4 um2 against
+       609 um2; flat timing passes, least port margin 10.5 ps; 92 minutes
+     - release_1_3

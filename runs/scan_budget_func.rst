@@ -4,7 +4,7 @@ Scan inputs' minimum delay in mode func
 Why
 ---
 
-In the release run of 1.3 (run record ``release_1_3``) ``make
+In the release runs of 37fdf18 (run record ``release_1_3``) ``make
 check-flat-timing`` fails on six scan inputs in mode ``func`` at FF: three of
 ``u_slice3`` and three of ``u_slice7`` have 0.7 to 1.8 ps less hold slack
 flat than the slice has alone, at 81.5 ps or more of flat hold slack. In mode
@@ -36,7 +36,7 @@ mode ``shift`` did, and the rounds after it place other cells.
    :header-rows: 1
 
    * - Figure
-     - Release 1.3
+     - 37fdf18, release run
      - Trial
    * - slice setup at SS, hold at FF (sign-off)
      - +78.9 ps, +2.5 ps
@@ -79,23 +79,23 @@ slice's new views, is another layout from its placement on (``place.def``
 differs), with a clock tree whose register nearest the mean, the reference of
 its header padding, is another one. The header inputs need close to one
 ``HB4xp67`` at FF (42 ps), so the top's hold ECO added 2,317 more delay cells
-than in the release, and the top's hold cells, cell area and sign-off hold all
+than on 37fdf18, and the top's hold cells, cell area and sign-off hold all
 fail. The trial is not kept.
 
 Second trial: the scan inputs padded in mode shift alone
 ---------------------------------------------------------
 
 The first trial's slice pads its scan inputs in its first hold round, of mode
-``func``, and the release's slice in that round too, for the three whose slack
+``func``, and 37fdf18's slice in that round too, for the three whose slack
 was under the round's 5 ps margin at 0 ps of minimum delay, then in the round
 of mode ``shift``. A second worktree, of 12e3f4e, kept the -75 ps budget and
 left the scan inputs out of the slice's hold rounds of mode ``func``
 (``set_false_path -hold`` from them for the round alone), so that the rounds
 of mode ``shift``, with the same budget, pad them once. The aim was a slice
-that differs from the release's only in those few cells.
+that differs from 37fdf18's only in those few cells.
 
-It does not come out so: the func round then finds 913 endpoints where the
-release's found 916, the shift round inserts 11 cells where it inserted 8, and
+It does not come out so: the func round then finds 913 endpoints where 37fdf18's
+found 916, the shift round inserts 11 cells where it inserted 8, and
 the slice's layout differs from the clock tree stage on (12,369 placed cells,
 1,827.2 um2, 1,158 hold cells of 90.34 um2; mean insertion 114.35 ps at FF).
 The top, placed again on the new views, again takes another reference register
@@ -106,3 +106,11 @@ It was not signed off. The trial is not kept.
 Both trials show that any change of the slice's layout moves the top's header
 padding by thousands of cells, through the top's placement and clock tree,
 while the budget itself costs the slice nothing.
+
+What was kept
+-------------
+
+Release 1.3 (commit 8452896) keeps the slice's 0 ps budget and pads the eight
+early scan inputs at the top instead, in the top's hold ECO, after the header
+padding, so the top's layout up to its routed stage and its header padding
+stay as they were (Mopti-ECMP plan, Hold padding; run record ``release_1_3``).
