@@ -9,7 +9,7 @@ against the slack that the slice predicts alone. The same boundary paths are
 also timed with the top alone, each slice read as a cell of its timing view,
 which is how a chip flow sees the macro.
 
-The figures are from the release run of commit 37fdf18 (run record
+The figures are from the release run of commit 8452896 (run record
 ``release_1_3``), timed by ``make handoff``, except where an earlier release
 is named. Every file named below is written by ``make handoff`` under
 ``build/handoff``, and by ``make handoff-eco1`` under ``build/eco1/handoff``
@@ -185,9 +185,9 @@ slacks themselves). At SS:
      - +4,913.4 / +285.4
      - +199.7 / +147.4
    * - ``u_slice1``
-     - +305.2 / +34.9
+     - +305.5 / +34.9
      - +312.0 / +45.2
-     - +130.8 / +77.5
+     - +130.6 / +77.5
      - +284.4 / +62.6
      - +5,001.4 / +232.5
      - +255.6 / +97.6
@@ -203,19 +203,19 @@ slacks themselves). At SS:
      - +299.8 / +59.3
      - +138.8 / +67.3
      - +130.7 / +36.4
-     - +5,230.8 / -4.5
+     - +5,230.8 / +24.3
      - +276.8 / +86.3
    * - ``u_slice4``
      - +301.0 / +38.2
      - +314.1 / +45.2
      - +126.5 / +78.6
      - +150.8 / +61.0
-     - +4,948.0 / +299.2
+     - +4,947.9 / +299.2
      - +245.3 / +109.4
    * - ``u_slice5``
-     - +297.8 / +34.6
-     - +296.4 / +61.6
-     - +136.8 / +68.7
+     - +297.9 / +34.5
+     - +296.5 / +61.6
+     - +136.7 / +68.7
      - +284.0 / +61.5
      - +5,019.4 / +171.6
      - +241.6 / +113.3
@@ -227,11 +227,11 @@ slacks themselves). At SS:
      - +5,126.2 / +108.6
      - +243.2 / +112.3
    * - ``u_slice7``
-     - +285.3 / +56.3
+     - +285.9 / +56.3
      - +294.6 / +64.8
      - +144.7 / +63.5
-     - +133.5 / +37.5
-     - +5,243.6 / -4.3
+     - +133.3 / +37.5
+     - +5,243.4 / +23.7
      - +285.6 / +77.9
 
 At FF:
@@ -256,7 +256,7 @@ At FF:
    * - ``u_slice1``
      - +347.0 / +14.7
      - +351.1 / +21.9
-     - +144.0 / +89.1
+     - +143.9 / +89.1
      - +332.7 / +30.9
      - +5,130.7 / +121.2
      - +321.4 / +47.4
@@ -271,11 +271,11 @@ At FF:
      - +336.9 / +25.6
      - +342.2 / +31.5
      - +150.9 / +81.0
-     - +264.3 / +31.9
-     - +5,264.2 / -5.8
+     - +264.2 / +31.9
+     - +5,264.2 / +7.5
      - +331.9 / +39.9
    * - ``u_slice4``
-     - +346.4 / +16.8
+     - +346.4 / +16.9
      - +350.8 / +23.0
      - +143.1 / +87.6
      - +267.0 / +30.2
@@ -283,15 +283,15 @@ At FF:
      - +316.3 / +51.8
    * - ``u_slice5``
      - +339.0 / +15.3
-     - +340.0 / +32.1
-     - +149.8 / +80.9
+     - +340.1 / +32.0
+     - +149.8 / +81.0
      - +335.3 / +30.5
      - +5,138.4 / +92.3
      - +314.8 / +53.4
    * - ``u_slice6``
      - +332.0 / +23.1
      - +336.5 / +36.5
-     - +157.2 / +74.2
+     - +157.1 / +74.2
      - +334.7 / +32.2
      - +5,201.0 / +54.3
      - +314.1 / +54.8
@@ -299,31 +299,31 @@ At FF:
      - +335.7 / +26.7
      - +338.1 / +35.1
      - +154.8 / +77.6
-     - +262.1 / +33.6
-     - +5,267.0 / -5.8
+     - +262.0 / +33.6
+     - +5,266.9 / +7.1
      - +335.6 / +36.4
 
 Every functional port of every slice is within its budget in both modes at
-both corners. The least margins are 34.6 ps of hold at SS on the header inputs
+both corners. The least margins are 34.5 ps of hold at SS on the header inputs
 of ``u_slice5``, 14.7 ps of hold at FF on the header inputs of ``u_slice1``,
 and 126.5 ps of setup at SS on the result outputs of ``u_slice4``.
 
-The scan inputs of ``u_slice3`` and ``u_slice7`` are not, in mode ``func``:
-their flat hold slack is 5.8 ps less than the slice predicts from its budget
-at FF and 4.5 ps and 4.3 ps less at SS, although it is at least 77.5 ps at FF
-and 179.9 ps at SS. Their wires from the top's scan ports are the shortest,
-with one planned repeater each (run record ``scan_wires``), so their data
-arrives earlier than the 0 ps minimum input delay that the slice's budget
-gives every input in mode ``func``. ``make check-flat-timing`` reads three
-scan inputs of each of the two slices 0.7 to 1.8 ps under their prediction at
-FF, at 81.5 ps or more of flat hold slack, and fails on them, and passes them
-at SS, because its flat session measures the top's mean clock arrival over
-every register, the slices' included, where the stand-alone constraints take
-sign-off's reference register, and the scan ports' budgets at the top count
-from that mean. A budget for the scan inputs in mode ``func`` taken from the
-planned wires, as in mode ``shift`` (-75 ps), settles the check, but was not
-kept: it changes the slice's layout, and the top's header padding with it
-(run record ``scan_budget_func``).
+The scan ports are within their budgets too. The scan inputs of ``u_slice3``
+and ``u_slice7``, whose wires from the top's scan ports are the shortest, with
+one planned repeater each (run record ``scan_wires``), arrived earlier than the
+0 ps minimum input delay that the slice's budget gives every input in mode
+``func``: in the release runs of 37fdf18 this report read them up to 5.8 ps
+under their budgets at FF and 4.5 ps at SS, and ``make check-flat-timing``
+0.7 to 1.8 ps under at FF, at 77.5 ps or more of flat hold slack. The top's
+hold ECO now puts one ``HB1xp67`` in front of each of these eight pins
+(Mopti-ECMP plan, Hold padding), and they read 7.1 to 7.5 ps over their
+budgets at FF and 23.7 to 24.3 ps at SS; ``make check-flat-timing``, whose
+flat session measures the top's mean clock arrival over every register, the
+slices' included, where the stand-alone constraints take sign-off's reference
+register, reads them at least 10.5 ps over at FF. A budget for the scan inputs
+in mode ``func`` taken from the planned wires, as in mode ``shift`` (-75 ps),
+settles the check as well, but changes the slice's layout, and the top's
+header padding with it (run record ``scan_budget_func``).
 
 In mode ``shift`` the functional ports keep the margins of mode ``func``. The
 scan ports differ. Each figure below is the worst over the ports and
@@ -336,11 +336,11 @@ instances, so the three need not come from one port.
      - ``scan`` setup, flat / budget / flat less budget
      - ``scan`` hold, flat / budget / flat less budget
    * - SS
-     - +4,882.2 / +4,593.5 / +111.2 ps (``u_slice0``)
-     - +179.9 / +109.2 / +70.5 ps (``u_slice3``)
+     - +4,882.1 / +4,593.5 / +111.2 ps (``u_slice0``)
+     - +208.0 / +109.2 / +98.7 ps (``u_slice7``)
    * - FF
      - +5,271.2 / +4,835.8 / +278.6 ps (``u_slice4``)
-     - +77.5 / +7.4 / +69.2 ps (``u_slice3``)
+     - +90.5 / +7.4 / +82.1 ps (``u_slice7``)
 
 Timing views against flat
 -------------------------
@@ -562,15 +562,15 @@ sessions run, reads it at +0.5 ps, where sign-off and OpenSTA read the ECO's
 slice alone at +62.3 ps (``make eco1-paths``). The gap sits in the detect's
 ``NAND4xp25`` and ``NOR4xp25``, to which the router's timer adds 37.8 ps and
 18.6 ps for inputs that switch together, a term that OpenSTA and sign-off do
-not have (``make eco1-paths-router``, run record ``eco1_path_timers``). Every functional port is within its
-budget; the least margins are 33.1 ps of hold at SS and 14.1 ps at FF on the
-header inputs of ``u_slice5`` and ``u_slice1``, and 124.5 ps of setup at SS on
-the result outputs of ``u_slice4``, within 2 ps of the base. The scan inputs of
-``u_slice3`` and ``u_slice7`` in mode ``func`` read 6.5 ps at most under their
-budgets at FF and 5.9 ps at SS, at 77.4 ps or more of flat hold slack, as in
-the base. In mode ``shift`` the least scan margins are +113.1 ps of setup at SS
-and +68.5 ps of hold at FF. The views agree with flat timing within 0.1 ps on
-every interface, at SS and FF, in both modes.
+not have (``make eco1-paths-router``, run record ``eco1_path_timers``).
+Every port is within its budget; the least margins are 33.0 ps of hold at SS
+and 14.1 ps at FF on the header inputs of ``u_slice5`` and ``u_slice1``, and
+124.6 ps of setup at SS on the result outputs of ``u_slice4``, within 2 ps of
+the base. The padded scan inputs
+of ``u_slice3`` and ``u_slice7`` read 6.4 ps or more over their budgets at FF
+and 22.2 ps or more at SS. In mode ``shift`` the least scan margins are
++113.1 ps of setup at SS and +81.4 ps of hold at FF. The views agree with flat
+timing within 0.1 ps on every interface, at SS and FF, in both modes.
 
 Limits of the run
 -----------------

@@ -115,7 +115,7 @@ ECO 1 (reserved entropy labels) is a change of metal in the slice alone, and
 it has a hand-off of its own. ``make handoff-eco1`` writes it into
 ``build/eco1/handoff``, with the same files, names and checks as the table
 above. The base's hand-off in ``build/handoff`` holds the slice without ECO 1.
-Release 1.3 (commit 37fdf18) gives both: ``make handoff`` and ``make
+Release 1.3 (commit 8452896) gives both: ``make handoff`` and ``make
 handoff-eco1`` of its release run (run record ``release_1_3``).
 A chip takes every file from one of the two folders and mixes none, because
 each top's timing views were written with its own slice's views.
@@ -578,7 +578,7 @@ and counts the drop down to its cells and the slices' M6 pins.
      - sign-off of the slice and of ECO 1's slice, run record ``release_1_3``
    * - top, from the bump feed points
      - 1.5% (10.5 mV)
-     - 1.236% (ECO 1: 1.238%)
+     - 1.235% (ECO 1: 1.238%)
      - 1.361% (ECO 1: 1.355%)
      - sign-off of the top and of ECO 1's top, the same record
    * - both levels

@@ -875,7 +875,7 @@ of the logic's power at traffic, and releases 1.0 and 1.1 were judged on it.
 
 Release 1.2 drew 24.21 mW a slice and 214.7 mW in all (run record
 ``release_1_2``). In 1.3 the top's other logic draws 1.1 mW less, on
-2,466 fewer placed cells without the spares, since each header input's port
+2,458 fewer placed cells without the spares, since each header input's port
 buffer also serves as one of its hold delay cells (run record
 ``port_buffer_padding``). ECO 1 adds 0.09 mW a slice and 0.74 mW in all, 0.06
 mW a slice of it in the SRAMs, as the keys of packets with a reserved label,
@@ -903,7 +903,7 @@ below. Release 1.1 at full traffic, 242.1 mW, failed the top's 1.5% at 1.696%
 the first layout of release 1.2 read 1.43% on ``VDD`` and 1.49% on ``VSS``, and
 the centre pair of M7 straps over each slice column (below) brings that to
 1.27% on ``VDD`` and 1.23% on ``VSS`` (8.9 mV and 8.6 mV, run record
-``release_1_2``). Release 1.3 reads 1.236% and 1.361% at 212.5 mW (run record
+``release_1_2``). Release 1.3 reads 1.235% and 1.361% at 212.5 mW (run record
 ``release_1_3``).
 
 The specification's IR drop limits split the budget into 0.5% within a slice
