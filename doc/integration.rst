@@ -702,7 +702,12 @@ laid out by the top's placement, not by its repairs. Each has
 output one more at its port, on wires of twice the usual width between the
 repeaters. These are buffers, so the chains keep the polarities above. Their
 delays, and the budgets derived from them, are given in Slice port budgets,
-section Shift mode. The top needs no hold padding on them.
+section Shift mode. The top needs no hold padding on them in mode ``shift``. In
+mode ``func``, where the slice's scan inputs keep the 0 ps minimum delay of
+every input, the wires to ``u_slice3`` and ``u_slice7`` arrive early, and the
+top's hold ECO puts one ``HB1xp67`` in front of each of those eight slice pins
+(Mopti-ECMP plan, Hold padding). A chip flow that builds its own scan wires to
+the slices should hold the same budget.
 
 The slice's own ``shift`` constraints give its scan ports 4,525 ps in and
 4,675 ps out, with -75 ps of minimum delay both ways (Slice port budgets,
