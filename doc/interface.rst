@@ -511,6 +511,13 @@ slot reaches the read stage of the write's table. Any granted slot that reaches
 that stage while the write is pending performs it, including one granted before
 the write arrived.
 
+A write is pending in every slice from the fifth ``clk`` edge after the
+``ring_clk`` edge that accepts its START, or from the sixth when a synchronizer
+resolves late. An ABORT reaches the slices on the fourth or fifth ``clk`` edge
+after the edge that accepts it. Busy (STATUS bit 0) falls within seven
+``ring_clk`` cycles and three ``clk`` cycles after the last slice has performed
+the write.
+
 Lookups and a write of one entry
    A lookup whose header was presented before the slot that performed the write
    reads the old word, and every later lookup reads the new one. On one
@@ -574,7 +581,8 @@ The node executes a frame whose command word carries its address with the
 response flag clear, and whose three words arrive on three consecutive
 ``ring_clk`` cycles with ``ring_in_first`` on the first only. It forwards it
 with the response flag set and the status filled in. A read returns the
-register in the data word; a write forwards its data word unchanged. Every other
+register in the data word, as the register stands on the ``ring_clk`` edge that
+takes that word, and a write forwards its data word unchanged. Every other
 frame, and any word outside a well-formed frame, is forwarded unchanged.
 
 A sender may leave any number of idle cycles between frames, but none between
@@ -629,9 +637,11 @@ while busy or while the abort level of the last write is still up (1), START
 while the core domain is in reset (2), ABORT with no write in progress (5). A
 CONTROL write with neither bit set is done and changes nothing. An ABORT that
 arrives after the update engine has finished the write, but before busy has
-fallen, is done and changes nothing. The abort level (STATUS bit 2) falls no
-later than the ``ring_clk`` edge after the one on which busy falls, so a START
-is refused with code 1 for at most one cycle after busy has fallen.
+fallen, is done and clears nothing. The abort level (STATUS bit 2) rises with an
+accepted ABORT unless the node has already seen the engine finish the write. It
+falls when the node sees the engine finish, which can be before busy falls, and
+no later than the ``ring_clk`` edge after the one on which busy falls, so a
+START is refused with code 1 for at most one cycle after busy has fallen.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -660,12 +670,13 @@ is refused with code 1 for at most one cycle after busy has fallen.
      - STATUS
      - read
      - bit 0 busy, bit 1 core domain in reset, bit 2 abort requested, bits 15:8
-       slices still pending
+       slices still pending; other bits read as 0
      -
    * - 0x0007
      - APPLIED
      - read
-     - bits 7:0, one per slice, the slices that applied the last finished write
+     - bits 7:0, one per slice, the slices that applied the last finished write;
+       other bits read as 0
      - 0
 
 Busy is set from an accepted START until the update engine has finished the
@@ -702,19 +713,25 @@ Ring reset alone
    The node's registers return to their reset values and the frames inside the
    node are lost. ``ring_ready`` falls on the first ``ring_clk`` edge after
    ``ring_rst_n`` falls and rises on the third or fourth edge after it rises.
-   Ring words are taken only while ``ring_ready`` is high. A word that is not
+   Ring words are taken only while ``ring_ready`` is high. A frame whose data
+   word is taken in the last cycle before ``ring_ready`` falls is executed, and
+   only the command word of its response leaves the node. A word that is not
    taken is not forwarded, and a frame whose first word came before
-   ``ring_ready`` rose is not executed. A write that the engine finishes after
-   a ring reset still sets APPLIED when busy falls. A write already
-   taken by the update engine goes on to its end, or until an abort. STATUS
-   shows busy until the engine's busy level has fallen, so a START is refused
-   until then, and an acknowledge of that write is never taken for a later one.
-   ABORT is accepted in that state. Lookups are not affected.
+   ``ring_ready`` rose is not executed. A write already taken by the update
+   engine goes on to its end, or until an abort. If the engine finishes it
+   after ``ring_ready`` has risen, APPLIED is set when busy falls. If it
+   finishes while ``ring_ready`` is low, APPLIED stays 0, and within three
+   ``ring_clk`` cycles of the rise either can happen. STATUS shows busy until
+   the engine's busy level has fallen, so a START is refused until then, and an
+   acknowledge of that write is never taken for a later one. ABORT is accepted
+   in that state. Lookups are not affected.
 
 Both resets
    Both sides start from their reset values and no write is pending. If the
    two resets overlap while a write is in progress, APPLIED may afterwards
-   name the slices that had applied it before the reset.
+   name the slices that had applied it before the reset. The same holds for a
+   core reset that follows a ring reset before the engine has finished the
+   write.
 
 Scan chains
 -----------

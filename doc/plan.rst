@@ -393,17 +393,26 @@ Slice ports
      - inner
      - the slice's four chains
 
-All slice ports are registered inside the slice, and each top-side end is a
-station, engine or reset register, so each boundary path is a register, a short
-wire and a register. The Slice port budgets derive each port's budget from that
-before the slice hardens, and the budgets must hold for all eight placements in
-both orientations. They carry the planned skew of up to 13 ps either way between
-a station register and its slice register, and the on-chip variation of the
-clock path that each side does not share. At FF this leaves all boundary bits
-short of hold. The padding is therefore placed on one named side only, the
-slice's side, between each input pin and its register and between each output
-register and its pin. The top adds none, and the padding's area is counted in
-the slice outline.
+All slice ports are registered inside the slice. The header, grant, write and
+reset inputs act one cycle after the port. A write or abort presented in cycle
+``w`` is held, or acts, from cycle ``w + 1``, so a slot at the write's table in
+cycle ``w + 1`` performs it, even against an abort. The first header and grant
+taken after ``rst_n`` rises are those of its second cycle high. With ``rst_n``
+low from cycle ``r``, the results due in cycles ``r`` and ``r + 1`` still leave
+and no later one does. The engine sends a new write only after every slice has
+answered the last one or a core reset has cleared it, and it can raise
+``wr_abort`` in the write's own cycle.
+
+The top-side end of each port is a station, engine or reset register, so each
+boundary path is a register, a short wire and a register. The Slice port budgets
+derive each port's budget from that path before the slice hardens, and the
+budgets must hold for all eight placements in both orientations. They carry the
+planned skew of up to 13 ps either way between a station register and its slice
+register, and the on-chip variation of the clock path that each side does not
+share. At FF this leaves all boundary bits short of hold. The padding is
+therefore placed on one named side only, the slice's side, between each input
+pin and its register and between each output register and its pin. The top adds
+none, and the padding's area is counted in the slice outline.
 
 Floorplan
 ---------
