@@ -47,10 +47,11 @@ set_output_delay {*}$ring -max 4000 [get_ports {scan_out[41]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[41]}]
 
 # resets
-# rst_n reaches only the clear pins of its two-flop synchronizer, which
-# removes metastability on release, so it is bounded and has no hold check
+# rst_n reaches only the clear pins of two-flop synchronizers, the core's on
+# clk and the ring node's on ring_clk, which remove metastability on release,
+# so it is bounded and has no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# no hold relation between the raw reset and clk
+# no hold relation between the raw reset and either clock
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise, into the ring node's synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
@@ -66,9 +67,9 @@ set held_command [get_pins {u_update_engine.held_table*/D u_update_engine.held_a
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_sync
 # a first stage has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
-# the command is held from START until the ack is seen, and the engine loads
-# it two clk edges after the first stage takes write_request, which rose on
-# the same ring_clk edge as the command
+# the command is loaded only by an accepted START and held while busy is set,
+# and the engine loads it two or more clk edges after the first stage takes
+# write_request, which rose on or after the command's ring_clk edge
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $held_command
 # held data changes only while the engine does not sample it
 set_false_path -hold -from [get_clocks ring_clk] -to $held_command
@@ -82,8 +83,11 @@ set held_applied [get_pins {u_ring_node.applied*/D}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $level_sync
 # a first stage has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks clk] -to $level_sync
-# the applied mask is stable while busy is low, and the node copies it only on
-# the synchronized fall of busy
+# the engine changes the applied mask only on capturing a write and while
+# busy, never in reset. the node copies it when its own busy falls, which
+# needs the synchronized ack and busy low with no core reset seen since the
+# request fell, so the engine has been idle for two ring_clk edges and
+# captures nothing until the next START
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $held_applied
 # held data changes only while the node does not sample it
 set_false_path -hold -from [get_clocks clk] -to $held_applied

@@ -546,7 +546,9 @@ Abort across a core reset
    A core reset clears the update engine's record of which slices have applied
    the write, and the node still requests it, so the engine takes it again when
    the core leaves reset. If ABORT is up by then, the engine finishes the write
-   at once, without sending it, and APPLIED reads 0. Slices that applied the
+   at once, without sending it, and APPLIED reads 0. An abort level that had
+   already fallen before the reset is not raised again, so the write is then
+   performed in full. Slices that applied the
    write before the reset keep the new word, so after such an abort software
    writes the entry's old word again to bring all eight slices back into step.
 
@@ -707,7 +709,11 @@ Core reset alone
    accepted before the core reset is still requested by the node, so the
    update engine takes it again once the core leaves reset and performs it in
    full. Slices that had applied it apply it again, which leaves the same
-   words.
+   words. Busy stays set until then, however short the reset and in whatever
+   phase of the write it comes, and APPLIED takes the outcome of the write
+   performed after the reset. A core reset that begins less than one
+   ``ring_clk`` cycle before busy falls may find the write finished, and the
+   reset then acts as on a write that has ended.
 
 Ring reset alone
    The node's registers return to their reset values and the frames inside the

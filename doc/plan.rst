@@ -91,9 +91,11 @@ both clocks are timed at 10 ns. The SDC is written in ps and fF, the kit's
 units.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the ports. Each is synchronized
-once in the top, by two flops that assert at once and release on the clock,
-instantiated through a wrapper module. These flops are the only ones with an
-asynchronous reset and are kept off the scan chains. The other reset registers
+in the top to its own clock by two flops that assert at once and release on the
+clock, instantiated through a wrapper module. ``rst_n`` also clears a second
+such pair in the ring node, on ``ring_clk``, through which the node sees a core
+reset of any width. These flops are the only ones with an asynchronous reset
+and are kept off the scan chains. The other reset registers
 use a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 Only control state is reset, as the interface specification lists.
 
@@ -309,7 +311,8 @@ Crossing
    the synchronized acknowledge and the synchronized engine busy are all low,
    and STATUS busy is their OR. After a ring reset alone the node therefore
    reports busy until a write still held in the core has drained, and never
-   takes that write's acknowledge for a later one. ABORT crosses the same way.
+   takes that write's acknowledge for a later one. Across a core reset the
+   node holds busy as the engine's paragraph below describes. ABORT crosses the same way.
    The slices-pending bits and the core-reset bit cross through two flops each,
    and the applied bits travel with the acknowledge. The bundle's paths are
    bounded by a maximum delay within the specification's 1.0 ns.
@@ -320,6 +323,19 @@ Engine
    and raises its acknowledge when all eight have answered. After a core reset
    alone the engine finds the node's request still high, takes the same write
    again and performs it in full.
+
+   A core reset clears the engine's busy and acknowledge. The engine captures
+   nothing while it is held in reset, so the held command and the applied mask
+   keep their values. The node's own synchronizer of ``rst_n`` clears at once,
+   and the engine clears its levels three or four ``clk`` edges after ``rst_n``
+   falls, so the node sees the reset no later than it sees the cleared levels.
+   While the write that the node accepted is open, the node then raises its
+   request again and holds busy. It takes an acknowledge only after the core
+   has been out of reset for three ``ring_clk`` edges, by which time an
+   acknowledge from before the reset has left the synchronizer. Busy therefore
+   falls only after a write performed in full since the last core reset. A
+   ring reset closes the node's record of the write, so a later core reset
+   does not raise the request again.
 
 Slice
    A slice holds one pending write. A configuration write (table 3) takes effect

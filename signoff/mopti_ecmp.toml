@@ -95,7 +95,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each is asynchronous at the pins and reaches only the clear pins of a two-flop reset synchronizer of its own clock"
+reason = "each is asynchronous at the pins and reaches only the clear pins of two-flop reset synchronizers. ring_rst_n reaches the ring node's own, and rst_n the core's on clk and the ring node's core reset synchronizer on ring_clk, which lets the node see a core reset of any width"
 
 [[crossing]]
 scheme = "other"
@@ -118,12 +118,12 @@ reason = "the engine's ack, busy and pending bits and core_ready reach the ring 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.command_table*", "u_ring_node.command_address*", "u_ring_node.command_data*"]
-reason = "the command is held from START until the ack is seen, and the engine loads it under the synchronized write_request"
+reason = "the command is loaded only by an accepted START and held while busy is set, and the engine loads it under the synchronized write_request, which rose with or after the command"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_update_engine.applied*"]
-reason = "the applied mask is stable while busy is low, and the node loads it on the synchronized fall of busy"
+reason = "the engine changes the applied mask only on capturing a write and while busy, never in reset, and the node loads it when its own busy falls, which needs the synchronized ack and busy low with no core reset seen since the node's request fell, so the engine has been idle for two ring_clk edges and captures nothing until the next START"
 
 [[inserted]]
 hold = { scan_en = 0 }

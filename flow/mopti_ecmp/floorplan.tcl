@@ -227,7 +227,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # the reset synchronizers have asynchronous flops, which have no scan twin. the swap replaces
 # the flops, so it comes before the regions take them in
-scan_swap scan_en {u_core_reset.u_sync.* u_ring_node.u_reset_sync.*}
+scan_swap scan_en {u_core_reset.u_sync.* u_ring_node.u_reset_sync.* u_ring_node.u_core_reset_sync.*}
 
 # regions, for what the placer left in the wrong place unaided: the registers across the slices'
 # inner pins, which it drew up to 100 um along the spine towards the logic they feed, the ring

@@ -6,6 +6,7 @@ module ecmp_ring_node
   input  logic ring_clk,
   input  logic ring_rst_n,
   output logic ring_ready,
+  input  logic core_rst_n,
 
   input  logic ring_in_valid,
   input  logic ring_in_first,
@@ -75,8 +76,15 @@ module ecmp_ring_node
   logic [TableCodeWidth-1:0] staged_table;
   logic [WriteAddressWidth-1:0] staged_address;
   logic finished;
+  logic write_open;
   logic busy_last;
   logic [Pipelines-1:0] applied;
+
+  logic core_released;
+  logic core_up;
+  logic [1:0] core_history;
+  logic core_steady;
+  logic ack_taken;
 
   // ring reset
   ecmp_reset_sync u_reset_sync (
@@ -117,7 +125,30 @@ module ecmp_ring_node
     );
   end
 
-  assign busy = write_request | ack_seen | engine_busy_seen;
+  // core reset as seen from the ring
+  // the synchronizer clears at once on rst_n, so a core reset of any width
+  // reaches core_up, whose register takes the asynchronous fall as node_rst_n
+  // takes the ring reset's
+  ecmp_reset_sync u_core_reset_sync (
+    .clk(ring_clk),
+    .rst_n(core_rst_n),
+    .rst_n_sync(core_released)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    core_up <= core_released;
+    core_history <= {core_history[0], core_up};
+  end
+
+  // the engine clears ack and busy three or four clk edges after rst_n falls,
+  // so core_up falls no later than ack_seen and busy_seen do. an ack raised
+  // before the reset has left ack_seen by the third edge with core_up high
+  assign core_steady = core_up & (&core_history);
+  assign ack_taken = ack_seen & core_steady;
+
+  // a write stays busy across a core reset until the engine has performed it
+  // again after the reset
+  assign busy = write_request | ack_seen | engine_busy_seen | (write_open & !core_steady);
 
   // frame decode, once the data word is at the input
   assign command_word = line_data[1];
@@ -237,19 +268,23 @@ module ecmp_ring_node
   end
 
   // handshake with the update engine
-  // an ABORT after the ack was seen finds the write finished and raises
-  // nothing, and any abort level left up falls once busy is low
+  // a core reset during the node's own write raises the request again, and
+  // only an ack taken with the core steady ends it. an ABORT after that ack
+  // finds the write finished and raises nothing, and any abort level left up
+  // falls once busy is low
   always_ff @(posedge ring_clk) begin
     if (!node_rst_n) begin
       write_request <= 1'b0;
       write_abort <= 1'b0;
       finished <= 1'b0;
+      write_open <= 1'b0;
       busy_last <= 1'b0;
       applied <= '0;
     end else begin
-      write_request <= (write_request | start) & !ack_seen;
-      write_abort <= (write_abort | (abort_request & !finished)) & busy & !ack_seen;
-      finished <= (finished | ack_seen) & busy;
+      write_request <= (write_request | start | (write_open & !core_steady)) & !ack_taken;
+      write_abort <= (write_abort | (abort_request & !finished)) & busy & !ack_taken;
+      finished <= (finished | ack_taken) & busy & core_steady;
+      write_open <= start | (write_open & busy);
       busy_last <= busy;
       if (busy_last && !busy) begin
         applied <= engine_applied;

@@ -56,8 +56,10 @@ module ecmp_update_engine
 
   // handshake
   // ack falls only once both ring levels are seen low, so neither can still
-  // be up in the ring domain when the node accepts the next START
-  assign capture = request_seen & !busy;
+  // be up in the ring domain when the node accepts the next START. nothing is
+  // captured in reset, so the held command and the applied mask keep their
+  // values there
+  assign capture = rst_n & request_seen & !busy;
   assign finish = busy & !ack & (pending == '0);
   assign withdraw = ack & !request_seen & !abort_seen;
   assign abort_pulse = abort_seen & !abort_last & (pending != '0);
@@ -91,7 +93,7 @@ module ecmp_update_engine
     end
   end
 
-  // applied mask, stable while busy is low
+  // applied mask, cleared on capture and changed only while busy
   always_ff @(posedge clk) begin
     for (int s = 0; s < Pipelines; s++) begin
       if (capture) begin

@@ -470,6 +470,7 @@ module mopti_ecmp
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_ready(ring_ready),
+    .core_rst_n(rst_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_first(ring_in_first),
     .ring_in_data(ring_in_data),
