@@ -454,6 +454,7 @@ module mopti_ecmp_tb;
     int status;
     logic [15:0] read_data;
     int taken_cycle;
+    real decided;
   } frame_record_t;
 
   typedef struct {
@@ -600,6 +601,8 @@ module mopti_ecmp_tb;
           ring_expect[ring_cycle + 3] = expect_word;
           frames[word.frame].outstanding++;
           frames[word.frame].taken_cycle = cycle;
+          // the node takes the word on the next rising edge
+          if (word.index == 2) frames[word.frame].decided = $realtime + ring_period_ns / 2.0;
           if (word.frame == start_frame && word.index == 2) write_start = cycle;
         end
         frame_settle(word.frame);
@@ -645,6 +648,7 @@ module mopti_ecmp_tb;
       record.status = -1;
       record.read_data = 'x;
       record.taken_cycle = -1;
+      record.decided = -1.0;
       frames[id] = record;
       foreach (words[i]) begin
         ring_word_t word;
@@ -1346,7 +1350,275 @@ module mopti_ecmp_tb;
 
       both_resets(hot_member, 1, 0, 1, 1);
       both_resets(70, 5, 1, 0, 0);
+
+      // resets across the end of a write: group 8 always misses, group 7 always reaches the hot next hop
+      traffic(20, 100);
+      table_write(TABLE_DESCRIPTOR, 8, descriptor_word(0, 0, 0, 0, 0));
+      table_write(TABLE_DESCRIPTOR, 7, descriptor_word(1, hot_member, 1, 0, 1));
+      settle();
+      reset_sweeps();
       drain();
+    endtask
+
+    // core resets across the end of a write
+
+    typedef struct {
+      int cycle;
+      int pipeline;
+      hop_t hop;
+    } result_t;
+
+    result_t trial_results [$];
+    bit trial_logging;
+    bit trial_stuck;
+    real reset_falls [$];
+    real reset_rises [$];
+
+    // results by the cycle of their header
+    task log_results();
+      while (trial_logging) begin
+        @(negedge clk);
+        #(period_ns * 0.1);
+        for (int p = 0; p < PIPELINES; p++)
+          if (res_valid[p] === 1'b1) trial_results.push_back('{cycle - LATENCY, p, res_data[p]});
+      end
+    endtask
+
+    // headers of later cycles were all presented after the moment
+    function int cycle_at(real moment);
+      return cycle - int'($floor(($realtime - moment) / period_ns));
+    endfunction
+
+    // rst_n falls within one clk period before the moment and stays low for length cycles
+    task reset_near(real moment, int length);
+      if (moment - $realtime > 1.25 * period_ns) #(moment - $realtime - 1.25 * period_ns);
+      core_reset_fall();
+      reset_falls.push_back($realtime);
+      run_cycles(length);
+      core_reset_rise();
+      wait_core_ready();
+      reset_rises.push_back($realtime);
+    endtask
+
+    function logic [63:0] fresh_word(int unsigned table_code, int unsigned address);
+      hop_t hop;
+      hop_t old_hop = table_code == TABLE_CONFIG ? current[0].miss : current[0].next_hop[address][47:0];
+      do hop = {test_rng.word32(), test_rng.word32()}; while (hop === old_hop || hop === '0);
+      return table_code == TABLE_CONFIG ? 64'(hop) : next_hop_word(1, hop);
+    endfunction
+
+    // a write with a core reset offset ns after the START's edge and, unless second_offset is
+    // negative, another one second_offset ns after core_ready has risen from the first. STATUS is
+    // read back to back from the START until busy is clear. A reset followed by a read that still
+    // shows busy must be followed by the whole write, so busy falls only after core_ready has risen
+    // and every later lookup gets the new value. A reset whose next read is clear may have found
+    // the write finished, which leaves the configuration at its reset values. The new value is
+    // then accepted only if busy fell after core_ready rose, as the engine may have done the write
+    // again. APPLIED must read 0xFF in every case.
+    task reset_trial(int unsigned table_code, int unsigned address, logic [63:0] data, real offset, int length,
+                     real second_offset, int second_length, string name, output bit met_last);
+      bit is_config = table_code == TABLE_CONFIG;
+      real span = offset + length * period_ns + 60.0;
+      real start_edge;
+      real cleared;
+      int ids [$];
+      int reads [$];
+      int id;
+      int status;
+      int next = 0;
+      int first;
+      int last;
+      bit met [$];
+      real met_read [$];
+      hop_t fresh = data[47:0];
+      hop_t expected;
+      bit [7:0] applied = '0;
+      int counted [PIPELINES];
+      int differing [PIPELINES];
+      hop_t seen [PIPELINES];
+      logic [15:0] value;
+      string what;
+      string outcome;
+      string problems = "";
+      string pipelines = "";
+      string values = "";
+      hop_t common = '0;
+      bit mixed = 0;
+      met_last = 0;
+      if (trial_stuck) return;
+
+      if (second_offset >= 0) span = span + second_offset + second_length * period_ns + 60.0;
+      // headers during a configuration write, an empty granted slot in every cycle during a table write
+      if (is_config) traffic(20, 0);
+      else traffic(0, 100);
+      stage(table_code, address, data, ids);
+      open_write(table_code, address, data);
+      trial_results.delete();
+      reset_falls.delete();
+      reset_rises.delete();
+      trial_logging = 1;
+      fork
+        log_results();
+      join_none
+
+      // the reads queued with the START last until the resets are over
+      id = post_start(1);
+      repeat (int'(span / (3.0 * ring_period_ns)) + 3)
+        reads.push_back(post_frame(command_word(0), REGISTER_STATUS, '0));
+      while (frames[id].decided < 0.0) @(negedge clk);
+      start_edge = frames[id].decided;
+      if (offset >= 0) reset_near(start_edge + offset, length);
+      if (second_offset >= 0) reset_near(reset_rises[0] + second_offset, second_length);
+      staged_wait(ids);
+      start_wait(id, STATUS_DONE, status);
+      if (status != STATUS_DONE) begin
+        trial_logging = 0;
+        trial_stuck = 1;
+        cancel_write();
+        return;
+      end
+
+      forever begin
+        ring_wait(reads[next]);
+        expect_status(reads[next], STATUS_DONE, $sformatf("%s: STATUS read", name));
+        value = frames[reads[next]].read_data;
+        check_status_word(value, name);
+        if (!value[0]) break;
+        next++;
+        if (next == 100) begin
+          fail($sformatf("%s: busy still set after 100 STATUS reads", name));
+          trial_logging = 0;
+          trial_stuck = 1;
+          return;
+        end
+        while (reads.size() - next < 3) reads.push_back(post_frame(command_word(0), REGISTER_STATUS, '0));
+      end
+      cleared = frames[reads[next]].decided;
+
+      // the ring's view of each reset, times from the START's edge
+      what = $sformatf("%s, START at %0.1f ns", name, start_edge);
+      foreach (reset_falls[k]) begin
+        met.push_back(0);
+        met_read.push_back(0.0);
+        for (int i = next - 1; i >= 0; i--) begin
+          if (frames[reads[i]].decided <= reset_falls[k]) break;
+          met[k] = 1;
+          met_read[k] = frames[reads[i]].decided;
+        end
+        what = {what, $sformatf(", %0d-cycle reset at +%0.1f ns (%s)", k == 0 ? length : second_length,
+                                reset_falls[k] - start_edge,
+                                met[k] ? $sformatf("busy in the read at +%0.1f ns", met_read[k] - start_edge)
+                                       : "next read clear")};
+        if (met[k] && cleared <= reset_rises[k])
+          problems = {problems, $sformatf("; busy clear in the read at +%0.1f ns, before core_ready rose at +%0.1f ns",
+                                          cleared - start_edge, reset_rises[k] - start_edge)};
+      end
+      last = reset_falls.size() - 1;
+      if (last >= 0) met_last = met[last];
+
+      // lookups presented after busy fell and after the last reset, while APPLIED is read
+      id = post_frame(command_word(0), REGISTER_APPLIED, '0);
+      traffic(100, 0);
+      run_cycles(16);
+      traffic(0, 0);
+      ring_wait(id);
+      expect_status(id, STATUS_DONE, $sformatf("%s: APPLIED read", name));
+      value = frames[id].read_data;
+      if (value !== 16'h00FF) problems = {problems, $sformatf("; APPLIED %04h, expected 00FF", value)};
+      run_cycles(LATENCY + 1);
+      trial_logging = 0;
+      first = cycle_at(cleared);
+      if (last >= 0 && cycle_at(reset_rises[last]) > first) first = cycle_at(reset_rises[last]);
+      expected = fresh;
+      if (is_config && last >= 0 && !met_last) begin
+        bit replayed = 0;
+        bit found = 0;
+        foreach (trial_results[i]) begin
+          if (found || trial_results[i].cycle <= first) continue;
+          found = 1;
+          replayed = trial_results[i].hop === fresh && cleared > reset_rises[last];
+        end
+        if (!replayed) expected = '0;
+      end
+      foreach (counted[p]) begin
+        counted[p] = 0;
+        differing[p] = 0;
+        seen[p] = '0;
+        applied[p] = 1;
+      end
+      foreach (trial_results[i]) begin
+        result_t result = trial_results[i];
+        if (result.cycle <= first) continue;
+        counted[result.pipeline]++;
+        if (result.hop !== fresh) applied[result.pipeline] = 0;
+        if (result.hop !== expected) begin
+          differing[result.pipeline]++;
+          seen[result.pipeline] = result.hop;
+        end
+      end
+      for (int p = 0; p < PIPELINES; p++) begin
+        if (counted[p] == 0) begin
+          problems = {problems, $sformatf("; no lookup on pipeline %0d after busy fell", p)};
+          applied[p] = 0;
+        end
+        if (differing[p] > 0) begin
+          if (pipelines != "" && seen[p] !== common) mixed = 1;
+          if (pipelines == "") common = seen[p];
+          pipelines = {pipelines, $sformatf(" %0d", p)};
+          values = {values, $sformatf(" %0d:%s", p, hop_text(seen[p]))};
+        end
+      end
+      if (pipelines != "") begin
+        outcome = hop_text(expected);
+        if (expected !== fresh) outcome = {outcome, " (reset value)"};
+        if (mixed) problems = {problems, $sformatf("; lookups after busy fell expected %s, seen%s", outcome, values)};
+        else problems = {problems, $sformatf("; lookups after busy fell on pipelines%s expected %s, seen %s", pipelines,
+                                             outcome, hop_text(common))};
+      end
+
+      if (problems != "") fail({what, problems});
+      // the checker follows what the slices returned, so that a lost write fails once
+      finish_write(applied, 0);
+      settle();
+    endtask
+
+    // short resets from just after the START's edge to past the fall of busy, a second reset
+    // across the end of the write that the engine took again after a first one, then long resets
+    task reset_sweeps();
+      string names [2] = '{"miss next hop", "next hop"};
+      string phases [3] = '{"short reset", "second reset", "long reset"};
+      int unsigned codes [2] = '{TABLE_CONFIG, TABLE_NEXT_HOP};
+      int unsigned addresses [2] = '{4, hot_next_hop};
+      int unsigned groups [2] = '{8, 7};
+      bit met_last;
+      trial_stuck = 0;
+      foreach (phases[phase]) begin
+        foreach (codes[k]) begin
+          int trials = 0;
+          int met = 0;
+          int failed = failures;
+          traffic_groups = {groups[k]};
+          if (phase == 0)
+            reset_trial(codes[k], addresses[k], fresh_word(codes[k], addresses[k]), -1, 0, -1, 0, names[k], met_last);
+          if (phase == 1) begin
+            for (int offset = 0; offset <= 84; offset += 3) begin
+              reset_trial(codes[k], addresses[k], fresh_word(codes[k], addresses[k]), 6, 3, offset, 3, names[k],
+                          met_last);
+              trials++;
+              met += met_last;
+            end
+          end else begin
+            for (int offset = 4; offset <= 64; offset += offset < 32 ? 2 : 4) begin
+              reset_trial(codes[k], addresses[k], fresh_word(codes[k], addresses[k]), offset, phase == 0 ? 3 : 120,
+                          -1, 0, names[k], met_last);
+              trials++;
+              met += met_last;
+            end
+          end
+          note($sformatf("%s, %s: %0d trials, last reset met by busy in %0d, %0d failed", names[k], phases[phase],
+                         trials, met, failures - failed));
+        end
+      end
     endtask
 
     // both resets fall together while slice 7 holds a write, then rise core first or ring first.
