@@ -264,8 +264,9 @@ $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%.sha
 	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/$*.tcl,$(TOP_BUILD)/logs/$*.log)
 	@grep -h "^stage" $(TOP_BUILD)/logs/$*.log || true
 
-# global and detailed route into routed.odb, then the hold ECO on the extracted wires, fill and
-# extraction, into final.odb, final.def, final.spef and final.v
+# global and detailed route into routed.odb, then the hold ECO on the extracted wires into
+# padded.odb, and a second hold round on the padded layout's, fill and extraction, into
+# final.odb, final.def, final.spef and final.v
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/stamps/route.sha
 	$(top_env) $(call pnr_cmd,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/route.log)
 	@grep -h "^stage" $(TOP_BUILD)/logs/route.log
@@ -282,9 +283,25 @@ $(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/routed.odb $(TOP_ECO_SPEF) $(TOP_SLICE
   $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/pad.tcl flow/common/eco.tcl flow/common/blocks.tcl $(TOP_TCL) FORCE
 	$(call stamp,$(pnr_settings))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco.sha
+$(TOP_BUILD)/padded.odb: $(TOP_BUILD)/stamps/eco.sha
 	$(handoff_env) $(top_env) ECO_SPEF=$(TOP_ECO_SPEF) $(call pnr_cmd,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/eco.log)
-	@grep -h "^stage\|^eco\|^boundary [a-z]*:" $(TOP_BUILD)/logs/eco.log
+	@grep -h "^eco" $(TOP_BUILD)/logs/eco.log
+
+# sign-off's parasitics of the padded layout, at FF, for the second round
+TOP_MEND_SPEF := $(TOP_BUILD)/mend_parasitics/parasitics/FF.spef
+$(TOP_MEND_SPEF): $(TOP_BUILD)/padded.odb $(TOP_SLICE_VIEWS)
+	rm -rf $(TOP_BUILD)/mend_parasitics
+	signoff run signoff/$(TOP).toml -D layout=$(TOP_BUILD)/padded --only parasitics --out $(TOP_BUILD)/mend_parasitics \
+	  -j $(SIGNOFF_JOBS) > $(TOP_BUILD)/logs/mend_parasitics.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/mend_parasitics.log; exit 1; }
+	@test -s $@ || { echo "$@: not written"; exit 1; }
+
+$(TOP_BUILD)/stamps/mend.sha: $(TOP_BUILD)/padded.odb $(TOP_MEND_SPEF) $(TOP_SLICE_VIEWS) $(TOP_SDC_ALL) $(TOP_SHIFT_SDC) \
+  $(TOP_FLOW)/mend.tcl flow/common/eco.tcl flow/common/blocks.tcl $(TOP_TCL) FORCE
+	$(call stamp,$(pnr_settings))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/mend.sha
+	$(handoff_env) $(top_env) MEND_SPEF=$(TOP_MEND_SPEF) $(call pnr_cmd,$(TOP_FLOW)/mend.tcl,$(TOP_BUILD)/logs/mend.log)
+	@grep -h "^stage\|^eco\|^boundary [a-z]*:" $(TOP_BUILD)/logs/mend.log
 
 # GDS with the slice's own GDS in each slice and the kit's cell layouts. the slice's LEF goes by
 # its full path, since the reader takes a relative one from the DEF's folder

@@ -1080,7 +1080,13 @@ routed layout, in a session with the fast corner alone and with sign-off's
 register libraries, as sign-off times it. The slice's ECO extracts its own
 parasitics. The top's reads sign-off's parasitics of the routed layout, because
 its own extraction gives the clock about 6% less delay and read the header
-inputs up to 5 ps too well.
+inputs up to 5 ps too well. The ECO routes its cells, and the nets of every cell
+that it resized or moved, after its measurements, which left four header inputs
+up to 0.3 ps short in sign-off. A second round on sign-off's parasitics of the
+padded layout therefore pads what is under 1 ps. It reads the constraints again
+once the parasitics are in, so that the budgets count from the register that
+sign-off takes as nearest the mean, and not from the one chosen on the
+placement's estimates, which read the header inputs 2.3 ps short.
 
 The header and grant inputs are the top's main padding. Their budget counts from
 the reference register that the specification's budgets name, the register
@@ -1113,9 +1119,10 @@ timing). The hold ECO compares each scan input's earliest arrival with its
 slice's registers' mean clock arrival, the pin's clock arrival and the
 insertion of the slice's views, as the clock script does, and puts the least
 delay cell that covers the difference and 5 ps of margin in front of the
-slice's pin, measured in place. On the layout of 1.3 that is one ``HB1xp67``
-on each of the eight scan inputs of ``u_slice3`` and ``u_slice7``, which by
-the ECO's measure arrive 6.0 to 8.4 ps early; the flat check read up to 1.8 ps
+slice's pin, measured in place. On the present layout that is one
+``HB1xp67`` on each of the eight scan inputs of ``u_slice3`` and ``u_slice7``,
+which by the ECO's measure arrive 1.0 to 10.4 ps early (6.0 to 8.4 ps on the
+layout of 1.3); the flat check read up to 1.8 ps
 and the hand-off's flat report up to 5.8 ps, each against its own reference.
 The planned wire, the cell and the short net to the pin are kept out of the
 later repairs. The other scan inputs, and mode ``shift``, whose budget is
@@ -1395,8 +1402,9 @@ expected to print 8 and 12.
        single grant, and lookups before and after on all eight pipelines
    * - ``+test=core_reset``
      - a core reset alone in mid-traffic, a header in the first cycle of
-       ``core_ready``, a write interrupted and replayed, and staging writes
-       refused while busy
+       ``core_ready``, a write interrupted and replayed, staging writes
+       refused while busy, and a core reset swept across the end of a
+       configuration write and of a table write
    * - ``+test=ring_reset``
      - a ring reset alone while pipeline 7 withholds grants, a START refused
        until the held write drains, and a frame in the first cycle of

@@ -24,31 +24,4 @@ eco_hold 1 {M2 M7} $::env(ECO_SPEF) {
   pad_slice_scan_inputs 5
 } 1
 check_spares eco
-
-# filler and decap in the strips and the spine, the only rows, supplies joined
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
-  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement
-check_spares final
-
-# saved ahead of extraction, which drops the router's patches
-save_stage final
-write_verilog -remove_cells {TAPCELL_* DECAP* FILLER*} $build/final.v
-
-# extracted timing, the same parasitics read for each corner
-extract_parasitics
-write_spef $build/final.spef
-read_spefs $build/final.spef
-report_stage final
-report_clock_tree final
-set views {}
-foreach corner $corners {
-  dict set views $corner $::env(SLICE_VIEW_DIR)/ecmp_slice_$corner.lib
-}
-report_block_boundaries final ecmp_slice $views clk
-puts "stage final: [format %.1f [sta::worst_slack -max]] ps"
-
-# the shift mode on the same parasitics
-read_sdc $::env(SHIFT_SDC_FILE)
-report_stage final_shift
+save_stage padded
