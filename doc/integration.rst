@@ -479,7 +479,7 @@ that keeps within them at each corner meets the top's setup and hold.
      - 4,000 ps of the 10 ns shift cycle, also in mode ``func``
      - 0 ps
    * - ``rst_n``, ``ring_rst_n``
-     - 1,000 ps to the reset synchronizer, without clock latency
+     - 1,000 ps to the reset synchronizers, without clock latency
      - no hold check
 
 The constraints drive every input with ``BUFx2_ASAP7_75t_L`` and load every
@@ -501,9 +501,10 @@ Resets and ready outputs
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 active low and may be asserted and released at any time, independently of
 each other and of the other clock. Each enters a two-flop synchronizer of its
-own clock, whose flops assert at once and release on the clock. Their four
-flops are the only ones with an asynchronous reset, and every other register
-resets synchronously. ``clk`` must therefore run while ``rst_n`` is low for
+own clock, whose flops assert at once and release on the clock. ``rst_n`` also
+enters a third one, on ``ring_clk`` in the ring node, so that the node sees a
+core reset of any width during a write. Their six flops are the only ones with
+an asynchronous reset, and every other register resets synchronously. ``clk`` must therefore run while ``rst_n`` is low for
 the core to be reset, and ``ring_clk`` likewise for the ring node. The ready
 outputs follow the resets as the interface specification, Resets of one
 domain, fixes them.

@@ -1121,9 +1121,10 @@ insertion of the slice's views, as the clock script does, and puts the least
 delay cell that covers the difference and 5 ps of margin in front of the
 slice's pin, measured in place. On the present layout that is one
 ``HB1xp67`` on each of the eight scan inputs of ``u_slice3`` and ``u_slice7``,
-which by the ECO's measure arrive 1.0 to 10.4 ps early (6.0 to 8.4 ps on the
-layout of 1.3); the flat check read up to 1.8 ps
-and the hand-off's flat report up to 5.8 ps, each against its own reference.
+which by the ECO's measure arrive 1.0 to 10.4 ps early. On the layout of 1.3
+they arrived 6.0 to 8.4 ps early by that measure, and unpadded the flat check
+read them up to 1.8 ps early and the hand-off's flat report up to 5.8 ps, each
+against its own reference.
 The planned wire, the cell and the short net to the pin are kept out of the
 later repairs. The other scan inputs, and mode ``shift``, whose budget is
 -75 ps, need none.
