@@ -508,3 +508,17 @@ ideal before the clock tree. Each run has a record beside this file.
      - one project check fails: the top's delay cells 637.4 um2 against
        609 um2; flat timing passes, least port margin 10.5 ps; 92 minutes
      - release_1_3
+   * - core reset at the end of a write: the repaired RTL, the top laid out
+       again with a second hold round, then a clean checkout of ec0348c,
+       ``make signoff`` with the release bars and both hand-offs
+     - top, base and ECO 1
+     - GDS, hand-offs, SIGNOFF PASS for all four configurations
+     - slice +78.9 ps, top +244.7 ps; ECO slice +62.3 ps (the ECO's path)
+     - 0
+     - slice +2.5 ps, top +1.09 ps at FF; ECO slice +2.2 ps
+     - 0
+     - 0
+     - one project check fails: the top's hold cells, 9,483 cells and
+       760.0 um2 against 8,065 and 609 um2; flat timing passes, least port
+       margin 13.2 ps; 46 minutes
+     - core_reset_write
