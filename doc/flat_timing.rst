@@ -9,9 +9,9 @@ against the slack that the slice predicts alone. The same boundary paths are
 also timed with the top alone, each slice read as a cell of its timing view,
 which is how a chip flow sees the macro.
 
-The figures are from the release run of commit 8452896 (run record
-``release_1_3``), timed by ``make handoff``, except where an earlier release
-is named. Every file named below is written by ``make handoff`` under
+The figures are from the clean-clone run of commit ec0348c (run record
+``core_reset_write``), timed by ``make handoff``, except where a release is
+named. Every file named below is written by ``make handoff`` under
 ``build/handoff``, and by ``make handoff-eco1`` under ``build/eco1/handoff``
 for ECO 1's design (section ECO 1).
 
@@ -127,38 +127,39 @@ From ``flat_timing/summary.tsv``:
      - SS
      - +78.6 ps
      - 0
-     - +18.6 ps
-     - +266.9 ps
-     - +18.6 ps
+     - +25.4 ps
+     - +244.8 ps
+     - +25.4 ps
    * - ``func``
      - FF
-     - +356.5 ps
+     - +344.7 ps
      - 0
-     - +0.5 ps
-     - +356.5 ps
-     - +0.5 ps
+     - +1.1 ps
+     - +344.7 ps
+     - +1.1 ps
    * - ``shift``
      - SS
-     - +326.8 ps
+     - +360.5 ps
      - 0
-     - +18.6 ps
-     - +326.8 ps
-     - +18.6 ps
+     - +25.4 ps
+     - +360.5 ps
+     - +25.4 ps
    * - ``shift``
      - FF
-     - +670.4 ps
+     - +687.3 ps
      - 0
-     - +0.5 ps
-     - +670.4 ps
-     - +0.5 ps
+     - +1.1 ps
+     - +687.3 ps
+     - +1.1 ps
 
 The flat design has no violation in either mode at either corner. The flat
 WNS at SS in mode ``func`` (+78.6 ps) lies inside a slice, the slice's own
-worst path (+78.9 ps at sign-off), since the top with views has +266.9 ps. The
-top with views gives the top's sign-off figures within 0.1 ps in mode ``func``
-(+266.8 ps and +0.48 ps). In mode ``shift`` the router's timer gives 6.3 ps
-less setup slack at SS and 2.7 ps less at FF than sign-off (+333.1 ps and
-+673.1 ps), as in releases 1.1 and 1.2. That difference was not traced.
+worst path (+78.9 ps at sign-off), since the top with views has +244.8 ps. The
+top with views gives the top's sign-off figures within 0.1 ps in both modes
+(+244.7 ps and +1.09 ps in mode ``func``, +360.5 ps and +687.4 ps of setup in
+mode ``shift``). On the layouts of releases 1.1 to 1.3 the router's timer read
+6.3 ps less setup slack at SS in mode ``shift`` than sign-off, and 2.7 ps less
+at FF; on this layout it reads the same. That difference was not traced.
 
 Slice ports against their budgets
 ---------------------------------
@@ -178,61 +179,61 @@ slacks themselves). At SS:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +298.2 / +34.9
-     - +299.5 / +57.6
-     - +139.4 / +67.2
-     - +153.9 / +38.3
-     - +4,913.4 / +285.4
-     - +199.7 / +147.4
+     - +298.3 / +38.7
+     - +304.6 / +52.7
+     - +135.9 / +69.4
+     - +155.1 / +48.5
+     - +4,894.4 / +280.1
+     - +217.2 / +132.2
    * - ``u_slice1``
-     - +305.5 / +34.9
-     - +312.0 / +45.2
-     - +130.6 / +77.5
-     - +284.4 / +62.6
-     - +5,001.4 / +232.5
-     - +255.6 / +97.6
+     - +298.9 / +38.8
+     - +292.1 / +63.1
+     - +140.1 / +65.2
+     - +265.1 / +62.2
+     - +4,986.0 / +201.5
+     - +279.0 / +78.2
    * - ``u_slice2``
-     - +287.8 / +44.2
-     - +289.9 / +68.1
-     - +148.8 / +59.1
-     - +281.6 / +37.5
-     - +5,104.7 / +126.5
-     - +272.1 / +91.7
+     - +283.9 / +38.3
+     - +288.1 / +69.3
+     - +151.4 / +55.9
+     - +281.7 / +47.8
+     - +5,110.9 / +117.8
+     - +243.5 / +114.2
    * - ``u_slice3``
-     - +287.5 / +50.6
-     - +299.8 / +59.3
-     - +138.8 / +67.3
-     - +130.7 / +36.4
-     - +5,230.8 / +24.3
-     - +276.8 / +86.3
+     - +294.8 / +40.5
+     - +303.3 / +55.1
+     - +143.3 / +63.0
+     - +105.5 / +37.5
+     - +5,233.5 / +27.7
+     - +282.2 / +80.7
    * - ``u_slice4``
-     - +301.0 / +38.2
-     - +314.1 / +45.2
-     - +126.5 / +78.6
-     - +150.8 / +61.0
-     - +4,947.9 / +299.2
-     - +245.3 / +109.4
+     - +302.7 / +37.0
+     - +305.7 / +50.1
+     - +133.5 / +72.3
+     - +167.3 / +59.2
+     - +4,924.0 / +273.5
+     - +251.2 / +105.0
    * - ``u_slice5``
-     - +297.9 / +34.5
-     - +296.5 / +61.6
-     - +136.7 / +68.7
-     - +284.0 / +61.5
-     - +5,019.4 / +171.6
-     - +241.6 / +113.3
+     - +297.4 / +41.0
+     - +304.7 / +52.0
+     - +134.4 / +71.2
+     - +283.1 / +61.3
+     - +5,006.7 / +191.1
+     - +238.4 / +115.3
    * - ``u_slice6``
-     - +284.3 / +47.6
-     - +289.7 / +68.1
-     - +150.6 / +56.8
-     - +283.7 / +46.3
-     - +5,126.2 / +108.6
-     - +243.2 / +112.3
+     - +287.6 / +42.6
+     - +297.8 / +60.8
+     - +139.1 / +65.2
+     - +284.0 / +43.6
+     - +5,098.5 / +109.7
+     - +246.6 / +110.0
    * - ``u_slice7``
-     - +285.9 / +56.3
-     - +294.6 / +64.8
-     - +144.7 / +63.5
-     - +133.3 / +37.5
-     - +5,243.4 / +23.7
-     - +285.6 / +77.9
+     - +293.9 / +39.3
+     - +300.2 / +58.6
+     - +141.5 / +68.1
+     - +148.2 / +45.5
+     - +5,232.7 / +28.9
+     - +287.0 / +75.4
 
 At FF:
 
@@ -247,66 +248,66 @@ At FF:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +341.7 / +14.9
-     - +344.3 / +28.6
-     - +148.8 / +83.0
-     - +268.0 / +30.5
-     - +5,078.9 / +155.5
-     - +294.9 / +70.4
+     - +342.1 / +17.5
+     - +344.9 / +27.6
+     - +148.4 / +82.5
+     - +265.8 / +29.5
+     - +5,071.3 / +151.4
+     - +302.6 / +63.9
    * - ``u_slice1``
-     - +347.0 / +14.7
-     - +351.1 / +21.9
-     - +143.9 / +89.1
-     - +332.7 / +30.9
-     - +5,130.7 / +121.2
-     - +321.4 / +47.4
+     - +341.4 / +18.2
+     - +339.2 / +32.1
+     - +150.6 / +80.4
+     - +328.1 / +30.8
+     - +5,118.3 / +103.0
+     - +332.6 / +36.8
    * - ``u_slice2``
-     - +332.5 / +22.3
-     - +335.1 / +37.6
-     - +157.5 / +74.2
-     - +334.3 / +33.2
-     - +5,193.9 / +56.7
-     - +328.4 / +42.2
+     - +333.6 / +17.7
+     - +337.6 / +35.1
+     - +155.3 / +76.3
+     - +334.0 / +33.0
+     - +5,194.2 / +58.8
+     - +315.3 / +54.3
    * - ``u_slice3``
-     - +336.9 / +25.6
-     - +342.2 / +31.5
-     - +150.9 / +81.0
-     - +264.2 / +31.9
-     - +5,264.2 / +7.5
-     - +331.9 / +39.9
+     - +337.9 / +19.5
+     - +343.1 / +29.8
+     - +153.4 / +78.1
+     - +248.8 / +31.6
+     - +5,264.1 / +6.0
+     - +335.1 / +36.5
    * - ``u_slice4``
-     - +346.4 / +16.9
-     - +350.8 / +23.0
-     - +143.1 / +87.6
-     - +267.0 / +30.2
-     - +5,092.5 / +156.4
-     - +316.3 / +51.8
+     - +345.4 / +15.7
+     - +347.7 / +24.5
+     - +145.6 / +86.1
+     - +274.0 / +29.1
+     - +5,072.8 / +145.4
+     - +317.2 / +51.4
    * - ``u_slice5``
-     - +339.0 / +15.3
-     - +340.1 / +32.0
-     - +149.8 / +81.0
-     - +335.3 / +30.5
-     - +5,138.4 / +92.3
-     - +314.8 / +53.4
+     - +341.7 / +18.7
+     - +346.2 / +26.2
+     - +147.0 / +84.2
+     - +336.0 / +29.8
+     - +5,127.6 / +99.1
+     - +313.6 / +54.0
    * - ``u_slice6``
-     - +332.0 / +23.1
-     - +336.5 / +36.5
-     - +157.1 / +74.2
-     - +334.7 / +32.2
-     - +5,201.0 / +54.3
-     - +314.1 / +54.8
+     - +339.6 / +19.4
+     - +342.6 / +30.8
+     - +149.6 / +81.0
+     - +334.9 / +32.8
+     - +5,187.8 / +56.0
+     - +315.5 / +53.7
    * - ``u_slice7``
-     - +335.7 / +26.7
-     - +338.1 / +35.1
-     - +154.8 / +77.6
-     - +262.0 / +33.6
-     - +5,266.9 / +7.1
-     - +335.6 / +36.4
+     - +337.1 / +18.5
+     - +341.7 / +31.6
+     - +152.3 / +80.7
+     - +262.7 / +31.4
+     - +5,261.5 / +6.6
+     - +336.9 / +34.6
 
 Every functional port of every slice is within its budget in both modes at
-both corners. The least margins are 34.5 ps of hold at SS on the header inputs
-of ``u_slice5``, 14.7 ps of hold at FF on the header inputs of ``u_slice1``,
-and 126.5 ps of setup at SS on the result outputs of ``u_slice4``.
+both corners. The least margins are 37.0 ps of hold at SS and 15.7 ps at FF on
+the header inputs of ``u_slice4``, and 105.5 ps of setup at SS on the write
+inputs of ``u_slice3``.
 
 The scan ports are within their budgets too. The scan inputs of ``u_slice3``
 and ``u_slice7``, whose wires from the top's scan ports are the shortest, with
@@ -316,11 +317,11 @@ one planned repeater each (run record ``scan_wires``), arrived earlier than the
 under their budgets at FF and 4.5 ps at SS, and ``make check-flat-timing``
 0.7 to 1.8 ps under at FF, at 77.5 ps or more of flat hold slack. The top's
 hold ECO now puts one ``HB1xp67`` in front of each of these eight pins
-(Mopti-ECMP plan, Hold padding), and they read 7.1 to 7.5 ps over their
-budgets at FF and 23.7 to 24.3 ps at SS; ``make check-flat-timing``, whose
+(Mopti-ECMP plan, Hold padding), and they read 6.0 to 6.6 ps over their
+budgets at FF and 27.7 to 28.9 ps at SS; ``make check-flat-timing``, whose
 flat session measures the top's mean clock arrival over every register, the
 slices' included, where the stand-alone constraints take sign-off's reference
-register, reads them at least 10.5 ps over at FF. A budget for the scan inputs
+register, reads them at least 13.2 ps over at FF. A budget for the scan inputs
 in mode ``func`` taken from the planned wires, as in mode ``shift`` (-75 ps),
 settles the check as well, but changes the slice's layout, and the top's
 header padding with it (run record ``scan_budget_func``).
@@ -336,11 +337,11 @@ instances, so the three need not come from one port.
      - ``scan`` setup, flat / budget / flat less budget
      - ``scan`` hold, flat / budget / flat less budget
    * - SS
-     - +4,882.1 / +4,593.5 / +111.2 ps (``u_slice0``)
-     - +208.0 / +109.2 / +98.7 ps (``u_slice7``)
+     - +4,842.9 / +4,593.5 / +104.9 ps (``u_slice0``)
+     - +217.4 / +109.2 / +102.7 ps (``u_slice3``)
    * - FF
-     - +5,271.2 / +4,835.8 / +278.6 ps (``u_slice4``)
-     - +90.5 / +7.4 / +82.1 ps (``u_slice7``)
+     - +5,262.1 / +4,835.8 / +280.2 ps (``u_slice0``)
+     - +88.9 / +7.4 / +81.0 ps (``u_slice3``)
 
 Timing views against flat
 -------------------------
@@ -510,17 +511,17 @@ within 0.1 ps for setup and hold on every interface, at SS and FF and in both
 modes (run record ``slice_clock_root``). Views written from such a layout need
 no hold margin for this effect.
 
-On the layouts of release 1.3 the views agree with flat timing within 0.1 ps
-for setup and hold on every interface and instance, at SS and FF in both modes
-(``flat_timing/interfaces.tsv``), and so do the views of ECO 1's slice (section
-ECO 1).
+On the layouts of release 1.3 and of ec0348c the views agree with flat timing
+within 0.1 ps for setup and hold on every interface and instance, at SS and FF
+in both modes (``flat_timing/interfaces.tsv``), and so do the views of ECO 1's
+slice (section ECO 1).
 
 ECO 1
 -----
 
 ``make handoff-eco1`` times ECO 1's design in the same way, with the ECO
 slice's netlist, parasitics and views in all eight places and the base's top,
-into ``build/eco1/handoff/flat_timing``. From the same release run:
+into ``build/eco1/handoff/flat_timing``. From the same run:
 
 .. list-table::
    :header-rows: 1
@@ -534,27 +535,27 @@ into ``build/eco1/handoff/flat_timing``. From the same release run:
    * - ``func``
      - SS
      - +0.5 ps
-     - +18.6 ps
-     - +266.9 ps
-     - +18.6 ps
+     - +25.4 ps
+     - +244.8 ps
+     - +25.4 ps
    * - ``func``
      - FF
-     - +356.5 ps
-     - +0.5 ps
-     - +356.5 ps
-     - +0.5 ps
+     - +344.7 ps
+     - +1.1 ps
+     - +344.7 ps
+     - +1.1 ps
    * - ``shift``
      - SS
-     - +326.8 ps
-     - +18.6 ps
-     - +326.8 ps
-     - +18.6 ps
+     - +360.5 ps
+     - +25.4 ps
+     - +360.5 ps
+     - +25.4 ps
    * - ``shift``
      - FF
-     - +670.4 ps
-     - +0.5 ps
-     - +670.4 ps
-     - +0.5 ps
+     - +687.3 ps
+     - +1.1 ps
+     - +687.3 ps
+     - +1.1 ps
 
 Flat TNS is 0 in every mode and corner. The flat WNS at SS in mode ``func``
 lies inside a slice, on the ECO's path: the router's timer, in which these
@@ -562,14 +563,13 @@ sessions run, reads it at +0.5 ps, where sign-off and OpenSTA read the ECO's
 slice alone at +62.3 ps (``make eco1-paths``). The gap sits in the detect's
 ``NAND4xp25`` and ``NOR4xp25``, to which the router's timer adds 37.8 ps and
 18.6 ps for inputs that switch together, a term that OpenSTA and sign-off do
-not have (``make eco1-paths-router``, run record ``eco1_path_timers``).
-Every port is within its budget; the least margins are 33.0 ps of hold at SS
-and 14.1 ps at FF on the header inputs of ``u_slice5`` and ``u_slice1``, and
-124.6 ps of setup at SS on the result outputs of ``u_slice4``, within 2 ps of
-the base. The padded scan inputs
-of ``u_slice3`` and ``u_slice7`` read 6.4 ps or more over their budgets at FF
-and 22.2 ps or more at SS. In mode ``shift`` the least scan margins are
-+113.1 ps of setup at SS and +81.4 ps of hold at FF. The views agree with flat
+not have (``make eco1-paths-router``, run record ``eco1_path_timers``). Every
+port is within its budget; the least margins are 35.5 ps of hold at SS and 15.0
+ps at FF on the header inputs of ``u_slice4``, and 103.5 ps of setup at SS on
+the write inputs of ``u_slice3``, within 2 ps of the base. The padded scan
+inputs of ``u_slice3`` and ``u_slice7`` read 5.3 ps or more over their budgets
+at FF and 26.2 ps or more at SS. In mode ``shift`` the least scan margins are
++106.8 ps of setup at SS and +80.3 ps of hold at FF. The views agree with flat
 timing within 0.1 ps on every interface, at SS and FF, in both modes.
 
 Limits of the run
