@@ -234,7 +234,8 @@ Not done
 --------
 
 The top's hold-cell targets are missed and stay open. The surviving mutant is
-not proved equal to the design. Sign-off's gate-level runs passed the
+not proved equal to the design. No run has an ABORT whose level fell before a
+core reset, after which the node requests the write again without it. Sign-off's gate-level runs passed the
 ``core_reset`` run with its sweep on the synthesized and the routed netlists
 of the top (seeds 1 to 3 and the all-ones start), as they did every other
 run.
