@@ -546,11 +546,11 @@ Abort across a core reset
    A core reset clears the update engine's record of which slices have applied
    the write, and the node still requests it, so the engine takes it again when
    the core leaves reset. If ABORT is up by then, the engine finishes the write
-   at once, without sending it, and APPLIED reads 0. An abort level that had
-   already fallen before the reset is not raised again, so the write is then
-   performed in full. Slices that applied the
+   at once, without sending it, and APPLIED reads 0. Slices that applied the
    write before the reset keep the new word, so after such an abort software
    writes the entry's old word again to bring all eight slices back into step.
+   An abort level that had already fallen before the reset (STATUS bit 2) is
+   not raised again, and the write is then performed in full.
 
 Ring node
 ---------
