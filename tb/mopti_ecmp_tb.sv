@@ -1357,6 +1357,7 @@ module mopti_ecmp_tb;
       table_write(TABLE_DESCRIPTOR, 7, descriptor_word(1, hot_member, 1, 0, 1));
       settle();
       reset_sweeps();
+      abort_resets();
       drain();
     endtask
 
@@ -1619,6 +1620,280 @@ module mopti_ecmp_tb;
                          trials, met, failures - failed));
         end
       end
+    endtask
+
+    // ABORT across a core reset
+
+    typedef enum int {ABORT_NO_RESET, ABORT_ENDED, ABORT_UP, ABORT_EITHER, ABORT_FALLEN} abort_state_t;
+
+    real status_offsets [$];
+    logic [15:0] status_words [$];
+    bit abort_stuck;
+
+    function string pipeline_list(bit [7:0] pipelines);
+      string text = "";
+      if (pipelines == 8'hFF) return " 0 to 7";
+      for (int p = 0; p < PIPELINES; p++) if (pipelines[p]) text = {text, $sformatf(" %0d", p)};
+      return text == "" ? " none" : text;
+    endfunction
+
+    function string any_of(string options [$]);
+      string text = options.size() > 0 ? options[0] : "";
+      for (int i = 1; i < options.size(); i++) text = {text, " or ", options[i]};
+      return text;
+    endfunction
+
+    // Slice 7 holds a descriptor write when ABORT is taken, and STATUS is read back to back from gap
+    // idle cycles after it. Unless offset is negative, rst_n falls within one clk period before
+    // offset ns after the ABORT's edge, stays low for length cycles, and every pipeline grants from
+    // its rise on. A read on the first ring_clk edge after the fall shows STATUS as it stood at the
+    // fall, otherwise the last read before it stands in. Busy clear there, or in every read from one
+    // ring cycle after the fall, means that the abort ended the write (APPLIED 7F). An abort level
+    // down there calls for the write in full (APPLIED FF), and a level still up in the last read
+    // before rst_n rose for the write ended at once (APPLIED 0). A level that fell during the reset
+    // allows either of these two.
+    task abort_trial(int gap, real offset, int length, string name, output abort_state_t state);
+      string names [5] = '{"no reset", "write ended", "abort level up", "abort level fell in the reset",
+                           "abort level down"};
+      logic [31:0] base_word = current[0].descriptor[hot_group];
+      logic [31:0] word = descriptor_word(1, hot_member, 1, 0, 1);
+      real span = offset >= 0.0 ? offset + length * period_ns : 0.0;
+      real abort_edge;
+      real fall = -1.0;
+      real released = -1.0;
+      real ready = -1.0;
+      real cleared;
+      real time_at = 0.0;
+      // busy and the abort level from the ABORT on
+      logic [15:0] word_at = 16'h8005;
+      bit read_at = 0;
+      bit exact = 0;
+      bit busy_met = 0;
+      bit raised = 0;
+      bit up_at_release = 0;
+      bit allow_ended = 0;
+      bit allow_dropped = 0;
+      bit allow_full = 0;
+      bit applied_allowed;
+      bit lookups_allowed;
+      bit outcome_allowed;
+      int reads [$];
+      int id;
+      int next = 0;
+      int old_before [PIPELINES];
+      int new_before [PIPELINES];
+      bit [7:0] newer = '0;
+      logic [15:0] value;
+      logic [15:0] applied;
+      string what;
+      string applied_options [$];
+      string lookup_options [$];
+      state = ABORT_NO_RESET;
+      if (base_word === word) word = descriptor_word(1, 70, 5, 1, 0);
+      status_offsets.delete();
+      status_words.delete();
+      if (abort_stuck) return;
+
+      traffic(10, 100);
+      pipeline_traffic(7, 10, 0, 30);
+      run_cycles(20);
+      start_write(TABLE_DESCRIPTOR, hot_group, word);
+      wait_pending(8'h80);
+
+      id = post_frame(command_word(1), REGISTER_CONTROL, CONTROL_ABORT);
+      reads.push_back(post_gapped({command_word(0), 16'(REGISTER_STATUS), 16'h0000}, {1'b1, 1'b0, 1'b0}, {gap, 0, 0},
+                                  0));
+      repeat (int'(span / (3.0 * ring_period_ns)) + 3)
+        reads.push_back(post_frame(command_word(0), REGISTER_STATUS, '0));
+      while (frames[id].decided < 0.0) @(negedge clk);
+      abort_edge = frames[id].decided;
+      if (offset >= 0.0) begin
+        real moment = abort_edge + offset;
+        if (moment - $realtime > 1.25 * period_ns) #(moment - $realtime - 1.25 * period_ns);
+        core_reset_fall();
+        fall = $realtime;
+        run_cycles(length);
+        traffic(10, 100);
+        core_reset_rise();
+        released = $realtime;
+        wait_core_ready();
+        ready = $realtime;
+      end
+      ring_wait(id);
+      expect_status(id, STATUS_DONE, $sformatf("%s: ABORT", name));
+
+      forever begin
+        ring_wait(reads[next]);
+        expect_status(reads[next], STATUS_DONE, $sformatf("%s: STATUS read", name));
+        value = frames[reads[next]].read_data;
+        check_status_word(value, name);
+        status_offsets.push_back(frames[reads[next]].decided - abort_edge);
+        status_words.push_back(value);
+        if (!value[0]) break;
+        next++;
+        if (next == 100) begin
+          fail($sformatf("%s: busy still set after 100 STATUS reads", name));
+          abort_stuck = 1;
+          finish_write(8'h7F, 0);
+          settle();
+          return;
+        end
+        while (reads.size() - next < 3) reads.push_back(post_frame(command_word(0), REGISTER_STATUS, '0));
+      end
+      cleared = frames[reads[next]].decided;
+
+      // what the reads around the reset allow
+      if (fall >= 0.0) begin
+        foreach (status_offsets[i]) begin
+          real moment = abort_edge + status_offsets[i];
+          if (moment < fall || (!exact && moment < fall + ring_period_ns)) begin
+            read_at = 1;
+            exact = moment > fall;
+            time_at = status_offsets[i];
+            word_at = status_words[i];
+            if (moment < fall) continue;
+          end
+          if (moment >= fall + ring_period_ns && status_words[i][0]) busy_met = 1;
+          if (status_words[i][2]) raised = 1;
+          if (moment < released) up_at_release = status_words[i][2];
+        end
+      end
+      if (fall < 0.0) begin
+        allow_ended = 1;
+      end else if (!word_at[0] || !busy_met) begin
+        state = ABORT_ENDED;
+        allow_ended = 1;
+      end else if (!word_at[2]) begin
+        state = ABORT_FALLEN;
+        allow_full = 1;
+      end else begin
+        state = up_at_release ? ABORT_UP : ABORT_EITHER;
+        allow_dropped = 1;
+        allow_full = !up_at_release;
+      end
+
+      what = $sformatf("%s: ABORT at %0.3f ns", name, abort_edge);
+      if (fall >= 0.0)
+        what = {what, $sformatf(", rst_n fell at +%0.1f ns (%s), rose at +%0.1f ns, core_ready at +%0.1f ns",
+                                fall - abort_edge,
+                                read_at ? $sformatf("STATUS %04h at +%0.1f ns", word_at, time_at)
+                                        : "no read since the ABORT",
+                                released - abort_edge, ready - abort_edge)};
+      what = {what, $sformatf(", busy clear at +%0.1f ns", cleared - abort_edge)};
+
+      if (state == ABORT_FALLEN && raised) fail({what, ": abort level down at the reset and up again after it"});
+      if (busy_met && cleared < ready)
+        fail({what, ": busy still set a ring cycle after the reset fell, but clear before core_ready rose"});
+
+      // lookups presented after busy fell, while APPLIED is read
+      id = post_frame(command_word(0), REGISTER_APPLIED, '0);
+      traffic(0, 0);
+      run_cycles(LATENCY + 2);
+      for (int p = 0; p < PIPELINES; p++) begin
+        old_before[p] = distinct_old[p];
+        new_before[p] = distinct_new[p];
+      end
+      traffic(100, 0);
+      run_cycles(24);
+      traffic(0, 0);
+      run_cycles(LATENCY + 2);
+      ring_wait(id);
+      expect_status(id, STATUS_DONE, $sformatf("%s: APPLIED read", name));
+      applied = frames[id].read_data;
+
+      for (int p = 0; p < PIPELINES; p++) begin
+        int olds = distinct_old[p] - old_before[p];
+        int news = distinct_new[p] - new_before[p];
+        newer[p] = olds + news > 0 ? switched[p] : p != 7 || (allow_full && !allow_dropped);
+        if (olds + news == 0)
+          fail({what, $sformatf(": no lookup on pipeline %0d after busy fell told old from new", p)});
+        else if (olds > 0 && news > 0)
+          fail({what, $sformatf(": pipeline %0d changed to the new word after busy fell", p)});
+      end
+      if (allow_ended) applied_options.push_back("007F");
+      if (allow_dropped) applied_options.push_back("0000");
+      if (allow_full) applied_options.push_back("00FF");
+      if (allow_ended || allow_dropped) lookup_options.push_back(pipeline_list(8'h7F));
+      if (allow_full) lookup_options.push_back(pipeline_list(8'hFF));
+      applied_allowed = (allow_ended && applied === 16'h007F) || (allow_dropped && applied === 16'h0000) ||
+                        (allow_full && applied === 16'h00FF);
+      lookups_allowed = ((allow_ended || allow_dropped) && newer == 8'h7F) || (allow_full && newer == 8'hFF);
+      outcome_allowed = (allow_ended && applied === 16'h007F && newer == 8'h7F) ||
+                        (allow_dropped && applied === 16'h0000 && newer == 8'h7F) ||
+                        (allow_full && applied === 16'h00FF && newer == 8'hFF);
+      if (!applied_allowed) fail({what, $sformatf(": APPLIED %04h, expected %s", applied, any_of(applied_options))});
+      if (!lookups_allowed)
+        fail({what, $sformatf(": lookups after busy fell show the new word on pipelines%s, expected on%s",
+                              pipeline_list(newer), any_of(lookup_options))});
+      if (applied_allowed && lookups_allowed && !outcome_allowed)
+        fail({what, $sformatf(": APPLIED %04h with the new word on pipelines%s", applied, pipeline_list(newer))});
+      note($sformatf("%s, %s, APPLIED %04h, new word on pipelines%s", what, names[state], applied,
+                     pipeline_list(newer)));
+
+      // the checker follows the slices, and unless all eight took the word the old one goes back
+      finish_write(newer, 0);
+      settle();
+      if (newer == 8'hFF) return;
+      traffic(10, 100);
+      start_write(TABLE_DESCRIPTOR, hot_group, base_word);
+      complete_write(8'hFF, 1, 0);
+      settle();
+    endtask
+
+    // core resets just after an ABORT taken while slice 7 holds a write, then in the ring cycles
+    // between the fall of the abort level and that of busy. Three aborts without a reset, with the
+    // STATUS reads on each ring phase, find those cycles.
+    task abort_resets();
+      real fractions [6] = '{0.05, 0.95, 0.65, 0.35, 0.2, 0.8};
+      real early [2] = '{period_ns + 0.5, ring_period_ns + period_ns + 1.0};
+      int window [$];
+      int first_down = NEVER;
+      string cycles_text = "";
+      int counts [5] = '{0, 0, 0, 0, 0};
+      abort_state_t state;
+      abort_stuck = 0;
+      traffic_groups = {hot_group};
+
+      foreach (early[k]) begin
+        abort_trial(0, early[k], 60, "ABORT just before a core reset", state);
+        counts[state]++;
+      end
+
+      for (int gap = 0; gap < 3; gap++) begin
+        abort_trial(gap, -1.0, 0, "ABORT without a reset", state);
+        foreach (status_offsets[i]) begin
+          int cycles = int'($floor(status_offsets[i] / ring_period_ns + 0.5));
+          bit known = 0;
+          foreach (window[j]) if (window[j] == cycles) known = 1;
+          if (status_words[i][0] && !status_words[i][2] && !known) window.push_back(cycles);
+          if (!status_words[i][2] && cycles < first_down) first_down = cycles;
+        end
+      end
+      window.sort();
+      foreach (window[j]) cycles_text = {cycles_text, $sformatf(" %0d", window[j])};
+      if (window.size() == 0) begin
+        note("no STATUS read showed the abort level down with busy set");
+        window.push_back(first_down == NEVER ? 3 : first_down);
+      end else begin
+        note($sformatf("abort level down with busy set in the reads%s ring cycles after the ABORT", cycles_text));
+      end
+
+      // four resets in the ring cycles that end on the first and the last read in the window, two
+      // in the cycle after it
+      foreach (fractions[k]) begin
+        int cycles = k < 4 ? window[k % 2 == 0 ? 0 : window.size() - 1] : window[window.size() - 1] + 1;
+        real offset = (cycles - 1) * ring_period_ns + period_ns + fractions[k] * (ring_period_ns - period_ns - 0.5);
+        abort_trial((cycles - 3) % 3, offset, 60, $sformatf("core reset %0d to %0d ring cycles after ABORT", cycles - 1,
+                                                           cycles), state);
+        counts[state]++;
+      end
+
+      note({$sformatf("ABORT across a core reset: abort level up in %0d, falling in the reset in %0d,",
+                      counts[ABORT_UP], counts[ABORT_EITHER]),
+            $sformatf(" down in %0d, write ended in %0d", counts[ABORT_FALLEN], counts[ABORT_ENDED])});
+      if (counts[ABORT_UP] == 0) fail("ABORT across a core reset: no reset found the abort level up");
+      if (counts[ABORT_FALLEN] == 0)
+        fail("ABORT across a core reset: no reset fell between the fall of the abort level and that of busy");
     endtask
 
     // both resets fall together while slice 7 holds a write, then rise core first or ring first.
