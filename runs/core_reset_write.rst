@@ -82,6 +82,14 @@ from a first one. STATUS is read back to back from the START.
 
 The other eleven runs pass on the repaired RTL with seeds 1, 2 and 3.
 
+The run ends with ABORT across a core reset (commit 5d3ed5b): with the
+abort level still up at the reset APPLIED must read 0000, and with the level
+already fallen and busy still set the write must be performed again in full
+(APPLIED 00FF, the new word on all eight pipelines, the level never up
+again). Seeds 1 to 10 pass on the repaired RTL. A copy of the RTL, outside the
+tree, that raises the abort level again when the node re-requests the write
+fails 12 checks in each of seeds 1 to 8.
+
 The top's mutants in sign-off pass their bar with one survivor, the mutant
 that never resets the first flop of the new synchronizer. At 1 ns and 10 ns
 it only releases ``core_up`` one ``ring_clk`` edge earlier, and the three
@@ -230,12 +238,22 @@ depend on it, and the hand-off's checks above pass.
 CI (``.ci/run``) passed on commit 0597a7a, a clone of the repository with an
 empty build folder and an empty HOME, in 7.0 minutes.
 
+Run of 5d3ed5b
+--------------
+
+Commit 5d3ed5b adds ABORT across a core reset to the ``core_reset`` run. A
+clean clone of it, run with the same three commands, gave the same four
+verdicts with the release bars in 53 minutes, the same sign-off figures at
+every level, the same routed DEFs of slice and top byte for byte and the same
+project checks, the top's hold cells the only one failing. Both hand-offs
+exited 0 in 14 minutes, with the same flat timing tables. CI passed on it in
+9.1 minutes. The mutants of the top keep the one survivor.
+
 Not done
 --------
 
 The top's hold-cell targets are missed and stay open. The surviving mutant is
-not proved equal to the design. No run has an ABORT whose level fell before a
-core reset, after which the node requests the write again without it. Sign-off's gate-level runs passed the
+not proved equal to the design. Sign-off's gate-level runs passed the
 ``core_reset`` run with its sweep on the synthesized and the routed netlists
 of the top (seeds 1 to 3 and the all-ones start), as they did every other
 run.
