@@ -1099,16 +1099,20 @@ of one ``HB4xp67``, so a fraction of a ps tips hundreds of them from one cell to
 a pair. Each input's port buffer (a ``BUFx2`` from the port repair) drives its
 station register alone and is itself a buffer, so it can become a delay cell
 in place. For each input the ECO takes, of the choices that cover its need at
-FF in both modes, the one of least cell area: its port buffer made one of the
-four delay cells or left as it is, with no cell, one or a pair in front of the
-register. What a port buffer adds as a delay cell rests on the wire that it
-drives, so it is measured in place on each input, and what a cell in front of
-the register adds is measured once on the median input. A second call mends
-what the first left short. Left to the repair, nearly every input got two cells.
-A valid input's buffer also drives the station's clock gate, whose enable has
-the least setup slack of the header paths, so it stays a plain buffer. The
-delay cells then take more area than the padding adds, since a port buffer that
-becomes one counts whole.
+FF in both modes, the one that adds the fewest cells, then has the fewest delay
+cells, then the least delay-cell area, then the least cell area: its port
+buffer made one of the four delay cells or left as it is, with no cell, one or
+a pair in front of the register. A port buffer thus becomes a delay cell only
+where its delay is needed. What a port buffer adds as a delay cell rests on the
+wire that it drives, so it is measured in place on each input, and what a cell
+in front of the register adds is measured once on the median input. A second
+call mends what the first left short. Left to the repair, nearly every input
+got two cells. A valid input's buffer also drives the station's clock gate,
+whose enable has the least setup slack of the header paths, so it stays a
+plain buffer. On the present layout nearly all inputs need 33 to 45 ps at FF,
+more than a port buffer made an ``HB4xp67`` gives (about 35 ps) and mostly less
+than one ``HB4xp67`` in front of the register (about 42 ps), so most inputs
+keep their ``BUFx2`` and take one ``HB4xp67`` in front.
 
 The slices' scan inputs are padded in mode ``func`` too. The slice counts each
 input's minimum delay from the mean clock arrival at its registers, 0 ps in

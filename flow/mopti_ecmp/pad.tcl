@@ -1,18 +1,20 @@
 # the hold padding of the header and grant inputs, for the hold ECO on the routed layout.
 #
-# most inputs need close to the 42 ps of one HB4xp67 at FF, so a fraction of a ps tipped
-# thousands of them to a pair of delay cells: 6,995 of the top's 7,023 hold cells stood on these
-# inputs, one or two behind each port buffer. the port buffer (BUFx2, from buffer_ports) is a
-# buffer like the delay cells, so it can become one of them in place: its input and output
-# stay, it only drives the wire to the station more slowly. each input takes the choice of least
-# cell area that covers its hold miss at every corner: its port buffer made a delay cell of a
-# size, or not, with one delay cell or a pair in front of the register, or none.
+# most inputs need close to the 42 ps of one HB4xp67 at FF, so a fraction of a ps moves an input
+# from one delay cell to a pair. the port buffer (BUFx2, from buffer_ports) is a buffer like the
+# delay cells, so it can become one of them in place: its input and output stay, it only drives
+# the wire to the station more slowly. each input takes, of the choices that cover its hold miss
+# at every corner, the one that adds the fewest cells, then has the fewest delay cells, then the
+# least delay-cell area, then the least cell area: its port buffer made a delay cell of a size,
+# or not, with one delay cell or a pair in front of the register, or none. a port buffer thus
+# becomes a delay cell only where its delay is needed, and not because an HB1xp67 is smaller
+# than the BUFx2.
 #
 # a delay cell in front of the register drives only the register's pin, so what it adds is
 # measured once, on the median input, a pair as a pair: measured on the worst one, whose wire is
-# longest, they came out about 2 ps slow for 1,500 inputs. what a port buffer adds as a delay
-# cell rests on the wire that it drives, so it is measured in place on each input. the few
-# inputs still short once the new nets are timed get one small cell from a second call
+# longest, they came out about 2 ps slow. what a port buffer adds as a delay cell rests on the
+# wire that it drives, so it is measured in place on each input. the few inputs still short once
+# the new nets are timed get one small cell from a second call
 proc pad_header_inputs {margin {estimate 1}} {
   set ports [get_ports {hdr*_valid hdr*_data[*] slot*_grant}]
   set slacks {}
@@ -85,6 +87,16 @@ proc pad_header_inputs {margin {estimate 1}} {
       }
     }
   }
+  # the spread of the needs, margin included, with each input's port buffer and cells as they stand
+  foreach corner $::corners {
+    set values [lsort -real [lmap port $ports {dict get $all_needs [list [get_full_name $port] $corner]}]]
+    set count [llength $values]
+    set points {}
+    foreach k [list 0 [expr {$count / 4}] [expr {$count / 2}] [expr {3 * $count / 4}] [expr {$count - 1}]] {
+      lappend points [format %.1f [lindex $values $k]]
+    }
+    puts "hold: needs at $corner of $count inputs, least, quartiles and most: [join $points {, }] ps"
+  }
 
   set added 0
   set resized 0
@@ -126,9 +138,9 @@ proc pad_header_inputs {margin {estimate 1}} {
       replace_cell [get_cells [$buffer getName]] $::port_buffer_cell
     }
 
-    # of the choices that cover the need at every corner, the one of least cell area, then of
-    # least delay-cell area (the port buffer counted whole once it is one); else the one that
-    # comes nearest
+    # of the choices that cover the need at every corner, the one that adds the fewest cells,
+    # then has the fewest delay cells, then the least delay-cell area (the port buffer counted
+    # whole once it is one), then the least cell area; else the one that comes nearest
     set best ""
     set nearest ""
     foreach size $sizes {
@@ -143,10 +155,10 @@ proc pad_header_inputs {margin {estimate 1}} {
           set total [expr {[dict get $gain $corner] + [dict get $added_delay $addition $corner]}]
           set short [expr {max($short, [dict get $needs $corner] - $total)}]
         }
-        set candidate [list $cell $addition $choice_area $short $choice_delay_area]
+        set delay_cells [expr {[llength $addition] + ($cell eq "" ? 0 : 1)}]
+        set candidate [list $cell $addition $choice_area $short $choice_delay_area $delay_cells]
         if {$short <= 0} {
-          if {$best eq "" || $choice_area < [lindex $best 2] - 1e-9
-              || ($choice_area < [lindex $best 2] + 1e-9 && $choice_delay_area < [lindex $best 4] - 1e-9)} {
+          if {$best eq "" || [choice_before $candidate $best]} {
             set best $candidate
           }
         } elseif {$nearest eq "" || $short < [lindex $nearest 3]} {
@@ -176,6 +188,27 @@ proc pad_header_inputs {margin {estimate 1}} {
 }
 
 set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# the order of two covering choices {cell addition cell_area short delay_area delay_cells}:
+# cells added, delay cells, delay-cell area, cell area
+proc choice_before {a b} {
+  foreach {key index} {added 1 cells 5 delay_area 4 area 2} {
+    if {$key eq "added"} {
+      set x [llength [lindex $a 1]]
+      set y [llength [lindex $b 1]]
+    } else {
+      set x [lindex $a $index]
+      set y [lindex $b $index]
+    }
+    if {$x < $y - 1e-9} {
+      return 1
+    }
+    if {$x > $y + 1e-9} {
+      return 0
+    }
+  }
+  return 0
+}
 
 # the buffer that buffer_ports put behind an input port: the port's net drives it alone, it is
 # still the plain buffer (an input padded before has none), and it drives one pin alone. a valid
