@@ -522,3 +522,17 @@ ideal before the clock tree. Each run has a record beside this file.
        760.0 um2 against 8,065 and 609 um2; flat timing passes, least port
        margin 13.2 ps; 46 minutes
      - core_reset_write
+   * - the top's header padding by fewest cells on the layout of ec0348c,
+       then a clean checkout of 80ac4b1, ``make signoff`` with the release
+       bars and both hand-offs
+     - top, base and ECO 1
+     - GDS, hand-offs, SIGNOFF PASS for all four configurations
+     - slice +78.9 ps, top +244.6 ps; ECO slice +62.3 ps (the ECO's path)
+     - 0
+     - slice +2.5 ps, top +1.11 ps at FF; ECO slice +2.2 ps
+     - 0
+     - 0
+     - every project check passes: the top's hold cells 5,516 cells and
+       530.1 um2 against 8,065 and 609 um2; flat timing passes, least port
+       margin 13.4 ps; 41 minutes
+     - top_hold_cells
