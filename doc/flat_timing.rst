@@ -9,8 +9,8 @@ against the slack that the slice predicts alone. The same boundary paths are
 also timed with the top alone, each slice read as a cell of its timing view,
 which is how a chip flow sees the macro.
 
-The figures are from the clean-clone run of commit ec0348c (run record
-``core_reset_write``), timed by ``make handoff``, except where a release is
+The figures are from the clean-clone run of commit 80ac4b1 (run record
+``top_hold_cells``), timed by ``make handoff``, except where a release is
 named. Every file named below is written by ``make handoff`` under
 ``build/handoff``, and by ``make handoff-eco1`` under ``build/eco1/handoff``
 for ECO 1's design (section ECO 1).
@@ -127,9 +127,9 @@ From ``flat_timing/summary.tsv``:
      - SS
      - +78.6 ps
      - 0
-     - +25.4 ps
-     - +244.8 ps
-     - +25.4 ps
+     - +26.1 ps
+     - +244.7 ps
+     - +26.1 ps
    * - ``func``
      - FF
      - +344.7 ps
@@ -141,9 +141,9 @@ From ``flat_timing/summary.tsv``:
      - SS
      - +360.5 ps
      - 0
-     - +25.4 ps
+     - +26.1 ps
      - +360.5 ps
-     - +25.4 ps
+     - +26.1 ps
    * - ``shift``
      - FF
      - +687.3 ps
@@ -154,9 +154,9 @@ From ``flat_timing/summary.tsv``:
 
 The flat design has no violation in either mode at either corner. The flat
 WNS at SS in mode ``func`` (+78.6 ps) lies inside a slice, the slice's own
-worst path (+78.9 ps at sign-off), since the top with views has +244.8 ps. The
+worst path (+78.9 ps at sign-off), since the top with views has +244.7 ps. The
 top with views gives the top's sign-off figures within 0.1 ps in both modes
-(+244.7 ps and +1.09 ps in mode ``func``, +360.5 ps and +687.4 ps of setup in
+(+244.6 ps and +1.11 ps in mode ``func``, +360.5 ps and +687.4 ps of setup in
 mode ``shift``). On the layouts of releases 1.1 to 1.3 the router's timer read
 6.3 ps less setup slack at SS in mode ``shift`` than sign-off, and 2.7 ps less
 at FF; on this layout it reads the same. That difference was not traced.
@@ -179,60 +179,60 @@ slacks themselves). At SS:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +298.3 / +38.7
-     - +304.6 / +52.7
-     - +135.9 / +69.4
+     - +297.9 / +38.7
+     - +304.5 / +52.8
+     - +136.2 / +69.4
      - +155.1 / +48.5
-     - +4,894.4 / +280.1
+     - +4,894.3 / +280.2
      - +217.2 / +132.2
    * - ``u_slice1``
-     - +298.9 / +38.8
-     - +292.1 / +63.1
-     - +140.1 / +65.2
+     - +299.0 / +38.9
+     - +292.3 / +63.0
+     - +140.0 / +65.2
      - +265.1 / +62.2
-     - +4,986.0 / +201.5
+     - +4,985.9 / +201.6
      - +279.0 / +78.2
    * - ``u_slice2``
-     - +283.9 / +38.3
-     - +288.1 / +69.3
-     - +151.4 / +55.9
+     - +283.9 / +38.4
+     - +288.0 / +69.3
+     - +151.5 / +55.9
      - +281.7 / +47.8
-     - +5,110.9 / +117.8
+     - +5,110.8 / +117.9
      - +243.5 / +114.2
    * - ``u_slice3``
-     - +294.8 / +40.5
-     - +303.3 / +55.1
+     - +294.7 / +40.5
+     - +303.2 / +55.2
      - +143.3 / +63.0
      - +105.5 / +37.5
-     - +5,233.5 / +27.7
+     - +5,233.4 / +27.8
      - +282.2 / +80.7
    * - ``u_slice4``
-     - +302.7 / +37.0
-     - +305.7 / +50.1
-     - +133.5 / +72.3
+     - +302.9 / +37.2
+     - +305.8 / +50.0
+     - +133.2 / +72.3
      - +167.3 / +59.2
-     - +4,924.0 / +273.5
+     - +4,923.9 / +273.6
      - +251.2 / +105.0
    * - ``u_slice5``
-     - +297.4 / +41.0
-     - +304.7 / +52.0
-     - +134.4 / +71.2
+     - +297.3 / +41.2
+     - +304.8 / +51.9
+     - +134.3 / +71.2
      - +283.1 / +61.3
-     - +5,006.7 / +191.1
+     - +5,006.6 / +191.2
      - +238.4 / +115.3
    * - ``u_slice6``
-     - +287.6 / +42.6
-     - +297.8 / +60.8
-     - +139.1 / +65.2
+     - +288.1 / +42.3
+     - +297.7 / +60.8
+     - +139.7 / +65.2
      - +284.0 / +43.6
-     - +5,098.5 / +109.7
+     - +5,098.4 / +109.8
      - +246.6 / +110.0
    * - ``u_slice7``
-     - +293.9 / +39.3
-     - +300.2 / +58.6
-     - +141.5 / +68.1
-     - +148.2 / +45.5
-     - +5,232.7 / +28.9
+     - +294.4 / +39.5
+     - +300.3 / +58.5
+     - +141.9 / +68.1
+     - +148.3 / +45.5
+     - +5,232.6 / +29.0
      - +287.0 / +75.4
 
 At FF:
@@ -248,64 +248,64 @@ At FF:
      - ``scan``
      - ``rst_n``
    * - ``u_slice0``
-     - +342.1 / +17.5
+     - +342.1 / +17.6
      - +344.9 / +27.6
-     - +148.4 / +82.5
+     - +148.6 / +82.5
      - +265.8 / +29.5
      - +5,071.3 / +151.4
      - +302.6 / +63.9
    * - ``u_slice1``
-     - +341.4 / +18.2
-     - +339.2 / +32.1
-     - +150.6 / +80.4
+     - +341.5 / +18.2
+     - +339.4 / +32.0
+     - +150.5 / +80.5
      - +328.1 / +30.8
      - +5,118.3 / +103.0
      - +332.6 / +36.8
    * - ``u_slice2``
-     - +333.6 / +17.7
+     - +333.6 / +17.8
      - +337.6 / +35.1
-     - +155.3 / +76.3
+     - +155.4 / +76.3
      - +334.0 / +33.0
      - +5,194.2 / +58.8
      - +315.3 / +54.3
    * - ``u_slice3``
-     - +337.9 / +19.5
+     - +337.8 / +19.6
      - +343.1 / +29.8
      - +153.4 / +78.1
      - +248.8 / +31.6
      - +5,264.1 / +6.0
      - +335.1 / +36.5
    * - ``u_slice4``
-     - +345.4 / +15.7
+     - +345.4 / +15.8
      - +347.7 / +24.5
-     - +145.6 / +86.1
+     - +145.5 / +86.1
      - +274.0 / +29.1
      - +5,072.8 / +145.4
      - +317.2 / +51.4
    * - ``u_slice5``
-     - +341.7 / +18.7
-     - +346.2 / +26.2
-     - +147.0 / +84.2
+     - +341.7 / +18.8
+     - +346.3 / +26.1
+     - +146.9 / +84.2
      - +336.0 / +29.8
-     - +5,127.6 / +99.1
+     - +5,127.5 / +99.1
      - +313.6 / +54.0
    * - ``u_slice6``
-     - +339.6 / +19.4
-     - +342.6 / +30.8
-     - +149.6 / +81.0
+     - +339.6 / +19.2
+     - +342.5 / +30.8
+     - +149.9 / +80.9
      - +334.9 / +32.8
      - +5,187.8 / +56.0
      - +315.5 / +53.7
    * - ``u_slice7``
-     - +337.1 / +18.5
+     - +337.3 / +18.5
      - +341.7 / +31.6
-     - +152.3 / +80.7
+     - +152.5 / +80.8
      - +262.7 / +31.4
      - +5,261.5 / +6.6
      - +336.9 / +34.6
 
 Every functional port of every slice is within its budget in both modes at
-both corners. The least margins are 37.0 ps of hold at SS and 15.7 ps at FF on
+both corners. The least margins are 37.2 ps of hold at SS and 15.8 ps at FF on
 the header inputs of ``u_slice4``, and 105.5 ps of setup at SS on the write
 inputs of ``u_slice3``.
 
@@ -318,10 +318,10 @@ under their budgets at FF and 4.5 ps at SS, and ``make check-flat-timing``
 0.7 to 1.8 ps under at FF, at 77.5 ps or more of flat hold slack. The top's
 hold ECO now puts one ``HB1xp67`` in front of each of these eight pins
 (Mopti-ECMP plan, Hold padding), and they read 6.0 to 6.6 ps over their
-budgets at FF and 27.7 to 28.9 ps at SS; ``make check-flat-timing``, whose
+budgets at FF and 27.8 to 29.0 ps at SS; ``make check-flat-timing``, whose
 flat session measures the top's mean clock arrival over every register, the
 slices' included, where the stand-alone constraints take sign-off's reference
-register, reads them at least 13.2 ps over at FF. A budget for the scan inputs
+register, reads them at least 13.4 ps over at FF. A budget for the scan inputs
 in mode ``func`` taken from the planned wires, as in mode ``shift`` (-75 ps),
 settles the check as well, but changes the slice's layout, and the top's
 header padding with it (run record ``scan_budget_func``).
@@ -337,8 +337,8 @@ instances, so the three need not come from one port.
      - ``scan`` setup, flat / budget / flat less budget
      - ``scan`` hold, flat / budget / flat less budget
    * - SS
-     - +4,842.9 / +4,593.5 / +104.9 ps (``u_slice0``)
-     - +217.4 / +109.2 / +102.7 ps (``u_slice3``)
+     - +4,842.8 / +4,593.5 / +105.0 ps (``u_slice0``)
+     - +217.5 / +109.2 / +102.8 ps (``u_slice3``)
    * - FF
      - +5,262.1 / +4,835.8 / +280.2 ps (``u_slice0``)
      - +88.9 / +7.4 / +81.0 ps (``u_slice3``)
@@ -511,7 +511,7 @@ within 0.1 ps for setup and hold on every interface, at SS and FF and in both
 modes (run record ``slice_clock_root``). Views written from such a layout need
 no hold margin for this effect.
 
-On the layouts of release 1.3 and of ec0348c the views agree with flat timing
+On the layouts of release 1.3 and of 80ac4b1 the views agree with flat timing
 within 0.1 ps for setup and hold on every interface and instance, at SS and FF
 in both modes (``flat_timing/interfaces.tsv``), and so do the views of ECO 1's
 slice (section ECO 1).
@@ -535,9 +535,9 @@ into ``build/eco1/handoff/flat_timing``. From the same run:
    * - ``func``
      - SS
      - +0.5 ps
-     - +25.4 ps
-     - +244.8 ps
-     - +25.4 ps
+     - +26.1 ps
+     - +244.7 ps
+     - +26.1 ps
    * - ``func``
      - FF
      - +344.7 ps
@@ -547,9 +547,9 @@ into ``build/eco1/handoff/flat_timing``. From the same run:
    * - ``shift``
      - SS
      - +360.5 ps
-     - +25.4 ps
+     - +26.1 ps
      - +360.5 ps
-     - +25.4 ps
+     - +26.1 ps
    * - ``shift``
      - FF
      - +687.3 ps
@@ -564,12 +564,12 @@ slice alone at +62.3 ps (``make eco1-paths``). The gap sits in the detect's
 ``NAND4xp25`` and ``NOR4xp25``, to which the router's timer adds 37.8 ps and
 18.6 ps for inputs that switch together, a term that OpenSTA and sign-off do
 not have (``make eco1-paths-router``, run record ``eco1_path_timers``). Every
-port is within its budget; the least margins are 35.5 ps of hold at SS and 15.0
+port is within its budget; the least margins are 35.7 ps of hold at SS and 15.1
 ps at FF on the header inputs of ``u_slice4``, and 103.5 ps of setup at SS on
 the write inputs of ``u_slice3``, within 2 ps of the base. The padded scan
 inputs of ``u_slice3`` and ``u_slice7`` read 5.3 ps or more over their budgets
-at FF and 26.2 ps or more at SS. In mode ``shift`` the least scan margins are
-+106.8 ps of setup at SS and +80.3 ps of hold at FF. The views agree with flat
+at FF and 26.3 ps or more at SS. In mode ``shift`` the least scan margins are
++107.0 ps of setup at SS and +80.3 ps of hold at FF. The views agree with flat
 timing within 0.1 ps on every interface, at SS and FF, in both modes.
 
 Limits of the run

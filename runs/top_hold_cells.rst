@@ -204,6 +204,9 @@ The top's own cells draw 0.56 mW more, since the 4,142 port buffers that stay
 release 1.1's 21.14 mW, the target, and is the least margin that this change
 leaves on any target of the README.
 
+CI (``.ci/run``) passed on commit 92d683f, a clone of the repository with an
+empty build folder and an empty HOME, in 4.9 minutes.
+
 Not done
 --------
 
